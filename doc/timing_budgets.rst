@@ -1,0 +1,405 @@
+Timing budgets
+==============
+
+The quad is timed at two levels. Each tile is signed off alone against one
+set of port budgets that holds in all four placements, and the quad is signed
+off with the tile as a hardened block. This note derives the tile's budgets
+from the floorplan, adds the budgets of the quad's ports that the limits leave
+open, and states what chip integration must give the quad's clock pin. The
+constraints are in ``constraints/`` (one file per level and mode) and the
+budgets are restated for sign-off in ``signoff/dpe_tile.toml`` and
+``signoff/dpe_quad.toml``.
+
+Common settings
+---------------
+
+Both levels use the same clock settings and derates in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period
+     - 938 ps
+     - 10 ns
+   * - ``ring_clk`` period
+     - 10 ns
+     - 10 ns
+   * - Uncertainty (setup, hold)
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+   * - Derate on cells and nets
+     - 5% early and late
+     - 5% early and late
+   * - Derate on the SRAM macros
+     - 10% early and late
+     - 10% early and late
+   * - ``scan_en``
+     - free, timed as a ``clk`` input
+     - held at 1
+
+The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical view only,
+so they take the 10% derate at every corner, and every figure that passes
+through them is an estimate. ``scan_en`` is left free in the functional mode,
+so that the flow repairs hold on the shift paths, and the shift mode holds it
+high, which also opens every clock gate through its test enable.
+
+Reference arrival
+-----------------
+
+Port delays at both levels count from the mean clock arrival at that level's
+own registers, not from the clock pin. The SDCs take it from
+``at_mean_arrival``, which names the register nearest the mean as the
+reference pin once the tree is built, and which gives the ideal clock before
+that. Sign-off holds every register on a port path within 5% of the period
+(47 ps for ``clk``) of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reference for port delays
+     - Planned insertion at SS
+   * - ``dpe_tile``
+     - mean arrival at the tile's registers
+     - about 200 ps from the tile's ``clk`` pin
+   * - ``dpe_quad``
+     - mean arrival at the spine's registers
+     - about 350 ps from the quad's ``clk`` pin
+
+Because the budgets leave the insertion delay out, the clock pin of a level
+must receive its clock early by that level's own mean insertion:
+
+* Chip integration must give the quad's ``clk`` pin an early clock by the
+  quad's mean insertion at each corner (about 350 ps at SS in the plan; the
+  measured figure is sign-off's ``clock_latency_ns`` and
+  ``clock_arrival_clk_func_CORNER_ns``). The chip's tree is balanced to the
+  quad's registers, not to its clock pin. The same holds for ``ring_clk``.
+* Inside the quad, each tile's ``clk`` pin is reached about 150 ps after the
+  quad pin, so that the tile's registers, about 200 ps further on, land on
+  the spine's mean arrival. A tile budget is then a time after the same edge
+  as the spine registers that launch or capture it.
+
+Floorplan distances
+-------------------
+
+The quad is about 285 x 282 um: a south bar of 10 um, two rows of tiles 126 um
+tall with an 8 um channel between them, and a north bar of 12 um. The spine
+is about 36 um wide, so its centre line lies about 20 um from the
+spine-facing edge of each tile. The tile pins are spread at an even pitch
+along the whole of that edge. North and south tiles share one pin order (the
+east tiles are mirrored in x only), so a pin that is near the spine centre in
+a south tile is far from it in a north tile, and the budgets must cover the
+longest route in any placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Spine end
+     - Longest route
+     - Shortest route
+   * - ``col_*`` (broadcast)
+     - spine centre
+     - 130 + 20 = 150 um
+     - 4 + 20 = 24 um
+   * - ``sum_*`` (capture)
+     - spine centre
+     - 150 um
+     - 24 um
+   * - ``wake``, ``ld_*``
+     - south bar
+     - 265 + 20 = 285 um
+     - 5 + 20 = 25 um
+   * - ``col_ready``, ``ld_ready``, ``ld_pending``, ``ld_busy``
+     - south bar
+     - 285 um
+     - 25 um
+
+The broadcast drives four tile pins from one register, with about 214 um of
+wire in all, whatever the pin's place along the edge.
+
+The first placed tile came out about 137 um wide at 53% (the plan had about
+122 um), which makes the quad about 310 um wide. The tile width does not
+enter these budgets, because every tile pin faces the spine and the routes
+run along it.
+
+Route estimates
+---------------
+
+We timed each route in OpenSTA with ``scripts/estimate_port_paths.py``: an
+``SDFHx2`` launch register, a ``BUFx4`` repeater every 70 um on M5 and M4
+with the platform's layer RC, the tile's ``BUFx2`` port buffer and 10 um of
+wire to an ``SDFHx1`` capture register at the tile's pins, LVT cells, 5%
+derates and ideal clocks. The other three broadcast branches load the
+broadcast register as a lump. All times are in ps from the launch clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - SS at tile pin
+     - SS at capture
+     - SS setup
+     - FF at tile pin
+     - FF at capture
+     - FF hold
+   * - ``col_*``, longest
+     - 256
+     - 289
+     - 29
+     - 123
+     - 139
+     - 2
+   * - ``col_*``, shortest
+     - 119
+     - 162
+     - 30
+     - 54
+     - 75
+     - 2
+   * - ``sum_*``, longest
+     - 113
+     - 227
+     - 36
+     - 52
+     - 110
+     - 1
+   * - ``sum_*``, shortest
+     - 104
+     - 105
+     - 35
+     - 49
+     - 50
+     - 2
+   * - ``wake``, ``ld_*``, longest
+     - 340
+     - 376
+     - 20
+     - 164
+     - 181
+     - 2
+   * - ``wake``, ``ld_*``, shortest
+     - 78
+     - 112
+     - 29
+     - 37
+     - 54
+     - 2
+   * - status to the south bar, longest
+     - 116
+     - 349
+     - 37
+     - 52
+     - 173
+     - 0
+   * - status to the south bar, shortest
+     - 104
+     - 106
+     - 35
+     - 49
+     - 50
+     - 2
+
+These are estimates from a hand-built route and not from a layout.
+
+Tile budgets
+------------
+
+Every input of the tile is registered at its pins and every output leaves
+from a register at its pins, so the tile needs little of the cycle at its
+ports and the spine needs most of it for the long routes. We split each
+interface so that both sides keep a margin of the same order.
+
+Inputs on ``clk`` (setup at SS):
+
+* The spine needs the route to the tile pin, at most 340 ps (``wake`` and
+  ``ld_*`` from the south bar), plus 30 ps for its launch register to lie
+  ahead of the tile's mean. That is 370 ps.
+* The tile needs the pin buffer and wire (36 ps), the register's setup
+  (29 ps), one gate ahead of some port registers (40 ps, such as the OR of the
+  gate enable), 30 ps for its port register to lie ahead of its mean, and the
+  28 ps of uncertainty. That is 163 ps, so the input delay may reach 775 ps.
+* We set the input delay to 550 ps. The spine keeps 180 ps on ``wake`` and
+  ``ld_*`` and 264 ps on ``col_*``, and the tile keeps 225 ps.
+
+Outputs on ``clk`` (setup at SS):
+
+* The tile needs its register and port buffer (116 ps), 30 ps of offset from
+  its mean and the uncertainty, so the output delay may reach 764 ps.
+* The spine needs the route from the tile pin (233 ps to the south bar), the
+  capture register's setup (37 ps), the uncertainty, 30 ps of skew and about
+  60 ps of logic where the four tiles' status bits are combined. That is
+  388 ps. The sums need 208 ps.
+* We set the output delay to 500 ps. The spine keeps 112 ps on the status
+  bits and 292 ps on the sums, and the tile keeps 264 ps.
+
+Hold between spine and tile registers (FF):
+
+* The earliest input reaches a tile pin 37 ps after its launch clock
+  (``wake`` from the south bar to the nearest pin). With an input ``-min`` of
+  10 ps the tile's mean arrival may lag the spine's launch registers by up to
+  27 ps. Inside the tile the pin buffer adds at least 17 ps against a hold
+  of 2 ps and 8 ps of uncertainty, so a port register may lie up to 16 ps
+  after the tile's mean without a hold buffer.
+* The earliest output leaves a tile pin 49 ps after its register's clock.
+  With an output ``-min`` of -20 ps the tile must hold its outputs until
+  28 ps after its mean, which leaves its port registers 20 ps ahead of the
+  mean. The spine's capture register needs 2 ps of hold and 8 ps of
+  uncertainty, so it may lag the tile's mean by up to 19 ps.
+* The quad's tree must therefore keep the tile's port registers and the
+  spine's broadcast and capture registers within about 15 ps of each other at
+  FF (about 30 ps at SS). Any more skew costs hold buffers on that side.
+
+``ring_clk`` ports run at 10 ns. A ring hop from one node's exit register to
+the next node's entry register crosses at most about 300 um, or about 0.4 ns
+at SS. With 6 ns on each side, the tile keeps about 4 ns inside and 2 ns are
+left for the hop. The ring reset follows the ring data.
+
+The synchronized resets (``rst_n`` on ``clk``, ``ring_rst_n`` on
+``ring_clk``) arrive from the spine's reset pipeline and are timed as inputs
+of their clocks. ``tile_id`` is tied in the spine but feeds registers of both
+clocks, so it takes a bound of one core cycle and no budget. Scan ports follow
+the data of their chain's clock, bit 7 on ``ring_clk``.
+
+.. list-table:: Tile budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input ``-max``, ``-min``
+     - Output ``-max``, ``-min``
+   * - ``wake``, ``col_valid``, ``col_bubble``, ``col_fold``, ``col_data``,
+       ``ld_valid``, ``ld_first``, ``ld_last``, ``ld_data``, ``rst_n``,
+       ``scan_en``, ``scan_in[6:0]``
+     - ``clk``
+     - 0.550, 0.010
+     -
+   * - ``col_ready``, ``ld_ready``, ``ld_pending``, ``ld_busy``, ``sum_*``,
+       ``scan_out[6:0]``
+     - ``clk``
+     -
+     - 0.500, -0.020
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[7]``
+     - ``ring_clk``
+     - 6.0, 0.010
+     -
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[7]``
+     - ``ring_clk``
+     -
+     - 6.0, -0.020
+   * - ``tile_id``
+     - none
+     - bound of 0.938, no hold check
+     -
+   * - every port, ``shift`` mode
+     - both
+     - 4.0, 0.010
+     - 4.0, -0.020
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` (a spine repeater in front of
+the pin) and each clock by a ``BUFx4_ASAP7_75t_L`` (the quad's trunk tap).
+Every output carries 10 fF, which is about 50 um of spine wire to the first
+repeater and that repeater's input. The clock drivers are left out when the
+tile's timing views are written (``TILE_VIEWS`` set in the environment),
+because the model would count them into every arc.
+
+Quad budgets
+------------
+
+The stream, load and result budgets come from the limits: 375 ps in and out
+on ``stream_*``, 515 ps on ``load_*``, 420 ps out on ``result_*``, with
+``-min`` of 0 and ``BUFx2_ASAP7_75t_L`` and 4 fF at the pins. The operand
+buffer, the load capture and the result registers stand at their pins, so
+these leave the spine 395 ps or more of the cycle.
+
+The other ports take these budgets:
+
+* ``ring_in_*`` and ``ring_out_*`` take 6 ns each, as a tile's ring ports
+  do, which leaves 2 ns for the route between neighbouring quads.
+* ``scan_en`` and the ``clk`` scan bits take 150 ps in the functional mode.
+  The longest route from the south pins to a tile pin is that of ``wake``
+  with a port buffer, about 370 ps, and 150 + 370 ps is within the tile's
+  550 ps. On the way out a tile has its chain's last bit at its pin by
+  410 ps after the mean, and the route to the north pins takes about 260 ps,
+  so 150 ps outside leaves 90 ps.
+* The ``ring_clk`` scan bits (7, 15, 23, 31 and 39) take 3 ns.
+* In the shift mode every port takes 3 ns, against the tile's 4 ns.
+* ``rst_n`` and ``ring_rst_n`` are asynchronous. Each enters only its
+  ``reset_sync`` and takes a bound of one core cycle from the pin, with no
+  hold check.
+
+.. list-table:: Quad budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input ``-max``, ``-min``
+     - Output ``-max``, ``-min``
+   * - ``stream_data``, ``stream_fold``, ``stream_valid``, ``stream_ready``
+     - ``clk``
+     - 0.375, 0
+     - 0.375, 0
+   * - ``load_data``, ``load_first``, ``load_last``, ``load_valid``,
+       ``load_ready``, ``load_busy``
+     - ``clk``
+     - 0.515, 0
+     - 0.515, 0
+   * - ``result_valid``, ``result_mask``, ``result_data``
+     - ``clk``
+     -
+     - 0.420, 0
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (``clk`` bits)
+     - ``clk``
+     - 0.150, 0
+     - 0.150, 0
+   * - ``scan_in``, ``scan_out`` bits 7, 15, 23, 31, 39
+     - ``ring_clk``
+     - 3.0, 0
+     - 3.0, 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 6.0, 0
+     - 6.0, 0
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - bound of 0.938, no hold check
+     -
+   * - every port, ``shift`` mode
+     - both
+     - 3.0, 0
+     - 3.0, 0
+
+Exceptions
+----------
+
+Every exception has its reason beside it in the SDC. There is no false path
+on setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Levels
+     - Reason
+   * - ``set_max_delay 938 -ignore_clock_latency`` between ``clk`` and
+       ``ring_clk``, both ways, with ``set_false_path -hold``
+     - both
+     - The ring handshakes pass two-flop synchronizers and their data is held
+       until the far side has taken it. One core cycle keeps the data settled
+       ahead of the synchronized request that reads it.
+   * - ``set_max_delay 938`` from ``rst_n`` and ``ring_rst_n``, with
+       ``set_false_path -hold``
+     - quad
+     - Asynchronous resets that enter only their synchronizers.
+   * - ``set_max_delay 938`` from ``tile_id``, with ``set_false_path -hold``
+     - tile
+     - A strap tied in the spine that feeds registers of both clocks.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - both, ``shift``
+     - The chains shift with the enable high.
+   * - 10% derate on the SRAM cells
+     - tile
+     - Typical view only.
