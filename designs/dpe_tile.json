@@ -66,7 +66,9 @@
       "+test=ring",
       "+test=ring_reset",
       "+test=isolated",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,290 @@
+`timescale 1ns/1ps
+
+module dpe_model_tb;
+  import dpe_model_pkg::*;
+
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void expect_word(string name, bit [31:0] seen, bit [31:0] wanted);
+    checks++;
+    if (seen !== wanted) begin
+      errors++;
+      $display("ERROR %s: got %h, want %h", name, seen, wanted);
+    end
+  endfunction
+
+  function automatic bit [255:0] put(bit [255:0] data, int row, bit [15:0] value);
+    data[16*row +: 16] = value;
+    return data;
+  endfunction
+
+  // one segment over lanes 0 to n-1 on rows 0 to n-1
+  function automatic fold_t segment_fold(bit format, bit [15:0] weights[$]);
+    fold_t f;
+    f = '0;
+    f.format = format;
+    foreach (weights[i]) begin
+      f.weight[i] = weights[i];
+      f.row[i] = 4'(i);
+    end
+    f.seg_end[weights.size()-1] = 1'b1;
+    f.count = 3'd1;
+    f.column[0] = 8'h5A;
+    return f;
+  endfunction
+
+  function automatic bit [31:0] value_of(fold_t f, bit [255:0] data, int s);
+    tile_result_t r;
+    r = apply_fold(f, data);
+    return r.slot[s][31:0];
+  endfunction
+
+  function automatic bit [31:0] one_segment(bit format, bit [15:0] weights[$], bit [15:0] elements[$]);
+    bit [255:0] data;
+    data = '0;
+    foreach (elements[i])
+      data = put(data, i, elements[i]);
+    return value_of(segment_fold(format, weights), data, 0);
+  endfunction
+
+  // ARITHMETIC
+  task automatic arithmetic();
+    fold_t f;
+    bit [255:0] data;
+    tile_result_t r;
+
+    // INT8, upper bytes ignored
+    expect_word("int8 mixed", one_segment(0, '{16'h1103, 16'h22FE, 16'h337F}, '{16'hAA0A, 16'h55FB, 16'hFF80}), 32'hFFFF_C0A8);
+    expect_word("int8 16 x -128 squared", one_segment(0,
+      '{16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080,
+        16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080, 16'h0080},
+      '{16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80,
+        16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80, 16'hAB80}), 32'h0004_0000);
+
+    // BF16 normal values
+    expect_word("1 x 1", one_segment(1, '{16'h3F80}, '{16'h3F80}), 32'h3F80_0000);
+    expect_word("1.5 x 2 - 0.5 x 1", one_segment(1, '{16'h4000, 16'h3F80}, '{16'h3FC0, 16'hBF00}), 32'h4020_0000);
+    expect_word("truncated small term", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h3F80, 16'hB5FF}), 32'h3F7F_FFE8);
+    expect_word("zero sum is plus zero", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h3FC0, 16'hBFC0}), 32'h0000_0000);
+    expect_word("subnormal operand is zero", one_segment(1, '{16'h3F80, 16'h0012}, '{16'h3F80, 16'h4000}), 32'h3F80_0000);
+
+    // rounding, ties to even and the carry out
+    expect_word("tie stays even", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h34FF}), 32'h413E_80C0);
+    expect_word("tie rounds up to even", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h357F}), 32'h413E_80C2);
+    expect_word("rounding carry", one_segment(1,
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3D80, 16'h3900, 16'h3500}), 32'h4180_0000);
+    expect_word("rounding carry out of the flush range", one_segment(1,
+      '{16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F},
+      '{16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1D00, 16'h1880, 16'h1480}), 32'h0080_0000);
+
+    // range limits
+    expect_word("smallest normal", one_segment(1, '{16'h2000}, '{16'h2000}), 32'h0080_0000);
+    expect_word("half the smallest normal flushes", one_segment(1, '{16'h2000}, '{16'h1F80}), 32'h0000_0000);
+    expect_word("negative flush", one_segment(1, '{16'h0D80}, '{16'h8D80}), 32'h8000_0000);
+    expect_word("largest exponent", one_segment(1, '{16'h3F80}, '{16'h7F00}), 32'h7F00_0000);
+    expect_word("overflow", one_segment(1, '{16'h4000}, '{16'h7F00}), 32'h7F80_0000);
+    expect_word("negative overflow", one_segment(1, '{16'h7F7F}, '{16'hFF7F}), 32'hFF80_0000);
+
+    // specials
+    expect_word("inf", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h7F80, 16'h3F80}), 32'h7F80_0000);
+    expect_word("minus inf", one_segment(1, '{16'hBF80, 16'h3F80}, '{16'h7F80, 16'h3F80}), 32'hFF80_0000);
+    expect_word("inf minus inf", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h7F80, 16'hFF80}), 32'h7FC0_0000);
+    expect_word("inf times zero", one_segment(1, '{16'h0000, 16'h3F80}, '{16'h7F80, 16'h3F80}), 32'h7FC0_0000);
+    expect_word("nan", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h7FC1, 16'h3F80}), 32'h7FC0_0000);
+
+    // one exponent for the fold, specials kept out of it
+    f = '0;
+    f.format = 1'b1;
+    f.weight[0] = 16'h3F80;
+    f.weight[1] = 16'h3F80;
+    f.weight[2] = 16'h3F80;
+    f.row[0] = 4'd0;
+    f.row[1] = 4'd1;
+    f.row[2] = 4'd2;
+    f.seg_end[0] = 1'b1;
+    f.seg_end[1] = 1'b1;
+    f.seg_end[2] = 1'b1;
+    f.count = 3'd3;
+    f.column[0] = 8'h10;
+    f.column[1] = 8'h11;
+    f.column[2] = 8'h12;
+    f.weight[7] = 16'h7F00;   // outside every segment
+    f.row[7] = 4'd3;
+    data = '0;
+    data = put(data, 0, 16'h3F80);
+    data = put(data, 1, 16'h7F80);
+    data = put(data, 2, 16'h4000);
+    data = put(data, 3, 16'h7F00);
+    r = apply_fold(f, data);
+    expect_word("mask", 32'(r.mask), 32'h7);
+    expect_word("segment 0 beside inf", r.slot[0][31:0], 32'h3F80_0000);
+    expect_word("segment 1 inf", r.slot[1][31:0], 32'h7F80_0000);
+    expect_word("segment 2", r.slot[2][31:0], 32'h4000_0000);
+    expect_word("column index", 32'(r.slot[2][39:32]), 32'h12);
+    expect_word("masked slot", 32'(r.slot[3]), 32'h0);
+    data = put(data, 2, 16'h6F80);
+    r = apply_fold(f, data);
+    expect_word("segment 0 under a large neighbour", r.slot[0][31:0], 32'h0000_0000);
+    expect_word("large neighbour", r.slot[2][31:0], 32'h6F80_0000);
+  endtask
+
+  // LOADER
+  function automatic int run_record(dpe_loader l, load_beat_t beats[$]);
+    l.writes.delete();
+    foreach (beats[i])
+      l.beat(beats[i].first, beats[i].last, beats[i].data);
+    return l.writes.size();
+  endfunction
+
+  function automatic void expect_fold(string name, fold_write_t w, int tile, int number, int count,
+                                      bit [15:0] seg_end, int lanes);
+    expect_word({name, " tile"}, 32'(w.tile), 32'(tile));
+    expect_word({name, " number"}, 32'(w.number), 32'(number));
+    expect_word({name, " count"}, 32'(w.fold.count), 32'(count));
+    expect_word({name, " ends"}, 32'(w.fold.seg_end), 32'(seg_end));
+    for (int i = lanes; i < LANES; i++)
+      expect_word($sformatf("%s lane %0d zero", name, i), {w.fold.weight[i], 12'd0, w.fold.row[i]}, 32'd0);
+  endfunction
+
+  typedef bit [15:0] weight_list_t[$];
+
+  function automatic weight_list_t weights_of(int n, int base);
+    weight_list_t w;
+    for (int i = 0; i < n; i++)
+      w.push_back(16'(base + i));
+    return w;
+  endfunction
+
+  task automatic loader_cases();
+    dpe_loader l;
+    dpe_record r;
+    int n;
+    l = new();
+
+    // two rows of one column
+    r = new(2, 5, 1);
+    r.add_column(8'h07, 16'h0005, '{16'h1111, 16'h2222});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("simple writes", n, 1);
+    expect_fold("simple", l.writes[0], 2, 5, 1, 16'h0002, 2);
+    expect_word("simple weight 1", 32'(l.writes[0].fold.weight[1]), 32'h2222);
+    expect_word("simple row 1", 32'(l.writes[0].fold.row[1]), 32'd2);
+    expect_word("simple format", 32'(l.writes[0].fold.format), 32'd1);
+    expect_word("simple column", 32'(l.writes[0].fold.column[0]), 32'h07);
+
+    // a 16-row column starting at lane 9 splits at lane 15
+    r = new(0, 10, 0);
+    r.add_column(8'h01, 16'h01FF, weights_of(9, 16'h0100));
+    r.add_column(8'h02, 16'hFFFF, weights_of(16, 16'h0200));
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("split writes", n, 2);
+    expect_fold("split first", l.writes[0], 0, 10, 2, 16'h8100, 16);
+    expect_fold("split second", l.writes[1], 0, 11, 1, 16'h0100, 9);
+    expect_word("split part index", 32'(l.writes[1].fold.column[0]), 32'h02);
+    expect_word("split part row", 32'(l.writes[1].fold.row[0]), 32'd7);
+    expect_word("split part weight", 32'(l.writes[1].fold.weight[0]), 32'h0207);
+
+    // a 16-row column starting at lane 15
+    r = new(1, 20, 0);
+    r.add_column(8'h01, 16'h7FFF, weights_of(15, 16'h0100));
+    r.add_column(8'h02, 16'hFFFF, weights_of(16, 16'h0200));
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("late split writes", n, 2);
+    expect_fold("late split first", l.writes[0], 1, 20, 2, 16'hC000, 16);
+    expect_fold("late split second", l.writes[1], 1, 21, 1, 16'h4000, 15);
+
+    // a fifth column opens a new fold
+    r = new(3, 30, 0);
+    for (int c = 0; c < 5; c++)
+      r.add_column(8'(c), 16'h0001, '{16'(c + 1)});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("four segment writes", n, 2);
+    expect_fold("four segments", l.writes[0], 3, 30, 4, 16'h000F, 4);
+    expect_fold("fifth column", l.writes[1], 3, 31, 1, 16'h0001, 1);
+
+    // empty columns first, in the middle and last
+    r = new(3, 40, 0);
+    r.add_column(8'hE0, 16'h0000, '{});
+    r.add_column(8'h0A, 16'h0003, '{16'h0011, 16'h0012});
+    r.add_column(8'hE1, 16'h0000, '{});
+    r.add_column(8'h0B, 16'h0010, '{16'h0013});
+    r.add_column(8'h0C, 16'h0100, '{16'h0014});
+    r.add_column(8'h0D, 16'h0200, '{16'h0015});
+    r.add_column(8'hE2, 16'h0000, '{});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("empty columns writes", n, 1);
+    expect_fold("empty columns", l.writes[0], 3, 40, 4, 16'h001E, 5);
+    expect_word("empty columns index 1", 32'(l.writes[0].fold.column[1]), 32'h0B);
+    expect_word("empty columns index 3", 32'(l.writes[0].fold.column[3]), 32'h0D);
+
+    // empty records write one empty fold
+    r = new(1, 50, 1);
+    r.add_column(8'h01, 16'h0000, '{});
+    r.add_column(8'h02, 16'h0000, '{});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("all empty writes", n, 1);
+    expect_fold("all empty", l.writes[0], 1, 50, 0, 16'h0000, 0);
+    r = new(2, 60, 1);
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("header only writes", n, 1);
+    expect_fold("header only", l.writes[0], 2, 60, 0, 16'h0000, 0);
+
+    // a record ending on a full fold writes no empty fold
+    r = new(0, 70, 0);
+    r.add_column(8'h01, 16'hFFFF, weights_of(16, 16'h0300));
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("full at end writes", n, 1);
+    expect_fold("full at end", l.writes[0], 0, 70, 1, 16'h8000, 16);
+
+    // a header inside a record drops the open fold only
+    r = new(0, 80, 0);
+    r.add_column(8'h01, 16'hFFFF, weights_of(16, 16'h0400));
+    r.add_column(8'h02, 16'h000F, weights_of(4, 16'h0500));
+    n = run_record(l, r.beats);
+    expect_word("interrupted writes so far", n, 1);
+    r = new(1, 90, 0);
+    r.add_column(8'h03, 16'h0001, '{16'h0600});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("after interruption writes", n, 1);
+    expect_fold("after interruption", l.writes[0], 1, 90, 1, 16'h0001, 1);
+
+    // fold numbers wrap
+    r = new(2, 255, 0);
+    r.add_column(8'h01, 16'hFFFF, weights_of(16, 16'h0700));
+    r.add_column(8'h02, 16'h0001, '{16'h0800});
+    r.finish();
+    n = run_record(l, r.beats);
+    expect_word("wrap writes", n, 2);
+    expect_word("wrap second number", l.writes[1].number, 0);
+
+    // beats outside a record are dropped
+    l.reset();
+    l.beat(0, 0, 64'h0000_0001_0000_0001);
+    l.beat(0, 1, 64'h1234_5678_9ABC_DEF0);
+    expect_word("stray beats", l.writes.size(), 0);
+  endtask
+
+  initial begin
+    arithmetic();
+    loader_cases();
+    $display("model self-test: %0d checks, %0d errors", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+endmodule
