@@ -1,0 +1,213 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had no part in it and who had only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case. The plan was fixed and then reviewed
+a second time. Every finding was fixed in the plan, and the specification
+carries the fixes.
+
+The last column names the bench run or the check that covers the case. Bench
+runs are named as in the test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stream runs at full rate while a record loads into SW. The first
+       finished fold waits for a cycle with no column in T2, which never
+       comes, so ``load_ready`` stays low until the stream pauses. A host that
+       loads folds 128 to 255 while streaming 0 to 127 deadlocks.
+     - serious
+     - Write bubble. A tile with a finished fold asks for it and
+       ``stream_ready`` drops for one cycle. Columns accepted before the bubble
+       read the old fold, columns after it the new one.
+     - load_stream
+   * - R2
+     - Power-up, or ``rst_n`` pulsed while idle. None of the tile gate's open
+       conditions holds, so the synchronous resets and the 256-cycle clear get
+       no edge. ``stream_ready`` never rises, or the first column reads random
+       metadata.
+     - serious
+     - Reset capture and clear counter are ungated. The tile gate is open
+       during reset and the clear, and the spine's valid gates during reset.
+     - core_reset, four-state reset simulation
+   * - R3
+     - Columns A (empty bitmap), B (3 nonzeros) and C (2). A takes an index
+       slot but no segment end, so B's sum leaves labelled A and C's labelled
+       B. At 90% sparsity about 18% of 16-row slices are empty.
+     - serious
+     - An empty column takes no segment, gives no sum and does not count
+       towards the four.
+     - packing
+   * - R4
+     - A partial fold leaves lanes 5 to 15 with stale weights. Stale weights of
+       2^10 shift a column of 2^-10 weights out to zero, and unknown weights
+       make every sum unknown in four-state simulation. One infinity does the
+       same to every other segment.
+     - serious
+     - Lanes of a new fold start at zero. ``Emax`` counts only lanes inside a
+       segment with a live product. Specials travel as flags, and a masked
+       slot reads zero.
+     - formats, packing, netlist runs from random starts in sign-off
+   * - R5
+     - The kit's SRAM model ORs a write into the old word. The clear keeps
+       unknown words, and a reloaded fold holds the OR of old and new weights.
+     - minor
+     - Each macro has our own overwriting model, named as its model at both
+       levels.
+     - load_stream (reload with different weights)
+   * - R6
+     - Back-to-back records to one tile at full stream rate. Staging and
+       assembly fill while three or four beats are still on their way behind
+       the registered ready, and a beat arrives with no room.
+     - serious
+     - An input queue that takes every beat in flight (five), asserted never
+       to overflow, and ``wake`` for loads two edges ahead of capture.
+     - load_stream
+   * - R7
+     - A ring write to a core-side register of an idle tile. The request
+       synchronizer sits behind the closed gate, so the write never completes,
+       not even for the bit that would hold the gate open.
+     - serious
+     - The clock side of the ring request synchronizer is ungated and opens
+       the gate.
+     - ring
+   * - R8
+     - A ring write in the first ring cycle after ``ring_rst_n`` ends. The
+       quad node forwards it while SW is still in reset, so SW misses the
+       header and parses the data beat as one. During a core reset a
+       core-side write finds its crossing busy and is lost or overwrites held
+       data.
+     - serious
+     - Every ring node leaves reset on the same edge. The specification states
+       the first ring cycle taken and the least spacing between writes to one
+       node. A core-side write while the crossing is busy or the core is in
+       reset is dropped and flagged in STATUS.
+     - ring_reset, core_reset
+   * - R9
+     - The sender holds a value beat through a core reset while ``load_ready``
+       is low. After the clear it is taken as a header and builds a bogus
+       fold.
+     - serious
+     - ``load_first`` marks the header, and after a core reset the loader
+       drops beats until the next header.
+     - core_reset
+   * - R10
+     - The ungated tile registers hang ahead of the root gate, at about 170 ps
+       against about 350 ps for every other register. That breaks the 100 ps
+       skew limit and the tile's port-register arrival check.
+     - serious
+     - The ungated registers have their own branch, balanced to the common
+       arrival. Only the gate's clock pin sits at the root, and the enable
+       path keeps about 580 ps of slack.
+     - flat skew script, insertion report, the tile's sign-off clock check
+   * - R11a
+     - At ``LANES`` = 12 a column can split into three parts.
+     - minor
+     - Every part carries its column index.
+     - packing
+   * - R11b
+     - One exponent serves a fold, so a column's sum can depend on the columns
+       packed with it.
+     - minor
+     - None in the design. The specification says so, and the bench compares
+       bit for bit with the model.
+     - formats
+   * - R11c
+     - Result ordering and empty folds were unstated. ``result_valid`` must
+       rise for every accepted column, and a record that ends on a full fold
+       must not write an empty one.
+     - minor
+     - Both stated in the specification and checked by assertions in the
+       bench.
+     - workload, packing
+   * - R11d
+     - A quad height of 290 um left a 16 um channel between tiles, over the
+       10 um limit.
+     - minor
+     - The quad is 282 um high with an 8 um channel.
+     - floorplan check in CI
+   * - R11e
+     - Timing closure: a four-level tree of exponent compares misses the
+       period, as do a separate +1 for each negation, forming INT8 magnitudes
+       in the multiply stage, and an 8x8 multiply of about 820 ps in one
+       stage.
+     - minor
+     - Compare all pairs beside the multiply, enter each +1 into the tree as a
+       carry, form INT8 magnitudes in the crossbar stage. The multiply now
+       takes two stages (14 edges in all).
+     - placed timing at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A load runs while the stream has ordinary gaps. A tile sees an empty
+       slot in both cases and cannot tell its granted bubble from a gap, so
+       it writes in a slot that was not granted or waits for a bubble that has
+       passed.
+     - serious
+     - ``col_bubble`` marks a granted bubble for each tile that it serves, and
+       a tile writes its staged fold only in a marked slot.
+     - load_stream
+   * - S2
+     - An isolated column after idle. The registered tile gate passes the edge
+       on which T1 captures, but closes for the next one before ``busy``
+       covers the work, so the column moves on one edge late in gated tiles
+       and on time in tiles held open by a load. Its sums then leave in two
+       results.
+     - serious
+     - ``wake_held`` keeps the gate open one more edge. The quad asserts that
+       all four ``sum_valid`` agree.
+     - isolated
+   * - S3
+     - A record whose columns are all empty wrote no fold, so the fold that it
+       names kept its old weights.
+     - serious
+     - Every record writes at least one fold.
+     - packing
+   * - S4
+     - ``ld_pending`` as a level. The spine cannot tell one waiting fold from
+       two in a row, so a write loses its bubble or the stream stalls several
+       times for one fold.
+     - serious
+     - ``ld_pending`` is a one-cycle pulse for each staged fold. The spine
+       counts the requests of each tile and grants each with one bubble.
+     - load_stream
+   * - S5
+     - The sender cannot tell when loaded weights take effect, so it cannot
+       know which columns read them.
+     - serious
+     - The ``load_busy`` output. A column accepted while it is low reads every
+       record whose last beat came before.
+     - load_stream
+   * - S6
+     - The port budgets named no reference point and left out the clock
+       insertion delay. At about 350 ps it takes most of the 423 to 563 ps
+       that the budgets leave inside the quad, and neither the levels nor the
+       chip could tell what they had to meet.
+     - serious
+     - Budgets count from the mean clock arrival at the port registers, at
+       both levels. The integration notes state the latency that the chip
+       must balance.
+     - placed timing at SS, insertion report
