@@ -117,8 +117,8 @@ module tile_fetch #(
 
   // CHECKS
 
-  bubble_has_fold: assert property (@(posedge clk) disable iff (rst) bubble |-> staged);
-  bubble_is_empty: assert property (@(posedge clk) disable iff (rst) !(bubble && column_valid));
-  column_after_clear: assert property (@(posedge clk) disable iff (rst) column_valid |-> !clearing);
+  bubble_has_fold: assert property (@(posedge clk) disable iff (rst !== 1'b0) bubble |-> staged);
+  bubble_is_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bubble && column_valid));
+  column_after_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0) column_valid |-> !clearing);
 
 endmodule

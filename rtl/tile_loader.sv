@@ -296,7 +296,11 @@ module tile_loader #(
     end
     if (end_here) begin
       merged_ends[end_lane] = 1'b1;
-      merged_indices[8*fold_segments[1:0] +: 8] = column_index;
+      for (int k = 0; k < 4; k++) begin
+        if (fold_segments[1:0] == 2'(k)) begin
+          merged_indices[8*k +: 8] = column_index;
+        end
+      end
       merged_segments = fold_segments + 3'd1;
     end
   end
@@ -470,7 +474,7 @@ module tile_loader #(
 
   // CHECKS
 
-  queue_has_room: assert property (@(posedge clk) disable iff (rst) push |-> count < COUNT_BITS'(QUEUE) || pop);
-  staging_is_free: assert property (@(posedge clk) disable iff (rst) stage |-> !staged);
+  queue_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count < COUNT_BITS'(QUEUE) || pop);
+  staging_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) stage |-> !staged);
 
 endmodule
