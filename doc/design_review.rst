@@ -1,12 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in it and who had only the requirements and the plan. They worked
-concrete cases through it, recomputed its budgets and reported only faults
-that they could show with a failing case. The plan was fixed and then reviewed
-a second time. Every finding was fixed in the plan, and the specification
-carries the fixes.
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone, and each finding below comes with a failing
+case. A second review of the plan gave S1 to S6. Every finding was fixed, and
+the specification carries the fixes.
 
 The last column names the bench run or the check that covers the case. Bench
 runs are named as in the test plan.

@@ -93,13 +93,8 @@ reason = "outside pins, each synchronized once in the spine and sent on as a syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_node.request", "u_ring_node.u_node.acknowledge", "u_load_steer.tiles_ready"]
+from = ["u_ring_node.u_node.request", "u_ring_node.u_node.acknowledge", "u_ring_node.core_held"]
 reason = "ring write request, core acknowledge and the quad node's core reset state, each a level held until the far side answers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.rst_south"]
-reason = "the spine's core reset, which the quad node's ring side sees through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
