@@ -66,6 +66,10 @@ set_output_delay {*}$ring -min 0 $scan_ring_out
 # RESETS
 # Both resets are asynchronous at the pins and enter only their reset synchronizers, which settle them within two
 # cycles of their own clock. One core cycle bounds the path from the pin instead of a budget, and hold is not checked.
+# Each reset gets the clock of its synchronizer at zero delay, so that the first stage is a timed endpoint; the
+# maximum delay below then sets the bound.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
