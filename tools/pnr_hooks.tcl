@@ -10,3 +10,18 @@ proc hook_constraint_faults {log} {
   }
   return $faults
 }
+
+# ROUTED REPAIR
+# laypnr repairs on extracted wires, routes its edits and extracts again in
+# one command, and undoes a round that loses.
+proc hook_routed_repair {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# CLOCK TRUNK
+# laypnr keeps chosen nets on a layer and matches their lengths.
+proc hook_trunk_routing {nets layer matched} {
+  set_net_routing -layers $layer $nets
+  set_net_routing -match_length 2 $matched
+}

@@ -15,8 +15,10 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # Register words of at least this many bits that share an enable get a clock
 # gate in place of their enable multiplexers; zero leaves all multiplexers.
+# Gating is asked for outright, not by cost (-auto), because only then does
+# the run keep the hints that let the equivalence check pair the gates.
 if {$::env(SYNTH_GATE_BITS) > 0} {
-  set_clock_gating -auto -min_bits $::env(SYNTH_GATE_BITS) -cells $::env(SYNTH_GATE_CELL)
+  set_clock_gating -min_bits $::env(SYNTH_GATE_BITS) -cells $::env(SYNTH_GATE_CELL)
 }
 
 # SOURCES

@@ -4,7 +4,7 @@ PNR := laypnr
 EQUIV := eqcheck
 
 SYNTH_EFFORT ?= medium
-SYNTH_GATE_BITS ?= 0
+SYNTH_GATE_BITS ?= 32
 SYNTH_GATE_CELL := ICGx1_ASAP7_75t_R
 PNR_HOOKS := tools/pnr_hooks.tcl
 EQUIV_WALL ?= 600
@@ -49,7 +49,8 @@ endef
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs one level down.
+# runs in the real build folder with its inputs one level down. Keys that the
+# synthesis hints ask for (clock_gates with inferred gates) join the job.
 # $(call equivalence,top,folder,reference folder,netlist,hints,libraries,ports to leave out)
 define equivalence
 	@echo "$(1): equivalence of $(4)"
@@ -64,6 +65,8 @@ define equivalence
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(6),'$(lib)'))]"; \
 	  sed -e "s/@WALL@/$(EQUIV_WALL)/" -e "s/@THREADS@/$(THREADS)/" tools/eqcheck.yaml; \
+	  sed -n 's/^# the job needs //p' $(5)/hints.lec | tr ',' '\n' | sed 's/^ *//' | while read -r key; do \
+	    grep -q "^$${key%%:*}:" tools/eqcheck.yaml || echo "$$key"; done; \
 	} > $(2)/job.yaml
 	@cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -3 eqcheck.out; exit $$status
