@@ -1,0 +1,272 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPER_DIR ?= /opt/signoff
+THREADS ?= 8
+BUILD ?= build
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all tile quad ci ci-tile clean
+all: tile quad
+
+include tools/tools.mk
+
+# KIT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+THRESHOLDS := R L SL
+corner_libs = $(foreach vt,$(THRESHOLDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+CELL_LIBS := $(call corner_libs,SS)
+FAST_CELL_LIBS := $(call corner_libs,FF)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(THRESHOLDS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
+SRAMS := fakeram_256x64 fakeram_256x128
+
+# Weak cells are barred to ease routing, as in the kit's own flow, and so are
+# flops without a scan twin and latches. Scan flops stay out of synthesis
+# only, since the floorplan swaps them in.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
+
+# INPUT STAMPS
+# A stage runs again only when the content of its inputs changes, not their
+# dates: each stamp holds the sums of the inputs and the settings, and is
+# rewritten only when these differ.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+FORCE:
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF, with the platform's
+# layer map; SRAMs have no layout in the kit and stay empty.
+CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	@echo "$(1): GDS"
+	@STREAM_TOP=$(1) STREAM_DEF=$(2) STREAM_GDS=$(3) STREAM_LEFS="$(4)" STREAM_CELLS="$(5)" \
+	  STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_EMPTY='^fakeram_' \
+	  klayout -b -r flow/stream.py > $(dir $(3))logs/stream.log 2>&1 \
+	  || { tail -20 $(dir $(3))logs/stream.log; rm -f $(3); exit 1; }
+	@tail -1 $(dir $(3))logs/stream.log
+endef
+
+# PICTURES
+# OpenROAD's viewer draws a stage from its DEF.
+define picture
+	@echo "picture of $(1)"
+	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(3)" PICTURE_DEF=$(1) PICTURE=$(basename $(2)) PICTURE_PIXELS=$(4) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(basename $(2)).log 2>&1 \
+	  || { tail -20 $(basename $(2)).log; exit 1; }
+endef
+
+# TILE
+TILE := $(BUILD)/dpe_tile
+TILE_RTL := rtl/dpe_tile.sv $(wildcard rtl/tile_*.sv) rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+  rtl/sram_256x64.sv rtl/sram_256x128.sv
+TILE_SDC := constraints/dpe_tile.func.sdc
+TILE_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_tile/setup.tcl $(PNR_HOOKS) $(TILE_SDC)
+TILE_ENV := LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIBS) $(SRAM_LIBS)" SDC_FILE=$(TILE_SDC)
+TILE_CORNERS := $(TILE_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
+SCAN_OUTPUTS := scan_out
+
+$(eval $(call stamp,tile-synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
+$(TILE)/1_synth.v: $(STAMPS)/tile-synth
+	$(call synthesize,dpe_tile,$(TILE)/synth,$(TILE_RTL),,$(TILE_SDC),$(CELL_LIBS) $(SRAM_LIBS))
+	$(call reference,dpe_tile,$(TILE)/synth,$(TILE_RTL),,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+	@cp $(TILE)/synth/dpe_tile.v $@
+
+$(eval $(call stamp,tile-floorplan,$(TILE)/1_synth.v $(TILE_FLOW) flow/floorplan.tcl flow/scan.tcl \
+  flow/pins.tcl flow/dpe_tile/floorplan.tcl,$(DONT_USE_CELLS)))
+$(TILE)/2_floorplan.odb: $(STAMPS)/tile-floorplan
+	$(call pnr,dpe_tile,flow/floorplan.tcl,2_floorplan,$(TILE_ENV) NETLIST=$(TILE)/1_synth.v)
+
+$(eval $(call stamp,tile-stitch,$(TILE)/2_floorplan.odb $(TILE_FLOW) flow/stitch.tcl flow/scan.tcl,$(DONT_USE_CELLS)))
+$(TILE)/3_1_stitch.odb: $(STAMPS)/tile-stitch
+	$(call pnr,dpe_tile,flow/stitch.tcl,3_1_stitch,$(TILE_ENV))
+
+$(eval $(call stamp,tile-global,$(TILE)/3_1_stitch.odb $(TILE_FLOW) flow/global_place.tcl,$(DONT_USE_CELLS)))
+$(TILE)/3_2_global.odb: $(STAMPS)/tile-global
+	$(call pnr,dpe_tile,flow/global_place.tcl,3_2_global,$(TILE_ENV))
+
+$(eval $(call stamp,tile-place,$(TILE)/3_2_global.odb $(TILE_FLOW) flow/place.tcl,$(DONT_USE_CELLS)))
+$(TILE)/3_3_place.odb: $(STAMPS)/tile-place
+	$(call pnr,dpe_tile,flow/place.tcl,3_3_place,$(TILE_ENV))
+
+# From the clock tree on, hold is repaired at the fast corner as well.
+$(eval $(call stamp,tile-cts,$(TILE)/3_3_place.odb $(TILE_FLOW) flow/cts.tcl flow/dpe_tile/clock.tcl,$(DONT_USE_CELLS)))
+$(TILE)/4_cts.odb: $(STAMPS)/tile-cts
+	$(call pnr,dpe_tile,flow/cts.tcl,4_cts,$(TILE_CORNERS))
+
+$(eval $(call stamp,tile-grt,$(TILE)/4_cts.odb $(TILE_FLOW) flow/global_route.tcl,$(DONT_USE_CELLS)))
+$(TILE)/5_1_grt.odb: $(STAMPS)/tile-grt
+	$(call pnr,dpe_tile,flow/global_route.tcl,5_1_grt,$(TILE_CORNERS))
+
+$(eval $(call stamp,tile-route,$(TILE)/5_1_grt.odb $(TILE_FLOW) flow/detail_route.tcl,$(DONT_USE_CELLS)))
+$(TILE)/5_2_route.odb: $(STAMPS)/tile-route
+	$(call pnr,dpe_tile,flow/detail_route.tcl,5_2_route,$(TILE_CORNERS))
+
+$(eval $(call stamp,tile-final,$(TILE)/5_2_route.odb $(TILE_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
+$(TILE)/6_final.odb: $(STAMPS)/tile-final
+	$(call pnr,dpe_tile,flow/finish.tcl,6_final,$(TILE_CORNERS))
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb flow/stream.py
+	$(call stream,dpe_tile,$(TILE)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),$(CELL_GDS))
+
+# ABSTRACTS
+# The quad sees the routed tile through its outline and pins and one timing
+# view for each corner. Each view is written in a session of its own, from
+# the functional constraints less their set_driving_cell lines, since the
+# model would add a clock driver's delay to every arc. The SRAMs have one
+# view for all corners.
+$(eval $(call stamp,tile-lef,$(TILE)/6_final.odb flow/common.tcl flow/abstract.tcl flow/dpe_tile/setup.tcl))
+$(TILE)/dpe_tile.lef: $(STAMPS)/tile-lef
+	$(call pnr,dpe_tile,flow/abstract.tcl,abstract,LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" ABSTRACT_STAGE=6_final)
+
+$(TILE)/views/dpe_tile.view.sdc: $(TILE_SDC)
+	@mkdir -p $(dir $@)
+	@sed '/set_driving_cell/d' $< > $@
+
+define tile_view
+$(eval $(call stamp,tile-view-$(1),$(TILE)/6_final.odb $(TILE)/views/dpe_tile.view.sdc $(TILE_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
+$(TILE)/dpe_tile_$(1).lib: $(STAMPS)/tile-view-$(1)
+	$$(call pnr,dpe_tile,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
+	  LIB_FILES="$(call corner_libs,$(2)) $(SRAM_LIBS)" SDC_FILE=$(TILE)/views/dpe_tile.view.sdc TILE_VIEWS=1 \
+	  VIEW_STAGE=6_final VIEW_CORNER=$(1))
+endef
+$(eval $(call tile_view,ss,SS))
+$(eval $(call tile_view,tt,TT))
+$(eval $(call tile_view,ff,FF))
+
+$(eval $(call stamp,tile-eqcheck,$(TILE)/3_2_global.odb $(TILE)/1_synth.v tools/eqcheck.yaml tools/strip_ports.py))
+$(TILE)/eqcheck/report.json: $(STAMPS)/tile-eqcheck
+	$(call equivalence,dpe_tile,$(TILE)/eqcheck,$(TILE)/synth,$(TILE)/3_2_global.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+
+# The routed netlist is proved the same way, outside CI.
+$(eval $(call stamp,tile-eqcheck-final,$(TILE)/6_final.odb $(TILE)/1_synth.v tools/eqcheck.yaml tools/strip_ports.py))
+$(TILE)/eqcheck_final/report.json: $(STAMPS)/tile-eqcheck-final
+	$(call equivalence,dpe_tile,$(TILE)/eqcheck_final,$(TILE)/synth,$(TILE)/6_final.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+
+$(TILE)/reports/3_3_place.png: $(TILE)/3_3_place.odb
+	$(call picture,$(TILE)/3_3_place.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
+
+$(TILE)/reports/6_final.png: $(TILE)/6_final.odb
+	$(call picture,$(TILE)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
+
+.PHONY: tile-synth tile-floorplan tile-stitch tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-eqcheck tile-eqcheck-final tile-picture
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-stitch: $(TILE)/3_1_stitch.odb
+tile-global: $(TILE)/3_2_global.odb
+tile-place: $(TILE)/3_3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+tile-abstract: $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib
+tile-eqcheck: $(TILE)/eqcheck/report.json
+tile-eqcheck-final: $(TILE)/eqcheck_final/report.json
+tile-picture: $(TILE)/reports/3_3_place.png $(TILE)/reports/6_final.png
+tile: tile-gds tile-abstract tile-picture
+
+# QUAD
+# The tiles are hardened blocks, read as their abstract and timing view.
+QUAD := $(BUILD)/dpe_quad
+QUAD_RTL := $(filter-out rtl/dpe_tile.sv,$(wildcard rtl/*.sv))
+QUAD_SDC := constraints/dpe_quad.func.sdc
+QUAD_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_quad/setup.tcl $(PNR_HOOKS) $(QUAD_SDC)
+QUAD_ENV := LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" LIB_FILES="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" SDC_FILE=$(QUAD_SDC)
+QUAD_CORNERS := $(QUAD_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
+
+$(eval $(call stamp,quad-synth,$(QUAD_RTL) $(QUAD_SDC) $(TILE)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
+$(QUAD)/1_synth.v: $(STAMPS)/quad-synth
+	$(call synthesize,dpe_quad,$(QUAD)/synth,$(QUAD_RTL),,$(QUAD_SDC),$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib)
+	@cp $(QUAD)/synth/dpe_quad.v $@
+
+$(eval $(call stamp,quad-floorplan,$(QUAD)/1_synth.v $(TILE)/dpe_tile.lef $(QUAD_FLOW) flow/floorplan.tcl \
+  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/2_floorplan.odb: $(STAMPS)/quad-floorplan
+	$(call pnr,dpe_quad,flow/floorplan.tcl,2_floorplan,$(QUAD_ENV) NETLIST=$(QUAD)/1_synth.v)
+
+$(eval $(call stamp,quad-stitch,$(QUAD)/2_floorplan.odb $(QUAD_FLOW) flow/stitch.tcl flow/scan.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/3_1_stitch.odb: $(STAMPS)/quad-stitch
+	$(call pnr,dpe_quad,flow/stitch.tcl,3_1_stitch,$(QUAD_ENV))
+
+$(eval $(call stamp,quad-global,$(QUAD)/3_1_stitch.odb $(QUAD_FLOW) flow/global_place.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/3_2_global.odb: $(STAMPS)/quad-global
+	$(call pnr,dpe_quad,flow/global_place.tcl,3_2_global,$(QUAD_ENV))
+
+$(eval $(call stamp,quad-place,$(QUAD)/3_2_global.odb $(QUAD_FLOW) flow/place.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/3_3_place.odb: $(STAMPS)/quad-place
+	$(call pnr,dpe_quad,flow/place.tcl,3_3_place,$(QUAD_ENV))
+
+$(eval $(call stamp,quad-cts,$(QUAD)/3_3_place.odb $(TILE)/dpe_tile_ff.lib $(QUAD_FLOW) flow/cts.tcl flow/dpe_quad/clock.tcl flow/dpe_quad/balance.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/4_cts.odb: $(STAMPS)/quad-cts
+	$(call pnr,dpe_quad,flow/cts.tcl,4_cts,$(QUAD_CORNERS))
+
+$(eval $(call stamp,quad-grt,$(QUAD)/4_cts.odb $(QUAD_FLOW) flow/global_route.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/5_1_grt.odb: $(STAMPS)/quad-grt
+	$(call pnr,dpe_quad,flow/global_route.tcl,5_1_grt,$(QUAD_CORNERS))
+
+$(eval $(call stamp,quad-route,$(QUAD)/5_1_grt.odb $(TILE)/dpe_tile_ff.lib $(QUAD_FLOW) flow/detail_route.tcl flow/dpe_quad/balance.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/5_2_route.odb: $(STAMPS)/quad-route
+	$(call pnr,dpe_quad,flow/detail_route.tcl,5_2_route,$(QUAD_CORNERS))
+
+$(eval $(call stamp,quad-final,$(QUAD)/5_2_route.odb $(QUAD_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/6_final.odb: $(STAMPS)/quad-final
+	$(call pnr,dpe_quad,flow/finish.tcl,6_final,$(QUAD_CORNERS))
+
+# The tiles' layouts go into the quad's GDS in place of their abstracts.
+$(QUAD)/6_final.gds: $(QUAD)/6_final.odb $(TILE)/6_final.gds flow/stream.py
+	$(call stream,dpe_quad,$(QUAD)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,$(CELL_GDS) $(TILE)/6_final.gds)
+
+$(QUAD)/reports/3_3_place.png: $(QUAD)/3_3_place.odb
+	$(call picture,$(QUAD)/3_3_place.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
+
+$(QUAD)/reports/6_final.png: $(QUAD)/6_final.odb
+	$(call picture,$(QUAD)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
+
+.PHONY: quad-synth quad-floorplan quad-stitch quad-global quad-place quad-cts quad-grt quad-route quad-final quad-gds quad-picture
+quad-synth: $(QUAD)/1_synth.v
+quad-floorplan: $(QUAD)/2_floorplan.odb
+quad-stitch: $(QUAD)/3_1_stitch.odb
+quad-global: $(QUAD)/3_2_global.odb
+quad-place: $(QUAD)/3_3_place.odb
+quad-cts: $(QUAD)/4_cts.odb
+quad-grt: $(QUAD)/5_1_grt.odb
+quad-route: $(QUAD)/5_2_route.odb
+quad-final: $(QUAD)/6_final.odb
+quad-gds: $(QUAD)/6_final.gds
+quad-picture: $(QUAD)/reports/3_3_place.png $(QUAD)/reports/6_final.png
+quad: quad-gds quad-picture
+
+# SIGN-OFF
+# Both levels to GDS with their abstracts, then the sign-off command on each,
+# the tile first, since the quad reads its run.
+.PHONY: layout signoff
+layout: tile quad
+signoff: layout
+	signoff run signoff/dpe_tile.toml
+	signoff run signoff/dpe_quad.toml
+
+# CONTINUOUS INTEGRATION
+# Synthesis through global placement of the tile, whose stages fail on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply, then the proof of that netlist against the RTL.
+ci-tile: tile-global tile-eqcheck
+ci:
+	bash .ci/checks
+
+clean:
+	rm -rf $(BUILD)/dpe_tile $(BUILD)/dpe_quad $(STAMPS)
+
+print-%:
+	@echo '$($*)'

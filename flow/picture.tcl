@@ -1,0 +1,27 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set width $::env(PICTURE_PIXELS)
+save_image -width $width $::env(PICTURE)_grid.png
+
+# Without a window the viewer keeps its default layers, so the supply wires
+# and pins are taken out of the design to show the cells.
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+save_image -width $width $::env(PICTURE).png
