@@ -8,6 +8,7 @@ SYNTH_GATE_BITS ?= 32
 SYNTH_GATE_CELL := ICGx1_ASAP7_75t_R
 PNR_HOOKS := tools/pnr_hooks.tcl
 EQUIV_WALL ?= 600
+EQUIV_JOB := tools/equivalence.yaml
 
 # SYNTHESIS
 # $(call synthesize,top,folder,sources,black boxes,constraints,libraries)
@@ -64,9 +65,9 @@ define equivalence
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(6),'$(lib)'))]"; \
-	  sed -e "s/@WALL@/$(EQUIV_WALL)/" -e "s/@THREADS@/$(THREADS)/" tools/eqcheck.yaml; \
+	  sed -e "s/@WALL@/$(EQUIV_WALL)/" -e "s/@THREADS@/$(THREADS)/" tools/equivalence.yaml; \
 	  sed -n 's/^# the job needs //p' $(5)/hints.lec | tr ',' '\n' | sed 's/^ *//' | while read -r key; do \
-	    grep -q "^$${key%%:*}:" tools/eqcheck.yaml || echo "$$key"; done; \
+	    grep -q "^$${key%%:*}:" tools/equivalence.yaml || echo "$$key"; done; \
 	} > $(2)/job.yaml
 	@cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -3 eqcheck.out; exit $$status
