@@ -145,14 +145,14 @@ $(eval $(call tile_view,ss,SS))
 $(eval $(call tile_view,tt,TT))
 $(eval $(call tile_view,ff,FF))
 
-$(eval $(call stamp,tile-eqcheck,$(TILE)/3_2_global.odb $(TILE)/1_synth.v tools/eqcheck.yaml tools/strip_ports.py))
-$(TILE)/eqcheck/report.json: $(STAMPS)/tile-eqcheck
-	$(call equivalence,dpe_tile,$(TILE)/eqcheck,$(TILE)/synth,$(TILE)/3_2_global.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+$(eval $(call stamp,tile-equivalence,$(TILE)/3_2_global.odb $(TILE)/1_synth.v $(EQUIV_JOB) tools/strip_ports.py))
+$(TILE)/equivalence/report.json: $(STAMPS)/tile-equivalence
+	$(call equivalence,dpe_tile,$(TILE)/equivalence,$(TILE)/synth,$(TILE)/3_2_global.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
 
 # The routed netlist is proved the same way, outside CI.
-$(eval $(call stamp,tile-eqcheck-final,$(TILE)/6_final.odb $(TILE)/1_synth.v tools/eqcheck.yaml tools/strip_ports.py))
-$(TILE)/eqcheck_final/report.json: $(STAMPS)/tile-eqcheck-final
-	$(call equivalence,dpe_tile,$(TILE)/eqcheck_final,$(TILE)/synth,$(TILE)/6_final.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+$(eval $(call stamp,tile-equivalence-final,$(TILE)/6_final.odb $(TILE)/1_synth.v $(EQUIV_JOB) tools/strip_ports.py))
+$(TILE)/equivalence_final/report.json: $(STAMPS)/tile-equivalence-final
+	$(call equivalence,dpe_tile,$(TILE)/equivalence_final,$(TILE)/synth,$(TILE)/6_final.v,$(TILE)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
 
 $(TILE)/reports/3_3_place.png: $(TILE)/3_3_place.odb
 	$(call picture,$(TILE)/3_3_place.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
@@ -160,7 +160,7 @@ $(TILE)/reports/3_3_place.png: $(TILE)/3_3_place.odb
 $(TILE)/reports/6_final.png: $(TILE)/6_final.odb
 	$(call picture,$(TILE)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
 
-.PHONY: tile-synth tile-floorplan tile-stitch tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-eqcheck tile-eqcheck-final tile-picture
+.PHONY: tile-synth tile-floorplan tile-stitch tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equivalence tile-equivalence-final tile-picture
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-stitch: $(TILE)/3_1_stitch.odb
@@ -172,8 +172,8 @@ tile-route: $(TILE)/5_2_route.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 tile-abstract: $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib
-tile-eqcheck: $(TILE)/eqcheck/report.json
-tile-eqcheck-final: $(TILE)/eqcheck_final/report.json
+tile-equivalence: $(TILE)/equivalence/report.json
+tile-equivalence-final: $(TILE)/equivalence_final/report.json
 tile-picture: $(TILE)/reports/3_3_place.png $(TILE)/reports/6_final.png
 tile: tile-gds tile-abstract tile-picture
 
@@ -261,7 +261,7 @@ signoff: layout
 # Synthesis through global placement of the tile, whose stages fail on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply, then the proof of that netlist against the RTL.
-ci-tile: tile-global tile-eqcheck
+ci-tile: tile-global tile-equivalence
 ci:
 	bash .ci/checks
 
