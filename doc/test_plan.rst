@@ -175,3 +175,17 @@ Not covered
   loader writes zero weights to every lane outside a segment. A fault in the
   adder tree's lane mask survives every run for that reason.
 * Scan. ``scan_en`` is held low.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check draws 50 mutants over the RTL. Two survive every
+run, and neither has been shown at a port by any sequence we could build:
+
+* ``~core_reset_seen`` stuck at 1 in the ring node's ``accept``. During a core
+  reset the request register is cleared with priority, so the mutant only
+  loads the held write data, which the next accepted write overwrites before
+  anything reads it.
+* ``lane_hit[5]`` stuck at 1 in one tile's loader. Lane 5 of an open fold takes
+  a stray weight while still unfilled, and either the real weight replaces it
+  or the lane stays outside every segment, where the adder tree masks it.

@@ -1,0 +1,192 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS unless marked,
+hold as SS / FF, area is standard-cell area without taps and fill. Runs up to
+qfinal-3 were made on the working tree that was committed as d59e27e; later
+rows name their commit. Records of the runs that changed the design or the
+flow are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-1
+     - tile
+     - placement, no clock gating
+     - +26.8
+     - 0
+     - not run
+     - 4 edges (trial route)
+     - not run
+     - 8,575 (synthesis)
+     - tile_trial.rst
+   * - gate32-a
+     - tile
+     - global placement, clock gates from 32 bits
+     - +25.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,229 (synthesis)
+     - tile_trial.rst
+   * - cts-1
+     - tile
+     - clock tree, SRAMs on one leaf net
+     - +21.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 2,894 hold buffers
+     - tile_route.rst
+   * - cts-4
+     - tile
+     - clock tree, one buffer for each SRAM
+     - +15.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 881 hold buffers
+     - tile_route.rst
+   * - grt-1
+     - tile
+     - global route, failed
+     - +10.5
+     - 0
+     - +9.1
+     - 1
+     - not run
+     - 8,917
+     - tile_route.rst
+   * - grt-2
+     - tile
+     - global route, routability-driven placement
+     - +8.3
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 8,889
+     - tile_route.rst
+   * - route-1
+     - tile
+     - detailed route, failed, SRAMs abutted
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3 (M4 spacing)
+     - not run
+     - tile_route.rst
+   * - route-2
+     - tile
+     - detailed route, failed, 45 nm gap
+     - not run
+     - not run
+     - not run
+     - 0
+     - 417 pins off track
+     - not run
+     - tile_route.rst
+   * - route-3
+     - tile
+     - detailed route, failed, 48 nm gap
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3 (obstruction spacing)
+     - not run
+     - tile_route.rst
+   * - final-1
+     - tile
+     - final, no repair on extracted wires
+     - +73.1
+     - 0
+     - -26.0 / -15.1
+     - 0
+     - 0
+     - not read
+     - tile_route.rst
+   * - final-4
+     - tile
+     - final, GDS, views, port buffers
+     - +37.6
+     - 0
+     - +24.6 / +12.9
+     - 0
+     - 0
+     - 4,691
+     - tile_route.rst
+   * - qgrt-1
+     - quad
+     - global route, failed, north bar 45 rows
+     - +21.9
+     - 0
+     - +4.2
+     - 6
+     - not run
+     - not read
+     - quad_route.rst
+   * - qgrt-5
+     - quad
+     - global route, M4 and M6 adjustment 0.15
+     - +21.5
+     - 0
+     - +8.5
+     - 0
+     - not run
+     - not read
+     - quad_route.rst
+   * - qroute-1
+     - quad
+     - detailed route, failed, tiles placed exactly
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1,721 pins off track
+     - not run
+     - quad_route.rst
+   * - qgrt-7
+     - quad
+     - global route, failed, spine 38 um
+     - +3.3
+     - 0
+     - not run
+     - 5
+     - not run
+     - not read
+     - quad_route.rst
+   * - qfinal-1
+     - quad
+     - final, GDS, north bar 55 rows
+     - +59.9
+     - 0
+     - +34.9 / +13.7
+     - 0
+     - 0
+     - 3,071
+     - quad_route.rst
+   * - qfinal-3
+     - quad
+     - final, GDS, hold margin 5 ps, port buffers
+     - +61.1
+     - 0
+     - +24.6 / +8.7
+     - 0
+     - 0
+     - 2,979
+     - quad_route.rst
