@@ -121,8 +121,8 @@ Placement, bumps and power grid
   spacing it needs between quads. The width follows the tile's synthesized
   area and is about 277 um with the present estimate.
 * Bumps, in um from the quad's lower left corner, for i and j from 0 to 5:
-  VDD at (26.4 + 43.2i, 26.4 + 43.2j) and VSS at (50.0 + 43.2i,
-  50.0 + 43.2j), 16 um pads, 36 bumps a rail, each on a crossing of its own
+  VDD at (28.2 + 43.2i, 28.2 + 43.2j) and VSS at (47.2 + 43.2i,
+  47.2 + 43.2j), 16 um pads, 36 bumps a rail, each on a crossing of its own
   rail's M8 and M9 straps. The chip's bump grid must put a bump of the right
   rail on each of these points. On a quad pitch that is a multiple of 43.2 um
   in both directions, one bump grid serves every quad.

@@ -791,16 +791,15 @@ the typical 0.70 V at which the drop is read).
 * The spine and bars use the same lower grid. M7 strap pairs (0.544 um, every
   10.8 um) cross the tiles and the spine and meet the tiles' M6 pins.
 * The quad's mesh has M8 straps (horizontal) and M9 straps (vertical), 1.6 um
-  wide, in pairs every 21.6 um. In each pair the VSS strap starts 0.4 um after
-  the VDD strap, so the strap centres lie at 4.8 + 21.6k um (VDD) and
-  6.8 + 21.6k um (VSS) from the quad's lower left corner, in both directions.
-* Bumps feed the mesh at 16 um pads on the Pad layer, with V9 vias onto the
-  M9 strap of their own rail under each pad. They stand on every second
-  crossing of their own rail's straps, 43.2 um apart, and the two rails are
-  offset by one pair and the 2 um between their straps: VDD at
-  (26.4 + 43.2i, 26.4 + 43.2j) um and VSS at (50.0 + 43.2i, 50.0 + 43.2j) um,
-  for i and j from 0 to 5. That is 36 bumps a rail, with 33 um between a VDD
-  and a VSS bump.
+  wide, in pairs every 21.6 um, 1.0 um apart within a pair. The strap centres
+  lie at 4.0 + 21.6k um (VSS) and 6.6 + 21.6k um (VDD) from the quad's lower
+  left corner, in both directions.
+* Bumps feed the mesh at 16 um pads on the M9 strap of their own rail. They
+  stand on every second crossing of their own rail's straps, 43.2 um apart,
+  VDD at (28.2 + 43.2i, 28.2 + 43.2j) um and VSS at (47.2 + 43.2i,
+  47.2 + 43.2j) um, for i and j from 0 to 5. That is 36 bumps a rail. The
+  sign-off configuration feeds each bump at five points along its strap under
+  the pad (``scripts/bump_sources.py`` writes the list).
 
 A first-order estimate of the mesh's share: at the estimated full-load power
 of about 170 mW (see the integration notes) each rail carries about 240 mA,
