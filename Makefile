@@ -69,7 +69,7 @@ endef
 
 # TILE
 TILE := $(BUILD)/dpe_tile
-TILE_RTL := rtl/dpe_tile.sv $(wildcard rtl/tile_*.sv) rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+TILE_RTL := rtl/dpe_tile.sv $(wildcard rtl/tile_*.sv) rtl/check_arm.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
   rtl/sram_256x64.sv rtl/sram_256x128.sv
 TILE_SDC := constraints/dpe_tile.func.sdc
 TILE_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_tile/setup.tcl $(PNR_HOOKS) $(TILE_SDC)

@@ -1,6 +1,7 @@
 {
   "top": "dpe_quad",
   "files": [
+    "rtl/check_arm.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -1,6 +1,7 @@
 {
   "top": "dpe_tile",
   "files": [
+    "rtl/check_arm.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",

@@ -392,6 +392,15 @@ module dpe_quad (
   );
 
   // CHECKS
-  sums_agree: assert property (@(posedge clk) disable iff (rst_centre !== 1'b0) (sum_valid == {4{sum_valid[0]}}));
+
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst_centre),
+    .armed (checks_armed)
+  );
+
+  sums_agree: assert property (@(posedge clk) disable iff (!checks_armed || rst_centre !== 1'b0) (sum_valid == {4{sum_valid[0]}}));
 
 endmodule

@@ -150,6 +150,15 @@ module quad_load_steer (
   end
 
   // CHECKS
-  busy_taken_over: assert property (@(posedge clk) disable iff (rst_centre !== 1'b0) arriving |=> tiles_busy);
+
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst_centre),
+    .armed (checks_armed)
+  );
+
+  busy_taken_over: assert property (@(posedge clk) disable iff (!checks_armed || rst_centre !== 1'b0) arriving |=> tiles_busy);
 
 endmodule

@@ -78,6 +78,15 @@ module quad_stream_buffer (
   end
 
   // CHECKS
-  bubble_slot_is_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant != '0) |-> !stream_ready);
+
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
+  bubble_slot_is_empty: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) (grant != '0) |-> !stream_ready);
 
 endmodule

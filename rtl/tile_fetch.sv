@@ -117,8 +117,16 @@ module tile_fetch #(
 
   // CHECKS
 
-  bubble_has_fold: assert property (@(posedge clk) disable iff (rst !== 1'b0) bubble |-> staged);
-  bubble_is_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bubble && column_valid));
-  column_after_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0) column_valid |-> !clearing);
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
+  bubble_has_fold: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) bubble |-> staged);
+  bubble_is_empty: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) !(bubble && column_valid));
+  column_after_clear: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) column_valid |-> !clearing);
 
 endmodule

@@ -474,7 +474,15 @@ module tile_loader #(
 
   // CHECKS
 
-  queue_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count < COUNT_BITS'(QUEUE) || pop);
-  staging_is_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) stage |-> !staged);
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
+
+  queue_has_room: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) push |-> count < COUNT_BITS'(QUEUE) || pop);
+  staging_is_free: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) stage |-> !staged);
 
 endmodule

@@ -1,6 +1,7 @@
 model/fakeram_256x64.sv
 model/fakeram_256x128.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/check_arm.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
