@@ -71,7 +71,9 @@ First review
        the registered ready, and a beat arrives with no room.
      - serious
      - An input queue that takes every beat in flight (five), asserted never
-       to overflow, and ``wake`` for loads two edges ahead of capture.
+       to overflow, and ``wake`` for loads two edges ahead of capture. As
+       built the queue holds eight beats (a head register and seven), and
+       ``ld_ready`` falls when it holds two beats or more.
      - load_stream
    * - R7
      - A ring write to a core-side register of an idle tile. The request
@@ -107,8 +109,11 @@ First review
        skew limit and the tile's port-register arrival check.
      - serious
      - The ungated registers have their own branch, balanced to the common
-       arrival. Only the gate's clock pin sits at the root, and the enable
-       path keeps about 580 ps of slack.
+       arrival. Only the gate's clock pin sits at the root. The plan put the
+       enable path's slack at about 580 ps. In the routed tile the ungated
+       branch arrives at 184 to 221 ps against 174 to 235 ps for the other
+       registers, and the enable path is not among the tile's five worst
+       ``clk`` endpoints (the fifth has 46.9 ps of slack).
      - flat skew script, insertion report, the tile's sign-off clock check
    * - R11a
      - At ``LANES`` = 12 a column can split into three parts.
@@ -134,7 +139,9 @@ First review
      - A quad height of 290 um left a 16 um channel between tiles, over the
        10 um limit.
      - minor
-     - The quad is 282 um high with an 8 um channel.
+     - The quad was planned 282 um high with an 8 um channel. As built it is
+       285.66 um high with a channel of 8.232 um, after the north bar grew
+       to 55 rows for routing.
      - floorplan check in CI
    * - R11e
      - Timing closure: a four-level tree of exponent compares misses the
@@ -190,7 +197,8 @@ Second review
        times for one fold.
      - serious
      - ``ld_pending`` is a one-cycle pulse for each staged fold. The spine
-       counts the requests of each tile and grants each with one bubble.
+       grants each pulse the next slot through a grant register, and a tile
+       never has two requests outstanding.
      - load_stream
    * - S5
      - The sender cannot tell when loaded weights take effect, so it cannot

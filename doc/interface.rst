@@ -166,7 +166,8 @@ Load port
 * Records follow the specification (load records and packing), which also
   says what a header does to a record still open. A beat with ``load_first``
   low that arrives outside a record, after a core reset or after a record's
-  ``load_last``, is dropped with no other effect.
+  ``load_last``, is taken and dropped in the spine. It wakes no tile and does
+  not raise ``load_busy``.
 * ``load_busy`` rises at the edge that accepts a header, so for a header
   accepted at edge a it is sampled high from edge a + 1. It stays high until
   every fold of every accepted record has been written, and it is low while
@@ -268,15 +269,16 @@ Core-side registers
 * A write to CONTROL or SCRATCH crosses to ``clk`` and is acknowledged back.
   While it crosses, STATUS bit 2 of that node reads 1.
 * Writes to core-side registers of one node whose headers enter ``ring_in`` at
-  least eight ``ring_clk`` cycles apart are all taken. A write that reaches a
-  node whose crossing is still busy is dropped and sets STATUS bit 0. Writes
-  to different nodes need no spacing.
+  least six ``ring_clk`` cycles apart are all taken. At five cycles the
+  second write finds the crossing still busy. A write that reaches a node
+  whose crossing is still busy is dropped and sets STATUS bit 0. Writes to
+  different nodes need no spacing.
 * A write that reaches a node while that node's STATUS bit 3 is set is
   dropped and sets STATUS bit 1.
-* A read returns the ring side's copy. A read whose header enters ``ring_in``
-  at least eight ``ring_clk`` cycles after the header of a write that was taken
-  returns the written value. A read closer to the write returns the old or
-  the new value.
+* A read returns the ring side's copy. A read whose data beat enters
+  ``ring_in`` at least four ``ring_clk`` cycles after the data beat of a write
+  that was taken returns the written value. A read closer to the write
+  returns the old or the new value.
 
 Ring against core traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,10 +308,11 @@ Core reset
   transfer is accepted while the logic behind its port is in reset.
 * A record in progress is dropped. Every fold then reads as never loaded, so
   every record must be sent again, each starting with its header.
-* At the first edge at which ``stream_ready`` and ``load_ready`` are high
-  again, a column or a beat is accepted as at any other edge. A column then
-  gives a result with a zero mask. A beat then is dropped unless it is a
-  header.
+* ``stream_ready`` and ``load_ready`` are high again from edge 262, counting
+  as edge 1 the first ``clk`` edge at which the synchronizer samples ``rst_n``
+  high, so the first column or beat is accepted at edge 263. At that edge a
+  column or a beat is accepted as at any other edge. A column then gives a
+  result with a zero mask. A beat then is dropped unless it is a header.
 * The ring goes on through the reset and the clear. ID and STATUS can be
   read, reads of CONTROL and SCRATCH return zero, STATUS bit 3 reads 1, and
   core-side writes are dropped with STATUS bit 1.
@@ -318,9 +321,11 @@ Core reset
   dropped with STATUS bit 1 set. It is never lost without the flag. A write
   made after a read of that node's STATUS has returned bit 3 clear is taken,
   if the spacing above is kept.
-* A core-side write whose crossing is in progress when a core reset begins
-  is withdrawn and lost, without a flag. After the reset the register and its
-  copy read zero.
+* A core-side write that its node accepts in the two to three ``ring_clk``
+  cycles before the node's ring side sees a core reset (STATUS bit 3) is
+  withdrawn and lost without a STATUS flag, and so is a write whose crossing
+  is still in progress when the reset begins. This is a known behaviour.
+  After the reset the register and its copy read zero.
 
 Ring reset
 ~~~~~~~~~~
@@ -433,28 +438,34 @@ Edges count from the edge at which the quad accepts the column or beat.
      - Rule
    * - ``wake``
      - Driven from the south bar at edge 0 for every accepted column (all
-       tiles) and every load beat (the tile that the record names, all four
-       for a header). The tile's ``gate_en`` register takes it at edge 1, and
-       the gate passes edge 2.
+       tiles) and every beat of a record (the tile that the record names, all
+       four for a header). A beat outside a record wakes no tile. The tile's
+       ``gate_en`` register takes it at edge 1, and the gate passes edge 2.
    * - ``col_*``, ``col_bubble``
      - Driven from the spine's centre at edge 1 and taken by T1 at edge 2. A
        granted bubble arrives as ``col_valid`` low with ``col_bubble`` high,
        only at the tiles that it serves.
    * - ``ld_*``
-     - A beat accepted at edge a leaves the south bar at a, is driven from
-       the centre at a + 1 and is in the tile's input register after a + 2.
-       Headers go to all four tiles, other beats to the named tile only.
+     - A beat accepted at edge a is taken into the south bar's capture
+       register at a, driven from the centre's steer register at a + 1 and
+       is in the tile's input register after a + 2. Headers go to all four
+       tiles, other beats of a record to the named tile only.
    * - ``ld_ready``
-     - Registered in the tile. The spine takes it into the centre one edge
-       later and drives ``load_ready`` from the south bar one edge after that.
+     - Registered in the tile, and high while the loader's head register and
+       input queue (eight beats in all, the head and seven behind it) hold
+       at most one beat. The spine takes it into the centre one edge later
+       and drives ``load_ready`` from the south bar one edge after that.
        After a tile lowers ``ld_ready`` at edge t, beats accepted up to edge
        t + 2 still arrive, so with the beat in its input register the tile's
        queue takes at most five more. The tile asserts that a beat never
        meets a full queue. ``load_ready`` is high only when all four tiles
        show ``ld_ready`` and ``col_ready`` and the core is out of reset.
    * - ``ld_pending``
-     - A one-cycle pulse for each fold staged. The spine counts the pulses of
-       each tile and grants each with one bubble.
+     - A one-cycle pulse for each fold staged, taken straight from the tile
+       pins into the south bar. The pulse lowers ``stream_ready`` for one
+       cycle and sets the tile's bit of the grant register, which marks the
+       next slot as that tile's bubble. A tile stages no second fold before
+       the first is written, so it never has two requests outstanding.
    * - ``ld_busy``, ``load_busy``
      - ``ld_busy`` is a registered level. ``load_busy`` is high while any
        tile's ``ld_busy`` is high or a beat is still in the spine.

@@ -199,8 +199,18 @@ empty bitmap has no value beats.
 A sender ends every record with ``load_last``. A beat with ``load_first``
 high always starts a new record: the spine shows every header to all four
 tiles, and a tile with a record in progress drops that record's open fold
-(folds it has already closed are still written). After a core reset the
-loader drops every beat until the next header.
+(folds it has already closed are still written). A beat with ``load_first``
+low that arrives outside a record (after a core reset and before the first
+header, or after a record's ``load_last``) is taken at the port and dropped in
+the south bar. It wakes no tile and does not raise ``load_busy``.
+
+Beats reach a tile one edge apart behind a registered ``ld_ready``, so the
+loader has an input queue of eight beats, a head register that the decoder
+reads and seven entries behind it. ``ld_ready`` stays high while the head
+register and the queue together hold at most one beat. When it falls, the
+queue still has room for the five beats that may be on their way, the one in
+the tile's input register included (interface specification, cycle rules
+between spine and tile).
 
 Packing
 ~~~~~~~
@@ -255,11 +265,14 @@ Write bubble
 ~~~~~~~~~~~~
 
 A tile assembles a fold while it streams. A finished fold moves to a staging
-register and the tile pulses ``ld_pending`` for one cycle. The spine counts
-outstanding requests for each tile and grants each with exactly one write
-bubble: a cycle in which ``stream_ready`` is low and in which the spine marks
-the empty slot with ``col_bubble`` for every tile that it serves. One bubble
-can serve several tiles. The tile writes the staged fold to all five SRAMs
+register and the tile pulses ``ld_pending`` for one cycle. The spine grants
+each pulse the very next slot as a write bubble. The pulse lowers
+``stream_ready`` for one cycle and enters a 4-bit grant register in the south
+bar (one bit a tile), which marks the empty slot with ``col_bubble`` for
+every tile whose bit is set. Pulses of several tiles in one cycle share one
+bubble. A tile cannot stage a second fold before the first is written, so it
+never has more than one request outstanding and the grant register needs no
+count. The tile writes the staged fold to all five SRAMs
 only when a marked slot reaches its read stage, never in an ordinary gap of
 the stream. The tile's loader stalls while its staging register is full.
 
@@ -349,11 +362,20 @@ spare.
 From pins to pins the path holds 15 registers: two in the spine's south half
 (operand buffer, broadcast), nine in the tile (T1 to T9) and four in the
 spine's north half (capture, two normalize stages, result register). Counted
-as edges after the one that accepts a column, that is 14. Four stages carry
-long wires across the floorplan below: the south bar to the centre (about 130
-um), the centre to a tile's pins and back (up to about 120 um each way) and
-the last normalize stage to the north bar (about 135 um). None of them holds
-more than a little logic besides its wire.
+as edges after the one that accepts a column, that is 14.
+
+The places in the table are the stages' names. The flow gives the spine's
+registers no region, and the placer puts them where their wires are shortest.
+In the routed quad the operand buffer, the load capture and the centre stage
+(broadcast and load steer registers) stand together in the south bar and the
+lowest 30 um of the spine. The sum capture, the normalizer and the result
+register are spread over the spine's north half, the channel and the north
+bar (from about y = 110 um to the north edge), with 386 of the 657 result
+flops in the north bar. The longest wires are therefore the column bus from
+the south end of the spine to the north tiles' column pins (about 220 um
+north and up to 35 um across) and the result bits that cross the north bar
+to their pins. None of these stages holds more than a little logic besides
+its wire.
 
 Clocks, gating and resets
 -------------------------
@@ -361,53 +383,101 @@ Clocks, gating and resets
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the south pin in the middle of the spine. A trunk, placed by
-our own script, runs north up the spine on M7 with double width and spacing.
-It taps the south bar, each tile's clock pin (the middle of its spine-facing
-edge), the spine's centre and the north bar. Below each tap the tree builder
-makes the local tree. Planned arrivals at SS, from the quad's ``clk`` pin:
+``clk`` enters at the south pin in the middle of the spine. Our own script
+places the trunk, which is a root buffer beside the pin, a buffer at the
+spine's centre and one buffer level with each pair of tile clock pins, all
+``BUFx24`` (SLVT). The trunk runs north up the spine on M7 with double width
+and spacing, and it feeds the four tile clock pins (the middle of each tile's
+spine-facing edge) and nothing else. The spine's registers hang on a tree of
+their own, which the tree builder makes below a second root buffer beside the
+pin. The tree builder also buffers the ``clk`` net ahead of both roots, with
+one buffer before the trunk's root and five before the spine's. A balance step then puts ``BUFx4`` delay buffers in front of the root of
+the earlier side until the latest register of the spine and the latest of
+the tiles are within 8 ps at SS. It takes the tiles' latest register as the
+arrival at the tile's clock pin plus the latest clock tree path in the
+tile's timing view. The step runs after the tree and again on the extracted
+wires, and in the routed quad it added one buffer each time, both in front
+of the spine's root.
+
+Inside the tile the root gate stands beside the clock pin in the middle of
+the east edge, and the tree builder makes the tree below it on M5 wire
+values with SLVT buffers. The SRAM clock pins are taken off the gated clock
+before the tree is built, and each SRAM then gets a buffer of its own
+(``BUFx12f``) beside its column, fed from the tree net that lands its clock
+pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
+on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
+registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
+
+Arrivals at SS follow, planned and as built. The built figures are the
+flow's clock reports on the routed layouts (earliest, mean and latest, with
+the 5% derates). The two flat lines come from a flat run of both routed
+netlists with each level's parasitics, made with a scratch script. The
+figures of record are those of the project's insertion report and flat skew
+script, which have not yet given their figures for this layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Plan
-   * - Tile clock pin, which is the root gate's clock pin
-     - about 150 ps (four repeated trunk stages of about 25 ps, and the tap)
-   * - Tile flops, through the root gate and the tile's tree
-     - about 350 ps (about 200 ps inside the tile)
-   * - Ungated tile registers, on their own branch
-     - balanced to the tile flops, about 350 ps
-   * - Spine and bar flops
-     - balanced to the tile flops, about 350 ps
-   * - SRAM clock pins, hung on the register tree
-     - about 25 ps ahead of their tile's flops
-   * - Limit for any flop or SRAM clock pin
-     - 590 ps
+     - Built
+   * - Tile clock pin (the root gate's clock pin), from the quad pin
+     - about 150 ps
+     - 115.5, 124.1, 132.7 ps
+   * - Tile registers behind the root gate, from the tile pin
+     - about 200 ps
+     - 174.0, 199.2, 234.8 ps
+   * - Ungated tile registers, on their own branch, from the tile pin
+     - balanced to the registers
+     - 184.2, 204.4, 221.4 ps
+   * - SRAM clock pins, from the tile pin
+     - about 25 ps ahead of the registers
+     - 149.0, 171.2, 196.7 ps (28 ps ahead at the mean)
+   * - Spine registers, from the quad pin
+     - balanced to the tile registers, about 350 ps
+     - 294 to 359 ps, means 321 to 332 ps by clock gate
+   * - Every ``clk`` sink of the quad, flat
+     - within 100 ps, each under 590 ps
+     - 261.3 to 362.9 ps, spread 101.6 ps
+   * - Tile and spine registers alone, flat
+     -
+     - about 288 to 363 ps, spread about 75 ps
 
-That leaves about 240 ps between the planned arrival and the 590 ps limit.
-Only the root gate's clock pin sits ahead of the window that holds every sink,
-because the gate must see the edge before it passes it on. The kit gives the
-SRAMs a typical timing view only, so the SRAM figures above are estimates.
+The latest sink arrives 227 ps inside the 590 ps limit. Only the root gate's
+clock pin sits ahead of the window that holds every sink, because the gate
+must see the edge before it passes it on. The kit gives the SRAMs a typical
+timing view only, so every SRAM figure is an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
-spine, must lie within 100 ps of each other. We share that window as follows:
+spine, must lie within 100 ps of each other. The plan shared that window as
+follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Budget
-   * - Flops within one tile's tree
+     - Plan
+     - Built, SS
+   * - Registers within one tile's tree
      - 25 ps
+     - 60.8 ps, earliest to latest with the derates
    * - Between the four tiles (trunk taps, mirrored copies)
      - 15 ps
-   * - Spine flops against tile flops
+     - 17.2 ps between the tiles' clock pins
+   * - Spine registers against tile registers
      - 20 ps
-   * - SRAM clock pins ahead of their tile's flops
+     - latest registers 7.4 ps apart after the balance
+   * - SRAM clock pins ahead of their tile's registers
      - 25 ps
+     - 28 ps at the mean
    * - Margin for corners and derates
      - 15 ps
+     - taken up by the derates above
+
+In the flat run the registers alone spread over about 75 ps. The SRAM clock
+pins, clocked early by design and timed with the early derate, take the
+spread of all sinks to 101.6 ps, 1.6 ps over the 100 ps limit. This stands
+as a miss until the flat skew script gives its figure.
 
 The SRAM offset is set for hold, because each ``fakeram`` input needs 50 ps of
 hold at every corner. Clocking the SRAM 25 ps early gives the T1 registers
@@ -417,18 +487,24 @@ port paths close to their own mean arrival (for ASAP7, 5% of the period or
 30 ps), which is another reason the ungated registers are balanced to the
 rest.
 
-The root gate's enable is launched by ``gate_en`` on the ungated branch (about
-350 ps) and must reach the gate before its next edge (938 + 150 ps). After
-28 ps of setup uncertainty and about 130 ps for clock-to-output, the wire and
-the gate's setup, about 580 ps of slack remain (estimate). The path is timed
-from the early clock at the gate, which is why we keep ``gate_en`` beside the
-clock pin.
+The root gate's enable is launched by ``gate_en`` on the ungated branch and
+must reach the gate before its next edge. The path is timed from the early
+clock at the gate, so we keep ``gate_en`` beside the gate (about 10 um away
+in the routed tile). There the gate's clock pin sees the edge about 20 ps
+after the tile's clock pin and ``gate_en`` is launched up to about 211 ps
+after it, which leaves the enable's single OR and its wire the rest of the
+period less 28 ps of uncertainty. The path is not among the five worst
+``clk`` endpoints of the routed tile, the fifth of which has 46.9 ps of
+slack.
 
-``ring_clk`` enters at the south edge beside ``clk`` and has its own small tree
-at both levels, with its trunk beside the ``clk`` trunk and each tile's
-``ring_clk`` pin beside its ``clk`` pin. The 590 ps limit does not apply to
-it, but we balance it the same way, so that the ring hops between nodes
-(about 40 um across the spine) hold with few buffers. Its paths have 10 ns.
+``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
+gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
+stands with the ring pins near the north end of its pin edge. The 590 ps
+limit does not apply to it. Its paths have 10 ns, and the hops between ring
+nodes (36 um across the spine to about 135 um from SE to NE) hold with few
+buffers. As built at SS the tile's ``ring_clk`` registers arrive 30.4 to
+39.5 ps after its pin, the tiles' ``ring_clk`` pins 109.5 to 136.6 ps after
+the quad's, and the spine's ring registers 140.8 to 164.7 ps after it.
 
 Tile clock gate
 ~~~~~~~~~~~~~~~
@@ -444,8 +520,9 @@ loader's queue, assembly and staging registers and the load input register,
 ``ring_request`` the ring crossing in progress, ``hold`` the CONTROL register's
 bit 0 and ``resetting`` the core reset and the metadata clear. The spine
 raises ``wake`` at edge 0 for every accepted column (all tiles) and for every
-load beat (the tile that the record names, and all four tiles for a header,
-since every tile sees every header). The gate then passes the edge on which
+beat of a record (the tile that the record names, and all four tiles for a
+header, since every tile sees every header). A beat outside a record wakes no
+tile. The gate then passes the edge on which
 T1 captures, and ``wake_held`` keeps it open until ``busy`` covers the work.
 All four tiles therefore see every edge from T1 on, and their ``sum_valid``
 outputs agree in every cycle.
@@ -466,18 +543,31 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is asynchronous and low active at the pin. It is synchronized once in
-the spine and sent, pipelined, to every node, so that all registers of the
-core domain leave reset on the same edge. Registers use synchronous resets.
-The synchronizer has two registers, and a capture register at each node
-(in each tile and in the south bar, centre and north bar of the spine) takes
-its output on the same edge. The core's registers therefore work normally
-from the fourth rising edge of ``clk`` after ``rst_n`` rises (the fifth when
-the rise falls inside the synchronizer's setup window). The synchronizer has
-no asynchronous path, so ``rst_n`` must stay low for at least eight ``clk``
-cycles with the clock running, for every node to see a synchronous reset
-edge. The gates are open during reset, so no node misses it. The ready
-outputs fall one edge ahead of the reset itself, so no transfer is taken
-into a reset.
+the spine by two registers and sent to a capture register at each node, one
+in each tile and three in the spine (for its south bar, centre and north bar
+stages). All of them take the synchronizer's output on the same edge, so all
+registers of the core domain leave reset together. Registers use synchronous
+resets.
+
+We count as edge 1 the first ``clk`` edge at which the synchronizer samples
+``rst_n`` high. The capture registers release the reset at edge 3, and the
+core's registers work normally from edge 4. The metadata clear ends at edge
+259, each tile raises ``col_ready`` at edge 260, the spine takes the four
+``col_ready`` at edge 261, and ``stream_ready`` and ``load_ready`` are high
+from edge 262. The first column or load beat is accepted at edge 263.
+
+The synchronizer has no asynchronous path, so ``rst_n`` must be low for at
+least two ``clk`` cycles with the clock running, which lets the synchronizer
+sample it low at two edges. The second edge is needed because ``gate_en`` is
+a register. A tile's root gate opens one edge after the tile's capture
+register takes the reset, so the gated registers of an idle tile, and of
+every tile at power-up, see the reset only from its second edge on. The
+spine's gates take the reset into their enables directly.
+
+``stream_ready`` and ``load_ready`` are driven from the synchronizer's output,
+one edge ahead of the capture registers, so they fall one edge before the
+first edge at which the nodes are in reset and no transfer is taken into a
+reset.
 
 A core reset alone:
 
@@ -488,25 +578,29 @@ A core reset alone:
   without a new load;
 * drops the load record in progress; the loader then waits for a header;
 * clears the core-side ring registers (CONTROL and SCRATCH of every node) and
-  the ring-side copies of them; ring traffic goes on, and a core-side write
-  during the reset and the clear is dropped and flagged in STATUS; a write
-  whose crossing is in progress is withdrawn and lost.
+  the ring-side copies of them. Ring traffic goes on, and a core-side write
+  that reaches its node while the node's ring side sees the core in reset or
+  clearing is dropped and flagged in STATUS.
 
-``stream_ready`` and ``load_ready`` rise together when all four tiles have
-finished their clear, about 260 cycles after ``rst_n`` rises.
+The ring side sees a core reset through a two-register synchronizer on
+``ring_clk``. A core-side write that a node accepts in the two to three ring
+cycles before its ring side sees the reset is withdrawn without a STATUS
+flag. This is a known behaviour of the design. The register reads zero after
+the reset in either case, but the writer is not told that the write was
+lost.
 
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` is asynchronous and low active at the pin, synchronized once in
-the spine on ``ring_clk`` and pipelined so that every ring node leaves reset on
-the same ``ring_clk`` edge. As for the core reset, that is two synchronizer
-registers and a capture register at each node, so the ring takes its first
-beat at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the
-fifth when the rise falls inside the setup window). Beats before that edge
-are dropped.
-``ring_rst_n`` must stay low for at least eight ``ring_clk`` cycles with the
-clock running.
+``ring_rst_n`` is asynchronous and low active at the pin. It is synchronized
+once in the spine on ``ring_clk`` by two registers and sent to a capture
+register at each ring node and at the exit register, so that every ring node
+leaves reset on the same ``ring_clk`` edge. We count as edge 1 the first
+``ring_clk`` edge at which the synchronizer samples ``ring_rst_n`` high. The
+capture registers release the reset at edge 3, and the first beat taken at
+``ring_in`` is the one sampled at edge 4. Beats sampled at edges 1 to 3 are
+lost. ``ring_rst_n`` must be low for at least two ``ring_clk`` cycles with
+the clock running.
 
 A ring reset alone drops the frames on the ring, clears STATUS and leaves the
 core domain, its traffic and its core-side ring registers as they are. The
@@ -576,66 +670,118 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. From the register widths of the pipeline stages we estimate about
-5,300 flops on ``clk`` in a tile (about 760 a chain) and about 3,500 in the
-spine (about 500 a chain), inside the 1,000 limit. The ``ring_clk`` chains hold
-only the ring nodes, some tens of flops. These counts are estimates until the
-scan netlist exists.
+placement. The stitched chains hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` chains
+     - ``ring_clk`` chain
+     - Left out of the chains
+   * - ``dpe_tile``
+     - 7 of 771 flops
+     - 45 flops
+     - 6 flops of the ring node's three synchronizers
+   * - ``dpe_quad`` (spine)
+     - 7 of 499 or 500 flops, 3,498 in all
+     - 55 flops
+     - 10 flops of the two reset synchronizers and the quad node's three
+       synchronizers
+
+That is 5,442 scan flops in a tile and 3,553 in the spine, and 166 clock
+gates in a tile and 8 in the spine, each with its test enable on
+``scan_en``.
+
+Cell counts
+-----------
+
+Synthesis asks for a clock gate outright on every register enable of 32 bits
+or more, which gives the tile 165 gates besides its root gate (run gate32-a
+in the run table). With the enables built as multiplexers the tile had
+32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
+and count neither tap nor fill cells. They come from the final layouts, the
+tile of run final-4 and the quad's latest final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized (gate32-a)
+     - Routed
+     - SLVT share, routed
+   * - ``dpe_tile``
+     - 25,858 cells, 5,448 registers, 166 clock gates
+     - 30,653 cells
+     - 5.2%
+   * - Spine (``dpe_quad`` without its tiles)
+     - 14,620 cells, 3,563 registers, 8 clock gates
+     - 23,556 cells
+     - 7.6%
+   * - Whole quad, four tiles and the spine
+     - 118,052 cells
+     - 146,168 cells
+     - 5.6%, against at most 35%
 
 Floorplan
 ---------
 
+The quad is 290.25 x 285.66 um as built. The figure is drawn to no scale.
+
 .. code-block:: text
 
-      north edge: result_*, ring_out_*, scan_out (706 pins, whole edge)
-    +------------------------------------------------------------+
-    | north bar, 12.15 um: result register, ring exit             |
-    +----------------------+-----------+-------------------------+
-    | u_tile_nw (R0)       |           |        u_tile_ne (MY)   |
-    | SRAMs  logic  pins > |   spine   | < pins  logic  SRAMs    |
-    +----------------------+  36 um    +-------------------------+  channel 8.1 um
-    | u_tile_sw (R0)       |           |        u_tile_se (MY)   |
-    | SRAMs  logic  pins > |           | < pins  logic  SRAMs    |
-    +----------------------+-----------+-------------------------+
-    | south bar, 9.99 um: operand buffer, load capture, ring entry |
-    +------------------------------------------------------------+
+      north edge: result_*, ring_out_*, scan_out (706 pins over 282 um)
+    +--------------------------------------------------------------+
+    | north bar, 14.72 um: result register, ring exit               |
+    +-----------------------+------------+-------------------------+
+    | u_tile_nw (R0)        |            |         u_tile_ne (MY)  |
+    | SRAMs  logic  pins >  |   spine    |  < pins  logic  SRAMs   |
+    +-----------------------+ 36.018 um  +-------------------------+  channel 8.232 um
+    | u_tile_sw (R0)        |            |         u_tile_se (MY)  |
+    | SRAMs  logic  pins >  |            |  < pins  logic  SRAMs   |
+    +-----------------------+------------+-------------------------+
+    | south bar, 9.984 um: operand buffer, load capture, ring entry |
+    +--------------------------------------------------------------+
       south edge: clk, rst_n, stream_*, load_*, ring_*, scan_in (389 pins)
 
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's height is set by its SRAM columns. The kit's LEF gives 16.72 x 42
-um for ``fakeram_256x64`` and 16.72 x 84 um for ``fakeram_256x128``. The outer
+The tile is 127.116 x 126.36 um, with its die and core the same. Its height
+is set by its SRAM columns. The kit's LEF gives 16.72 x 42 um for
+``fakeram_256x64`` and 16.72 x 84 um for ``fakeram_256x128``. The outer
 column holds the ``fakeram_256x128`` and value SRAM 3, the inner column value
-SRAMs 0 to 2, so each column is 126 um tall. The least number of 0.27 um rows
-that holds it is 467, and the tile is 126.09 um tall.
+SRAMs 0 to 2. Stacked SRAMs stand 96 nm apart (two M4 pitches), because
+abutted macros broke M4 spacing. The lowest SRAM pin lies 48 nm above the
+macro's edge, and M4 needs 72 nm to a wide shape. The inner column is then
+3 x 42 + 2 x 0.096 = 126.19 um tall, and the least number of 0.27 um rows
+that holds it is 468 (126.36 um).
 
 Its width follows from 53% utilization, counted as standard cells, tap cells
-and macros over the core (the tile's die and core coincide):
+and macros over the core. The floorplan script makes the sum from the
+synthesized netlist (run gate32-a in the run table) and rounds the width up
+to the 0.054 um site:
 
-* Macros: 4 x 702.24 + 1,404.48 = 4,213 um².
-* Standard cells, an estimate until synthesis: 26,000 cells. About 5,300 are
-  scan flops (``SDFHx1``, 0.3645 um²), 1,930 um². We take the other 20,700 at
-  0.09 um² on average (in the kit's LEF a NAND2 is 0.06 um², an AO22 0.13 and
-  a full adder 0.20), 1,860 um². Together about 3,800 um².
+* Macros: 4 x 702.24 + 1,404.48 = 4,213.4 um².
+* Standard cells: 25,858 cells as synthesized, 3,832.7 um², and 396.7 um²
+  more once the flops are swapped for scan flops.
 * Tap cells (0.029 um²): an end cap at each end of a row and a tap every
   50 um of row, since the taps of neighbouring rows stand 25 um apart and
-  alternate. Over 467 rows that is about 55 um².
-* Core at 53%: (4,213 + 3,800 + 55) / 0.53 = 15,220 um², so the width is
-  15,220 / 126.09 = 120.7 um, about 121 um. The plan's 122 um lies within the
-  error of this estimate.
+  alternate. Over 468 rows that is about 68.2 um² (47.9 um² as placed).
+* Core at 53%: (4,213.4 + 3,832.7 + 396.7 + 68.2) / 0.53 = 16,058 um², so
+  the width is 16,058 / 126.36 = 127.08 um, or 127.116 um on the site grid.
 
-At that width the macros take 27.7% of the core and the cells 25.3%. The
-floorplan script repeats this sum with the synthesized netlist's area and the
-area that scan adds, and rounds the width up to the 0.054 um site, so the
-figures here are replaced by the netlist's at the first floorplan. The
-floorplan check in CI reads the utilization from the placed tile.
+The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
+the plan). At the floorplan the tile is at 52.9% (macros 26.2% of the core,
+cells and taps 26.6%), which the floorplan check in CI reads from the placed
+tile. Repair, clock and hold buffers take the routed tile to 56%.
 
 In the tile's own frame the pins are on the east edge and the SRAMs on the
 west:
 
-* Both SRAM columns stand flush against the west edge, to avoid short rows
-  beside the macros that the tap cells cannot reach.
+* The outer column stands flush against the west edge and the inner one
+  beside it, to avoid short rows beside the macros that the tap cells cannot
+  reach.
 * The ``fakeram`` pins all lie on the left edge of its LEF, on M4. The macros
   are placed in MY so that their pins face the spine.
 * A 5.4 um channel between the columns holds the outer column's pin escapes.
@@ -643,11 +789,14 @@ west:
   of the outer column cross the inner one on M5 and M6, since the macros block
   M1 to M4.
 * The logic gets the width less 16.72 + 5.4 + 16.72 + 3 = 41.84 um, about
-  79 um, where the estimate places cells at 39% density. We keep it that low
-  for the crossbar, which gives each of 16 lanes a 16-to-1 mux of 16 bits and
-  is the densest wiring in the tile.
-* Lanes, crossbar and adder tree lie between the SRAMs and the pins, lanes in
-  order beside their value SRAM.
+  85 um, where the scan netlist fills 39% of the rows at the floorplan. We
+  keep it that low for the crossbar, which gives each of 16 lanes a 16-to-1
+  mux of 16 bits and is the densest wiring in the tile. At a placement density
+  of 0.6 the global route overflowed by a track beside the crossbar, and the
+  tile is placed at 0.55 (runs grt-1 and grt-2).
+* The placer has no regions in the tile. It puts the lanes, crossbar and
+  adder tree between the SRAMs and the pins, with the lanes in order from
+  south to north beside their value SRAMs.
 
 Tile pins
 ~~~~~~~~~
@@ -675,10 +824,12 @@ table in the interface specification:
      - 546
 
 The pins stand at an even pitch along the whole edge, 1 um in from each end,
-in the order of the groups and alternating between M4 and M6. That is 124.09
-um for 546 pins, 0.228 um apart, or 0.455 um between pins of one layer,
-which is more than nine M4 tracks and seven M6 tracks. A pin that would land
-on a supply strap of its layer moves to the other layer. The order follows
+in the order of the groups and alternating between M4 and M6. That is 124.36
+um for 546 pins, 0.228 um apart, or 0.456 um between pins of one layer,
+which is more than nine M4 tracks and seven M6 tracks. ``clk`` sits at
+63.08 um, among the column pins. A pin that would land on a supply strap of
+its layer moves to the other layer (42 pins as built), and pin placement
+snaps each pin onto its track by a few nanometres. The order follows
 the data flow from south to north. Because west tiles stand in R0 and east
 tiles in MY, north and south tiles share it. The supply pins are on M6.
 
@@ -686,21 +837,28 @@ Quad outline
 ~~~~~~~~~~~~
 
 From south to north, in rows of 0.27 um: a south bar of 37 rows (9.99 um),
-a tile of 467 (126.09 um), a channel of 30 (8.1 um), a tile of 467 and a
-north bar of 45 (12.15 um), 282.42 um in all. From west to east: a tile, the
-spine of 36 um (36.018 um on the site grid) and a tile, about 277 um with
-the estimated tile. The quad is then about 277 x 282 um (0.078 mm²).
+a tile of 468 (126.36 um), a channel of 30 (8.1 um), a tile of 468 and a
+north bar of 55 (14.85 um), 285.66 um in all. From west to east: a tile of
+127.116 um, the spine of 36 um (36.018 um on the site grid) and a tile,
+290.25 um in all. The quad is 290.25 x 285.66 um (0.083 mm²).
 
 * West tiles stand in R0 and east tiles in MY, so that every tile's pins face
   the spine. The tiles stand flush with the quad's west and east edges.
-* The channel between north and south tiles is 8.1 um, inside the 10 um limit
-  for channels between tiles. The spine is the quad's own logic region and is
-  sized by its wiring below.
+* Each tile is then moved onto the quad's routing tracks, so that its pins,
+  which lie on the tile's own tracks, meet the quad's. Tiles placed at exact
+  coordinates left 1,721 tile pins off the tracks (run qroute-1). The south
+  tiles move 6 nm down to y = 9.984 um and the north tiles 126 nm up to
+  y = 144.576 um, so the channel is 8.232 um and the north bar 14.724 um.
+* The channel is inside the 10 um limit for channels between tiles. The
+  spine is the quad's own logic region and is sized by its wiring below.
+* The north bar is 55 rows because the result bits that run east and west to
+  their pins overflowed the horizontal tracks where the bar meets the tiles'
+  corners in bars of 45 rows (run qgrt-1) and 50 rows. A bar of 60 rows put
+  the die's north edge off the M5 track grid, and the router then left wire
+  ends of the north pins outside the die.
 * Rows stop 2 um short of each tile.
-* The bars hold the port registers. The south bar holds the operand buffer
-  (about 270 flops), the load capture (67), the ring entry and the reset
-  synchronizers. The north bar holds the result register (657 flops, about
-  240 um² as ``SDFHx1``) and the ring exit.
+* The bars are named for the port registers that the plan put there. Where
+  the placer put them is given under the pipeline above.
 
 Spine width
 ~~~~~~~~~~~
@@ -722,18 +880,23 @@ its 360 bits, and the spare space holds the load steer and the reset
 pipeline. M3 (27.8 tracks per um) stays with the spine's own cells, and the
 40 scan wires, which shift at 100 MHz, also run there.
 
-The tile buses add to this near the centre. The column bus runs from the
-centre register to the column pins of each tile and the sums come back from
-the sum pins, up to about 120 um away (the north tiles' sum pins stand 82 to
-120 um north of the centre, the south tiles' column pins 52 to 113 um south
-of it). Just north of the centre all of them cross one cut: the 666 bits of
-through traffic, the column (268) and load (70) buses of the north tiles and
-two tiles' sums (334), about 1,350 bits. We carry the column and load buses
-on M3 in the spine (about 340 of its 1,000 tracks) and each tile's sums on
-M7 over its own inner 30 um (167 of 468 tracks), which the tiles leave free
-because they stop at M6. The first global route of the quad reads this cut.
-If it overflows, the spine widens and the quad with it, and nothing else in
-the outline moves.
+The tile buses add to this. In the plan the column bus left a register at
+the centre and the sums came back to it, so that just north of the centre
+the through traffic, the north tiles' column (268) and load (70) buses and
+two tiles' sums (334) crossed one cut, about 1,350 bits. The plan put the
+column and load buses on M3 in the spine and the sums on M7 over the tiles'
+inner edge, which the tiles leave free because they stop at M6. The flow
+assigns no layers to these buses. The router picks them, and the flow only
+keeps back less of M3 to M6 for the detailed router than of the other layers
+(0.15 of each, 0.10 of M4, against 0.25), because the buses run in long
+straight wires.
+
+As built the spine is 36.018 um and routes without overflow. With 0.25 kept
+back on every layer the first global routes overflowed where the north bar
+meets the tiles' corners and in the spine where the north-west tile's first
+pins meet the buses that pass them (qgrt-1). The taller north bar and the
+lower shares cleared both. A spine of 38 um (qgrt-7) did not move the
+crowded spot in the spine and cost setup, so the spine stays at 36 um.
 
 Quad pins
 ~~~~~~~~~
@@ -760,21 +923,19 @@ The counts come from the quad's port table in the interface specification.
 
 The pins stand 0.4 um apart, alternating between M5 and M7, centred on the
 spine, with ``clk`` in the middle of the south edge. The 389 south pins take
-155 um. The 706 north pins would take 282 um, so they fill the whole north
-edge at about 0.39 um. The bars carry the wiring between the pins and the
-spine. In the north bar about 330 result bits run each way from the spine,
-against 443 tracks of M4 and M6 in its 12.15 um, about three quarters of
-them. The first global route reads this too. Pins packed closer on the north
-edge, or a taller north bar, would relieve it.
+155 um (from 67.52 to 222.73 um) and the 706 north pins 282 um (from 4.12 to
+286.12 um) of the 290.25 um edge. A pin that would land on a supply strap
+takes the other layer (7 on the south edge, 13 on the north). The bars carry
+the wiring between the pins and the spine, and the result bits that run
+east and west across the north bar set its height (quad outline, above).
 
 Layers
 ~~~~~~
 
-* Tiles route M1 to M6, with signal wires from M2 up, and their pins are on
-  M4 and M6.
-* The quad routes M1 to M7, with signal wires from M2 up, and crosses the
-  tiles on M7 only. Its pins are on
-  M5 and M7.
+* Tiles route M1 to M6, with signal wires from M2 up and the clock from M4
+  up, and their pins are on M4 and M6.
+* The quad routes M1 to M7, with signal wires from M2 up and its clock from
+  M4 up, and crosses the tiles on M7 only. Its pins are on M5 and M7.
 * M8 and M9 carry power only, in the quad's mesh. The tiles use nothing above
   M6.
 
@@ -810,3 +971,10 @@ pads drops about ``I R ln(43.2 / 8) / (2 pi)``, about 8.5 mV (1.2%). That
 leaves about 0.8% of the quad's 2% for V6 to V8, M7 and the spine's lower
 grid, which is tight. Denser M8 and M9 straps would cut the mesh's share in
 proportion. The ir check on the routed quad replaces this estimate.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen from the build that took both levels to GDS.
+An RTL change from here on needs a reason from a sign-off or run report, a
+review finding or a failing test, and its commit message names that reason.

@@ -169,8 +169,20 @@ Not covered
 * A record of more than 256 folds, which wraps onto its own first folds.
 * A reset release inside a synchronizer's setup window, which moves the first
   edge by one. The bench changes its inputs far from the edges.
+* The shortest resets. The bench holds ``rst_n`` and ``ring_rst_n`` low for
+  at least eight cycles of their clocks, against the two cycles that the
+  specification requires.
+* The exact release edges. After a core reset the bench checks that both
+  readies stay low for at least the clear and rise together, not that they
+  rise at edge 262.
+* The spacing limits of the ring. Apart from a write right behind another,
+  the bench lets each frame leave the ring before it sends the next, so
+  writes six cycles apart (and five, where the second is dropped) and a read
+  four cycles after a write are not run.
 * A core-side write whose crossing is still in progress when either reset
-  arrives. The bench does not aim a write at that window.
+  arrives, and a write accepted in the two to three ring cycles before the
+  ring side sees a core reset, which is lost without a flag. The bench does
+  not aim a write at these windows.
 * The stale-lane part of R4 cannot be reached at the ports, because the
   loader writes zero weights to every lane outside a segment. A fault in the
   adder tree's lane mask survives every run for that reason.

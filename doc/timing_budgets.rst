@@ -13,7 +13,8 @@ budgets are restated for sign-off in ``signoff/dpe_tile.toml`` and
 Common settings
 ---------------
 
-Both levels use the same clock settings and derates in every mode.
+Both levels use the same clock settings and derates in every mode. Only the
+tile holds SRAMs, so only its constraints carry the SRAM derate.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ Both levels use the same clock settings and derates in every mode.
    * - Derate on cells and nets
      - 5% early and late
      - 5% early and late
-   * - Derate on the SRAM macros
+   * - Derate on the SRAM macros (tile)
      - 10% early and late
      - 10% early and late
    * - ``scan_en``
@@ -62,74 +63,101 @@ that. Sign-off holds every register on a port path within 5% of the period
    * - Level
      - Reference for port delays
      - Planned insertion at SS
+     - Built, SS mean
    * - ``dpe_tile``
      - mean arrival at the tile's registers
      - about 200 ps from the tile's ``clk`` pin
+     - 199.2 ps
    * - ``dpe_quad``
      - mean arrival at the spine's registers
      - about 350 ps from the quad's ``clk`` pin
+     - 321 to 332 ps by clock gate, about 325 ps over all
+
+The built figures are the flow's clock reports on the routed layouts. The
+sign-off's own figures replace them once it has run on both levels.
 
 Because the budgets leave the insertion delay out, the clock pin of a level
 must receive its clock early by that level's own mean insertion:
 
 * Chip integration must give the quad's ``clk`` pin an early clock by the
-  quad's mean insertion at each corner (about 350 ps at SS in the plan; the
-  measured figure is sign-off's ``clock_latency_ns`` and
-  ``clock_arrival_clk_func_CORNER_ns``). The chip's tree is balanced to the
+  quad's mean insertion at each corner, about 325 ps at SS as built. The
+  figure of record is sign-off's ``clock_latency_ns`` and
+  ``clock_arrival_clk_func_CORNER_ns``. The chip's tree is balanced to the
   quad's registers, not to its clock pin. The same holds for ``ring_clk``.
-* Inside the quad, each tile's ``clk`` pin is reached about 150 ps after the
-  quad pin, so that the tile's registers, about 200 ps further on, land on
-  the spine's mean arrival. A tile budget is then a time after the same edge
-  as the spine registers that launch or capture it.
+* Inside the quad, each tile's ``clk`` pin is reached about 124 ps after the
+  quad pin (115.5 to 132.7 ps at SS), and the tile's registers, about 199 ps
+  further on, land near the spine's mean arrival. A tile budget is then a
+  time after the same edge as the spine registers that launch or capture it.
 
 Floorplan distances
 -------------------
 
-The quad is about 285 x 282 um: a south bar of 10 um, two rows of tiles 126 um
-tall with an 8 um channel between them, and a north bar of 12 um. The spine
-is about 36 um wide, so its centre line lies about 20 um from the
-spine-facing edge of each tile. The tile pins are spread at an even pitch
-along the whole of that edge. North and south tiles share one pin order (the
-east tiles are mirrored in x only), so a pin that is near the spine centre in
-a south tile is far from it in a north tile, and the budgets must cover the
-longest route in any placement.
+The quad is 290.25 x 285.66 um, with a south bar of 9.984 um, two rows of
+tiles 126.36 um tall with an 8.232 um channel between them, and a north bar
+of 14.724 um. The spine is 36.018 um wide, so its centre line lies about 18 um
+from the spine-facing edge of each tile. The tile pins are spread at an even
+pitch along the whole of that edge, load pins at the south end, then the
+column, sum and ring pins. North and south tiles share one pin order (the
+east tiles are mirrored in x only), so a pin that is near the spine centre
+in a south tile is far from it in a north tile, and the budgets must cover
+the longest route in any placement.
+
+The interfaces between spine and tile, by the stage of the spine that drives
+or captures them (interface specification, cycle rules between spine and
+tile):
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Spine end
-     - Longest route
-     - Shortest route
+     - Spine register
+     - Planned longest, shortest route
+     - As placed, longest, shortest
    * - ``col_*`` (broadcast)
-     - spine centre
-     - 130 + 20 = 150 um
-     - 4 + 20 = 24 um
+     - centre, at edge 1
+     - 150 um, 24 um
+     - 262 um, 26 um
+   * - ``ld_*`` (steered beat)
+     - centre steer register, at edge a + 1
+     - 285 um, 25 um, estimated from the south bar
+     - 214 um, 5 um
+   * - ``wake``
+     - south bar, at edge 0 (or a)
+     - 285 um, 25 um
+     - 160 um, 9 um
    * - ``sum_*`` (capture)
-     - spine centre
-     - 150 um
-     - 24 um
-   * - ``wake``, ``ld_*``
-     - south bar
-     - 265 + 20 = 285 um
-     - 5 + 20 = 25 um
-   * - ``col_ready``, ``ld_ready``, ``ld_pending``, ``ld_busy``
-     - south bar
-     - 285 um
-     - 25 um
+     - centre, at edge 11
+     - 150 um, 24 um
+     - 74 um, 2 um
+   * - ``col_ready``, ``ld_ready``, ``ld_busy``
+     - centre capture
+     - 285 um, 25 um, estimated to the south bar
+     - 165 um, 14 um
+   * - ``ld_pending``
+     - south bar (``stream_ready`` and the grant register)
+     - 285 um, 25 um
+     - 156 um, 15 um
 
-The broadcast drives four tile pins from one register, with about 214 um of
-wire in all, whatever the pin's place along the edge.
+The planned routes ran from the spine's centre line, half way up the quad,
+or from the middle of the south bar. The plan's estimate took ``ld_*`` and
+the status bits along the longer route from the south bar, which covers the
+centre stage too. The placed figures are the Manhattan
+distances between each register and the tile pin that it drives or takes,
+over all bits and all four tiles, in the routed quad. The flow gives the
+spine's registers no region, so the placer puts the centre stage that drives
+``col_*`` and ``ld_*`` at the spine's south end, next to the south bar (at
+y = 2 to 30 um), and the sum capture beside each tile's sum pins. That makes
+the column bus to the north tiles the longest route, and the sums short.
 
-The first placed tile came out about 137 um wide at 53% (the plan had about
-122 um), which makes the quad about 310 um wide. The tile width does not
-enter these budgets, because every tile pin faces the spine and the routes
-run along it.
+The broadcast drives four tile pins from one register whatever the pin's
+place along the edge. The tile width does not enter these budgets, because
+every tile pin faces the spine and the routes run along it.
 
 Route estimates
 ---------------
 
-We timed each route in OpenSTA with ``scripts/estimate_port_paths.py``: an
+Before the layout we timed each planned route in OpenSTA with
+``scripts/estimate_port_paths.py``: an
 ``SDFHx2`` launch register, a ``BUFx4`` repeater every 70 um on M5 and M4
 with the platform's layer RC, the tile's ``BUFx2`` port buffer and 10 um of
 wire to an ``SDFHx1`` capture register at the tile's pins, LVT cells, 5%
@@ -203,7 +231,9 @@ broadcast register as a lump. All times are in ps from the launch clock edge.
      - 50
      - 2
 
-These are estimates from a hand-built route and not from a layout.
+These are estimates from a hand-built route and not from a layout. They take
+``wake`` and ``ld_*`` both from the middle of the south bar, the longest that
+either can be in the plan, and the status bits to the south bar.
 
 Tile budgets
 ------------
@@ -215,9 +245,9 @@ interface so that both sides keep a margin of the same order.
 
 Inputs on ``clk`` (setup at SS):
 
-* The spine needs the route to the tile pin, at most 340 ps (``wake`` and
-  ``ld_*`` from the south bar), plus 30 ps for its launch register to lie
-  ahead of the tile's mean. That is 370 ps.
+* The spine needs the route to the tile pin, at most 340 ps by the estimate
+  (``wake`` from the south bar to the farthest pin), plus 30 ps for its
+  launch register to lie ahead of the tile's mean. That is 370 ps.
 * The tile needs the pin buffer and wire (36 ps), the register's setup
   (29 ps), one gate ahead of some port registers (40 ps, such as the OR of the
   gate enable), 30 ps for its port register to lie ahead of its mean, and the
@@ -229,10 +259,11 @@ Outputs on ``clk`` (setup at SS):
 
 * The tile needs its register and port buffer (116 ps), 30 ps of offset from
   its mean and the uncertainty, so the output delay may reach 764 ps.
-* The spine needs the route from the tile pin (233 ps to the south bar), the
-  capture register's setup (37 ps), the uncertainty, 30 ps of skew and about
-  60 ps of logic where the four tiles' status bits are combined. That is
-  388 ps. The sums need 208 ps.
+* The spine needs the route from the tile pin (233 ps to the south bar, which
+  ``ld_pending`` takes straight into ``stream_ready`` and the grant
+  register), the capture register's setup (37 ps), the uncertainty, 30 ps of
+  skew and about 60 ps of logic where the four tiles' status bits are
+  combined. That is 388 ps. The sums need 208 ps.
 * We set the output delay to 500 ps. The spine keeps 112 ps on the status
   bits and 292 ps on the sums, and the tile keeps 264 ps.
 
@@ -252,6 +283,35 @@ Hold between spine and tile registers (FF):
 * The quad's tree must therefore keep the tile's port registers and the
   spine's broadcast and capture registers within about 15 ps of each other at
   FF (about 30 ps at SS). Any more skew costs hold buffers on that side.
+
+As built, the quad's balance step holds the latest register of the spine
+within 7.4 ps of the latest of the tiles at SS (3.9 ps at FF), but within
+each level the registers spread over 60 to 65 ps at SS, earliest to latest
+with the derates, so hold is repaired on many paths between spine and tile.
+The quad's hold repair works with a margin of 5 ps, because 10 ps took its
+hold buffers to 8.8% of its standard-cell area, close to the 10% limit. The
+flow's final reports give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``dpe_tile`` alone (run final-4)
+     - +37.6 ps
+     - +24.6 ps
+     - +12.9 ps
+   * - ``dpe_quad`` with the tile's timing views
+     - +29.1 ps
+     - +18.8 ps
+     - +5.8 ps
+
+The quad's worst setup path lies in the load steer's framing logic, not on a
+route to a tile. These are the flow's own figures with each level's
+extracted parasitics. Sign-off has not yet timed the quad, and the
+project's flat timing script has not yet given its figures.
 
 ``ring_clk`` ports run at 10 ns. A ring hop from one node's exit register to
 the next node's entry register crosses at most about 300 um, or about 0.4 ns
@@ -312,7 +372,7 @@ Quad budgets
 The stream, load and result budgets come from the limits: 375 ps in and out
 on ``stream_*``, 515 ps on ``load_*``, 420 ps out on ``result_*``, with
 ``-min`` of 0 and ``BUFx2_ASAP7_75t_L`` and 4 fF at the pins. The operand
-buffer, the load capture and the result registers stand at their pins, so
+buffer, the load capture and the result registers stand near their pins, so
 these leave the spine 395 ps or more of the cycle.
 
 The other ports take these budgets:
@@ -328,8 +388,9 @@ The other ports take these budgets:
 * The ``ring_clk`` scan bits (7, 15, 23, 31 and 39) take 3 ns.
 * In the shift mode every port takes 3 ns, against the tile's 4 ns.
 * ``rst_n`` and ``ring_rst_n`` are asynchronous. Each enters only its
-  ``reset_sync`` and takes a bound of one core cycle from the pin, with no
-  hold check.
+  ``reset_sync``. Each takes an input delay of 0 on the clock of its
+  synchronizer, so that the synchronizer's first stage is a timed endpoint,
+  and a bound of one core cycle from the pin, with no hold check.
 
 .. list-table:: Quad budgets (ns)
    :header-rows: 1
@@ -363,9 +424,13 @@ The other ports take these budgets:
      - ``ring_clk``
      - 6.0, 0
      - 6.0, 0
-   * - ``rst_n``, ``ring_rst_n``
-     - none
-     - bound of 0.938, no hold check
+   * - ``rst_n``
+     - ``clk``
+     - 0, with a bound of 0.938 and no hold check
+     -
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0, with a bound of 0.938 and no hold check
      -
    * - every port, ``shift`` mode
      - both
@@ -390,11 +455,14 @@ on setup.
      - The ring handshakes pass two-flop synchronizers and their data is held
        until the far side has taken it. One core cycle keeps the data settled
        ahead of the synchronized request that reads it.
-   * - ``set_max_delay 938`` from ``rst_n`` and ``ring_rst_n``, with
-       ``set_false_path -hold``
+   * - ``set_max_delay 938 -ignore_clock_latency`` from ``rst_n`` and
+       ``ring_rst_n``, with ``set_false_path -hold``
      - quad
-     - Asynchronous resets that enter only their synchronizers.
-   * - ``set_max_delay 938`` from ``tile_id``, with ``set_false_path -hold``
+     - Asynchronous resets that enter only their synchronizers. Each has an
+       input delay of 0 on its synchronizer's clock, so that the first stage
+       is a timed endpoint that the bound applies to.
+   * - ``set_max_delay 938 -ignore_clock_latency`` from ``tile_id``, with
+       ``set_false_path -hold``
      - tile
      - A strap tied in the spine that feeds registers of both clocks.
    * - ``set_case_analysis 1`` on ``scan_en``
