@@ -224,6 +224,30 @@ $(eval $(call stamp,quad-final,$(QUAD)/5_2_route.odb $(QUAD_FLOW) flow/finish.tc
 $(QUAD)/6_final.odb: $(STAMPS)/quad-final
 	$(call pnr,dpe_quad,flow/finish.tcl,6_final,$(QUAD_CORNERS))
 
+# The quad's own abstract and timing views, for chip integration, made as
+# the tile's are, with the tiles read through their views of the same corner.
+$(eval $(call stamp,quad-lef,$(QUAD)/6_final.odb flow/common.tcl flow/abstract.tcl flow/dpe_quad/setup.tcl))
+$(QUAD)/dpe_quad.lef: $(STAMPS)/quad-lef
+	$(call pnr,dpe_quad,flow/abstract.tcl,abstract,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" ABSTRACT_STAGE=6_final)
+
+$(QUAD)/views/dpe_quad.view.sdc: $(QUAD_SDC)
+	@mkdir -p $(dir $@)
+	@sed '/set_driving_cell/d' $< > $@
+
+define quad_view
+$(eval $(call stamp,quad-view-$(1),$(QUAD)/6_final.odb $(QUAD)/views/dpe_quad.view.sdc $(TILE)/dpe_tile_$(1).lib $(QUAD_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/dpe_quad_$(1).lib: $(STAMPS)/quad-view-$(1)
+	$$(call pnr,dpe_quad,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+	  LIB_FILES="$(call corner_libs,$(2)) $(TILE)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc \
+	  VIEW_STAGE=6_final VIEW_CORNER=$(1))
+endef
+$(eval $(call quad_view,ss,SS))
+$(eval $(call quad_view,tt,TT))
+$(eval $(call quad_view,ff,FF))
+
+.PHONY: quad-abstract
+quad-abstract: $(QUAD)/dpe_quad.lef $(QUAD)/dpe_quad_ss.lib $(QUAD)/dpe_quad_tt.lib $(QUAD)/dpe_quad_ff.lib
+
 # The tiles' layouts go into the quad's GDS in place of their abstracts.
 $(QUAD)/6_final.gds: $(QUAD)/6_final.odb $(TILE)/6_final.gds flow/stream.py
 	$(call stream,dpe_quad,$(QUAD)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,$(CELL_GDS) $(TILE)/6_final.gds)
@@ -247,6 +271,18 @@ quad-final: $(QUAD)/6_final.odb
 quad-gds: $(QUAD)/6_final.gds
 quad-picture: $(QUAD)/reports/3_3_place.png $(QUAD)/reports/6_final.png
 quad: quad-gds quad-picture
+
+# HAND-OFF
+# The views that chip integration takes, for each level: GDS, LEF, Liberty
+# at each corner, the routed netlist, its parasitics and the constraints.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: tile quad quad-abstract
+	@mkdir -p $(HANDOFF)/dpe_tile $(HANDOFF)/dpe_quad
+	cp $(TILE)/6_final.gds $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib \
+	  $(TILE)/6_final.v $(TILE)/6_final.spef constraints/dpe_tile.func.sdc constraints/dpe_tile.shift.sdc $(HANDOFF)/dpe_tile/
+	cp $(QUAD)/6_final.gds $(QUAD)/dpe_quad.lef $(QUAD)/dpe_quad_ss.lib $(QUAD)/dpe_quad_tt.lib $(QUAD)/dpe_quad_ff.lib \
+	  $(QUAD)/6_final.v $(QUAD)/6_final.spef constraints/dpe_quad.func.sdc constraints/dpe_quad.shift.sdc $(HANDOFF)/dpe_quad/
 
 # SIGN-OFF
 # Both levels to GDS with their abstracts, then the sign-off command on each,
