@@ -6,8 +6,11 @@ North bar
 
 The 640 result bits cross the north bar to its pins. With a bar of 45 rows
 (qgrt-1) global routing overflowed at the bar's corners beside the tiles.
-A bar of 55 rows and routing adjustments of 0.15 on M3, M5 and M6 and 0.10 on
-M4 (qgrt-5) routed without overflow. Widening the spine from 36 to 38 um
+qgrt-5 routed without overflow with adjustments of 0.15 on M4 and M6, but in
+later runs M4 kept one track of overflow beside the north-east tile's corner,
+where the supply vias of an M5 strap pair take tracks. A bar of 55 rows with
+0.15 on M3, M5 and M6 and 0.10 on M4 (qfinal-1 onwards) routes without
+overflow. Widening the spine from 36 to 38 um
 (qgrt-7) did not move the crowded spot north of the centre and cost setup. A
 bar of 60 rows put the die edge off the M5 track grid and left 78 wire ends
 9 nm outside the die.
@@ -42,5 +45,6 @@ script; the project's flat skew report is the figure of record.
 Hold buffers
 ------------
 
-With a hold margin of 10 ps the quad's hold buffers took 8.8% of its
-standard-cell area, close to the 10% limit. A margin of 5 ps gives 6.2%.
+With a hold margin of 10 ps the quad's hold buffers came close to the 10%
+limit of standard-cell area, so the quad repairs hold with a margin of 5 ps.
+The project's hold-buffer script gives the share of record.

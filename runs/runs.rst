@@ -190,3 +190,13 @@ flow are beside this file.
      - 0
      - 2,979
      - quad_route.rst
+   * - qfinal-4
+     - quad
+     - final, GDS, SPEF round trip and the router's own check in the flow
+     - +29.1
+     - 0
+     - +18.8 / +5.8
+     - 0
+     - 0
+     - 2,991
+     - quad_route.rst
