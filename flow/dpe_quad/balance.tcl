@@ -100,7 +100,7 @@ while {abs($gap) > $balance_tolerance && $line < 40} {
   lassign [$inst getLocation] x y
   set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root/A] \
     -location [list [microns $x] [microns [expr {$y + $row_step * (1 + $line % 3)}]]] \
-    -buffer_name clock_delay -net_name clock_delay]
+    -buffer_name clock_delay -net_name clock_delay_net]
   estimate_wires
   set last $gap
   set gap [balance_gap]

@@ -15,13 +15,14 @@ proc place_clock_cell {inst x y} {
 }
 
 # A buffer of the given name at (x, y), driven by the net source, and
-# driving a new net of its own name.
+# driving a new net of its name with _net added. The names must differ,
+# since a netlist gives cells and nets one name space.
 proc clock_buffer {name master x y source} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   place_clock_cell $inst $x $y
   [$inst findITerm A] connect $source
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   global_connect
@@ -83,13 +84,13 @@ foreach name {clock_spine_root clock_trunk_root clock_trunk_centre clock_trunk_s
 # The trunk runs at twice the width and spacing of the top routing layer.
 # Where the router's tool can, it keeps the trunk on that layer and holds the
 # two branches from the centre to one length.
-set trunk_nets {clock_trunk_root clock_trunk_centre clock_trunk_south clock_trunk_north}
+set trunk_nets {clock_trunk_root_net clock_trunk_centre_net clock_trunk_south_net clock_trunk_north_net}
 create_ndr -name clock_trunk -width [list $trunk_layer *2] -spacing [list $trunk_layer *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 if {[info procs ::hook_trunk_routing] ne ""} {
-  ::hook_trunk_routing $trunk_nets $trunk_layer {clock_trunk_south clock_trunk_north}
+  ::hook_trunk_routing $trunk_nets $trunk_layer {clock_trunk_south_net clock_trunk_north_net}
 }
 set_cts_config -skip_nets $trunk_nets
 estimate_parasitics -placement
@@ -104,7 +105,7 @@ foreach clock_port {clk ring_clk} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isSequential]} {
       insert_buffer -net $clock_port -buffer_cell $small_clock_buffer \
-        -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+        -buffer_name ${clock_port}_root -net_name ${clock_port}_root_net
       puts "clock: buffer added at $clock_port"
       break
     }
