@@ -8,6 +8,7 @@ STAMPS := $(BUILD)/stamps
 all: tile quad
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # KIT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -289,9 +290,10 @@ handoff: tile quad quad-abstract
 # the tile first, since the quad reads its run.
 .PHONY: layout signoff
 layout: tile quad
-signoff: layout
+signoff: layout handoff
 	signoff run signoff/dpe_tile.toml
 	signoff run signoff/dpe_quad.toml
+	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement of the tile, whose stages fail on an

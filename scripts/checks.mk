@@ -1,0 +1,242 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure, run on the built layouts: make checks
+# runs them all, and make checks-fail shows each one failing on its bad input
+# under tests/cases.
+include tools/checks_sim.mk
+
+comma := ,
+
+BUILD ?= build
+CHECKS := $(BUILD)/checks
+CHECK_TILE := $(BUILD)/dpe_tile
+CHECK_QUAD := $(BUILD)/dpe_quad
+CASES := tests/cases
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(CHECK_PLATFORM)/lib/NLDM
+SRAM_MODELS := model/fakeram_256x64.sv model/fakeram_256x128.sv
+TILE_INSTANCES := u_tile_sw u_tile_se u_tile_nw u_tile_ne
+
+# $(call check_libs,corner): the cells of every threshold and the SRAMs at one corner
+check_libs = $(foreach vt,R L SL, \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+  $(CHECK_LIB_DIR)/fakeram_256x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib
+
+# $(call expect_failure,log,text): the check must have failed and said so
+define expect_failure
+	@cat $(1)
+	@grep -qF -- "$(2)" $(1) || { echo "CHECKS-FAIL: not reported: $(2)"; exit 1; }
+endef
+
+.PHONY: checks checks-fail check-slvt check-hold-buffers check-utilization check-flat-timing \
+  check-flat-timing-ss check-flat-timing-ff check-reset-x check-scan-shift check-scan-shift-tile \
+  check-scan-shift-quad check-power
+
+checks: check-slvt check-hold-buffers check-utilization check-flat-timing check-reset-x check-scan-shift check-power
+
+# THRESHOLDS, HOLD BUFFERS AND UTILIZATION
+check-slvt:
+	scripts/check_slvt $(CHECK_QUAD)/6_final.def $(CHECK_TILE)/6_final.def:4
+
+check-hold-buffers:
+	scripts/check_hold_buffers $(CHECK_TILE)/6_final.def $(CHECK_QUAD)/6_final.def
+
+check-utilization:
+	scripts/check_utilization $(CHECK_TILE)/6_final.def
+
+# FLAT TIMING
+# The routed netlists and parasitics of both levels, linked flat. FLAT_SOURCE
+# = signoff takes those that sign-off wrote, with its corner's parasitics.
+# Each run copies its inputs first, so that a layout rebuilt meanwhile cannot
+# mix with the one being timed (scripts/flat_inputs.py says what else the
+# copies change).
+FLAT_SOURCE ?= flow
+ifeq ($(FLAT_SOURCE),signoff)
+flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+else
+flat_netlist = $(BUILD)/$(1)/6_final.v
+flat_spef = $(BUILD)/$(1)/6_final.spef
+endif
+
+# $(call flat_timing,corner,judge insertion)
+define flat_timing
+	@rm -rf $(CHECKS)/flat_timing/$(1) && mkdir -p $(CHECKS)/flat_timing/$(1)
+	@for level in dpe_tile dpe_quad; do \
+	  netlist=$(call flat_netlist,$$level); spef=$(call flat_spef,$$level,$(1)); \
+	  ls -l --time-style=+%F.%T $$netlist $$spef | awk '{print "input", $$7, $$6}'; \
+	  scripts/flat_inputs.py $$netlist $$spef $(CHECKS)/flat_timing/$(1)/$$level.v $(CHECKS)/flat_timing/$(1)/$$level.spef \
+	    || exit 1; done
+	@echo "flat timing at $(1)"
+	@FLAT_TOP=dpe_quad FLAT_CORNER=$(1) FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=$(2) \
+	  FLAT_BLOCKS="$(foreach instance,$(TILE_INSTANCES),$(instance) $(CHECKS)/flat_timing/$(1)/dpe_tile.spef)" \
+	  FLAT_LIBS="$(call check_libs,$(1))" \
+	  FLAT_NETLISTS="$(CHECKS)/flat_timing/$(1)/dpe_tile.v $(CHECKS)/flat_timing/$(1)/dpe_quad.v" \
+	  FLAT_TOP_SPEF=$(CHECKS)/flat_timing/$(1)/dpe_quad.spef FLAT_SDC=constraints/dpe_quad.func.sdc \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1).log 2>&1; \
+	  status=$$?; grep -vE "^Warning (1212|1652|1010)" $(CHECKS)/flat_timing/$(1).log | grep -vE "^ *$$"; exit $$status
+endef
+
+check-flat-timing: check-flat-timing-ss check-flat-timing-ff
+
+check-flat-timing-ss:
+	$(call flat_timing,SS,1)
+
+check-flat-timing-ff:
+	$(call flat_timing,FF,0)
+
+# RESET WITH UNKNOWN INPUTS
+# The RTL of design.json, the SRAM models and the kit's clock gate model.
+CELL_SEQ_MODEL := $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call reset_files,rtl folder,file list)
+define reset_files
+	@mkdir -p $(dir $(2))
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  print("\n".join([m["model"] for m in d["macros"] if m.get("model")] + ["$(CELL_SEQ_MODEL)"] \
+	  + [f.replace("rtl/", "$(1)/", 1) for f in d["files"]] + ["tests/reset_x_tb.sv"]))' > $(2)
+endef
+
+check-reset-x:
+	$(call reset_files,rtl,$(CHECKS)/reset_x/files.f)
+	$(call checks_sim,$(CHECKS)/reset_x/files.f,reset_x_tb,) > $(CHECKS)/reset_x/run.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|FAULT|RESET X|ERROR)" $(CHECKS)/reset_x/run.log; exit $$status
+
+# SCAN SHIFT
+# Chains are traced in the netlist, then shifted through in simulation.
+check-scan-shift: check-scan-shift-tile check-scan-shift-quad
+
+# $(call scan_shift,name,top,netlists,chains,ring_clk chains)
+define scan_shift
+	@mkdir -p $(CHECKS)/scan_$(1)
+	scripts/check_scan_chains $(2) $(3) --chains $(4) --ring-bits $(5) $(foreach model,$(SRAM_MODELS),--model $(model)) \
+	  --out $(CHECKS)/scan_$(1) > $(CHECKS)/scan_$(1)/chains.log 2>&1; echo $$? > $(CHECKS)/scan_$(1)/chains.status
+	@cat $(CHECKS)/scan_$(1)/chains.log
+	$(call checks_sim,$(CHECKS)/scan_$(1)/files.f,scan_shift_tb,) > $(CHECKS)/scan_$(1)/sim.log 2>&1; \
+	  status=$$?; grep -E "^(chain|FIGURE|SCAN SHIFT|ERROR)" $(CHECKS)/scan_$(1)/sim.log; \
+	  exit $$(( status || $$(cat $(CHECKS)/scan_$(1)/chains.status) ))
+endef
+
+check-scan-shift-tile:
+	$(call scan_shift,tile,dpe_tile,$(CHECK_TILE)/6_final.v,8,7)
+
+check-scan-shift-quad:
+	$(call scan_shift,quad,dpe_quad,$(CHECK_QUAD)/6_final.v $(CHECK_TILE)/6_final.v,40,7$(comma)15$(comma)23$(comma)31$(comma)39)
+
+# IDLE AND FULL-LOAD POWER
+# The workload runs on the routed netlists of both levels. A first run
+# checks that the bench passes there and gives the window times, then each
+# window is simulated again with its nets dumped, turned into pin activity and
+# reported at the typical corner.
+POWER := $(CHECKS)/power
+POWER_NETLISTS := $(POWER)/in/dpe_tile.v $(POWER)/in/dpe_quad.v
+
+power_window = $$(sed -n 's/^FIGURE $(1) //p' $(POWER)/workload.log)
+
+check-power:
+	@rm -rf $(POWER) && mkdir -p $(POWER)/in
+	@for level in dpe_tile dpe_quad; do \
+	  ls -l --time-style=+%F.%T $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef | awk '{print "input", $$7, $$6}'; \
+	  scripts/flat_inputs.py $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $(POWER)/in/$$level.v \
+	    $(POWER)/in/$$level.spef || exit 1; done
+	@{ scripts/cell_models.py $(POWER)/cells; printf '%s\n' $(SRAM_MODELS) $(POWER_NETLISTS) \
+	  model/dpe_model_pkg.sv tb/dpe_quad_tb.sv; } > $(POWER)/workload.f
+	@{ cat $(POWER)/workload.f; echo tests/power_window_tb.sv; } > $(POWER)/window.f
+	@echo "workload on the routed netlists"
+	@$(call checks_sim,$(POWER)/workload.f,dpe_quad_tb,+test=workload +period_ns=0.938) > $(POWER)/workload.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|BENCH)" $(POWER)/workload.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(POWER)/workload.log
+	@echo "full-load window, nets dumped"
+	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=0.938 \
+	  +window_from_ns=$(call power_window,full_start_ns) +window_to_ns=$(call power_window,full_end_ns) \
+	  +window_vcd=$(POWER)/full.vcd) > $(POWER)/full.log 2>&1
+	@echo "idle window, nets dumped"
+	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=0.938 \
+	  +window_from_ns=$(call power_window,idle_start_ns) +window_to_ns=$(call power_window,idle_end_ns) \
+	  +window_vcd=$(POWER)/idle.vcd) > $(POWER)/idle.log 2>&1
+	scripts/vcd_to_saif.py dpe_quad $(POWER_NETLISTS) --vcd $(POWER)/full.vcd --scope power_window_tb.bench.dut --saif $(POWER)/full.saif
+	scripts/vcd_to_saif.py dpe_quad $(POWER_NETLISTS) --vcd $(POWER)/idle.vcd --scope power_window_tb.bench.dut --saif $(POWER)/idle.saif
+	@rm -f $(POWER)/full.vcd $(POWER)/idle.vcd
+	@echo "power of both windows at the typical corner"
+	@POWER_TOP=dpe_quad POWER_SCOPE=power_window_tb/bench/dut \
+	  POWER_BLOCKS="$(foreach instance,$(TILE_INSTANCES),$(instance) $(POWER)/in/dpe_tile.spef)" \
+	  POWER_WINDOWS="full $(POWER)/full.saif idle $(POWER)/idle.saif" POWER_LIBS="$(call check_libs,TT)" \
+	  POWER_NETLISTS="$(POWER_NETLISTS)" POWER_TOP_SPEF=$(POWER)/in/dpe_quad.spef POWER_SDC=constraints/dpe_quad.func.sdc \
+	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(POWER)/power.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(POWER)/power.log; exit $$status
+
+# EACH CHECK ON ITS BAD INPUT
+.PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
+  checks-fail-reset-x checks-fail-scan-shift checks-fail-power
+checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
+  checks-fail-reset-x checks-fail-scan-shift checks-fail-power
+	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
+
+checks-fail-slvt:
+	@mkdir -p $(CHECKS)/fail
+	@! scripts/check_slvt $(CASES)/slvt/netlist.v > $(CHECKS)/fail/slvt.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/slvt.log,FAIL SLVT is 40.0% of the cells$(comma) at most 35%)
+
+checks-fail-hold-buffers:
+	@mkdir -p $(CHECKS)/fail
+	@! scripts/check_hold_buffers $(CASES)/hold_buffers/level.def > $(CHECKS)/fail/hold_buffers.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/hold_buffers.log,hold buffers take 35.44% of the standard-cell area)
+
+checks-fail-utilization:
+	@mkdir -p $(CHECKS)/fail
+	@! scripts/check_utilization $(CASES)/utilization/tile.def > $(CHECKS)/fail/utilization.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/utilization.log,FAIL utilization 2.5%$(comma) not 53% within 3 points)
+
+# A top with two copies of a block, one of them behind a long trunk, and a
+# spine flop that drives both on the earliest clock.
+checks-fail-flat-timing:
+	@mkdir -p $(CHECKS)/fail
+	@! FLAT_TOP=quad_case FLAT_CORNER=SS FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=1 \
+	  FLAT_BLOCKS="u_tile_a $(CASES)/flat_timing/block.spef u_tile_b $(CASES)/flat_timing/block.spef" \
+	  FLAT_LIBS="$(call check_libs,SS)" FLAT_NETLISTS="$(CASES)/flat_timing/block.v $(CASES)/flat_timing/top.v" \
+	  FLAT_TOP_SPEF=$(CASES)/flat_timing/top.spef FLAT_SDC=$(CASES)/flat_timing/case.sdc \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/fail/flat_timing.raw 2>&1
+	@grep -vE "^Warning 1212" $(CHECKS)/fail/flat_timing.raw > $(CHECKS)/fail/flat_timing.log
+	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL insertion: 1312.7 ps$(comma) over 590 ps)
+	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL skew: 1312.7 ps over the quad$(comma) over 100 ps)
+	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL hold: -1258.7 ps into u_tile_b at SS)
+
+checks-fail-reset-x:
+	@rm -rf $(CHECKS)/fail/reset_x && mkdir -p $(CHECKS)/fail/reset_x
+	@cp -r rtl $(CHECKS)/fail/reset_x/rtl
+	@patch -s -p1 -d $(CHECKS)/fail/reset_x < $(CASES)/reset_x/clear_flag_unreset.patch
+	$(call reset_files,$(CHECKS)/fail/reset_x/rtl,$(CHECKS)/fail/reset_x/files.f)
+	@! $(call checks_sim,$(CHECKS)/fail/reset_x/files.f,reset_x_tb,) > $(CHECKS)/fail/reset_x/run.log 2>&1
+	@grep -E "^(FIGURE|FAULT|RESET X)" $(CHECKS)/fail/reset_x/run.log > $(CHECKS)/fail/reset_x.log
+	$(call expect_failure,$(CHECKS)/fail/reset_x.log,FAULT stream_ready is unknown)
+	$(call expect_failure,$(CHECKS)/fail/reset_x.log,RESET X FAIL)
+
+checks-fail-scan-shift:
+	@mkdir -p $(CHECKS)/fail/scan
+	@! scripts/check_scan_chains scan_case $(CASES)/scan_shift/scan_case.v --chains 3 \
+	  --out $(CHECKS)/fail/scan > $(CHECKS)/fail/scan_chains.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/scan_chains.log,FAIL chain 1 mixes the clocks clk$(comma) ring_clk)
+	$(call expect_failure,$(CHECKS)/fail/scan_chains.log,FAIL chain 2 holds 1001 flops$(comma) at most 1000)
+	@! $(call checks_sim,$(CHECKS)/fail/scan/files.f,scan_shift_tb,) > $(CHECKS)/fail/scan/sim.log 2>&1
+	@grep -E "^(chain|FIGURE|SCAN SHIFT)" $(CHECKS)/fail/scan/sim.log > $(CHECKS)/fail/scan_shift.log
+	$(call expect_failure,$(CHECKS)/fail/scan_shift.log,chain 0: 3 flops$(comma) 529 mismatches)
+	$(call expect_failure,$(CHECKS)/fail/scan_shift.log,SCAN SHIFT FAIL)
+
+# Four toggle flops without a clock gate, as busy in the idle window as under
+# load.
+checks-fail-power:
+	@mkdir -p $(CHECKS)/fail/power
+	@for window in full idle; do \
+	  scripts/vcd_to_saif.py power_case $(CASES)/power/counter.v --vcd $(CASES)/power/$$window.vcd \
+	    --scope power_case_tb.dut --saif $(CHECKS)/fail/power/$$window.saif || exit 1; done
+	@! POWER_TOP=power_case POWER_SCOPE=power_case_tb/dut POWER_BLOCKS="" \
+	  POWER_WINDOWS="full $(CHECKS)/fail/power/full.saif idle $(CHECKS)/fail/power/idle.saif" \
+	  POWER_LIBS="$(call check_libs,TT)" POWER_NETLISTS=$(CASES)/power/counter.v \
+	  POWER_TOP_SPEF=$(CASES)/power/counter.spef POWER_SDC=$(CASES)/power/case.sdc \
+	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(CHECKS)/fail/power/power.log 2>&1
+	@grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(CHECKS)/fail/power/power.log > $(CHECKS)/fail/power.log
+	$(call expect_failure,$(CHECKS)/fail/power.log,FAIL idle standard-cell power is 100.0% of full load$(comma) at most 15%)
+
