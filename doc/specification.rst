@@ -233,6 +233,13 @@ columns are all empty (or a header alone) writes an empty fold at its first
 fold number. A fold that is closed full at the record's end is not followed by
 an empty fold. Every lane of a new fold starts with a zero weight and row 0.
 
+A record may end before the value beats of its last column are all sent
+(``load_last`` on that column's beat or on an earlier value beat). A column
+beat that starts a fifth segment or meets a full fold still closes that fold
+first. The nonzeros that did arrive fill their lanes but end no segment, so
+they give no sum, and the rules above for the record's end apply to the open
+fold as it stands.
+
 SRAM layout
 ~~~~~~~~~~~
 

@@ -19,6 +19,10 @@ and ``ring_clk`` at 10 ns. The run is chosen by ``+test=NAME`` and the random
 run takes ``+seed=N``. Random numbers come from the bench's own generator, so a
 run gives the same stimulus in every simulator.
 
+In every record that the bench sends, the reserved bits of the header and
+column beats and the unused slots of each column's last value beat hold
+random junk, which the tiles must ignore.
+
 The following checks are made in every run:
 
 * Latency is 14 edges from the accepting edge to the edge that launches
@@ -79,7 +83,12 @@ compilation.
        the rounding carry (also out of the flush range), INT8 with garbage in
        the upper bytes and the largest INT8 sums, the same column read in
        both formats, a large neighbour that shifts a small segment out, and
-       400 random columns over a wide exponent range.
+       400 random columns over a wide exponent range. Then four-segment folds
+       in both formats in every tile, in which each segment in turn holds 13
+       lanes and the others one, and folds cut into four at random lanes,
+       with large weights of both signs (INT8 magnitudes of 65 to 128) and
+       720 random columns. Every segment's adder tree then sees every lane
+       that it can hold.
      - R4, R11b
    * - ``packing``
      - A split at lane 15, a 16-nonzero column starting at lane 15, folds
@@ -87,7 +96,11 @@ compilation.
        records ending on a full fold (the next fold keeps its weights), fold
        numbers wrapping at 255, an all-empty record and a header-only record
        replacing resident folds, a partial fold after a fold of large
-       weights, a header inside a record, and beats outside a record.
+       weights, a header inside a record, and beats outside a record. In
+       every tile, with live weights in the fold behind: a record that ends
+       exactly full, records whose last beat is the column beat that closes
+       a full or four-segment fold, and a record whose last beat splits a
+       column at lane 15. None of them may write the fold behind.
      - R3, R4, R11a, R11c, S3
    * - ``load_stream``
      - Loads at full stream rate: six back-to-back full folds into one tile
@@ -109,11 +122,11 @@ compilation.
      - ID reads of all five nodes, a node that does not exist, unmapped
        registers, SCRATCH and CONTROL of every node with all tiles idle, an
        abandoned header, writes to ID and STATUS, CONTROL bit 0 held while
-       columns pass, STATUS bit 2 right behind a write, a write right behind
-       another (dropped, bit 0), writes during a core reset and during the
-       clear (dropped, bit 1, bit 3 while in reset), CONTROL and SCRATCH
-       cleared by the core reset, and a write taken once STATUS shows the core
-       ready.
+       columns and loads pass, STATUS bit 2 right behind a write, a write
+       right behind another (dropped, bit 0), writes during a core reset and
+       to every node during the clear (dropped, bit 1, bit 3 while in
+       reset), CONTROL and SCRATCH cleared by the core reset, and a write
+       taken once STATUS shows the core ready.
      - R7, R8
    * - ``ring_reset``
      - A ring reset while columns and loads run, after which STATUS is zero
@@ -191,13 +204,72 @@ Not covered
 Mutant survivors
 ----------------
 
-The sign-off mutant check draws 50 mutants over the RTL. Two survive every
-run, and neither has been shown at a port by any sequence we could build:
+The sign-off mutant check draws its mutants over the RTL of each level. In
+the tile's check every tile of the quad carries the mutant. Three mutants
+that earlier runs left standing are now caught:
 
-* ``~core_reset_seen`` stuck at 1 in the ring node's ``accept``. During a core
-  reset the request register is cleared with priority, so the mutant only
-  loads the held write data, which the next accepted write overwrites before
-  anything reads it.
-* ``lane_hit[5]`` stuck at 1 in one tile's loader. Lane 5 of an open fold takes
-  a stray weight while still unfilled, and either the real weight replaces it
-  or the lane stays outside every segment, where the adder tree masks it.
+* Bit 5 of a 3:2 counter stuck at 0 in segment 3's adder tree. Segment 3
+  seldom reached down to lanes 3 to 8, so many bits of the counters that
+  those lanes feed never changed. The four-segment folds of the
+  ``formats`` run catch it (with the present random draw, the short
+  columns of the ``packing`` run do as well). We probed the trees of one
+  tile outside the bench: the INT8 folds of the runs now drive every bit of
+  ``x ^ y`` that can change, to both values, in every counter of all four
+  segments, and an INT8 sum shows any one-bit error in a counter. Before,
+  56 of these bit values in segment 3 and 25 in segment 2 were reached in
+  neither format.
+* ``take && header`` inverted for the loader's ``wrote`` flag. The flag then
+  stays low, and a record that has written a fold and ends with an empty
+  open fold writes that empty fold too, at the next fold number. A record
+  that ends exactly full does not show it, because its last fold is still
+  open and holds 16 lanes. The open fold is empty at the end only when the
+  record ends inside a column: on the column beat that closes a full or
+  four-segment fold, or on the value beat that splits a column at lane 15.
+  The ``packing`` run sends these records, and the extra write shows as a
+  bubble without a fold and as a cleared fold behind. The specification's
+  rule for the end of a record (the open fold is written only if it holds a
+  lane, and every record writes at least one fold) decides what they write.
+* ``tiles_ready`` stuck at 1 in the quad node's ``core_held``. The quad
+  node then counts only the core reset as reset and takes a write during
+  the metadata clear. The ``ring`` run used to write only node 2 during the
+  clear. It now writes every node and reads each STATUS, and the quad
+  node's write goes last, well clear of the reset's own end.
+
+No sequence at the ports shows the survivors below, for these reasons:
+
+* ``p_live`` of one lane stuck at 1 (multiplier). The flag only keeps or
+  drops a BF16 lane's aligned term, and ``Emax`` is taken from the T5 flags.
+  A lane that is not live has a zero operand or an infinite or NaN one. A
+  zero operand (also a BF16 zero or subnormal) has a zero magnitude, so the
+  kept term is zero. An infinite or NaN operand sets the lane's infinity or
+  NaN flag, so the segment's special code is not ``00`` and the spine
+  drives the fixed infinity or NaN word in place of the sum. INT8 terms do
+  not read the flag. Only the tile's ``sum_value`` of a special segment
+  differs, and no quad port shows it.
+* ``offset < taken`` stuck at 1 in the loader's ``lane_hit``, and
+  ``lane_hit[5]`` stuck at 1. Both let a beat write lanes that it does not
+  fill: lanes of the open fold at or above its fill, or lanes of the next
+  fold after a split above the lanes that wrapped. Lanes below the fill are
+  never written, and segment ends fall only on filled lanes, so every lane
+  inside a segment holds the weight and row of the beat that filled it. A
+  stray lane is either filled later or stays after the fold's last segment
+  end, where the adder tree masks it out of ``Emax``, the special codes and
+  the sums. The junk in the unused slots of every last value beat reaches
+  such lanes under these mutants and still shows at no port. Only the zero
+  weights that the specification asks for outside the segments differ, in
+  the value SRAM.
+* ``gate_en`` stuck at 1 (clock control). The enable is an OR of the open
+  conditions, one of which is CONTROL bit 0, so the mutant acts as that bit
+  held at 1 (during reset and the clear the gate is open anyway). The
+  interface specification rules that the bit changes no result. The ``ring``
+  run checks columns and loads with the bit set in every node, and the
+  ``isolated`` run columns with it set in one tile. Only power shows the
+  mutant.
+* ``~core_reset_seen`` stuck at 1 in the ring node's ``accept``. A write
+  during a core reset is still dropped and flagged, because ``drop_reset``
+  does not read ``accept``, and the request register is cleared with
+  priority while the reset is seen. The mutant only loads ``select`` and
+  ``write_value``. The core side reads them only on a rising request, and
+  the core ignores requests during the reset and the clear, which outlast
+  the synchronizer. The next accepted write reloads both registers in the
+  cycle in which it raises the request, so the stray values are never read.

@@ -810,6 +810,39 @@ module dpe_quad_tb;
     return w;
   endfunction
 
+  // large weights of both signs, INT8 magnitudes of 65 to 128
+  function automatic weight_list_t wide_weights(bit format, int n);
+    weight_list_t w;
+    bit [15:0] value;
+    for (int i = 0; i < n; i++) begin
+      value = 16'(random32());
+      value[6] = ~value[7];
+      w.push_back(format ? random_bf16(118, 136) : value);
+    end
+    return w;
+  endfunction
+
+  // 16 lanes cut into four nonempty segments at three distinct lanes
+  typedef int split_t[4];
+
+  function automatic split_t random_split();
+    split_t lengths;
+    bit [15:1] cut;
+    int last, k;
+    cut = '0;
+    while ($countones(cut) < 3)
+      cut[1 + below(15)] = 1'b1;
+    last = 0;
+    k = 0;
+    for (int i = 1; i <= 16; i++)
+      if (i == 16 || cut[i]) begin
+        lengths[k] = i - last;
+        last = i;
+        k++;
+      end
+    return lengths;
+  endfunction
+
   function automatic void add_random_column(dpe_record r, bit format, int rows);
     bit [7:0] index;
     bit [15:0] bitmap;
@@ -850,7 +883,37 @@ module dpe_quad_tb;
     beats_sent++;
   endtask
 
+  // Reserved fields and the unused slots of a column's last value beat carry
+  // random junk, which every tile must ignore.
+  function automatic void scramble(dpe_record r);
+    int left;
+    left = 0;
+    foreach (r.beats[i]) begin
+      if (r.beats[i].first) begin
+        r.beats[i].data[63:32] = random32();
+        r.beats[i].data[31:17] = 15'(random32());
+        r.beats[i].data[7:2] = 6'(random32());
+        left = 0;
+      end else if (left == 0) begin
+        left = $countones(r.beats[i].data[31:16]);
+        r.beats[i].data[63:32] = random32();
+        r.beats[i].data[15:8] = 8'(random32());
+      end else begin
+        for (int j = left; j < 4; j++)
+          r.beats[i].data[16*j +: 16] = 16'(random32());
+        left = left > 4 ? left - 4 : 0;
+      end
+    end
+  endfunction
+
+  // drops the last n beats, so that the record ends inside its last column
+  function automatic void cut_values(dpe_record r, int n);
+    repeat (n)
+      void'(r.beats.pop_back());
+  endfunction
+
   task automatic send(dpe_record r, int spacing = 0);
+    scramble(r);
     foreach (r.beats[i]) begin
       load_queue.push_back({1'b1, r.beats[i].first, r.beats[i].last, r.beats[i].data});
       beats_sent++;
@@ -1134,6 +1197,31 @@ module dpe_quad_tb;
     end
     quiet();
 
+    // four-segment folds with one long segment, so that each segment's adder
+    // tree sees every lane that it can hold, in both formats
+    for (int f = 5; f < 17; f++) begin
+      for (int t = 0; t < TILES; t++) begin
+        split_t lengths;
+        bit format;
+        format = f < 13 ? (t + (f - 5) / 4) % 2 : (t + f) % 2;
+        if (f < 13) begin
+          lengths = '{1, 1, 1, 1};
+          lengths[(f - 5) % 4] = 13;
+        end else begin
+          lengths = random_split();
+        end
+        r = new(t, f, format);
+        for (int k = 0; k < 4; k++)
+          r.add_column(8'(16 * f + 4 * t + k), random_bitmap(lengths[k]), wide_weights(format, lengths[k]));
+        r.finish();
+        send(r);
+      end
+    end
+    wait_loaded();
+    for (int i = 0; i < 720; i++)
+      column(5 + i % 12, random_column(116 + below(8), 126 + below(14), 0));
+    quiet();
+
     // rounding carries, also out of the flush range, in a fold of their own
     r = new(0, 4, 1);
     r.add_column(8'h50, 16'h007F, same_weights(16'h3FFF, 7));
@@ -1264,6 +1352,42 @@ module dpe_quad_tb;
     column(43, fill(16'h3F80));
     column(43, fill(16'h7F00));
     sweep(43, 1);
+
+    // Records that end exactly full, on the column beat that closes a fold, or
+    // on the value beat that splits a column at lane 15 write no further
+    // fold. The next fold holds live weights, which must stay.
+    for (int t = 0; t < TILES; t++)
+      for (int f = 61; f < 68; f += 2)
+        send(random_record(t, f, f % 4 == 1, 2, 3, 6));
+    wait_loaded();
+    sweep(60, 8);
+    for (int t = 0; t < TILES; t++) begin
+      send(full_record(t, 60, 1, 1));
+
+      r = new(t, 62, 0);
+      add_random_column(r, 0, 16);
+      add_random_column(r, 0, 5);
+      cut_values(r, 2);
+      r.finish();
+      send(r);
+
+      r = new(t, 64, 1);
+      for (int c = 0; c < 5; c++)
+        add_random_column(r, 1, 1 + below(3));
+      cut_values(r, 1);
+      r.finish();
+      send(r);
+
+      r = new(t, 66, 0);
+      add_random_column(r, 0, 12);
+      add_random_column(r, 0, 8);
+      cut_values(r, 1);
+      r.finish();
+      send(r);
+    end
+    wait_loaded();
+    sweep(60, 8);
+    sweep(60, 8, 1, 254);
 
     // a header inside a record drops only the open fold
     r = new(0, 44, 1);
@@ -1465,9 +1589,15 @@ module dpe_quad_tb;
     ring_write(3, 3, 8'hFF);
     ring_expect(3, 3, 8'h00, "STATUS after a write to it");
 
-    // CONTROL bit 0 holds the gates open while columns pass
+    // CONTROL bit 0 holds the gates open while columns and loads pass
     for (int n = 0; n < 5; n++)
       ring_write(n, 1, 8'h01);
+    sweep(0, 4);
+    quiet();
+    for (int t = 0; t < TILES; t++)
+      send(random_record(t, 1, t % 2, 4, 2, 9));
+    stream_for(200, 0, 4);
+    quiet();
     sweep(0, 4);
     quiet();
     for (int n = 0; n < 5; n++)
@@ -1524,11 +1654,17 @@ module dpe_quad_tb;
     cycles(1);
     first_access(1, 0);
 
-    // a write during the metadata clear is dropped too
-    ring_write(2, 2, 8'h99);
-    ring_read(2, 3, status);
-    if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[7:4] !== 4'd0)
-      fail($sformatf("STATUS of node 2 reads %h after a write during the clear", status));
+    // Writes during the metadata clear are dropped too, at every node. The
+    // quad node's write goes last, well after the core reset itself has
+    // ended, because that node counts the clear of every tile as reset.
+    for (int n = 4; n >= 0; n--)
+      ring_send(ring_head(n, 1'b1, 2), 8'h90 + 8'(n));
+    ring_settle();
+    for (int n = 0; n < 5; n++) begin
+      ring_read(n, 3, status);
+      if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[7:4] !== 4'd0)
+        fail($sformatf("STATUS of node %0d reads %h after a write during the clear", n, status));
+    end
     wait_ready();
 
     // writes are taken once STATUS shows the core out of reset
