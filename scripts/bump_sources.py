@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Print the quad's bump feed points as TOML for [power] in signoff/dpe_quad.toml."""
 
-# Centres of the first M9 (and M8) strap of each rail; a pair every 21.6 um
+# Centres of the first M9 (and M8) strap of each rail; a pair every 7.2 um
 VSS_FIRST = 4.0
 VDD_FIRST = 6.6
-PAIR_PITCH = 21.6
+PAIR_PITCH = 7.2
 
-# Bumps on every second crossing of a rail's straps, 6 by 6 for each rail,
-# VDD on odd pairs and VSS on even pairs from the second, 16 um pads
-BUMP_PITCH = 2 * PAIR_PITCH
+# Bumps on every sixth crossing of a rail's straps, 6 by 6 for each rail,
+# 16 um pads. The VDD array starts at the fourth pair and the VSS array at
+# the seventh, so that the two interleave.
+BUMP_PITCH = 6 * PAIR_PITCH
 BUMPS = 6
+VDD_START = 3
+VSS_START = 6
 PAD_POINTS = (-7.2, -3.6, 0.0, 3.6, 7.2)
 
 
@@ -25,5 +28,5 @@ def points(first):
 
 
 print("# Written by scripts/bump_sources.py: five points along the M9 strap under each 16 um bump pad")
-print("sources.VDD = [" + ", ".join(points(VDD_FIRST + PAIR_PITCH)) + "]")
-print("sources.VSS = [" + ", ".join(points(VSS_FIRST + 2 * PAIR_PITCH)) + "]")
+print("sources.VDD = [" + ", ".join(points(VDD_FIRST + VDD_START * PAIR_PITCH)) + "]")
+print("sources.VSS = [" + ", ".join(points(VSS_FIRST + VSS_START * PAIR_PITCH)) + "]")

@@ -65,9 +65,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $upper_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $upper_cut_pitch M8]
 
-# The tiles' M6 supply pins join the M7 straps that cross them.
-define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo $macro_keepout
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $upper_cut_pitch M6]
+# The tiles' M6 supply pins join the M7 straps that cross them. A tile
+# grid counts its offset from the tile's west edge, so each tile gets a grid
+# of its own, with the offset that puts its straps on the core's pattern.
+lassign $m7_strap strap_width strap_spacing core_offset
+foreach {name place} $tiles {
+  set west [microns [[[[ord::get_db_block] findInst $name] getBBox] xMin]]
+  set offset [expr {$core_offset - $west}]
+  set offset [expr {$offset - $m7_tile_pitch * floor($offset / $m7_tile_pitch)}]
+  define_pdn_grid -name $name -macro -instances $name -voltage_domains CORE -halo $macro_keepout
+  add_pdn_stripe -grid $name -layer M7 -width $strap_width -spacing $strap_spacing -pitch $m7_tile_pitch \
+    -offset $offset -starts_with GROUND
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch [dict get $upper_cut_pitch M6]
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
 pdngen
 
 # PINS

@@ -54,8 +54,19 @@ set strap_pitch 5.4
 set m5_strap {0.12 0.072 1.500}             ;# width, spacing, offset
 set m6_strap {0.288 0.096 0.513}
 set m7_strap {0.544 0.096 2.000 10.8}       ;# width, spacing, offset, pitch
-set m8_strap {1.6 1.0 4.0 21.6}
-set m9_strap {1.6 1.0 4.0 21.6}
+
+# Over each tile its own grid takes the place of the core's M7 straps. The
+# tiles draw nine tenths of the quad's power, so their straps come at half
+# the core's pitch, in line with the core's pairs. That doubles the vias into
+# the tiles' pins and leaves the spine's M7 tracks to the signals.
+set m7_tile_pitch 5.4
+
+# M8 and M9 are as wide as the spacing rule for wide metal allows between
+# the two rails of a pair. With pairs every 21.6 um the mesh between the
+# bumps gave two thirds of the drop. Pairs every 7.2 um, a sixth of the bump
+# pitch, keep every bump on the centre of a strap of its rail.
+set m8_strap {1.6 1.0 4.0 7.2}
+set m9_strap {1.6 1.0 4.0 7.2}
 set upper_cut_pitch {M6 0.078 M8 0.114}     ;# via cut pitch above these layers
 
 # M8 and M9 carry no resistance in the kit's tables; these are the values of
