@@ -956,28 +956,31 @@ the typical 0.70 V at which the drop is read).
 * Tiles use M1 and M2 rails and M5 and M6 straps in pairs every 5.4 um (M5
   over the SRAMs' M4 supply stripes), with M6 supply pins. The tile's 1% is
   measured from those pins.
-* The spine and bars use the same lower grid. M7 strap pairs (0.544 um, every
-  10.8 um) cross the tiles and the spine and meet the tiles' M6 pins.
+* The spine and bars use the same lower grid. M7 strap pairs (0.544 um)
+  come every 10.8 um over the bars, the channel and the spine, and every
+  5.4 um over each tile, in line with the core's pairs, where they meet the
+  tile's M6 pins. The tiles draw nine tenths of the quad's power, so their
+  current needs the extra V6 arrays.
 * The quad's mesh has M8 straps (horizontal) and M9 straps (vertical), 1.6 um
-  wide, in pairs every 21.6 um, 1.0 um apart within a pair. The strap centres
-  lie at 4.0 + 21.6k um (VSS) and 6.6 + 21.6k um (VDD) from the quad's lower
-  left corner, in both directions.
+  wide (the widest that the wide-metal spacing allows within a pair), in pairs
+  every 7.2 um, 1.0 um apart within a pair. The strap centres lie at
+  4.0 + 7.2k um (VSS) and 6.6 + 7.2k um (VDD) from the quad's lower left
+  corner, in both directions.
 * Bumps feed the mesh at 16 um pads on the M9 strap of their own rail. They
-  stand on every second crossing of their own rail's straps, 43.2 um apart,
-  VDD at (28.2 + 43.2i, 28.2 + 43.2j) um and VSS at (47.2 + 43.2i,
-  47.2 + 43.2j) um, for i and j from 0 to 5. That is 36 bumps a rail. The
-  sign-off configuration feeds each bump at five points along its strap under
-  the pad (``scripts/bump_sources.py`` writes the list).
+  stand 43.2 um apart on every sixth strap of their rail, VDD at
+  (28.2 + 43.2i, 28.2 + 43.2j) um and VSS at (47.2 + 43.2i, 47.2 + 43.2j) um,
+  for i and j from 0 to 5. That is 36 bumps a rail. The sign-off
+  configuration feeds each bump at five points along its strap under the pad
+  (``scripts/bump_sources.py`` writes the list). Note that the nearest VDD
+  and VSS pads are only 3 um apart in x and in y, which the chip's bump rules
+  must allow.
 
-A first-order estimate of the mesh's share: at the estimated full-load power
-of about 170 mW (see the integration notes) each rail carries about 240 mA,
-about 6.7 mA a bump. The kit's extraction rules give M8 and M9 about 0.35
-ohm a square, and straps that cover 1.6 / 21.6 of each layer for each rail
-act as about 4.7 ohm a square. A sheet fed at points 43.2 um apart from 16 um
-pads drops about ``I R ln(43.2 / 8) / (2 pi)``, about 8.5 mV (1.2%). That
-leaves about 0.8% of the quad's 2% for V6 to V8, M7 and the spine's lower
-grid, which is tight. Denser M8 and M9 straps would cut the mesh's share in
-proportion. The ir check on the routed quad replaces this estimate.
+The first grid had M8 and M9 pairs every 21.6 um and M7 pairs every 10.8 um
+over the tiles, and dropped 2.77% (VDD) and 3.27% (VSS). Solves with one
+part of the path made ideal put two thirds of that in the M8 and M9 mesh
+between the bumps and most of the rest in the M7 straps over the tiles. The
+denser grid above drops 1.27% and 1.19% in sign-off, with the worst points in
+the bars' standard cells.
 
 RTL freeze
 ----------
