@@ -200,3 +200,13 @@ flow are beside this file.
      - 0
      - 2,991
      - quad_route.rst
+   * - qfinal-5
+     - quad
+     - final, GDS, M8/M9 pairs every 7.2 um, tile M7 every 5.4 um
+     - +12.3 (flow), +21.6 (sign-off)
+     - 0
+     - +6.1 / +5.9 (sign-off)
+     - 0
+     - 0
+     - not read
+     - quad_power_grid.rst
