@@ -5,19 +5,19 @@ dpe_quad,bench_full_start_ns,597
 dpe_quad,bench_idle_end_ns,4392
 dpe_quad,bench_idle_start_ns,3454
 dpe_quad,bench_latency_cycles,14
-dpe_quad,cell_area_um2,2991.07
+dpe_quad,cell_area_um2,3113.12
 dpe_quad,core_area_um2,82912.8
 dpe_quad,die_area_um2,82912.8
 dpe_quad,excepted_endpoints,266
 dpe_quad,exceptions,13
-dpe_quad,hold_slack_ns,0.006778
+dpe_quad,hold_slack_ns,0.005918
 dpe_quad,max_delays_ns,0.938
 dpe_quad,period_ns,0.938
-dpe_quad,power_mw,253.895
-dpe_quad,setup_slack_ns,0.031077
+dpe_quad,power_mw,254.187
+dpe_quad,setup_slack_ns,0.021584
 dpe_quad,synth_cells,14620
 dpe_quad,timed_endpoints,22055
-dpe_quad,wire_length_um,289964
+dpe_quad,wire_length_um,291633
 dpe_tile,bench_columns_per_kcycle,1000
 dpe_tile,bench_full_end_ns,3411
 dpe_tile,bench_full_start_ns,597

@@ -18,25 +18,24 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Not signed off.** The tile gives SIGNOFF PASS. The quad passes every
-sign-off check but static IR drop, which stands open in `signoff/pending`.
-The figures below come from the build of commit 5dd2541 (both levels made
-from the committed files by `make layout`), read by `signoff run --record` on
-each level and by `make checks`; the sign-off figures are also in
+Both levels give SIGNOFF PASS, and the project's own checks pass. The
+figures below come from the build of commit 0b1c3c6 (both levels made from
+the committed files by `make layout handoff`), read by `signoff run --record`
+on each level and by `make checks`; the sign-off figures are also in
 `runs/signoff.csv`. Figures that rest on the SRAMs' typical-only models are
 estimates.
 
 | Target | Limit | dpe_tile | dpe_quad | Source |
 |---|---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +39.0 ps | +31.1 ps | signoff slack |
-| Hold slack (worst of SS and FF) | >= 0 | +12.8 ps | +6.8 ps | signoff slack |
-| Flat setup and hold across both levels, SS and FF | >= 0 | | setup +30.8 ps, hold +5.7 ps | own script |
-| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | 362.9 ps | own script |
-| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | 61.6 ps | own script |
-| Static IR drop | tile 1%, quad 2% | 0.40% | **3.27% (open)** | signoff ir |
-| Hold buffers, share of standard-cell area | < 10% | 2.54% | 6.20% | own script |
-| SLVT share of cells | <= 35% | 5.2% | 5.6% (all levels) | own script |
-| Idle standard-cell power over full load | <= 15% | | 1.4% (estimate) | own script |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +39.0 ps | +21.6 ps | signoff slack |
+| Hold slack (worst of SS and FF) | >= 0 | +12.8 ps | +5.9 ps | signoff slack |
+| Flat setup and hold across both levels, SS and FF | >= 0 | | setup +13.5 ps, hold +6.1 ps | own script |
+| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | 364.6 ps | own script |
+| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | 61.8 ps | own script |
+| Static IR drop | tile 1%, quad 2% | 0.40% | 1.27% | signoff ir |
+| Hold buffers, share of standard-cell area | < 10% | 2.54% | 9.21% | own script |
+| SLVT share of cells | <= 35% | 5.2% | 5.4% (all levels) | own script |
+| Idle standard-cell power over full load | <= 15% | | 1.3% (estimate) | own script |
 | Latency, column in to sums out | <= 16 cycles | | 14 | bench figure |
 | Throughput | 1 column a cycle | | 1000 columns a kcycle | bench figure |
 | Tile utilization, cells and macros over the core | 53% | 55.7% (routed) | | own script |
@@ -47,10 +46,16 @@ estimates.
 The RTL is frozen as of commit ecf1481. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
-Open items:
+Open items and weak points:
 
-* Quad static IR drop: 2.77% on VDD and 3.27% on VSS against the quad's 2%.
-* The mutant check passes, with survivors listed in `doc/test_plan.rst`.
+* The quad's hold margin is small: +5.9 ps at FF in sign-off and +6.1 ps flat,
+  and its hold buffers take 9.21% of standard-cell area against the 10%
+  limit.
+* `make signoff` has been run stage by stage on this build; its run as one
+  command from a clean checkout is recorded in `runs/` if it has been made.
+* The mutant check passes, with survivors argued in `doc/test_plan.rst`.
+* Power, drop and every path through an SRAM rest on the SRAMs' typical-only
+  models and are estimates.
 
 ## Layout of the repository
 
