@@ -19,7 +19,7 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Both levels give SIGNOFF PASS, and the project's own checks pass. The
-figures below come from the build of commit 0b1c3c6 (both levels made from
+figures below come from the build of commit 1bc0dd9 (both levels made from
 the committed files by `make layout handoff`), read by `signoff run --record`
 on each level and by `make checks`; the sign-off figures are also in
 `runs/signoff.csv`. Figures that rest on the SRAMs' typical-only models are
