@@ -23,7 +23,9 @@ figures below come from the build of commit 1bc0dd9 (both levels made from
 the committed files by `make layout handoff`), read by `signoff run --record`
 on each level and by `make checks`; the sign-off figures are also in
 `runs/signoff.csv`. Figures that rest on the SRAMs' typical-only models are
-estimates.
+estimates. `make signoff` from a clean checkout of commit 37cd726 gave
+SIGNOFF PASS at both levels, every figure within the record, and the same
+figures from the own checks (`runs/signoff_clean.rst`).
 
 | Target | Limit | dpe_tile | dpe_quad | Source |
 |---|---|---|---|---|
@@ -46,13 +48,11 @@ estimates.
 The RTL is frozen as of commit ecf1481. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
-Open items and weak points:
+Weak points:
 
 * The quad's hold margin is small: +5.9 ps at FF in sign-off and +6.1 ps flat,
   and its hold buffers take 9.21% of standard-cell area against the 10%
   limit.
-* `make signoff` has been run stage by stage on this build; its run as one
-  command from a clean checkout is recorded in `runs/` if it has been made.
 * The mutant check passes, with survivors argued in `doc/test_plan.rst`.
 * Power, drop and every path through an SRAM rest on the SRAMs' typical-only
   models and are estimates.
