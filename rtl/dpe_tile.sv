@@ -300,7 +300,6 @@ module dpe_tile #(
       .clk     (gated_clk),
       .enable1 (v[4]),
       .enable2 (v[5]),
-      .format  (format[4]),
       .x_sign  (x_sign[i]),
       .w_sign  (w_sign[i]),
       .x_mag   (x_mag[8*i +: 8]),

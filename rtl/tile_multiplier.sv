@@ -3,7 +3,6 @@ module tile_multiplier (
   input  logic        clk,
   input  logic        enable1,
   input  logic        enable2,
-  input  logic        format,      // not read: INT8 operands arrive with zero exponents and flags
   input  logic        x_sign,
   input  logic        w_sign,
   input  logic [7:0]  x_mag,
