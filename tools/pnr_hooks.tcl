@@ -16,7 +16,14 @@ proc hook_constraint_faults {log} {
 # one command, and undoes a round that loses.
 proc hook_routed_repair {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -hold_args -hold_missed_only
+}
+
+# HOLD REPAIR
+# laypnr's hold repair also pads ends that meet the margin narrowly, unless
+# told to mend only those that miss it.
+proc hook_hold_repair {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # CLOCK TRUNK
