@@ -114,7 +114,13 @@ $(eval $(call stamp,tile-route,$(TILE)/5_1_grt.odb $(TILE_FLOW) flow/detail_rout
 $(TILE)/5_2_route.odb: $(STAMPS)/tile-route
 	$(call pnr,dpe_tile,flow/detail_route.tcl,5_2_route,$(TILE_CORNERS))
 
-$(eval $(call stamp,tile-final,$(TILE)/5_2_route.odb $(TILE_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
+# The ECO stage makes the block's edits on the routed design, in its own
+# file (flow/BLOCK/eco.tcl), and saves them as a database of their own.
+$(eval $(call stamp,tile-eco,$(TILE)/5_2_route.odb $(TILE_FLOW) flow/eco.tcl flow/dpe_tile/eco.tcl,$(DONT_USE_CELLS)))
+$(TILE)/5_3_eco.odb: $(STAMPS)/tile-eco
+	$(call pnr,dpe_tile,flow/eco.tcl,5_3_eco,$(TILE_CORNERS))
+
+$(eval $(call stamp,tile-final,$(TILE)/5_3_eco.odb $(TILE_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
 $(TILE)/6_final.odb: $(STAMPS)/tile-final
 	$(call pnr,dpe_tile,flow/finish.tcl,6_final,$(TILE_CORNERS))
 
@@ -161,7 +167,7 @@ $(TILE)/reports/3_3_place.png: $(TILE)/3_3_place.odb
 $(TILE)/reports/6_final.png: $(TILE)/6_final.odb
 	$(call picture,$(TILE)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
 
-.PHONY: tile-synth tile-floorplan tile-stitch tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equivalence tile-equivalence-final tile-picture
+.PHONY: tile-synth tile-floorplan tile-stitch tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract tile-equivalence tile-equivalence-final tile-picture
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-stitch: $(TILE)/3_1_stitch.odb
@@ -170,6 +176,7 @@ tile-place: $(TILE)/3_3_place.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_route.odb
+tile-eco: $(TILE)/5_3_eco.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 tile-abstract: $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib
@@ -193,7 +200,7 @@ $(QUAD)/1_synth.v: $(STAMPS)/quad-synth
 	@cp $(QUAD)/synth/dpe_quad.v $@
 
 $(eval $(call stamp,quad-floorplan,$(QUAD)/1_synth.v $(TILE)/dpe_tile.lef $(QUAD_FLOW) flow/floorplan.tcl \
-  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl,$(DONT_USE_CELLS)))
+  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl flow/dpe_quad/regions.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/2_floorplan.odb: $(STAMPS)/quad-floorplan
 	$(call pnr,dpe_quad,flow/floorplan.tcl,2_floorplan,$(QUAD_ENV) NETLIST=$(QUAD)/1_synth.v)
 
@@ -217,11 +224,16 @@ $(eval $(call stamp,quad-grt,$(QUAD)/4_cts.odb $(QUAD_FLOW) flow/global_route.tc
 $(QUAD)/5_1_grt.odb: $(STAMPS)/quad-grt
 	$(call pnr,dpe_quad,flow/global_route.tcl,5_1_grt,$(QUAD_CORNERS))
 
-$(eval $(call stamp,quad-route,$(QUAD)/5_1_grt.odb $(TILE)/dpe_tile_ff.lib $(QUAD_FLOW) flow/detail_route.tcl flow/dpe_quad/balance.tcl,$(DONT_USE_CELLS)))
+$(eval $(call stamp,quad-route,$(QUAD)/5_1_grt.odb $(TILE)/dpe_tile_ff.lib $(QUAD_FLOW) flow/detail_route.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/5_2_route.odb: $(STAMPS)/quad-route
 	$(call pnr,dpe_quad,flow/detail_route.tcl,5_2_route,$(QUAD_CORNERS))
 
-$(eval $(call stamp,quad-final,$(QUAD)/5_2_route.odb $(QUAD_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
+$(eval $(call stamp,quad-eco,$(QUAD)/5_2_route.odb $(TILE)/dpe_tile_ff.lib $(QUAD_FLOW) flow/eco.tcl flow/dpe_quad/eco.tcl \
+  flow/dpe_quad/balance.tcl,$(DONT_USE_CELLS)))
+$(QUAD)/5_3_eco.odb: $(STAMPS)/quad-eco
+	$(call pnr,dpe_quad,flow/eco.tcl,5_3_eco,$(QUAD_CORNERS))
+
+$(eval $(call stamp,quad-final,$(QUAD)/5_3_eco.odb $(QUAD_FLOW) flow/finish.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/6_final.odb: $(STAMPS)/quad-final
 	$(call pnr,dpe_quad,flow/finish.tcl,6_final,$(QUAD_CORNERS))
 
@@ -259,7 +271,7 @@ $(QUAD)/reports/3_3_place.png: $(QUAD)/3_3_place.odb
 $(QUAD)/reports/6_final.png: $(QUAD)/6_final.odb
 	$(call picture,$(QUAD)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
 
-.PHONY: quad-synth quad-floorplan quad-stitch quad-global quad-place quad-cts quad-grt quad-route quad-final quad-gds quad-picture
+.PHONY: quad-synth quad-floorplan quad-stitch quad-global quad-place quad-cts quad-grt quad-route quad-eco quad-final quad-gds quad-picture
 quad-synth: $(QUAD)/1_synth.v
 quad-floorplan: $(QUAD)/2_floorplan.odb
 quad-stitch: $(QUAD)/3_1_stitch.odb
@@ -268,6 +280,7 @@ quad-place: $(QUAD)/3_3_place.odb
 quad-cts: $(QUAD)/4_cts.odb
 quad-grt: $(QUAD)/5_1_grt.odb
 quad-route: $(QUAD)/5_2_route.odb
+quad-eco: $(QUAD)/5_3_eco.odb
 quad-final: $(QUAD)/6_final.odb
 quad-gds: $(QUAD)/6_final.gds
 quad-picture: $(QUAD)/reports/3_3_place.png $(QUAD)/reports/6_final.png
@@ -275,15 +288,83 @@ quad: quad-gds quad-picture
 
 # HAND-OFF
 # The views that chip integration takes, for each level: GDS, LEF, Liberty
-# at each corner, the routed netlist, its parasitics and the constraints.
+# at each corner, the routed netlist, its parasitics and the constraints of
+# each mode, as committed and as plain SDC. The project's own flat timing,
+# insertion and power checks write their reports into the folder, and a
+# manifest of every file is written last.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: tile quad quad-abstract
-	@mkdir -p $(HANDOFF)/dpe_tile $(HANDOFF)/dpe_quad
-	cp $(TILE)/6_final.gds $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib \
-	  $(TILE)/6_final.v $(TILE)/6_final.spef constraints/dpe_tile.func.sdc constraints/dpe_tile.shift.sdc $(HANDOFF)/dpe_tile/
-	cp $(QUAD)/6_final.gds $(QUAD)/dpe_quad.lef $(QUAD)/dpe_quad_ss.lib $(QUAD)/dpe_quad_tt.lib $(QUAD)/dpe_quad_ff.lib \
-	  $(QUAD)/6_final.v $(QUAD)/6_final.spef constraints/dpe_quad.func.sdc constraints/dpe_quad.shift.sdc $(HANDOFF)/dpe_quad/
+PLAIN := $(BUILD)/plain_sdc
+MODES := func shift
+
+# The committed SDCs take their port references from the sign-off command's
+# helper, which a chip's timer lacks. Each is read once on the routed level
+# and written back with the reference pins resolved, then both are timed on
+# that level at SS and FF and must give the same worst slacks.
+plain_design_dpe_tile := PLAIN_TOP=dpe_tile PLAIN_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
+  PLAIN_NETLIST=$(TILE)/6_final.v PLAIN_SPEF=$(TILE)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(SRAM_LIBS)" \
+  PLAIN_LIBS_TT="$(call corner_libs,TT) $(SRAM_LIBS)" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
+plain_design_dpe_quad := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+  PLAIN_NETLIST=$(QUAD)/6_final.v PLAIN_SPEF=$(QUAD)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
+  PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
+plain_inputs_dpe_tile := $(TILE)/6_final.odb
+plain_inputs_dpe_quad := $(QUAD)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib \
+  $(TILE)/dpe_tile_ff.lib
+
+# $(call plain_sdc,level,mode)
+define plain_sdc
+$(PLAIN)/$(1).$(2).sdc: $(plain_inputs_$(1)) constraints/$(1).$(2).sdc scripts/plain_sdc.tcl
+	@mkdir -p $(PLAIN)
+	@echo "$(1): plain $(2) constraints"
+	@$(plain_design_$(1)) PLAIN_SDC=constraints/$(1).$(2).sdc PLAIN_OUT=$$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/plain_sdc.tcl > $(PLAIN)/$(1).$(2).log 2>&1 \
+	  || { grep -E "FAIL|Error" $(PLAIN)/$(1).$(2).log; rm -f $$@; exit 1; }
+
+$(PLAIN)/$(1).$(2).compare.txt: $(PLAIN)/$(1).$(2).sdc scripts/compare_sdc
+	@echo "$(1): $(2) slacks with the committed and the plain constraints"
+	@$(plain_design_$(1)) scripts/compare_sdc constraints/$(1).$(2).sdc $(PLAIN)/$(1).$(2).sdc $(PLAIN)/$(1).$(2).compare \
+	  > $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+$(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
+
+PLAIN_SDCS := $(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(PLAIN)/$(level).$(mode).sdc))
+PLAIN_COMPARES := $(PLAIN_SDCS:.sdc=.compare.txt)
+
+# The comparison must fail on a plain SDC whose port delays have lost their
+# reference pins, and so count from the clock port.
+.PHONY: handoff handoff-compare-fail handoff-picture
+handoff-compare-fail: $(PLAIN)/dpe_quad.func.sdc
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(PLAIN)/dpe_quad.func.unreferenced.sdc
+	@! $(plain_design_dpe_quad) scripts/compare_sdc constraints/dpe_quad.func.sdc $(PLAIN)/dpe_quad.func.unreferenced.sdc \
+	  $(PLAIN)/dpe_quad.func.unreferenced > $(PLAIN)/dpe_quad.func.unreferenced.txt 2>&1
+	$(call expect_failure,$(PLAIN)/dpe_quad.func.unreferenced.txt,SDC COMPARE FAIL)
+
+# $(call handoff_level,level,folder)
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(PLAIN)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.plain.sdc
+	cp $(PLAIN)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.plain.sdc
+endef
+
+handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,dpe_tile,$(TILE))
+	$(call handoff_level,dpe_quad,$(QUAD))
+	@mkdir -p $(HANDOFF)/reports
+	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
+	$(MAKE) --no-print-directory check-flat-timing check-power CHECK_REPORTS=$(HANDOFF)/reports
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
+	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
+
+# The routed tile beside the quad in the documents.
+handoff-picture: $(TILE)/6_final.odb
+	$(call picture,$(TILE)/6_final.def,$(TILE)/reports/dpe_tile_small.png,$(CELL_LEFS) $(SRAM_LEFS),600)
+	cp $(TILE)/reports/dpe_tile_small.png doc/images/dpe_tile.png
 
 # SIGN-OFF
 # Both levels to GDS with their abstracts, then the sign-off command on each,

@@ -103,6 +103,36 @@ proc extract_for_timing {name} {
   read_spef [file join $::results_dir $name.spef]
 }
 
+# Hold repair with the weak delay cells freed. The router's tool can be told
+# to pad only the ends that miss the margin, since its default also pads ends
+# that meet it narrowly, and the quad took thousands of buffers for that.
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  if {[info procs ::hook_hold_repair] ne ""} {
+    ::hook_hold_repair $::hold_margin
+  } else {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+  set_dont_use $::hold_cells
+}
+
+# Setup and hold on extracted wires, with the edits routed and extracted
+# again. The router's tool may do this in one step of its own. The weak delay
+# cells are free for hold alone.
+proc repair_routed {} {
+  unset_dont_use $::hold_cells
+  if {[info procs ::hook_routed_repair] ne ""} {
+    ::hook_routed_repair $::setup_margin $::hold_margin $::platform_dir/rcx_patterns.rules
+  } else {
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+    detailed_route -verbose 1
+    extract_for_timing 5_3_eco
+  }
+  set_dont_use $::hold_cells
+}
+
 proc save_stage {name} {
   write_db [file join $::results_dir $name.odb]
   write_def [file join $::results_dir $name.def]

@@ -19,9 +19,7 @@ read_constraints
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,35 +17,6 @@ read_constraints
 detailed_route -verbose 1
 extract_for_timing 5_2_route
 read_constraints
-
-# CLOCK BALANCE ON EXTRACTED WIRES
-# A level whose trees are balanced by hand measures them again on extracted
-# wires, which are faster than the estimates that the tree was built on.
-# Each buffer that it adds is placed and routed before the next reading.
-if {[file exists [file join $block_dir balance.tcl]]} {
-  proc estimate_wires {} {
-    detailed_placement
-    detailed_route -verbose 0
-    extract_for_timing 5_2_route
-  }
-  source [file join $block_dir balance.tcl]
-}
-
-# REPAIR ON EXTRACTED WIRES
-# The extracted tree is faster than its estimate, which moves the registers
-# against the port budgets' reference, so hold and setup are repaired again
-# on extracted wires, and the touched nets routed anew. The router's tool
-# may do this in one step of its own.
-unset_dont_use $hold_cells
-if {[info procs ::hook_routed_repair] ne ""} {
-  ::hook_routed_repair $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
-} else {
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  detailed_route -verbose 1
-}
-set_dont_use $hold_cells
 check_antennas -report_file [file join $reports_dir 5_2_antennas.txt]
 
 # CHECKS
@@ -58,5 +29,6 @@ if {$markers > 0} {
   error "detailed route: $markers markers in $drc_report"
 }
 check_gate_test_enables $scan_enable
+report_clock_tree [file join $reports_dir 5_2_route_clock.txt]
 report_global [file join $reports_dir 5_2_route.txt]
 save_stage 5_2_route

@@ -3,7 +3,7 @@ source [file join $::env(FLOW_DIR) checks.tcl]
 source [file join $block_dir setup.tcl]
 
 set clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 set_layers
 
 # FILL

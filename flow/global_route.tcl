@@ -16,9 +16,7 @@ report_global [file join $reports_dir 5_1_grt_before_repair.txt]
 # The repairs move cells, so the design is routed again after them.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 detailed_placement
 check_placement -verbose
 with_output_to_variable route_log {

@@ -83,8 +83,10 @@ set clock_layers M4-M7
 # the tiles' corners, and the spine's where the north-west tile's first pins
 # meet the buses that pass them. M4 beside the north-east tile's corner,
 # where the supply vias of an M5 strap pair take tracks, kept one track of
-# overflow at 0.15.
-set layer_adjustment {0.25 M3 0.15 M4 0.10 M5 0.15 M6 0.15}
+# overflow at 0.15, and M2 at the same corner, where the spine's wires turn
+# east into the north bar, one track at 0.25 once the broadcast stage stood
+# at the centre.
+set layer_adjustment {0.25 M2 0.20 M3 0.15 M4 0.10 M5 0.15 M6 0.15}
 
 # SCAN
 set scan_enable scan_en
@@ -94,6 +96,18 @@ set scan_chains {clk 7 ring_clk 1}
 set scan_max_length 1000
 set scan_direction north                    ;# inputs south, outputs north
 set scan_exclude {*_sync.*}
+
+# PLACEMENT REGIONS
+# The broadcast stage drives the column pins of all four tiles, so it stands
+# in the spine midway between the south and the north tiles' column pins, in
+# a band of the given height. Its cells must stand in the band, and other
+# cells may. At the south end, where the placer had put it, its routes to
+# the north tiles ran to 261 um. The load steer's output registers in a band
+# of their own took the quad's worst setup slack from +39 to +9 ps, on a
+# path from the load port to the steer's capture gate, so they stay free.
+set centre_regions {
+  broadcast {u_broadcast.*} {col_*} 36.0
+}
 
 # PLACEMENT
 # The spine's cells fill about an eighth of the rows, so the density bounds
@@ -122,11 +136,13 @@ set small_clock_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 8                     ;# ps between the spine's latest register and the tiles'
 
 # REPAIR AFTER THE TREE
-# Every path between spine and tile registers shares only the trunk's root,
-# so hold is repaired on a great many of them. A margin of 10 ps took hold
-# buffers to 8.8% of the cell area, near the 10% limit, and 5 ps took them
-# to 7.7% with hold still met at the fast corner.
-set hold_margin 5
+# Hold is mended only at ends that miss the margin. Padding ends that met it
+# narrowly as well took the hold buffers to 9.9% of the cell area at a margin
+# of 5 ps; mending the misses alone took 3.5% at 12 ps and 4.7% at 17 ps.
+# Flat timing reads the quad's port paths about 5 ps worse than the quad's
+# own timing does, since its port reference is the mean over the tiles'
+# registers as well, so 17 ps leaves 10 ps or more there.
+set hold_margin 17
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING STAGES

@@ -85,9 +85,9 @@ set sram_buffer_delay 30                    ;# ps, buffer and wire from the tap 
 
 # REPAIR AFTER THE TREE
 # Hold is repaired at both corners with a margin for the spread between the
-# tile alone and the tile in the quad. The weak delay cells that the
-# placement bars are freed for it.
-set hold_margin 10
+# tile alone and the tile in the quad, where hold reads a few picoseconds
+# worse. The weak delay cells that the placement bars are freed for it.
+set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING STAGES
