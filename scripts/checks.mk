@@ -45,6 +45,7 @@ check-hold-buffers:
 	scripts/check_hold_buffers $(CHECK_TILE)/6_final.def $(CHECK_QUAD)/6_final.def
 
 check-utilization:
+	scripts/check_utilization --floorplan $(CHECK_TILE)/2_floorplan.def
 	scripts/check_utilization $(CHECK_TILE)/6_final.def
 
 # FLAT TIMING
