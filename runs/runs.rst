@@ -210,3 +210,103 @@ flow are beside this file.
      - 0
      - not read
      - quad_power_grid.rst
+   * - hold-a
+     - quad
+     - final, GDS, ECO stage of its own
+     - +43.5
+     - 0
+     - +26.5 / +8.8
+     - 0
+     - 0
+     - 3,143
+     - quad_hold.rst
+   * - hold-b
+     - quad
+     - final, GDS, estimates from the extraction rules
+     - +44.5
+     - 0
+     - +19.8 / +6.8
+     - 0
+     - 0
+     - 3,112
+     - quad_hold.rst
+   * - hold-c
+     - quad
+     - final, GDS, hold mended at misses only, margin 10 ps
+     - +42.8
+     - 0
+     - +26.3 / +10.1
+     - 0
+     - 0
+     - 2,891
+     - quad_hold.rst
+   * - hold-d
+     - quad
+     - final, GDS, margins 12 ps (quad), 15 ps (tile)
+     - +37.2
+     - 0
+     - +30.9 / +12.1
+     - 0
+     - 0
+     - 2,919
+     - quad_hold.rst
+   * - centre-e
+     - quad
+     - global route, broadcast and load steer in centre bands
+     - +27.9 (global route)
+     - 0
+     - not run
+     - 1
+     - not run
+     - not read
+     - quad_hold.rst
+   * - centre-e2
+     - quad
+     - final, GDS, centre-e with M2 share 0.20
+     - +10.9
+     - 0
+     - +28.8 / +12.2
+     - 0
+     - 0
+     - 2,971
+     - quad_hold.rst
+   * - hold-f
+     - quad
+     - final, GDS, hold-d with M2 share 0.20
+     - +35.1
+     - 0
+     - +36.2 / +12.1
+     - 0
+     - 0
+     - 2,901
+     - quad_hold.rst
+   * - centre-g
+     - quad
+     - final, GDS, centre-e2 with quad margin 17 ps
+     - +9.1
+     - 0
+     - +36.3 / +17.1
+     - 0
+     - 0
+     - 3,001
+     - quad_hold.rst
+   * - hold-h
+     - quad
+     - final, GDS, hold-f with quad margin 17 ps
+     - +38.8
+     - 0
+     - +37.6 / +17.1
+     - 0
+     - 0
+     - 2,951
+     - quad_hold.rst
+   * - centre-i
+     - quad
+     - final, GDS, hold-h with the broadcast band (c0d89a7)
+     - +35.6
+     - 0
+     - +41.1 / +17.1
+     - 0
+     - 0
+     - 2,947
+     - quad_hold.rst
