@@ -122,9 +122,9 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
-# Written by scripts/bump_sources.py: five points along the M9 strap under each 16 um bump pad
-sources.VDD = [["M9", 28.2, 21.0], ["M9", 28.2, 24.6], ["M9", 28.2, 28.2], ["M9", 28.2, 31.8], ["M9", 28.2, 35.4], ["M9", 28.2, 64.2], ["M9", 28.2, 67.8], ["M9", 28.2, 71.4], ["M9", 28.2, 75.0], ["M9", 28.2, 78.6], ["M9", 28.2, 107.4], ["M9", 28.2, 111.0], ["M9", 28.2, 114.6], ["M9", 28.2, 118.2], ["M9", 28.2, 121.8], ["M9", 28.2, 150.6], ["M9", 28.2, 154.2], ["M9", 28.2, 157.8], ["M9", 28.2, 161.4], ["M9", 28.2, 165.0], ["M9", 28.2, 193.8], ["M9", 28.2, 197.4], ["M9", 28.2, 201.0], ["M9", 28.2, 204.6], ["M9", 28.2, 208.2], ["M9", 28.2, 237.0], ["M9", 28.2, 240.6], ["M9", 28.2, 244.2], ["M9", 28.2, 247.8], ["M9", 28.2, 251.4], ["M9", 71.4, 21.0], ["M9", 71.4, 24.6], ["M9", 71.4, 28.2], ["M9", 71.4, 31.8], ["M9", 71.4, 35.4], ["M9", 71.4, 64.2], ["M9", 71.4, 67.8], ["M9", 71.4, 71.4], ["M9", 71.4, 75.0], ["M9", 71.4, 78.6], ["M9", 71.4, 107.4], ["M9", 71.4, 111.0], ["M9", 71.4, 114.6], ["M9", 71.4, 118.2], ["M9", 71.4, 121.8], ["M9", 71.4, 150.6], ["M9", 71.4, 154.2], ["M9", 71.4, 157.8], ["M9", 71.4, 161.4], ["M9", 71.4, 165.0], ["M9", 71.4, 193.8], ["M9", 71.4, 197.4], ["M9", 71.4, 201.0], ["M9", 71.4, 204.6], ["M9", 71.4, 208.2], ["M9", 71.4, 237.0], ["M9", 71.4, 240.6], ["M9", 71.4, 244.2], ["M9", 71.4, 247.8], ["M9", 71.4, 251.4], ["M9", 114.6, 21.0], ["M9", 114.6, 24.6], ["M9", 114.6, 28.2], ["M9", 114.6, 31.8], ["M9", 114.6, 35.4], ["M9", 114.6, 64.2], ["M9", 114.6, 67.8], ["M9", 114.6, 71.4], ["M9", 114.6, 75.0], ["M9", 114.6, 78.6], ["M9", 114.6, 107.4], ["M9", 114.6, 111.0], ["M9", 114.6, 114.6], ["M9", 114.6, 118.2], ["M9", 114.6, 121.8], ["M9", 114.6, 150.6], ["M9", 114.6, 154.2], ["M9", 114.6, 157.8], ["M9", 114.6, 161.4], ["M9", 114.6, 165.0], ["M9", 114.6, 193.8], ["M9", 114.6, 197.4], ["M9", 114.6, 201.0], ["M9", 114.6, 204.6], ["M9", 114.6, 208.2], ["M9", 114.6, 237.0], ["M9", 114.6, 240.6], ["M9", 114.6, 244.2], ["M9", 114.6, 247.8], ["M9", 114.6, 251.4], ["M9", 157.8, 21.0], ["M9", 157.8, 24.6], ["M9", 157.8, 28.2], ["M9", 157.8, 31.8], ["M9", 157.8, 35.4], ["M9", 157.8, 64.2], ["M9", 157.8, 67.8], ["M9", 157.8, 71.4], ["M9", 157.8, 75.0], ["M9", 157.8, 78.6], ["M9", 157.8, 107.4], ["M9", 157.8, 111.0], ["M9", 157.8, 114.6], ["M9", 157.8, 118.2], ["M9", 157.8, 121.8], ["M9", 157.8, 150.6], ["M9", 157.8, 154.2], ["M9", 157.8, 157.8], ["M9", 157.8, 161.4], ["M9", 157.8, 165.0], ["M9", 157.8, 193.8], ["M9", 157.8, 197.4], ["M9", 157.8, 201.0], ["M9", 157.8, 204.6], ["M9", 157.8, 208.2], ["M9", 157.8, 237.0], ["M9", 157.8, 240.6], ["M9", 157.8, 244.2], ["M9", 157.8, 247.8], ["M9", 157.8, 251.4], ["M9", 201.0, 21.0], ["M9", 201.0, 24.6], ["M9", 201.0, 28.2], ["M9", 201.0, 31.8], ["M9", 201.0, 35.4], ["M9", 201.0, 64.2], ["M9", 201.0, 67.8], ["M9", 201.0, 71.4], ["M9", 201.0, 75.0], ["M9", 201.0, 78.6], ["M9", 201.0, 107.4], ["M9", 201.0, 111.0], ["M9", 201.0, 114.6], ["M9", 201.0, 118.2], ["M9", 201.0, 121.8], ["M9", 201.0, 150.6], ["M9", 201.0, 154.2], ["M9", 201.0, 157.8], ["M9", 201.0, 161.4], ["M9", 201.0, 165.0], ["M9", 201.0, 193.8], ["M9", 201.0, 197.4], ["M9", 201.0, 201.0], ["M9", 201.0, 204.6], ["M9", 201.0, 208.2], ["M9", 201.0, 237.0], ["M9", 201.0, 240.6], ["M9", 201.0, 244.2], ["M9", 201.0, 247.8], ["M9", 201.0, 251.4], ["M9", 244.2, 21.0], ["M9", 244.2, 24.6], ["M9", 244.2, 28.2], ["M9", 244.2, 31.8], ["M9", 244.2, 35.4], ["M9", 244.2, 64.2], ["M9", 244.2, 67.8], ["M9", 244.2, 71.4], ["M9", 244.2, 75.0], ["M9", 244.2, 78.6], ["M9", 244.2, 107.4], ["M9", 244.2, 111.0], ["M9", 244.2, 114.6], ["M9", 244.2, 118.2], ["M9", 244.2, 121.8], ["M9", 244.2, 150.6], ["M9", 244.2, 154.2], ["M9", 244.2, 157.8], ["M9", 244.2, 161.4], ["M9", 244.2, 165.0], ["M9", 244.2, 193.8], ["M9", 244.2, 197.4], ["M9", 244.2, 201.0], ["M9", 244.2, 204.6], ["M9", 244.2, 208.2], ["M9", 244.2, 237.0], ["M9", 244.2, 240.6], ["M9", 244.2, 244.2], ["M9", 244.2, 247.8], ["M9", 244.2, 251.4]]
-sources.VSS = [["M9", 47.2, 40.0], ["M9", 47.2, 43.6], ["M9", 47.2, 47.2], ["M9", 47.2, 50.8], ["M9", 47.2, 54.4], ["M9", 47.2, 83.2], ["M9", 47.2, 86.8], ["M9", 47.2, 90.4], ["M9", 47.2, 94.0], ["M9", 47.2, 97.6], ["M9", 47.2, 126.4], ["M9", 47.2, 130.0], ["M9", 47.2, 133.6], ["M9", 47.2, 137.2], ["M9", 47.2, 140.8], ["M9", 47.2, 169.6], ["M9", 47.2, 173.2], ["M9", 47.2, 176.8], ["M9", 47.2, 180.4], ["M9", 47.2, 184.0], ["M9", 47.2, 212.8], ["M9", 47.2, 216.4], ["M9", 47.2, 220.0], ["M9", 47.2, 223.6], ["M9", 47.2, 227.2], ["M9", 47.2, 256.0], ["M9", 47.2, 259.6], ["M9", 47.2, 263.2], ["M9", 47.2, 266.8], ["M9", 47.2, 270.4], ["M9", 90.4, 40.0], ["M9", 90.4, 43.6], ["M9", 90.4, 47.2], ["M9", 90.4, 50.8], ["M9", 90.4, 54.4], ["M9", 90.4, 83.2], ["M9", 90.4, 86.8], ["M9", 90.4, 90.4], ["M9", 90.4, 94.0], ["M9", 90.4, 97.6], ["M9", 90.4, 126.4], ["M9", 90.4, 130.0], ["M9", 90.4, 133.6], ["M9", 90.4, 137.2], ["M9", 90.4, 140.8], ["M9", 90.4, 169.6], ["M9", 90.4, 173.2], ["M9", 90.4, 176.8], ["M9", 90.4, 180.4], ["M9", 90.4, 184.0], ["M9", 90.4, 212.8], ["M9", 90.4, 216.4], ["M9", 90.4, 220.0], ["M9", 90.4, 223.6], ["M9", 90.4, 227.2], ["M9", 90.4, 256.0], ["M9", 90.4, 259.6], ["M9", 90.4, 263.2], ["M9", 90.4, 266.8], ["M9", 90.4, 270.4], ["M9", 133.6, 40.0], ["M9", 133.6, 43.6], ["M9", 133.6, 47.2], ["M9", 133.6, 50.8], ["M9", 133.6, 54.4], ["M9", 133.6, 83.2], ["M9", 133.6, 86.8], ["M9", 133.6, 90.4], ["M9", 133.6, 94.0], ["M9", 133.6, 97.6], ["M9", 133.6, 126.4], ["M9", 133.6, 130.0], ["M9", 133.6, 133.6], ["M9", 133.6, 137.2], ["M9", 133.6, 140.8], ["M9", 133.6, 169.6], ["M9", 133.6, 173.2], ["M9", 133.6, 176.8], ["M9", 133.6, 180.4], ["M9", 133.6, 184.0], ["M9", 133.6, 212.8], ["M9", 133.6, 216.4], ["M9", 133.6, 220.0], ["M9", 133.6, 223.6], ["M9", 133.6, 227.2], ["M9", 133.6, 256.0], ["M9", 133.6, 259.6], ["M9", 133.6, 263.2], ["M9", 133.6, 266.8], ["M9", 133.6, 270.4], ["M9", 176.8, 40.0], ["M9", 176.8, 43.6], ["M9", 176.8, 47.2], ["M9", 176.8, 50.8], ["M9", 176.8, 54.4], ["M9", 176.8, 83.2], ["M9", 176.8, 86.8], ["M9", 176.8, 90.4], ["M9", 176.8, 94.0], ["M9", 176.8, 97.6], ["M9", 176.8, 126.4], ["M9", 176.8, 130.0], ["M9", 176.8, 133.6], ["M9", 176.8, 137.2], ["M9", 176.8, 140.8], ["M9", 176.8, 169.6], ["M9", 176.8, 173.2], ["M9", 176.8, 176.8], ["M9", 176.8, 180.4], ["M9", 176.8, 184.0], ["M9", 176.8, 212.8], ["M9", 176.8, 216.4], ["M9", 176.8, 220.0], ["M9", 176.8, 223.6], ["M9", 176.8, 227.2], ["M9", 176.8, 256.0], ["M9", 176.8, 259.6], ["M9", 176.8, 263.2], ["M9", 176.8, 266.8], ["M9", 176.8, 270.4], ["M9", 220.0, 40.0], ["M9", 220.0, 43.6], ["M9", 220.0, 47.2], ["M9", 220.0, 50.8], ["M9", 220.0, 54.4], ["M9", 220.0, 83.2], ["M9", 220.0, 86.8], ["M9", 220.0, 90.4], ["M9", 220.0, 94.0], ["M9", 220.0, 97.6], ["M9", 220.0, 126.4], ["M9", 220.0, 130.0], ["M9", 220.0, 133.6], ["M9", 220.0, 137.2], ["M9", 220.0, 140.8], ["M9", 220.0, 169.6], ["M9", 220.0, 173.2], ["M9", 220.0, 176.8], ["M9", 220.0, 180.4], ["M9", 220.0, 184.0], ["M9", 220.0, 212.8], ["M9", 220.0, 216.4], ["M9", 220.0, 220.0], ["M9", 220.0, 223.6], ["M9", 220.0, 227.2], ["M9", 220.0, 256.0], ["M9", 220.0, 259.6], ["M9", 220.0, 263.2], ["M9", 220.0, 266.8], ["M9", 220.0, 270.4], ["M9", 263.2, 40.0], ["M9", 263.2, 43.6], ["M9", 263.2, 47.2], ["M9", 263.2, 50.8], ["M9", 263.2, 54.4], ["M9", 263.2, 83.2], ["M9", 263.2, 86.8], ["M9", 263.2, 90.4], ["M9", 263.2, 94.0], ["M9", 263.2, 97.6], ["M9", 263.2, 126.4], ["M9", 263.2, 130.0], ["M9", 263.2, 133.6], ["M9", 263.2, 137.2], ["M9", 263.2, 140.8], ["M9", 263.2, 169.6], ["M9", 263.2, 173.2], ["M9", 263.2, 176.8], ["M9", 263.2, 180.4], ["M9", 263.2, 184.0], ["M9", 263.2, 212.8], ["M9", 263.2, 216.4], ["M9", 263.2, 220.0], ["M9", 263.2, 223.6], ["M9", 263.2, 227.2], ["M9", 263.2, 256.0], ["M9", 263.2, 259.6], ["M9", 263.2, 263.2], ["M9", 263.2, 266.8], ["M9", 263.2, 270.4]]
+# Written by scripts/bump_sources.py: 21 VDD and 21 VSS bumps of 20 um, at least 40 um apart, each fed along the M9 straps of its rail under the pad
+sources.VDD = [["M9", 21.0, 27.6], ["M9", 21.0, 31.2], ["M9", 21.0, 34.8], ["M9", 21.0, 38.4], ["M9", 21.0, 42.0], ["M9", 28.2, 27.6], ["M9", 28.2, 31.2], ["M9", 28.2, 34.8], ["M9", 28.2, 38.4], ["M9", 28.2, 42.0], ["M9", 35.4, 27.6], ["M9", 35.4, 31.2], ["M9", 35.4, 34.8], ["M9", 35.4, 38.4], ["M9", 35.4, 42.0], ["M9", 107.4, 27.6], ["M9", 107.4, 31.2], ["M9", 107.4, 34.8], ["M9", 107.4, 38.4], ["M9", 107.4, 42.0], ["M9", 114.6, 27.6], ["M9", 114.6, 31.2], ["M9", 114.6, 34.8], ["M9", 114.6, 38.4], ["M9", 114.6, 42.0], ["M9", 121.8, 27.6], ["M9", 121.8, 31.2], ["M9", 121.8, 34.8], ["M9", 121.8, 38.4], ["M9", 121.8, 42.0], ["M9", 193.8, 27.6], ["M9", 193.8, 31.2], ["M9", 193.8, 34.8], ["M9", 193.8, 38.4], ["M9", 193.8, 42.0], ["M9", 201.0, 27.6], ["M9", 201.0, 31.2], ["M9", 201.0, 34.8], ["M9", 201.0, 38.4], ["M9", 201.0, 42.0], ["M9", 208.2, 27.6], ["M9", 208.2, 31.2], ["M9", 208.2, 34.8], ["M9", 208.2, 38.4], ["M9", 208.2, 42.0], ["M9", 85.8, 63.6], ["M9", 85.8, 67.2], ["M9", 85.8, 70.8], ["M9", 85.8, 74.4], ["M9", 85.8, 78.0], ["M9", 93.0, 63.6], ["M9", 93.0, 67.2], ["M9", 93.0, 70.8], ["M9", 93.0, 74.4], ["M9", 93.0, 78.0], ["M9", 100.2, 63.6], ["M9", 100.2, 67.2], ["M9", 100.2, 70.8], ["M9", 100.2, 74.4], ["M9", 100.2, 78.0], ["M9", 172.2, 63.6], ["M9", 172.2, 67.2], ["M9", 172.2, 70.8], ["M9", 172.2, 74.4], ["M9", 172.2, 78.0], ["M9", 179.4, 63.6], ["M9", 179.4, 67.2], ["M9", 179.4, 70.8], ["M9", 179.4, 74.4], ["M9", 179.4, 78.0], ["M9", 186.6, 63.6], ["M9", 186.6, 67.2], ["M9", 186.6, 70.8], ["M9", 186.6, 74.4], ["M9", 186.6, 78.0], ["M9", 258.6, 63.6], ["M9", 258.6, 67.2], ["M9", 258.6, 70.8], ["M9", 258.6, 74.4], ["M9", 258.6, 78.0], ["M9", 265.8, 63.6], ["M9", 265.8, 67.2], ["M9", 265.8, 70.8], ["M9", 265.8, 74.4], ["M9", 265.8, 78.0], ["M9", 273.0, 63.6], ["M9", 273.0, 67.2], ["M9", 273.0, 70.8], ["M9", 273.0, 74.4], ["M9", 273.0, 78.0], ["M9", 21.0, 99.6], ["M9", 21.0, 103.2], ["M9", 21.0, 106.8], ["M9", 21.0, 110.4], ["M9", 21.0, 114.0], ["M9", 28.2, 99.6], ["M9", 28.2, 103.2], ["M9", 28.2, 106.8], ["M9", 28.2, 110.4], ["M9", 28.2, 114.0], ["M9", 35.4, 99.6], ["M9", 35.4, 103.2], ["M9", 35.4, 106.8], ["M9", 35.4, 110.4], ["M9", 35.4, 114.0], ["M9", 107.4, 99.6], ["M9", 107.4, 103.2], ["M9", 107.4, 106.8], ["M9", 107.4, 110.4], ["M9", 107.4, 114.0], ["M9", 114.6, 99.6], ["M9", 114.6, 103.2], ["M9", 114.6, 106.8], ["M9", 114.6, 110.4], ["M9", 114.6, 114.0], ["M9", 121.8, 99.6], ["M9", 121.8, 103.2], ["M9", 121.8, 106.8], ["M9", 121.8, 110.4], ["M9", 121.8, 114.0], ["M9", 193.8, 99.6], ["M9", 193.8, 103.2], ["M9", 193.8, 106.8], ["M9", 193.8, 110.4], ["M9", 193.8, 114.0], ["M9", 201.0, 99.6], ["M9", 201.0, 103.2], ["M9", 201.0, 106.8], ["M9", 201.0, 110.4], ["M9", 201.0, 114.0], ["M9", 208.2, 99.6], ["M9", 208.2, 103.2], ["M9", 208.2, 106.8], ["M9", 208.2, 110.4], ["M9", 208.2, 114.0], ["M9", 85.8, 135.6], ["M9", 85.8, 139.2], ["M9", 85.8, 142.8], ["M9", 85.8, 146.4], ["M9", 85.8, 150.0], ["M9", 93.0, 135.6], ["M9", 93.0, 139.2], ["M9", 93.0, 142.8], ["M9", 93.0, 146.4], ["M9", 93.0, 150.0], ["M9", 100.2, 135.6], ["M9", 100.2, 139.2], ["M9", 100.2, 142.8], ["M9", 100.2, 146.4], ["M9", 100.2, 150.0], ["M9", 172.2, 135.6], ["M9", 172.2, 139.2], ["M9", 172.2, 142.8], ["M9", 172.2, 146.4], ["M9", 172.2, 150.0], ["M9", 179.4, 135.6], ["M9", 179.4, 139.2], ["M9", 179.4, 142.8], ["M9", 179.4, 146.4], ["M9", 179.4, 150.0], ["M9", 186.6, 135.6], ["M9", 186.6, 139.2], ["M9", 186.6, 142.8], ["M9", 186.6, 146.4], ["M9", 186.6, 150.0], ["M9", 258.6, 135.6], ["M9", 258.6, 139.2], ["M9", 258.6, 142.8], ["M9", 258.6, 146.4], ["M9", 258.6, 150.0], ["M9", 265.8, 135.6], ["M9", 265.8, 139.2], ["M9", 265.8, 142.8], ["M9", 265.8, 146.4], ["M9", 265.8, 150.0], ["M9", 273.0, 135.6], ["M9", 273.0, 139.2], ["M9", 273.0, 142.8], ["M9", 273.0, 146.4], ["M9", 273.0, 150.0], ["M9", 21.0, 171.6], ["M9", 21.0, 175.2], ["M9", 21.0, 178.8], ["M9", 21.0, 182.4], ["M9", 21.0, 186.0], ["M9", 28.2, 171.6], ["M9", 28.2, 175.2], ["M9", 28.2, 178.8], ["M9", 28.2, 182.4], ["M9", 28.2, 186.0], ["M9", 35.4, 171.6], ["M9", 35.4, 175.2], ["M9", 35.4, 178.8], ["M9", 35.4, 182.4], ["M9", 35.4, 186.0], ["M9", 107.4, 171.6], ["M9", 107.4, 175.2], ["M9", 107.4, 178.8], ["M9", 107.4, 182.4], ["M9", 107.4, 186.0], ["M9", 114.6, 171.6], ["M9", 114.6, 175.2], ["M9", 114.6, 178.8], ["M9", 114.6, 182.4], ["M9", 114.6, 186.0], ["M9", 121.8, 171.6], ["M9", 121.8, 175.2], ["M9", 121.8, 178.8], ["M9", 121.8, 182.4], ["M9", 121.8, 186.0], ["M9", 193.8, 171.6], ["M9", 193.8, 175.2], ["M9", 193.8, 178.8], ["M9", 193.8, 182.4], ["M9", 193.8, 186.0], ["M9", 201.0, 171.6], ["M9", 201.0, 175.2], ["M9", 201.0, 178.8], ["M9", 201.0, 182.4], ["M9", 201.0, 186.0], ["M9", 208.2, 171.6], ["M9", 208.2, 175.2], ["M9", 208.2, 178.8], ["M9", 208.2, 182.4], ["M9", 208.2, 186.0], ["M9", 85.8, 207.6], ["M9", 85.8, 211.2], ["M9", 85.8, 214.8], ["M9", 85.8, 218.4], ["M9", 85.8, 222.0], ["M9", 93.0, 207.6], ["M9", 93.0, 211.2], ["M9", 93.0, 214.8], ["M9", 93.0, 218.4], ["M9", 93.0, 222.0], ["M9", 100.2, 207.6], ["M9", 100.2, 211.2], ["M9", 100.2, 214.8], ["M9", 100.2, 218.4], ["M9", 100.2, 222.0], ["M9", 172.2, 207.6], ["M9", 172.2, 211.2], ["M9", 172.2, 214.8], ["M9", 172.2, 218.4], ["M9", 172.2, 222.0], ["M9", 179.4, 207.6], ["M9", 179.4, 211.2], ["M9", 179.4, 214.8], ["M9", 179.4, 218.4], ["M9", 179.4, 222.0], ["M9", 186.6, 207.6], ["M9", 186.6, 211.2], ["M9", 186.6, 214.8], ["M9", 186.6, 218.4], ["M9", 186.6, 222.0], ["M9", 258.6, 207.6], ["M9", 258.6, 211.2], ["M9", 258.6, 214.8], ["M9", 258.6, 218.4], ["M9", 258.6, 222.0], ["M9", 265.8, 207.6], ["M9", 265.8, 211.2], ["M9", 265.8, 214.8], ["M9", 265.8, 218.4], ["M9", 265.8, 222.0], ["M9", 273.0, 207.6], ["M9", 273.0, 211.2], ["M9", 273.0, 214.8], ["M9", 273.0, 218.4], ["M9", 273.0, 222.0], ["M9", 21.0, 243.6], ["M9", 21.0, 247.2], ["M9", 21.0, 250.8], ["M9", 21.0, 254.4], ["M9", 21.0, 258.0], ["M9", 28.2, 243.6], ["M9", 28.2, 247.2], ["M9", 28.2, 250.8], ["M9", 28.2, 254.4], ["M9", 28.2, 258.0], ["M9", 35.4, 243.6], ["M9", 35.4, 247.2], ["M9", 35.4, 250.8], ["M9", 35.4, 254.4], ["M9", 35.4, 258.0], ["M9", 107.4, 243.6], ["M9", 107.4, 247.2], ["M9", 107.4, 250.8], ["M9", 107.4, 254.4], ["M9", 107.4, 258.0], ["M9", 114.6, 243.6], ["M9", 114.6, 247.2], ["M9", 114.6, 250.8], ["M9", 114.6, 254.4], ["M9", 114.6, 258.0], ["M9", 121.8, 243.6], ["M9", 121.8, 247.2], ["M9", 121.8, 250.8], ["M9", 121.8, 254.4], ["M9", 121.8, 258.0], ["M9", 193.8, 243.6], ["M9", 193.8, 247.2], ["M9", 193.8, 250.8], ["M9", 193.8, 254.4], ["M9", 193.8, 258.0], ["M9", 201.0, 243.6], ["M9", 201.0, 247.2], ["M9", 201.0, 250.8], ["M9", 201.0, 254.4], ["M9", 201.0, 258.0], ["M9", 208.2, 243.6], ["M9", 208.2, 247.2], ["M9", 208.2, 250.8], ["M9", 208.2, 254.4], ["M9", 208.2, 258.0]]
+sources.VSS = [["M9", 61.6, 27.6], ["M9", 61.6, 31.2], ["M9", 61.6, 34.8], ["M9", 61.6, 38.4], ["M9", 61.6, 42.0], ["M9", 68.8, 27.6], ["M9", 68.8, 31.2], ["M9", 68.8, 34.8], ["M9", 68.8, 38.4], ["M9", 68.8, 42.0], ["M9", 76.0, 27.6], ["M9", 76.0, 31.2], ["M9", 76.0, 34.8], ["M9", 76.0, 38.4], ["M9", 76.0, 42.0], ["M9", 148.0, 27.6], ["M9", 148.0, 31.2], ["M9", 148.0, 34.8], ["M9", 148.0, 38.4], ["M9", 148.0, 42.0], ["M9", 155.2, 27.6], ["M9", 155.2, 31.2], ["M9", 155.2, 34.8], ["M9", 155.2, 38.4], ["M9", 155.2, 42.0], ["M9", 162.4, 27.6], ["M9", 162.4, 31.2], ["M9", 162.4, 34.8], ["M9", 162.4, 38.4], ["M9", 162.4, 42.0], ["M9", 234.4, 27.6], ["M9", 234.4, 31.2], ["M9", 234.4, 34.8], ["M9", 234.4, 38.4], ["M9", 234.4, 42.0], ["M9", 241.6, 27.6], ["M9", 241.6, 31.2], ["M9", 241.6, 34.8], ["M9", 241.6, 38.4], ["M9", 241.6, 42.0], ["M9", 248.8, 27.6], ["M9", 248.8, 31.2], ["M9", 248.8, 34.8], ["M9", 248.8, 38.4], ["M9", 248.8, 42.0], ["M9", 40.0, 63.6], ["M9", 40.0, 67.2], ["M9", 40.0, 70.8], ["M9", 40.0, 74.4], ["M9", 40.0, 78.0], ["M9", 47.2, 63.6], ["M9", 47.2, 67.2], ["M9", 47.2, 70.8], ["M9", 47.2, 74.4], ["M9", 47.2, 78.0], ["M9", 54.4, 63.6], ["M9", 54.4, 67.2], ["M9", 54.4, 70.8], ["M9", 54.4, 74.4], ["M9", 54.4, 78.0], ["M9", 126.4, 63.6], ["M9", 126.4, 67.2], ["M9", 126.4, 70.8], ["M9", 126.4, 74.4], ["M9", 126.4, 78.0], ["M9", 133.6, 63.6], ["M9", 133.6, 67.2], ["M9", 133.6, 70.8], ["M9", 133.6, 74.4], ["M9", 133.6, 78.0], ["M9", 140.8, 63.6], ["M9", 140.8, 67.2], ["M9", 140.8, 70.8], ["M9", 140.8, 74.4], ["M9", 140.8, 78.0], ["M9", 212.8, 63.6], ["M9", 212.8, 67.2], ["M9", 212.8, 70.8], ["M9", 212.8, 74.4], ["M9", 212.8, 78.0], ["M9", 220.0, 63.6], ["M9", 220.0, 67.2], ["M9", 220.0, 70.8], ["M9", 220.0, 74.4], ["M9", 220.0, 78.0], ["M9", 227.2, 63.6], ["M9", 227.2, 67.2], ["M9", 227.2, 70.8], ["M9", 227.2, 74.4], ["M9", 227.2, 78.0], ["M9", 61.6, 99.6], ["M9", 61.6, 103.2], ["M9", 61.6, 106.8], ["M9", 61.6, 110.4], ["M9", 61.6, 114.0], ["M9", 68.8, 99.6], ["M9", 68.8, 103.2], ["M9", 68.8, 106.8], ["M9", 68.8, 110.4], ["M9", 68.8, 114.0], ["M9", 76.0, 99.6], ["M9", 76.0, 103.2], ["M9", 76.0, 106.8], ["M9", 76.0, 110.4], ["M9", 76.0, 114.0], ["M9", 148.0, 99.6], ["M9", 148.0, 103.2], ["M9", 148.0, 106.8], ["M9", 148.0, 110.4], ["M9", 148.0, 114.0], ["M9", 155.2, 99.6], ["M9", 155.2, 103.2], ["M9", 155.2, 106.8], ["M9", 155.2, 110.4], ["M9", 155.2, 114.0], ["M9", 162.4, 99.6], ["M9", 162.4, 103.2], ["M9", 162.4, 106.8], ["M9", 162.4, 110.4], ["M9", 162.4, 114.0], ["M9", 234.4, 99.6], ["M9", 234.4, 103.2], ["M9", 234.4, 106.8], ["M9", 234.4, 110.4], ["M9", 234.4, 114.0], ["M9", 241.6, 99.6], ["M9", 241.6, 103.2], ["M9", 241.6, 106.8], ["M9", 241.6, 110.4], ["M9", 241.6, 114.0], ["M9", 248.8, 99.6], ["M9", 248.8, 103.2], ["M9", 248.8, 106.8], ["M9", 248.8, 110.4], ["M9", 248.8, 114.0], ["M9", 40.0, 135.6], ["M9", 40.0, 139.2], ["M9", 40.0, 142.8], ["M9", 40.0, 146.4], ["M9", 40.0, 150.0], ["M9", 47.2, 135.6], ["M9", 47.2, 139.2], ["M9", 47.2, 142.8], ["M9", 47.2, 146.4], ["M9", 47.2, 150.0], ["M9", 54.4, 135.6], ["M9", 54.4, 139.2], ["M9", 54.4, 142.8], ["M9", 54.4, 146.4], ["M9", 54.4, 150.0], ["M9", 126.4, 135.6], ["M9", 126.4, 139.2], ["M9", 126.4, 142.8], ["M9", 126.4, 146.4], ["M9", 126.4, 150.0], ["M9", 133.6, 135.6], ["M9", 133.6, 139.2], ["M9", 133.6, 142.8], ["M9", 133.6, 146.4], ["M9", 133.6, 150.0], ["M9", 140.8, 135.6], ["M9", 140.8, 139.2], ["M9", 140.8, 142.8], ["M9", 140.8, 146.4], ["M9", 140.8, 150.0], ["M9", 212.8, 135.6], ["M9", 212.8, 139.2], ["M9", 212.8, 142.8], ["M9", 212.8, 146.4], ["M9", 212.8, 150.0], ["M9", 220.0, 135.6], ["M9", 220.0, 139.2], ["M9", 220.0, 142.8], ["M9", 220.0, 146.4], ["M9", 220.0, 150.0], ["M9", 227.2, 135.6], ["M9", 227.2, 139.2], ["M9", 227.2, 142.8], ["M9", 227.2, 146.4], ["M9", 227.2, 150.0], ["M9", 61.6, 171.6], ["M9", 61.6, 175.2], ["M9", 61.6, 178.8], ["M9", 61.6, 182.4], ["M9", 61.6, 186.0], ["M9", 68.8, 171.6], ["M9", 68.8, 175.2], ["M9", 68.8, 178.8], ["M9", 68.8, 182.4], ["M9", 68.8, 186.0], ["M9", 76.0, 171.6], ["M9", 76.0, 175.2], ["M9", 76.0, 178.8], ["M9", 76.0, 182.4], ["M9", 76.0, 186.0], ["M9", 148.0, 171.6], ["M9", 148.0, 175.2], ["M9", 148.0, 178.8], ["M9", 148.0, 182.4], ["M9", 148.0, 186.0], ["M9", 155.2, 171.6], ["M9", 155.2, 175.2], ["M9", 155.2, 178.8], ["M9", 155.2, 182.4], ["M9", 155.2, 186.0], ["M9", 162.4, 171.6], ["M9", 162.4, 175.2], ["M9", 162.4, 178.8], ["M9", 162.4, 182.4], ["M9", 162.4, 186.0], ["M9", 234.4, 171.6], ["M9", 234.4, 175.2], ["M9", 234.4, 178.8], ["M9", 234.4, 182.4], ["M9", 234.4, 186.0], ["M9", 241.6, 171.6], ["M9", 241.6, 175.2], ["M9", 241.6, 178.8], ["M9", 241.6, 182.4], ["M9", 241.6, 186.0], ["M9", 248.8, 171.6], ["M9", 248.8, 175.2], ["M9", 248.8, 178.8], ["M9", 248.8, 182.4], ["M9", 248.8, 186.0], ["M9", 40.0, 207.6], ["M9", 40.0, 211.2], ["M9", 40.0, 214.8], ["M9", 40.0, 218.4], ["M9", 40.0, 222.0], ["M9", 47.2, 207.6], ["M9", 47.2, 211.2], ["M9", 47.2, 214.8], ["M9", 47.2, 218.4], ["M9", 47.2, 222.0], ["M9", 54.4, 207.6], ["M9", 54.4, 211.2], ["M9", 54.4, 214.8], ["M9", 54.4, 218.4], ["M9", 54.4, 222.0], ["M9", 126.4, 207.6], ["M9", 126.4, 211.2], ["M9", 126.4, 214.8], ["M9", 126.4, 218.4], ["M9", 126.4, 222.0], ["M9", 133.6, 207.6], ["M9", 133.6, 211.2], ["M9", 133.6, 214.8], ["M9", 133.6, 218.4], ["M9", 133.6, 222.0], ["M9", 140.8, 207.6], ["M9", 140.8, 211.2], ["M9", 140.8, 214.8], ["M9", 140.8, 218.4], ["M9", 140.8, 222.0], ["M9", 212.8, 207.6], ["M9", 212.8, 211.2], ["M9", 212.8, 214.8], ["M9", 212.8, 218.4], ["M9", 212.8, 222.0], ["M9", 220.0, 207.6], ["M9", 220.0, 211.2], ["M9", 220.0, 214.8], ["M9", 220.0, 218.4], ["M9", 220.0, 222.0], ["M9", 227.2, 207.6], ["M9", 227.2, 211.2], ["M9", 227.2, 214.8], ["M9", 227.2, 218.4], ["M9", 227.2, 222.0], ["M9", 61.6, 243.6], ["M9", 61.6, 247.2], ["M9", 61.6, 250.8], ["M9", 61.6, 254.4], ["M9", 61.6, 258.0], ["M9", 68.8, 243.6], ["M9", 68.8, 247.2], ["M9", 68.8, 250.8], ["M9", 68.8, 254.4], ["M9", 68.8, 258.0], ["M9", 76.0, 243.6], ["M9", 76.0, 247.2], ["M9", 76.0, 250.8], ["M9", 76.0, 254.4], ["M9", 76.0, 258.0], ["M9", 148.0, 243.6], ["M9", 148.0, 247.2], ["M9", 148.0, 250.8], ["M9", 148.0, 254.4], ["M9", 148.0, 258.0], ["M9", 155.2, 243.6], ["M9", 155.2, 247.2], ["M9", 155.2, 250.8], ["M9", 155.2, 254.4], ["M9", 155.2, 258.0], ["M9", 162.4, 243.6], ["M9", 162.4, 247.2], ["M9", 162.4, 250.8], ["M9", 162.4, 254.4], ["M9", 162.4, 258.0], ["M9", 234.4, 243.6], ["M9", 234.4, 247.2], ["M9", 234.4, 250.8], ["M9", 234.4, 254.4], ["M9", 234.4, 258.0], ["M9", 241.6, 243.6], ["M9", 241.6, 247.2], ["M9", 241.6, 250.8], ["M9", 241.6, 254.4], ["M9", 241.6, 258.0], ["M9", 248.8, 243.6], ["M9", 248.8, 247.2], ["M9", 248.8, 250.8], ["M9", 248.8, 254.4], ["M9", 248.8, 258.0]]
 
 # CLOCK TREE
 # Insertion and skew of the quad's own registers, from the requirements
