@@ -8,6 +8,8 @@ module dpe_quad_tb;
   localparam int  CLEAR_SLACK = 64;
   localparam int  READY_FALL = 3;          // clk edges from rst_n low to stream_ready and load_ready low
   localparam int  RESET_REACH = 4;         // clk edges from rst_n low to the reset at every node
+  localparam int  RESET_LEAST = 2;         // cycles that either reset must be held low
+  localparam int  READY_EDGE = 262;        // stream_ready and load_ready high, counted from the release
   localparam int  BUSY_LIMIT = 64;         // cycles from the last beat of the last record to load_busy low
   localparam int  STALL_LIMIT = 200;
   localparam int  WAIT_LIMIT = 4000;
@@ -15,6 +17,8 @@ module dpe_quad_tb;
   localparam int  RING_FIRST_EDGE = 4;     // first ring_clk edge after ring_rst_n rises that takes a beat
   localparam int  RING_RESET_CYCLES = 8;
   localparam real RING_PERIOD = 10.0;
+  localparam real RING_START = 3.3;        // time of the first ring_clk edge
+  localparam real SYNC_WINDOW = 0.05;      // a reset edge this close to a clock edge may be sampled either side
   localparam real WATCHDOG_NS = 150000.0;
 
   // CLOCKS
@@ -125,6 +129,7 @@ module dpe_quad_tb;
   bit      stream_free = 1'b1;
   bit      load_free = 1'b1;
   bit      rst_n_next = 1'b0;
+  bit      reset_async = 1'b0;       // a task drives rst_n at times of its own
   bit      idle_noise = 1'b0;
   int      withdraw_percent = 0;     // a column or beat not taken is now and then withdrawn for a cycle
   event    sampled;
@@ -174,7 +179,8 @@ module dpe_quad_tb;
   endfunction
 
   task automatic drive();
-    rst_n = rst_n_next;
+    if (!reset_async)
+      rst_n = rst_n_next;
     if (stream_free) begin
       if (stream_queue.size() > 0) begin
         stream_now = stream_queue.pop_front();
@@ -216,6 +222,10 @@ module dpe_quad_tb;
   core_state_t core_state = CORE_RESET;
   longint      reset_fall = 0;
   longint      reset_rise = 0;
+  int          release_shift = 0;        // edges between reset_rise and edge 0 of the release
+  int          release_late = 0;         // the same, if the synchronizer takes the release one edge later
+  longint      first_column_edge = -1;   // first accept edges after the last reset, counted from the release
+  longint      first_beat_edge = -1;
   bit          judged = 1'b0;            // a reset has acted, outputs are checked
   bit          ready_now, load_ready_now, busy_now;
   bit          busy_before = 1'b0;
@@ -260,13 +270,11 @@ module dpe_quad_tb;
   function automatic void reset_model();
     loader.reset();
     weights.reset();
-    expected.delete();
     for (int t = 0; t < TILES; t++) begin
       done_low[t] = 0;
       done_high[t] = 0;
     end
     bubbles = 0;
-    reset_cut = 1'b0;
     busy_late = 1'b0;
     ready_low_run = 0;
     header_edge = -1;
@@ -288,14 +296,17 @@ module dpe_quad_tb;
         if (rst_n === 1'b1) begin
           core_state = CORE_CLEAR;
           reset_rise = cycle;
-          if (cycle - reset_fall < 8)
-            fail("bench: rst_n held low for less than eight cycles");
-          reset_model();
-          judged = 1'b1;
+          if (cycle - reset_fall < RESET_LEAST)
+            fail($sformatf("bench: rst_n held low for less than %0d cycles", RESET_LEAST));
+          if (cycle - reset_fall >= RESET_REACH)
+            reset_model();
           resets_done++;
+          first_column_edge = -1;
+          first_beat_edge = -1;
         end else if (cycle - reset_fall >= RESET_REACH) begin
           judged = 1'b1;
           expected.delete();
+          reset_cut = 1'b0;
           if (stream_ready !== 1'b0 || load_ready !== 1'b0 || load_busy !== 1'b0)
             fail($sformatf("core reset: stream_ready %b load_ready %b load_busy %b, all must be low",
                            stream_ready, load_ready, load_busy));
@@ -306,7 +317,15 @@ module dpe_quad_tb;
         end
       end
       CORE_CLEAR: begin
-        if (load_busy !== 1'b0)
+        // A reset shorter than RESET_REACH ends before it reaches the nodes,
+        // and results of columns in flight may still leave until then.
+        if (cycle - reset_fall == RESET_REACH) begin
+          judged = 1'b1;
+          expected.delete();
+          reset_cut = 1'b0;
+          reset_model();
+        end
+        if (load_busy !== 1'b0 && cycle - reset_fall >= RESET_REACH)
           fail("load_busy not low during the metadata clear");
         if (stream_ready !== 1'b0 || load_ready !== 1'b0) begin
           if (stream_ready !== 1'b1 || load_ready !== 1'b1)
@@ -315,6 +334,9 @@ module dpe_quad_tb;
           if (cycle - reset_rise < CLEAR_CYCLES)
             fail($sformatf("ports ready %0d cycles after reset, before the %0d-cycle clear",
                            cycle - reset_rise, CLEAR_CYCLES));
+          else if (cycle - reset_rise != READY_EDGE + release_shift && cycle - reset_rise != READY_EDGE + release_late)
+            fail($sformatf("ports ready from edge %0d after the release of rst_n, not %0d",
+                           cycle - reset_rise - release_shift, READY_EDGE));
           clear_seen = int'(cycle - reset_rise);
           core_state = CORE_RUN;
         end else if (cycle - reset_rise == CLEAR_CYCLES + CLEAR_SLACK) begin
@@ -475,6 +497,8 @@ module dpe_quad_tb;
     e.bubbles = ready_low_run;
     e.settled = core_state == CORE_RUN && !busy_now;
     e.vanish = core_state != CORE_RUN;
+    if (first_column_edge < 0 && core_state == CORE_RUN)
+      first_column_edge = cycle + 1 - reset_rise - release_shift;
     ready_low_run = 0;
     expected.push_back(e);
     columns_accepted++;
@@ -490,6 +514,8 @@ module dpe_quad_tb;
       weights.add(loader.writes.pop_front());
     beats_accepted++;
     last_beat_edge = cycle + 1;
+    if (first_beat_edge < 0 && core_state == CORE_RUN)
+      first_beat_edge = cycle + 1 - reset_rise - release_shift;
     if (load_now.first)
       header_edge = cycle + 1;
     if (load_now.last)
@@ -553,6 +579,8 @@ module dpe_quad_tb;
   ring_access_t ring_writes[$];
   ring_beat_t   ring_log[$];           // beats seen at ring_out since ring_log was emptied
   bit           ring_rst_n_next = 1'b0;
+  bit           ring_reset_async = 1'b0;
+  bit           ring_release_loose = 1'b0; // the release met a ring_clk edge, edge 1 may come one later
   longint       ring_cycle = 0;
   longint       ring_fall = 0;         // ring cycle in which ring_rst_n was driven low
   longint       ring_release = -1;     // ring cycle in which ring_rst_n was driven high
@@ -581,11 +609,13 @@ module dpe_quad_tb;
 
   task automatic ring_drive();
     ring_beat_t b;
-    if (ring_rst_n_next && ring_rst_n !== 1'b1)
-      ring_release = ring_cycle;
-    if (!ring_rst_n_next && ring_rst_n === 1'b1)
-      ring_fall = ring_cycle;
-    ring_rst_n = ring_rst_n_next;
+    if (!ring_reset_async) begin
+      if (ring_rst_n_next && ring_rst_n !== 1'b1)
+        ring_release = ring_cycle;
+      if (!ring_rst_n_next && ring_rst_n === 1'b1)
+        ring_fall = ring_cycle;
+      ring_rst_n = ring_rst_n_next;
+    end
     b = '0;
     if (ring_queue.size() > 0)
       b = ring_queue.pop_front();
@@ -627,6 +657,8 @@ module dpe_quad_tb;
     // before the first edge that the ring takes after it must be.
     maybe = source >= ring_fall - ring_latency - 1 && (ring_release < ring_fall || source < ring_release);
     early = ring_release >= ring_fall && source >= ring_release && source < ring_release + RING_FIRST_EDGE - 1;
+    if (ring_release_loose && ring_release >= ring_fall && source == ring_release + RING_FIRST_EDGE - 1)
+      maybe = 1'b1;
     seen = ring_out_data;
 
     if (ring_out_valid === 1'b1) begin
@@ -1389,6 +1421,37 @@ module dpe_quad_tb;
     sweep(60, 8);
     sweep(60, 8, 1, 254);
 
+    // Records cut inside their last column while the open fold is partly
+    // filled: on the column beat of a column of one to four nonzeros, on the
+    // column beat of one that would split at lane 15, and on a value beat
+    // before the column's last nonzero. The cut column ends no segment, and
+    // lanes that no value beat reached stay zero.
+    for (int t = 0; t < TILES; t++) begin
+      r = new(t, 70, t % 2);
+      add_random_column(r, t % 2, 5);
+      add_random_column(r, t % 2, 1 + t);
+      cut_values(r, 1);
+      r.finish();
+      send(r);
+
+      r = new(t, 71, t % 2);
+      add_random_column(r, t % 2, 13);
+      add_random_column(r, t % 2, 6);
+      cut_values(r, 2);
+      r.finish();
+      send(r);
+
+      r = new(t, 72, 1);
+      add_random_column(r, 1, 3);
+      add_random_column(r, 1, 9);
+      cut_values(r, 2);
+      r.finish();
+      send(r);
+    end
+    wait_loaded();
+    sweep(70, 3);
+    sweep(70, 3, 1, 254);
+
     // a header inside a record drops only the open fold
     r = new(0, 44, 1);
     add_random_column(r, 1, 16);
@@ -1758,6 +1821,246 @@ module dpe_quad_tb;
     quiet();
   endtask
 
+  // RUN: RESETS AT THEIR LIMITS
+  // position of each node on the ring, in hops after ring_in
+  function automatic int ring_position(int node);
+    case (node)
+      0: return 0;
+      1: return 1;
+      2: return 2;
+      4: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // Both resets held low for their least width from power-up, and a column
+  // and a record waiting on the pins from the first cycle after the release.
+  task automatic start_short();
+    fork
+      begin
+        rst_n_next = 1'b0;
+        cycles(RESET_LEAST - 1);
+        rst_n_next = 1'b1;
+        cycles(1);
+        column(0, random_column(116, 138, 0));
+        send(random_record(0, 0, 1, 2, 3, 8));
+      end
+      begin
+        ring_rst_n_next = 1'b0;
+        ring_cycles(RESET_LEAST - 1);
+        ring_rst_n_next = 1'b1;
+      end
+    join
+    wait_ready();
+    check_first_access("the power-up reset");
+    wait_loaded();
+  endtask
+
+  task automatic check_first_access(string what);
+    int n;
+    n = 0;
+    while ((first_column_edge < 0 || first_beat_edge < 0) && n < 40) begin
+      @(sampled);
+      n++;
+    end
+    if (first_column_edge != READY_EDGE + 1 || first_beat_edge != READY_EDGE + 1)
+      fail($sformatf("after %s the first column was accepted at edge %0d and the first beat at edge %0d, not %0d",
+                     what, first_column_edge, first_beat_edge, READY_EDGE + 1));
+  endtask
+
+  // frames pushed together, and the reads that come back in order
+  task automatic ring_batch(output bit [7:0] values[$]);
+    ring_settle();
+    values.delete();
+    foreach (ring_reads[i])
+      values.push_back(ring_reads[i].value);
+  endtask
+
+  // Core reset of the least width while a write to a core-side register
+  // crosses, with a column and a record on the pins from the first cycle
+  // after it, and one write to each node around the end of the clear.
+  task automatic core_reset_crossing(int k, int delay_clk, int end_clk);
+    int node;
+    longint release_cycle;
+    bit [7:0] values[$];
+    bit [7:0] late_value [5];
+
+    node = k % 5;
+    wait_loaded();
+    stream_for(300, 0, 16);
+    send(random_record(k % TILES, 16 + k % 8, k % 2, 3, 4, 12));
+    while (load_queue.size() > 0 || !load_free)
+      @(sampled);
+
+    ring_send(ring_head(node, 1'b1, 2), 8'h60 + 8'(k));
+    while (ring_queue.size() > 0)
+      @(ring_sampled);
+    cycles(delay_clk);
+    core_reset(RESET_LEAST);
+    release_cycle = cycle;
+    send(random_record((k + 1) % TILES, 16 + k % 8, 1, 2, 3, 9));
+
+    // SCRATCH reads zero during the clear
+    cycles(60);
+    ring_reads.delete();
+    ring_send(ring_head(node, 1'b0, 2), 8'h00);
+
+    // a write and a read of every node around the end of the clear
+    while (cycle < release_cycle + end_clk)
+      @(sampled);
+    for (int n = 0; n < 5; n++) begin
+      late_value[n] = 8'h10 * 8'(n + 1) + 8'(k);
+      ring_send(ring_head(n, 1'b1, 2), late_value[n]);
+      ring_send(ring_head(n, 1'b0, 1), 8'h00);
+    end
+    ring_batch(values);
+    check_first_access($sformatf("core reset %0d", k));
+    if (values.size() != 6)
+      fail($sformatf("core reset %0d: %0d of 6 reads came back", k, values.size()));
+    else begin
+      if (values[0] !== 8'h00)
+        fail($sformatf("core reset %0d: SCRATCH of node %0d reads %h during the clear", k, node, values[0]));
+      for (int n = 0; n < 5; n++)
+        if (values[n + 1] !== 8'h00)
+          fail($sformatf("core reset %0d: CONTROL of node %0d reads %h after the reset", k, n, values[n + 1]));
+    end
+
+    // each late write was taken, or dropped with STATUS bit 1
+    while (cycle < release_cycle + READY_EDGE + 80)
+      @(sampled);
+    ring_reads.delete();
+    for (int n = 0; n < 5; n++)
+      ring_send(ring_head(n, 1'b0, 3), 8'h00);
+    for (int n = 0; n < 5; n++)
+      ring_send(ring_head(n, 1'b0, 2), 8'h00);
+    ring_batch(values);
+    if (values.size() != 10) begin
+      fail($sformatf("core reset %0d: %0d of 10 reads came back", k, values.size()));
+      return;
+    end
+    for (int n = 0; n < 5; n++) begin
+      bit [7:0] status, scratch;
+      status = values[n];
+      scratch = values[n + 5];
+      if (status[0] || status[2] || status[3] || status[7:4] != 0)
+        fail($sformatf("core reset %0d: STATUS of node %0d reads %h after the clear", k, n, status));
+      if (scratch === late_value[n]) begin
+        if (status[1] && n != node)
+          fail($sformatf("core reset %0d: node %0d took a write and flagged it as dropped", k, n));
+      end else if (scratch === 8'h00) begin
+        if (!status[1])
+          fail($sformatf("core reset %0d: node %0d lost a write at the end of the clear without a flag", k, n));
+      end else begin
+        fail($sformatf("core reset %0d: SCRATCH of node %0d reads %h, written %h", k, n, scratch, late_value[n]));
+      end
+      scratch_model[n] = scratch;
+    end
+
+    // the crossing works again
+    scratch_model[node] = 8'hA0 ^ 8'(k);
+    ring_write(node, 2, scratch_model[node]);
+    ring_expect(node, 2, scratch_model[node], $sformatf("SCRATCH written after core reset %0d", k));
+    wait_streamed();
+  endtask
+
+  // Ring reset of the least width, released offset ns from a ring_clk edge,
+  // while a core-side write crosses and columns and a record run.
+  task automatic ring_reset_at(longint release_edge, real offset);
+    real release_time, fall_time, phase;
+    release_time = RING_START + RING_PERIOD * real'(release_edge - 1) + offset;
+    fall_time = release_time - RESET_LEAST * RING_PERIOD;
+    ring_reset_async = 1'b1;
+    ring_rst_n_next = 1'b1;
+    #(fall_time - $realtime);
+    ring_rst_n = 1'b0;
+    ring_fall = longint'($floor((fall_time - RING_START) / RING_PERIOD)) + 1;
+    #(release_time - $realtime);
+    ring_release_loose = offset < SYNC_WINDOW && offset > -SYNC_WINDOW;
+    ring_release = offset < SYNC_WINDOW ? release_edge - 1 : release_edge;
+    ring_rst_n = 1'b1;
+    ring_reset_async = 1'b0;
+    phase = release_time - period_ns * $floor((release_time - period_ns / 2.0) / period_ns) - period_ns / 2.0;
+    $display("NOTE ring_rst_n released %0.3f ns from ring_clk edge %0d, %0.3f ns after a clk edge", offset, release_edge, phase);
+  endtask
+
+  task automatic ring_reset_crossing(int j, real offset);
+    int node, other;
+    longint entered, release_edge, first;
+    bit [7:0] old_value, new_value, value, again, status;
+    bit [7:0] values[$];
+
+    node = j % 5;
+    other = (node + 2) % 5;
+    stream_for(120, 0, 16);
+    send(random_record(j % TILES, 24 + j % 8, j % 2, 4, 3, 12));
+
+    old_value = scratch_model[node];
+    new_value = 8'h80 + 8'(j);
+    ring_send(ring_head(node, 1'b1, 2), new_value);
+    while (ring_queue.size() > 0)
+      @(ring_sampled);
+    entered = ring_cycle;
+    release_edge = entered + ring_position(node) + j % 4;
+    if (release_edge < entered + 4)
+      release_edge = entered + 4;
+    ring_reset_at(release_edge, offset);
+
+    // the first edge that the ring takes, one later if the release met an edge
+    first = ring_release + RING_FIRST_EDGE - 1 + (ring_release_loose ? 1 : 0);
+    ring_reads.delete();
+    if (j % 2 == 0) begin
+      for (int i = 0; i < 10; i++)
+        ring_queue.push_back({1'b1, 8'hE0 + 8'(i)});
+    end else begin
+      while (ring_cycle < first - 1)
+        @(ring_sampled);
+      ring_send(ring_head(other, 1'b0, 2), 8'h00);
+      ring_send(ring_head(other, 1'b1, 2), 8'h50 + 8'(j));
+    end
+    ring_batch(values);
+    if (j % 2 == 1) begin
+      if (values.size() != 1 || values[0] !== scratch_model[other])
+        fail($sformatf("ring reset %0d: a read of node %0d at the first ring edge taken did not return %h",
+                       j, other, scratch_model[other]));
+      scratch_model[other] = 8'h50 + 8'(j);
+    end
+
+    // the crossing settles on the old or the new value, and its copy agrees
+    status = 8'h04;
+    for (int polls = 0; polls < 10 && status[2]; polls++)
+      ring_read(node, 3, status);
+    if (status !== 8'h00)
+      fail($sformatf("ring reset %0d: STATUS of node %0d reads %h after the crossing", j, node, status));
+    ring_read(node, 2, value);
+    ring_read(node, 2, again);
+    if (value !== again || (value !== old_value && value !== new_value))
+      fail($sformatf("ring reset %0d: SCRATCH of node %0d reads %h then %h, written %h over %h",
+                     j, node, value, again, new_value, old_value));
+    scratch_model[node] = value;
+    expect_scratch($sformatf("SCRATCH after ring reset %0d", j));
+    wait_streamed();
+  endtask
+
+  task automatic run_reset_limits();
+    real offsets [16] = '{3.1, -2.7, 0.6, -0.4, 0.2, -0.12, 0.04, -0.03, 0.01, -0.004, 0.0, 0.002, -0.001, 1.3, -1.9, 4.4};
+
+    preload(16, 3, 8, 4'b0110);
+    for (int n = 0; n < 5; n++)
+      scratch_model[n] = 8'h00;
+
+    // core resets, the write crossing at a different cycle each time
+    for (int k = 0; k < 12; k++)
+      core_reset_crossing(k, 4 * k + ring_position(k % 5) * 11, 190 + 10 * (k % 8));
+    wait_loaded();
+
+    // ring resets released at many phases against both clocks
+    for (int j = 0; j < 16; j++)
+      ring_reset_crossing(j, offsets[j]);
+    wait_loaded();
+    sweep(0, 16);
+    quiet();
+  endtask
+
   // RUN: ISOLATED COLUMNS
   task automatic run_isolated();
     longint full_before, seen_before;
@@ -1858,7 +2161,10 @@ module dpe_quad_tb;
       void'(random32());
     $display("NOTE run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    start();
+    if (test_name == "reset_limits")
+      start_short();
+    else
+      start();
     case (test_name)
       "workload":    run_workload();
       "formats":     run_formats();
@@ -1869,6 +2175,7 @@ module dpe_quad_tb;
       "ring_reset":  run_ring_reset();
       "isolated":    run_isolated();
       "random":      run_random();
+      "reset_limits": run_reset_limits();
       default:       fail({"unknown run ", test_name});
     endcase
     finish_run();
