@@ -1,5 +1,7 @@
-// Enables the assertions of a module once its reset has been seen for four edges.
-module check_arm (
+// Enables the assertions of a module once its reset has been seen for a number of edges.
+module check_arm #(
+  parameter int EDGES = 2
+) (
   input  logic clk,
   input  logic rst,
   output logic armed
@@ -7,7 +9,9 @@ module check_arm (
 
   // Starts at zero even from a random state, so that no assertion judges the
   // registers before the first reset has reached them. Only assertions read
-  // it, so synthesis removes it.
+  // it, so synthesis removes it. Two edges are all that the shortest reset
+  // gives the spine, and a random start cannot fake them before the reset
+  // itself arrives.
   logic [2:0] reset_edges = 3'd0;
 
   always_ff @(posedge clk) begin
@@ -16,6 +20,6 @@ module check_arm (
     end
   end
 
-  assign armed = reset_edges == 3'd4;
+  assign armed = reset_edges == 3'(EDGES);
 
 endmodule

@@ -476,7 +476,10 @@ module tile_loader #(
 
   logic checks_armed;
 
-  check_arm u_check_arm (
+  // The gated clock of an idle tile passes one edge of the shortest reset
+  check_arm #(
+    .EDGES (1)
+  ) u_check_arm (
     .clk   (clk),
     .rst   (rst),
     .armed (checks_armed)
