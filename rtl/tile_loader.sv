@@ -180,7 +180,9 @@ module tile_loader #(
   assign header = head_first;
   assign mine = head_data[1:0] == tile_id;
   assign column_beat = ~head_first & in_record & ~expect_values;
-  assign value_beat = ~head_first & in_record & expect_values;
+  // The head register keeps the record's last beat after it was taken, so a
+  // fold written at the record's end must not read it again as values.
+  assign value_beat = head_valid & ~head_first & in_record & expect_values;
 
   // The four lowest rows of a bitmap, and the bitmap without them. Bit k of
   // below[r] tells that bitmap[r-1:0] holds more than k ones. It is built as a
