@@ -8,6 +8,10 @@ comma := ,
 
 BUILD ?= build
 CHECKS := $(BUILD)/checks
+
+# The flat timing and power checks also write their reports here, and make
+# handoff points it into the hand-off folder.
+CHECK_REPORTS ?= $(CHECKS)/reports
 CHECK_TILE := $(BUILD)/dpe_tile
 CHECK_QUAD := $(BUILD)/dpe_quad
 CASES := tests/cases
@@ -77,7 +81,7 @@ define flat_timing
 	  FLAT_LIBS="$(call check_libs,$(1))" \
 	  FLAT_NETLISTS="$(CHECKS)/flat_timing/$(1)/dpe_tile.v $(CHECKS)/flat_timing/$(1)/dpe_quad.v" \
 	  FLAT_TOP_SPEF=$(CHECKS)/flat_timing/$(1)/dpe_quad.spef FLAT_SDC=constraints/dpe_quad.func.sdc \
-	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1).log 2>&1; \
+	  FLAT_REPORTS=$(CHECK_REPORTS) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1).log 2>&1; \
 	  status=$$?; grep -vE "^Warning (1212|1652|1010)" $(CHECKS)/flat_timing/$(1).log | grep -vE "^ *$$"; exit $$status
 endef
 
@@ -166,8 +170,12 @@ check-power:
 	  POWER_BLOCKS="$(foreach instance,$(TILE_INSTANCES),$(instance) $(POWER)/in/dpe_tile.spef)" \
 	  POWER_WINDOWS="full $(POWER)/full.saif idle $(POWER)/idle.saif" POWER_LIBS="$(call check_libs,TT)" \
 	  POWER_NETLISTS="$(POWER_NETLISTS)" POWER_TOP_SPEF=$(POWER)/in/dpe_quad.spef POWER_SDC=constraints/dpe_quad.func.sdc \
+	  POWER_REPORTS=$(CHECK_REPORTS) POWER_CORNER="TT (0.70 V, 25 C), the kit's typical libraries" \
+	  POWER_WORKLOAD="dpe_quad_tb +test=workload, clk at 0.938 ns, on the routed netlists of both levels" \
+	  POWER_SPANS="full $(call power_window,full_start_ns) $(call power_window,full_end_ns) \
+	  idle $(call power_window,idle_start_ns) $(call power_window,idle_end_ns)" \
 	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(POWER)/power.log 2>&1; \
-	  status=$$?; grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(POWER)/power.log; exit $$status
+	  status=$$?; grep -E "^(FIGURE|FAIL|NOTE|POWER|REPORT) " $(POWER)/power.log; exit $$status
 
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \

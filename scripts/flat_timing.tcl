@@ -7,6 +7,7 @@ set macro_cells $::env(FLAT_MACROS)              ;# patterns of the SRAM cells
 set insertion_limit 590.0                        ;# ps, quad clock pin to any flop or SRAM clock pin
 set skew_limit 100.0                             ;# ps, over every sink of the tiles and the spine
 set judge_insertion [expr {[info exists ::env(FLAT_INSERTION)] && $::env(FLAT_INSERTION)}]
+set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : ""}]
 set faults {}
 
 proc fault {text} {
@@ -162,6 +163,7 @@ foreach kind {max min} check {setup hold} {
   }
   if {$overall ne ""} {
     figure flat_${check}_slack_ps_$corner $overall
+    dict set table quad $check $overall
   }
 }
 foreach region $regions {
@@ -170,14 +172,105 @@ foreach region $regions {
   }
 }
 
+# WORST PATHS BY REGION
+# For the report only: paths that start and end in one region, and paths
+# that end in a region but start outside it (the spine's inputs count for the
+# spine). The limits above judge the design. A path object lives only until
+# the next search, so each is read and reported at once.
+proc worst_path {from to kind} {
+  if {![llength $from] || ![llength $to]} {
+    return ""
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -from $from -to $to -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    return ""
+  }
+  sta::redirect_string_begin
+  sta::report_path_ends [list $worst]
+  list [get_property $worst slack] [sta::redirect_string_end]
+}
+
+if {$report_dir ne ""} {
+  file mkdir $report_dir
+  set starts [dict create]
+  foreach pin [concat [all_registers -clock_pins] [all_inputs -no_clocks]] {
+    dict lappend starts [region_of [get_full_name $pin]] $pin
+  }
+  set cases {}
+  foreach region $regions {
+    set inside [expr {[dict exists $starts $region] ? [dict get $starts $region] : {}}]
+    set outside {}
+    dict for {other pins} $starts {
+      if {$other ne $region} {
+        lappend outside {*}$pins
+      }
+    }
+    set ends [expr {[dict exists $endpoints $region] ? [dict get $endpoints $region] : {}}]
+    lappend cases "within $region" $inside $ends "into $region from outside it" $outside $ends
+  }
+
+  sta::set_report_path_format full_clock_expanded
+  set lines {}
+  set paths {}
+  foreach {label from to} $cases {
+    set cells {}
+    foreach kind {max min} check {setup hold} {
+      set worst [worst_path $from $to $kind]
+      if {$worst eq ""} {
+        lappend cells "no path"
+        continue
+      }
+      lassign $worst slack text
+      lappend cells [format %.1f $slack]
+      append paths "\n=== Worst $check path, $label\n$text"
+    }
+    lappend lines [format "%-34s %10s %10s" $label {*}$cells]
+  }
+
+  set name [file join $report_dir flat_timing_$corner.rpt]
+  set file [open $name w]
+  puts $file "Flat timing of $top at $corner: every level's routed netlist with its own parasitics"
+  puts $file "Constraints: $::env(FLAT_SDC), clocks propagated"
+  puts $file ""
+  puts $file "Worst slack (ps) by endpoint region, any start; quad counts every endpoint, clock gate enables too"
+  puts $file [format "%-34s %10s %10s" region setup hold]
+  foreach region [concat quad $regions] {
+    set cells {}
+    foreach check {setup hold} {
+      lappend cells [expr {[dict exists $table $region $check] ? [format %.1f [dict get $table $region $check]] : "no path"}]
+    }
+    puts $file [format "%-34s %10s %10s" $region {*}$cells]
+  }
+  puts $file ""
+  puts $file "Worst slack (ps) within a region and across its boundary"
+  puts $file [format "%-34s %10s %10s" paths setup hold]
+  puts $file [join $lines "\n"]
+  puts -nonewline $file $paths
+  close $file
+  puts "REPORT $name"
+}
+
 # CLOCK INSERTION
 # The rising edge's late arrival at every flop and SRAM clock pin of the core
 # clock, from the quad's clock pin. Clock gates are no sinks. Skew is the
 # spread of those arrivals over the whole quad, and the spread of the early
-# arrivals is shown beside it.
-if {!$judge_insertion} {
+# arrivals is shown beside it. Only a judged corner can fail on them.
+if {!$judge_insertion && $report_dir eq ""} {
   puts "FLAT $corner [expr {[llength $faults] ? "FAIL" : "PASS"}]"
   exit [expr {[llength $faults] ? 1 : 0}]
+}
+
+proc judged {text} {
+  if {$::judge_insertion} {
+    fault $text
+  } else {
+    puts "NOTE $text, not judged at $::corner"
+  }
 }
 
 proc is_macro {cell} {
@@ -202,7 +295,7 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
   set text [sta::redirect_string_end]
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    fault "insertion: no rising arrival at [get_full_name $pin]"
+    judged "insertion: no rising arrival at [get_full_name $pin]"
     continue
   }
   set name [get_full_name $pin]
@@ -213,13 +306,19 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
   }
 }
 
+proc spread {values} {
+  list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]
+}
+
 set all_early {}
 set all_late {}
+set insertion_table {}
 puts ""
 puts [format "%-12s %6s %10s %10s %10s %10s" region sinks "early min" "late min" "late mean" "late max"]
 foreach region $regions {
   if {![dict exists $sinks $region]} {
-    fault "insertion: no $clock_name sink in $region"
+    judged "insertion: no $clock_name sink in $region"
     continue
   }
   set early [lmap pair [dict get $sinks $region] {lindex $pair 0}]
@@ -230,7 +329,11 @@ foreach region $regions {
   set latest [tcl::mathfunc::max {*}$late]
   puts [format "%-12s %6d %10.1f %10.1f %10.1f %10.1f" $region [llength $late] \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late] $mean $latest]
-  figure flat_insertion_ps_$region $latest
+  lappend insertion_table [format "%-12s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $region [llength $late] \
+    {*}[spread $early] {*}[spread $late]]
+  if {$judge_insertion} {
+    figure flat_insertion_ps_$region $latest
+  }
 }
 
 puts ""
@@ -239,28 +342,58 @@ foreach macro [lsort -index 0 $macros] {
   lassign $macro name cell early late
   puts [format "%-60s %-18s %8.1f %8.1f" $name $cell $early $late]
   if {$late > $insertion_limit} {
-    fault [format "insertion: %.1f ps at %s, over %.0f ps" $late $name $insertion_limit]
+    judged [format "insertion: %.1f ps at %s, over %.0f ps" $late $name $insertion_limit]
   }
 }
-if {[llength $macros]} {
+if {![llength $macros]} {
+  judged "insertion: no SRAM clock pin found"
+} elseif {$judge_insertion} {
   figure flat_sram_insertion_max_ps [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 3}]]
-} else {
-  fault "insertion: no SRAM clock pin found"
 }
 
 if {[llength $all_late]} {
   set latest [tcl::mathfunc::max {*}$all_late]
   set skew [expr {$latest - [tcl::mathfunc::min {*}$all_late]}]
   set early_skew [expr {[tcl::mathfunc::max {*}$all_early] - [tcl::mathfunc::min {*}$all_early]}]
-  figure flat_insertion_max_ps $latest
-  figure flat_skew_ps $skew
-  figure flat_early_skew_ps $early_skew
+  if {$judge_insertion} {
+    figure flat_insertion_max_ps $latest
+    figure flat_skew_ps $skew
+    figure flat_early_skew_ps $early_skew
+  }
   if {$latest > $insertion_limit} {
-    fault [format "insertion: %.1f ps, over %.0f ps" $latest $insertion_limit]
+    judged [format "insertion: %.1f ps, over %.0f ps" $latest $insertion_limit]
   }
   if {$skew > $skew_limit} {
-    fault [format "skew: %.1f ps over the quad, over %.0f ps" $skew $skew_limit]
+    judged [format "skew: %.1f ps over the quad, over %.0f ps" $skew $skew_limit]
   }
+}
+
+# The report holds every region and SRAM clock pin, at every corner timed.
+if {$report_dir ne ""} {
+  set name [file join $report_dir insertion_$corner.rpt]
+  set file [open $name w]
+  puts $file "Clock insertion of $clock_name in $top at $corner, rising edge, from the $clock_name port (ps)"
+  puts $file "Sinks are flop and SRAM clock pins, clock gates left out. Early and late include the derates."
+  puts $file ""
+  puts $file [format "%-12s %6s %8s %8s %8s %8s %8s %8s" "" "" early early early late late late]
+  puts $file [format "%-12s %6s %8s %8s %8s %8s %8s %8s" region sinks min mean max min mean max]
+  puts $file [join $insertion_table "\n"]
+  if {[llength $all_late]} {
+    puts $file [format "%-12s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" quad [llength $all_late] \
+      {*}[spread $all_early] {*}[spread $all_late]]
+    puts $file ""
+    puts $file [format "Skew over the quad, late arrivals: %.1f ps (limit %.0f ps); early arrivals: %.1f ps" \
+      $skew $skew_limit $early_skew]
+    puts $file [format "Latest sink: %.1f ps (limit %.0f ps)" $latest $insertion_limit]
+  }
+  puts $file ""
+  puts $file [format "%-60s %-18s %8s %8s" "SRAM clock pin" cell early late]
+  foreach macro [lsort -index 0 $macros] {
+    puts $file [format "%-60s %-18s %8.1f %8.1f" {*}$macro]
+  }
+  puts $file "[llength $macros] SRAM clock pins"
+  close $file
+  puts "REPORT $name"
 }
 
 puts "FLAT $corner [expr {[llength $faults] ? "FAIL" : "PASS"}]"

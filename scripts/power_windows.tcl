@@ -5,6 +5,7 @@ set scope $::env(POWER_SCOPE)                    ;# the design's scope in the ac
 set windows $::env(POWER_WINDOWS)                ;# pairs of window name and SAIF or VCD, full load first
 set most_idle_share 0.15                         ;# idle standard-cell power over full load
 set least_annotated 95.0                         ;# percent of pins with simulated activity
+set report_dir [expr {[info exists ::env(POWER_REPORTS)] ? $::env(POWER_REPORTS) : ""}]
 set faults {}
 
 proc fault {text} {
@@ -102,6 +103,70 @@ proc annotated_percent {} {
   expr {100.0 * $annotated / ($annotated + $missing)}
 }
 
+# POWER BY LEVEL
+# Each leaf instance is put in its level (a block instance or the top) and in
+# the report's group by the report's own rule: macro, then clock network, then
+# sequential, then combinational. The sums must meet the design's totals.
+set group_names {Sequential Combinational Clock Macro}
+set levels {}
+foreach {instance spef} $blocks {
+  lappend levels $instance
+}
+lappend levels $top
+
+proc level_of {name} {
+  foreach {instance spef} $::blocks {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return $::top
+}
+
+set registers {}
+foreach instance [all_registers -cells] {
+  dict set registers [get_full_name $instance] 1
+}
+
+proc group_of {instance} {
+  if {[get_property [get_property $instance liberty_cell] is_memory]} {
+    return Macro
+  }
+  foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return Clock
+    }
+  }
+  if {[dict exists $::registers [get_full_name $instance]]} {
+    return Sequential
+  }
+  return Combinational
+}
+
+set leaves {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} {
+    continue
+  }
+  lappend leaves [list $instance [level_of [get_full_name $instance]] [group_of $instance]]
+}
+
+proc level_power {} {
+  set power {}
+  foreach level $::levels {
+    foreach group $::group_names {
+      dict set power $level $group 0.0
+    }
+  }
+  foreach leaf $::leaves {
+    lassign $leaf instance level group
+    lassign [sta::instance_power $instance [sta::cmd_scene]] internal switching leakage total
+    dict set power $level $group [expr {[dict get $power $level $group] + $total}]
+  }
+  return $power
+}
+
+set report {}
 set cells {}
 set macro_power 0.0
 foreach {name vcd} $windows {
@@ -127,6 +192,16 @@ foreach {name vcd} $windows {
   }
   set standard [expr {[dict get $groups Total] - [dict get $groups Macro]}]
   dict set cells $name $standard
+  if {$report_dir ne ""} {
+    set power [level_power]
+    foreach group $group_names {
+      set sum [tcl::mathop::+ {*}[lmap level $levels {dict get $power $level $group}]]
+      if {abs($sum - [dict get $groups $group]) > 1e-3 * [dict get $groups Total]} {
+        fault [format "%s: the %s power by level adds up to %.4g W, not %.4g W" $name $group $sum [dict get $groups $group]]
+      }
+    }
+    dict set report $name [list $share $groups $power]
+  }
   set macro_power [expr {$macro_power + [dict get $groups Macro]}]
   puts [format "FIGURE cell_power_mw_%s %.3f" $name [expr {1e3 * $standard}]]
   puts [format "FIGURE macro_power_mw_%s %.3f" $name [expr {1e3 * [dict get $groups Macro]}]]
@@ -144,5 +219,58 @@ if {[dict size $cells] == 2 && [dict get $cells $full] > 0} {
   }
 } else {
   fault "no ratio: both windows need a standard-cell power"
+}
+
+# REPORT
+proc milliwatts {watts} {
+  format %9.3f [expr {1e3 * $watts}]
+}
+
+if {$report_dir ne ""} {
+  file mkdir $report_dir
+  set file [open [file join $report_dir power.rpt] w]
+  puts $file "Standard-cell power of $top, idle window against full load"
+  puts $file "Corner: $::env(POWER_CORNER)"
+  puts $file "Workload: $::env(POWER_WORKLOAD)"
+  foreach {name from to} $::env(POWER_SPANS) {
+    puts $file [format "Window %-5s %8.1f to %8.1f ns" $name $from $to]
+  }
+  puts $file "Netlists: $::env(POWER_NETLISTS)"
+  puts $file "Parasitics: $::env(POWER_TOP_SPEF) for $top"
+  foreach {instance spef} $blocks {
+    puts $file "  and $spef for $instance"
+  }
+  puts $file ""
+  dict for {name entry} $report {
+    lassign $entry share groups power
+    puts $file "Window $name: [format %.1f $share]% of pins annotated from [dict get $windows $name]"
+    puts $file [format "%-14s %10s %13s %9s %9s %9s %9s" level Sequential Combinational Clock Macro cells total]
+    foreach level $levels {
+      set row {}
+      set standard 0.0
+      foreach group $group_names {
+        lappend row [milliwatts [dict get $power $level $group]]
+        if {$group ne "Macro"} {
+          set standard [expr {$standard + [dict get $power $level $group]}]
+        }
+      }
+      set total [expr {$standard + [dict get $power $level Macro]}]
+      puts $file [format "%-14s %10s %13s %9s %9s %9s %9s" $level {*}$row [milliwatts $standard] [milliwatts $total]]
+    }
+    set row [lmap group $group_names {milliwatts [dict get $groups $group]}]
+    puts $file [format "%-14s %10s %13s %9s %9s %9s %9s" design {*}$row \
+      [milliwatts [expr {[dict get $groups Total] - [dict get $groups Macro]}]] [milliwatts [dict get $groups Total]]]
+    puts $file "(mW; cells is every group but Macro; design is the power report's own total)"
+    puts $file ""
+  }
+  if {[info exists ratio]} {
+    puts $file [format "Idle standard-cell power: %.1f%% of full load (limit %.0f%%)" [expr {100 * $ratio}] \
+      [expr {100 * $most_idle_share}]]
+  }
+  if {$macro_power > 0} {
+    puts $file "Every figure is an estimate: the SRAMs' pin loads and macro power rest on their typical-only models."
+  }
+  close $file
+  puts "REPORT [file join $report_dir power.rpt]"
 }
 finish
