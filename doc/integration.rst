@@ -1,84 +1,165 @@
 Integration notes
 =================
 
-``dpe_quad`` is a hard block of 290.25 x 285.66 um in ASAP7 with one supply pair
-(VDD, VSS) and 1,095 signal pins, 389 on its south edge and 706 on its north
-edge. It runs on ``clk`` at 938 ps and on ``ring_clk`` at 100 MHz,
+``dpe_quad`` is a hard block of 290.25 x 285.66 um in ASAP7 with one supply
+pair (VDD, VSS) and 1,095 signal pins, 389 on its south edge and 706 on its
+north edge. It runs on ``clk`` at 938 ps and on ``ring_clk`` at 100 MHz,
 asynchronous to ``clk``. The accelerator carries 64 of them. The ports and
 their cycle rules are in the interface specification (``interface.rst``), and
 the floorplan, clocking and power grid in the specification
 (``specification.rst``).
 
+Figures below name the run that gave them. Two runs are quoted throughout:
+
+* sign-off, the passing ``signoff run`` of each level on the build of commit
+  1bc0dd9 (``runs/signoff_tile.rst``, ``runs/signoff_quad.rst``, quad run
+  qfinal-5), timed with sign-off's own extraction;
+* handoff-1, ``make handoff`` on that same build (``runs/handoff.rst``),
+  timed with the flow's extraction, which is the SPEF that the hand-off
+  carries.
+
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` writes every view into ``build/handoff/``, with one folder a
+level, the reports of the project's own checks in ``reports/``, and
+``manifest.txt`` (path, size in bytes and SHA-256 of every file), written
+last.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File (``dpe_tile/``, ``dpe_quad/``)
      - Contents
-   * - GDS
-     - ``dpe_tile`` and ``dpe_quad``, the quad with the four tile layouts in
-       place. The SRAMs are the kit's ``fakeram_256x64`` and
-       ``fakeram_256x128``, which have a LEF and a typical Liberty view but no
-       layout, so their cells are empty in the GDS.
-   * - LEF
-     - The tile's abstract, which the quad is built with. The Makefile does
-       not yet write an abstract of the quad.
-   * - Liberty
-     - The tile's timing views, one a corner: SS (0.63 V, 100 C) for setup,
-       FF (0.77 V, 0 C) for hold, TT (0.70 V, 25 C) for power. Each is
-       written in a session of its own from the functional SDC without its
-       clock drivers, so that no corner's view picks up another's delays. The
-       Makefile does not yet write timing views of the quad.
-   * - Netlist
-     - Verilog of both levels after routing, with scan stitched. The quad's
-       netlist instantiates ``dpe_tile`` four times.
-   * - SPEF
-     - One a level. ASAP7 has one set of extraction rules, so the same SPEF
-       serves every corner.
-   * - SDC
-     - ``func`` and ``shift`` for both levels, in ``constraints/``.
+   * - ``LEVEL.gds``
+     - The routed layout. The quad's holds the four tile layouts in place.
+       The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram_256x128``,
+       which have a LEF and a typical Liberty view but no layout, so their
+       cells are empty.
+   * - ``LEVEL.lef``
+     - The abstract: outline, signal pins, supply pins, and every routing
+       layer closed over the die.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), each written in a session of its own from the routed level with
+       its parasitics. The quad's views read the tile's view of the same
+       corner. They carry the insertion delay of ``clk`` and ``ring_clk`` as
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+   * - ``LEVEL.v``
+     - The routed netlist, with the scan chains stitched. The quad's netlist
+       instantiates ``dpe_tile`` four times.
+   * - ``LEVEL.spef``
+     - Parasitics of the level's own wires. ASAP7 has one set of extraction
+       rules, so one SPEF serves every corner.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The committed constraints of each mode. They take their port
+       references from the sign-off command's SDC helper and read only in a
+       timer that has it.
+   * - ``LEVEL.func.plain.sdc``, ``LEVEL.shift.plain.sdc``
+     - The same constraints in plain SDC, for any timer. Written by
+       ``scripts/plain_sdc.tcl``, which says so in the first line.
 
-The flat timing report, the insertion report by tile and macro, and the idle
-and full-load power with the activity that gave it come from the project's
-own scripts, which have not yet run on the routed quad.
+``reports/`` holds the flat timing at SS and FF, the clock insertion at SS
+and FF, the idle and full-load power, and the comparison of the plain with
+the committed SDC for each level and mode. What each holds is listed in
+``runs/handoff.rst``.
+
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+The committed SDCs set every port delay against the mean clock arrival at the
+level's own registers, which the helper finds in the routed design. The plain
+SDC is that result written out: each ``set_input_delay`` and
+``set_output_delay`` names its reference register clock pin with
+``-reference_pin``, so that the timer adds that pin's propagated latency to
+the budget. The header lists each reference pin and its arrival at SS, TT and
+FF. One register is taken for all three corners (the one nearest the mean at
+every corner), so a file serves every corner. ``set_propagated_clock`` is
+written out as well, since the helper set it implicitly. Neither level has a
+generated or a virtual clock.
+
+A timer that ignores ``-reference_pin`` counts the budgets from the clock
+port, and loses the whole insertion delay from every port path. On the quad
+that turned a setup slack of +13.5 ps at SS into -227.4 ps (handoff-1).
 
 Clock
 -----
 
-Port budgets count from the mean clock arrival at the port registers (the
-timing budgets, ``timing_budgets.rst``, give the figures). That arrival lies
-a latency L after the quad's ``clk`` pin. In the flow's clock report on the
-routed quad, L is about 325 ps at SS (about 214 ps at FF), inside the limit
-of 590 ps for any sink. The insertion report gives its value of record at
-each corner. The chip must balance L:
+The port budgets count from the arrival at the reference register, which
+lies a latency L after the quad's ``clk`` pin. The chip's tree must deliver
+the edge at the quad's ``clk`` pin L earlier than at the chip's own registers
+that drive ``stream_*`` and ``load_*`` and capture ``result_*``. In other
+words the quad's ``clk`` pin is a sink with an insertion delay of L at each
+corner. A chip tree that ignores L loses it from every port budget. The
+quad's timing views give the same latency to a tool that reads them, as the
+clock tree path of each clock pin.
 
-* The chip's tree delivers the edge at the quad's ``clk`` pin L earlier than
-  at the chip's own registers that drive ``stream_*`` and ``load_*`` and
-  capture ``result_*``. In practice the quad's ``clk`` pin is a sink with an
-  insertion delay of L at each corner.
-* A chip tree that ignores L loses it from every port budget.
-* ``clk`` enters at the middle of the south edge and feeds the quad's own
-  trunk. The quad's skew limit of 100 ps covers every sink inside it. A flat
-  scratch run of the routed levels gave 101.6 ps over all sinks (about 75 ps
-  over the registers alone), and the flat skew script has not yet given the
-  figure of record.
+.. list-table:: Latency to balance at the quad's clock pins (ps)
+   :header-rows: 1
 
-``ring_clk`` enters beside ``clk``. It needs no balance against ``clk`` or
-against other quads. The ring ports are timed on ``ring_clk`` alone, and their
-budgets also count from the mean arrival of the ring's own tree, which the
-chip allows for in the same way. With a 10 ns cycle that costs little.
+   * - Pin
+     - Source
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - sign-off, mean arrival at the quad's registers
+     - 315.8
+     - 247.6
+     - 211.2
+   * - ``clk``
+     - handoff-1, reference pin of the plain ``func`` SDC, early and late
+     - 287.9, 331.9
+     - 225.2, 259.0
+     - 191.7, 220.0
+   * - ``ring_clk``
+     - sign-off, mean arrival at the quad's registers
+     - 163.3
+     - 129.5
+     - 111.6
+   * - ``ring_clk``
+     - handoff-1, reference pin of the plain ``func`` SDC, early and late
+     - 147.3, 169.5
+     - 117.1, 134.2
+     - 101.1, 115.6
 
+Early and late include the 5% derates, and the mean of sign-off is taken
+midway between them. The two sources differ by a few ps because sign-off
+extracts the wires itself. ``clk`` enters at the middle of the south edge
+(x = 145.1 um) and ``ring_clk`` on the same edge at x = 202.3 um.
+
+Inside the quad (handoff-1, flat over both levels, late arrivals with the
+derates), every flop and SRAM clock pin of ``clk`` is reached between 302.7
+and 364.6 ps at SS and between 205.5 and 241.1 ps at FF, against the limit
+of 590 ps. The skew over the tiles and the spine is 61.8 ps at SS and 35.6 ps
+at FF, against 100 ps. The insertion report lists each tile, the spine and
+the 20 SRAM clock pins.
+
+``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
+ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
 In ``shift`` mode both clocks run at 10 ns.
+
+Port budgets
+------------
+
+The budgets of every quad port, in and out, at each mode, are in the timing
+budgets (``timing_budgets.rst``, quad budgets), with their derivation. In
+short, ``stream_*`` take 375 ps, ``load_*`` 515 ps and ``result_*`` 420 ps
+outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
+input and 4 fF on each output. All of them count from the reference pin
+above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
+
+The quad signs off with these budgets (sign-off setup +21.6 ps at SS, hold
++5.9 ps at FF). Flat over both levels with the flow's parasitics
+(handoff-1), the worst setup slack is +13.5 ps at SS and the worst hold slack
++6.1 ps at FF, both inside the spine.
 
 Resets
 ------
 
 * ``rst_n`` and ``ring_rst_n`` are low active and may be asserted and
-  released at any time. Each is synchronized inside the quad.
+  released at any time, in either order. Each is synchronized inside the
+  quad.
 * Each must be low for at least two cycles of its own clock, with the clock
   running.
 * At power-up both are applied. Later either can be applied alone, with the
@@ -104,9 +185,8 @@ Ring
 * Writes to the core-side registers of one node need six ``ring_clk`` cycles
   between them, and a read whose data beat follows the write's by at least
   four cycles returns the new value. A write that reaches a node while its
-  crossing is still
-  busy, or while the quad is in core reset, is dropped and flagged in
-  STATUS.
+  crossing is still busy, or while the quad is in core reset, is dropped and
+  flagged in STATUS.
 * A write that a node accepts in the two to three ring cycles before its ring
   side sees a core reset is lost without a flag. This is a known behaviour.
   The register reads zero after the reset either way.
@@ -114,67 +194,141 @@ Ring
 Scan
 ----
 
-The quad has 40 chains, from ``scan_in`` on the south edge to ``scan_out`` on
-the north edge, each on one clock. Bits 7, 15, 23, 31 and 39 are the
-``ring_clk`` chains and the rest run on ``clk``. ``scan_en`` is the shift
-enable and the test enable of every clock gate, and it must be low in
-functional operation. As stitched, each tile ``clk`` chain holds 771 flops
-and each spine ``clk`` chain 499 or 500, under the limit of 1,000. The
-``ring_clk`` chains hold 45 flops in a tile and 55 in the spine. The
-synchronizers stay out of the chains.
-
-Placement, bumps and power grid
--------------------------------
-
-* The quad is placed as a block. It routes signals on M1 to M7 and carries
-  its power mesh on M8 and M9 over its whole outline, so the chip routes
-  nothing across it.
-* Its tiles stand flush with its west and east edges, so the chip keeps any
-  spacing it needs between quads. The width follows the tile's synthesized
-  area at 53% utilization and is 290.25 um.
-* Bumps, in um from the quad's lower left corner, for i and j from 0 to 5:
-  VDD at (28.2 + 43.2i, 28.2 + 43.2j) and VSS at (47.2 + 43.2i,
-  47.2 + 43.2j), 16 um pads, 36 bumps a rail, each on a crossing of its own
-  rail's M8 and M9 straps. The chip's bump grid must put a bump of the right
-  rail on each of these points. On a quad pitch that is a multiple of 43.2 um
-  in both directions, one bump grid serves every quad.
-* Static drop is 3% a rail in all: 1% inside each tile and 2% from the bumps
-  to the tiles' pins and the spine's cells. The chip's own drop up to the
-  bumps comes on top and is the chip's budget.
-
-Power to expect
----------------
-
-Every figure here is an estimate, at TT (0.70 V, 25 C) and 1,066 MHz, until
-the workload runs on the routed netlist. The SRAM figures are the planning
-figures for the kit's abstract memories.
+The quad has 40 chains, each on one clock, from ``scan_in`` on the south edge
+to ``scan_out`` on the north edge. ``scan_en`` (south) is the shift enable and
+the test enable of every clock gate, and must be low in functional operation.
+Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
+``scan_en`` high.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Full load
-     - Basis
-   * - SRAMs, one tile
-     - 23 mW
-     - 4 x 4 mW for ``fakeram_256x64`` and 7 mW for ``fakeram_256x128``
-   * - Standard cells, one tile
-     - about 15 mW
-     - clock about 8.5 mW (about 5,300 flops at about 1 fJ a cycle on their
-       clock pins, from the kit's TT Liberty, and half as much again for the
-       tree), datapath about 6 mW (a rough figure for 16 lanes)
-   * - Spine standard cells
-     - about 16 mW
-     - clock about 5.5 mW (about 3,500 flops), long buses about 8.5 mW (about
-       0.26 m of wire at about 0.17 fF per um and half as much again for
-       repeaters, at a switching factor of 0.25), normalization about 2 mW
-   * - Quad
-     - about 170 mW
-     - 92 mW of SRAMs and about 76 mW of standard cells, about 2.0 W per mm²
-       and about 240 mA a rail
+   * - Bits
+     - Part
+     - Clock
+     - Flops a chain
+   * - 6:0
+     - spine
+     - ``clk``
+     - 499 or 500
+   * - 7
+     - spine
+     - ``ring_clk``
+     - 55
+   * - 14:8, 22:16, 30:24, 38:32
+     - tiles SW, SE, NW, NE
+     - ``clk``
+     - 771
+   * - 15, 23, 31, 39
+     - tiles SW, SE, NW, NE
+     - ``ring_clk``
+     - 45
 
-With the stream idle and the weights resident the tiles' gates are shut, and
-only the trunk, the ungated branches and leakage (about 0.4 mW at TT) draw
-power. We expect a few mW of standard-cell power then, a few percent of full
-load, against a target of at most 15%. Leakage rises several times at 100 C.
-For the 64 quads of the accelerator the full-load figure comes to about 11 W.
+The lengths are those of the routed build of commit 1bc0dd9, and every chain
+shifted through in the project's scan check (``runs/signoff_clean.rst``).
+The reset and crossing synchronizers stay out of the chains.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - South
+     - ``clk``, ``rst_n``, ``stream_*``, ``load_*``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_in_*``, ``scan_en``, ``scan_in`` (389)
+     - 188 on M5, 201 on M7
+   * - North
+     - ``result_*``, ``ring_out_*``, ``scan_out`` (706)
+     - 340 on M5, 366 on M7
+   * - East, west
+     - none
+     -
+
+The pins stand 0.4 um apart, centred on the spine. The quad routes signals on
+M1 to M7 and carries its power mesh on M8 and M9 over its whole outline, so
+the chip routes nothing across it. Its tiles stand flush with its west and
+east edges, so the chip keeps any spacing it needs between quads.
+
+Supply and drop
+---------------
+
+The quad has one supply pair, VDD and VSS, at 0.70 V typical, with the timing
+corners at 0.63 V (SS) and 0.77 V (FF) on the cells. Its supply pins are the
+M9 straps of its mesh, 1.6 um wide, VSS at 4.0 + 7.2k um and VDD at
+6.6 + 7.2k um from the lower left corner in x, with M8 straps at the same
+offsets in y.
+
+Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
+each tile and 2% from the bumps to the tiles' pins and the spine's cells.
+Sign-off measured 0.40% in the tile and 1.27% (VDD) and 1.19% (VSS) in the
+quad, so the two levels together drop at most 1.67%. The timing takes the
+corner voltage at every cell and no drop, so the quad's 3% is its own budget,
+and whatever the chip's grid drops up to the bumps comes on top and is the
+chip's budget.
+
+Bumps
+-----
+
+The bump rule and pattern that the chip must meet are given here.
+
+Power to expect
+---------------
+
+From handoff-1, on the routed netlists of both levels at TT (0.70 V, 25 C)
+and 1,066 MHz, with the activity of the testbench's workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - SRAMs
+   * - Full load, 597 to 3,411 ns of the workload
+     - 96.2 mW (18.0 to 20.8 mW a tile, 18.6 mW in the spine)
+     - 59.9 mW
+   * - Idle (stream valid low, weights resident), 3,454 to 4,392 ns
+     - 1.29 mW, 1.3% of full load
+     - 2.58 mW
+
+That is about 156 mW for the quad at full load. Sign-off's own power check on
+the tile gives the same standard-cell power (20.8 mW) but 38.2 mW of SRAM
+power a tile against 15.0 mW here, and 254 mW for the quad. Both rest on the
+SRAMs' typical-only view, so we plan the supply with the larger figure, about
+16 W for the 64 quads of the accelerator.
+
+``reports/power.rpt`` splits each window by level (each tile and the spine)
+and by group (sequential, combinational, clock, SRAM). With the stream idle
+the tiles' clock gates are shut, and only the trunk, the ungated branches and
+leakage draw power. Leakage rises several times at 100 C, which no report
+here covers.
+
+Estimates
+---------
+
+The kit's SRAMs have a typical Liberty view only. Every figure that rests on
+it is an estimate:
+
+* every timing path into or out of an SRAM, at every corner, although each
+  takes a 10% derate both ways;
+* every power figure, since the SRAMs' pin loads and macro power come from
+  that view;
+* the static drop, in which the SRAMs' current rests on that view.
+
+Not checked
+-----------
+
+* The SRAMs' layouts: the kit has none, so DRC and LVS see empty cells where
+  the macros stand.
+* Timing with drop: no corner lowers the voltage by the measured drop.
+* Power at SS or FF, and leakage at 100 C: the power check runs at TT only.
+* Dynamic drop and electromigration: the sign-off's drop check is static, and
+  no other run covers them.
+* The quad's timing views against its flat timing: they come from the routed
+  quad, but no run has timed a parent with them or compared their arcs with
+  the flat paths.
+* The quad inside a chip's bump grid: the bumps of the sign-off run feed the
+  quad's mesh alone.
