@@ -966,20 +966,27 @@ the typical 0.70 V at which the drop is read).
   every 7.2 um, 1.0 um apart within a pair. The strap centres lie at
   4.0 + 7.2k um (VSS) and 6.6 + 7.2k um (VDD) from the quad's lower left
   corner, in both directions.
-* Bumps feed the mesh at 16 um pads on the M9 strap of their own rail. They
-  stand 43.2 um apart on every sixth strap of their rail, VDD at
-  (28.2 + 43.2i, 28.2 + 43.2j) um and VSS at (47.2 + 43.2i, 47.2 + 43.2j) um,
-  for i and j from 0 to 5. That is 36 bumps a rail. The sign-off
-  configuration feeds each bump at five points along its strap under the pad
-  (``scripts/bump_sources.py`` writes the list). Note that the nearest VDD
-  and VSS pads are only 3 um apart in x and in y, which the chip's bump rules
-  must allow.
+* Bumps follow a micro-bump rule of 20 um pads at least 40 um apart, centre
+  to centre. The rule holds across the quad's edges as well, since quads
+  abut in the chip, so no bump centre lies within 20 um of an edge. The
+  bumps stand in seven rows 36 um apart, from y = 34.8 um. In each row a
+  bump comes every 43.2 um (six strap pairs), alternating between VDD and
+  VSS, and every other row is shifted by 21.6 um. Each bump sits on an M9
+  strap of its own rail, so a VSS bump stands 2.6 um left of the point of
+  the regular pattern. That gives 21 bumps a rail, at least 40.6 um apart.
+* A pad feeds every M9 strap of its rail that it covers (three), at five
+  points 3.6 um apart along each. ``scripts/bump_sources.py`` writes the
+  points for the sign-off configuration, prints the bump list with
+  ``--list``, and stops if two bumps stand closer than the rule.
 
 The first grid had M8 and M9 pairs every 21.6 um and M7 pairs every 10.8 um
 over the tiles, and dropped 2.77% (VDD) and 3.27% (VSS). Solves with one
 part of the path made ideal put two thirds of that in the M8 and M9 mesh
 between the bumps and most of the rest in the M7 straps over the tiles. The
-denser grid above drops 1.27% and 1.19% in sign-off, with the worst points in
+denser grid above dropped 1.27% and 1.19% in sign-off with a first bump
+pattern of 16 um pads, 36 a rail, whose VDD and VSS pads stood only 3 um
+apart. On the pattern above, which keeps the bump rule, it drops 1.63% and
+1.13% (trial build centre-i, runs/quad_bumps.rst), with the worst points in
 the bars' standard cells.
 
 RTL freeze
