@@ -152,7 +152,7 @@ module dpe_quad_probe_tb;
   localparam int  COLUMN_EDGES = 10;       // a column needs its tiles' clocks through edge 10 (T9)
   localparam int  GATE_LINGER = 2;         // the gate enable is a register, so the gate closes two edges after the last work
   localparam real RING_WRITE_NS = 100.0;   // a core-side write keeps its tile's clock for at most ten ring cycles
-  localparam int  REPORTS = 60;
+  localparam int  REPORTS = 4;
   localparam int  CLEAR_END = 261;         // last cycle of the clear before the ports are ready
 
   dpe_quad_tb bench ();

@@ -1876,6 +1876,11 @@ module dpe_quad_tb;
       values.push_back(ring_reads[i].value);
   endtask
 
+  int late_taken = 0;
+  int late_dropped = 0;
+  int crossing_old = 0;
+  int crossing_new = 0;
+
   // Core reset of the least width while a write to a core-side register
   // crosses, with a column and a record on the pins from the first cycle
   // after it, and one write to each node around the end of the clear.
@@ -1945,9 +1950,11 @@ module dpe_quad_tb;
       if (status[0] || status[2] || status[3] || status[7:4] != 0)
         fail($sformatf("core reset %0d: STATUS of node %0d reads %h after the clear", k, n, status));
       if (scratch === late_value[n]) begin
+        late_taken++;
         if (status[1] && n != node)
           fail($sformatf("core reset %0d: node %0d took a write and flagged it as dropped", k, n));
       end else if (scratch === 8'h00) begin
+        late_dropped++;
         if (!status[1])
           fail($sformatf("core reset %0d: node %0d lost a write at the end of the clear without a flag", k, n));
       end else begin
@@ -1985,7 +1992,7 @@ module dpe_quad_tb;
 
   task automatic ring_reset_crossing(int j, real offset);
     int node, other;
-    longint entered, release_edge, first;
+    longint first;
     bit [7:0] old_value, new_value, value, again, status;
     bit [7:0] values[$];
 
@@ -1994,16 +2001,13 @@ module dpe_quad_tb;
     stream_for(120, 0, 16);
     send(random_record(j % TILES, 24 + j % 8, j % 2, 4, 3, 12));
 
+    // The reset reaches the nodes about when the write's data beat does, so
+    // some writes are lost with the frame and some cross while it arrives.
     old_value = scratch_model[node];
     new_value = 8'h80 + 8'(j);
+    ring_settle();
     ring_send(ring_head(node, 1'b1, 2), new_value);
-    while (ring_queue.size() > 0)
-      @(ring_sampled);
-    entered = ring_cycle;
-    release_edge = entered + ring_position(node) + j % 4;
-    if (release_edge < entered + 4)
-      release_edge = entered + 4;
-    ring_reset_at(release_edge, offset);
+    ring_reset_at(ring_cycle + 4 + j % 3, offset);
 
     // the first edge that the ring takes, one later if the release met an edge
     first = ring_release + RING_FIRST_EDGE - 1 + (ring_release_loose ? 1 : 0);
@@ -2036,6 +2040,10 @@ module dpe_quad_tb;
     if (value !== again || (value !== old_value && value !== new_value))
       fail($sformatf("ring reset %0d: SCRATCH of node %0d reads %h then %h, written %h over %h",
                      j, node, value, again, new_value, old_value));
+    if (value === new_value)
+      crossing_new++;
+    else
+      crossing_old++;
     scratch_model[node] = value;
     expect_scratch($sformatf("SCRATCH after ring reset %0d", j));
     wait_streamed();
@@ -2056,6 +2064,8 @@ module dpe_quad_tb;
     // ring resets released at many phases against both clocks
     for (int j = 0; j < 16; j++)
       ring_reset_crossing(j, offsets[j]);
+    $display("NOTE writes at the end of the clear: %0d taken, %0d dropped with STATUS bit 1", late_taken, late_dropped);
+    $display("NOTE writes crossing at a ring reset: %0d took effect, %0d did not", crossing_new, crossing_old);
     wait_loaded();
     sweep(0, 16);
     quiet();
