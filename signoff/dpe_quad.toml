@@ -29,6 +29,17 @@ model = ["model/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
+# PROBE BENCH
+# The quad bench with probes bound into the tiles' root clock gates, the SRAM models and the assertion arming, for
+# what no port shows: tile clock gating and the packed weight image (doc/test_plan.rst). It counts for coverage and
+# mutants only.
+[[extra_bench]]
+top = "dpe_quad_probe_tb"
+files = ["model/dpe_model_pkg.sv", "tb/dpe_quad_tb.sv", "tb/dpe_quad_probe_tb.sv"]
+plusargs = ["+test=workload", "+test=formats", "+test=packing", "+test=load_stream", "+test=core_reset", "+test=ring",
+            "+test=ring_reset", "+test=isolated", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+            "+test=reset_limits"]
+
 # PORT BUDGETS
 # Ports that the limits leave out, derived in doc/timing_budgets.rst. Delays count from the mean clock arrival at
 # the quad's own registers.
