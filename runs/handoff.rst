@@ -47,6 +47,10 @@ power check, with its three simulations of the workload. It ended with
    POWER PASS
    hand-off: 31 files in .../handoff, listed in manifest.txt
 
+A second run, from a fresh clone of commit 0c0397e on the same copy, passed
+in 25 minutes with the same figures, so the set builds from committed files
+alone.
+
 Folder
 ------
 
