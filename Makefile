@@ -368,12 +368,14 @@ handoff-picture: $(TILE)/6_final.odb
 
 # SIGN-OFF
 # Both levels to GDS with their abstracts, then the sign-off command on each,
-# the tile first, since the quad reads its run.
+# the tile first, since the quad reads its run. SIGNOFF_FLAGS passes
+# --record or --release to both runs.
+SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 layout: tile quad
 signoff: layout handoff
-	signoff run signoff/dpe_tile.toml
-	signoff run signoff/dpe_quad.toml
+	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION

@@ -179,9 +179,9 @@ check-power:
 
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-reset-x checks-fail-scan-shift checks-fail-power
+  checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
 checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-reset-x checks-fail-scan-shift checks-fail-power
+  checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
 	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
 
 checks-fail-slvt:
@@ -198,6 +198,12 @@ checks-fail-utilization:
 	@mkdir -p $(CHECKS)/fail
 	@! scripts/check_utilization $(CASES)/utilization/tile.def > $(CHECKS)/fail/utilization.log 2>&1
 	$(call expect_failure,$(CHECKS)/fail/utilization.log,FAIL utilization 2.5%$(comma) not 53% within 3 points)
+
+# Rows 30 um apart bring shifted neighbours within the bump rule.
+checks-fail-bumps:
+	@mkdir -p $(CHECKS)/fail
+	@! python3 scripts/bump_sources.py --row-pitch 30 --list > $(CHECKS)/fail/bumps.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/bumps.log,under the rule's 40.0 um)
 
 # A top with two copies of a block, one of them behind a long trunk, and a
 # spine flop that drives both on the earliest clock.
