@@ -273,7 +273,22 @@ chip's budget.
 Bumps
 -----
 
-The bump rule and pattern that the chip must meet are given here.
+The pattern assumes a micro-bump rule of 20 um pads at least 40 um apart,
+centre to centre. Quads abut in the chip, so the rule holds across their
+edges too, and no bump centre lies within 20 um of the quad's edge. The chip
+must offer that rule, or a coarser pattern is needed and the drop must be
+read again.
+
+* Seven rows 36 um apart, from y = 34.8 um. In each row a bump comes every
+  43.2 um (six strap pairs), alternating between VDD and VSS, and every
+  other row is shifted by 21.6 um.
+* Each bump sits on an M9 strap of its own rail (VDD straps at 6.6 + 7.2k um,
+  VSS at 4.0 + 7.2k um), so a VSS bump stands 2.6 um left of the regular
+  pattern. Any two bumps are at least 40.6 um apart.
+* 21 bumps a rail, 42 in all. ``python3 scripts/bump_sources.py --list``
+  prints every centre, in um from the quad's lower left corner.
+* Each pad feeds the three M9 straps of its rail that it covers. The
+  sign-off configuration places the sources that way.
 
 Power to expect
 ---------------
