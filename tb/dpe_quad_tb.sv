@@ -1271,6 +1271,32 @@ module dpe_quad_tb;
     column(4, data);
     column(4, put(data, 6, 16'h1400));
     quiet();
+
+    // Rounding in every slot. Each segment holds three products at Emax and
+    // one seven to twelve exponents lower, so every sum has 25 bits and
+    // random low bits, and a quarter of them are ties.
+    for (int t = 0; t < TILES; t++) begin
+      r = new(t, 18, 1);
+      for (int k = 0; k < 4; k++) begin
+        weight_list_t w;
+        bit sign;
+        sign = chance(50);
+        for (int i = 0; i < 3; i++)
+          w.push_back(bf16(sign, 127, 'h70 + below(16)));
+        w.push_back(bf16(sign, 115 + below(6), below(128)));
+        r.add_column(8'(8'h60 + 4 * t + k), 16'h000F << (4 * k), w);
+      end
+      r.finish();
+      send(r);
+    end
+    wait_loaded();
+    for (int i = 0; i < 200; i++) begin
+      data = '0;
+      for (int row = 0; row < 16; row++)
+        data = put(data, row, bf16(1'b0, 127, 'h70 + below(16)));
+      column(18, data);
+    end
+    quiet();
   endtask
 
   // RUN: PACKING
@@ -1451,6 +1477,21 @@ module dpe_quad_tb;
     wait_loaded();
     sweep(70, 3);
     sweep(70, 3, 1, 254);
+
+    // A header that cuts a column short drops the open fold, and the next
+    // record of the same tile starts with a column beat.
+    r = new(2, 74, 1);
+    add_random_column(r, 1, 3);
+    add_random_column(r, 1, 10);
+    cut_values(r, 1);
+    send(r);
+    r = new(2, 75, 0);
+    add_random_column(r, 0, 5);
+    add_random_column(r, 0, 2);
+    r.finish();
+    send(r);
+    wait_loaded();
+    sweep(74, 2);
 
     // a header inside a record drops only the open fold
     r = new(0, 44, 1);
@@ -1885,7 +1926,7 @@ module dpe_quad_tb;
   // crosses, with a column and a record on the pins from the first cycle
   // after it, and one write to each node around the end of the clear.
   task automatic core_reset_crossing(int k, int delay_clk, int end_clk);
-    int node;
+    int node, crossing;
     longint release_cycle;
     bit [7:0] values[$];
     bit [7:0] late_value [5];
@@ -1897,7 +1938,9 @@ module dpe_quad_tb;
     while (load_queue.size() > 0 || !load_free)
       @(sampled);
 
-    ring_send(ring_head(node, 1'b1, 2), 8'h60 + 8'(k));
+    // every other write goes to CONTROL, with bit 0 holding the tile open
+    crossing = k % 2 == 1 ? 1 : 2;
+    ring_send(ring_head(node, 1'b1, crossing), 8'h61 + 8'(2 * k));
     while (ring_queue.size() > 0)
       @(ring_sampled);
     cycles(delay_clk);
@@ -1905,10 +1948,10 @@ module dpe_quad_tb;
     release_cycle = cycle;
     send(random_record((k + 1) % TILES, 16 + k % 8, 1, 2, 3, 9));
 
-    // SCRATCH reads zero during the clear
+    // the register reads zero during the clear
     cycles(60);
     ring_reads.delete();
-    ring_send(ring_head(node, 1'b0, 2), 8'h00);
+    ring_send(ring_head(node, 1'b0, crossing), 8'h00);
 
     // a write and a read of every node around the end of the clear
     while (cycle < release_cycle + end_clk)
@@ -1924,7 +1967,7 @@ module dpe_quad_tb;
       fail($sformatf("core reset %0d: %0d of 6 reads came back", k, values.size()));
     else begin
       if (values[0] !== 8'h00)
-        fail($sformatf("core reset %0d: SCRATCH of node %0d reads %h during the clear", k, node, values[0]));
+        fail($sformatf("core reset %0d: register %0d of node %0d reads %h during the clear", k, crossing, node, values[0]));
       for (int n = 0; n < 5; n++)
         if (values[n + 1] !== 8'h00)
           fail($sformatf("core reset %0d: CONTROL of node %0d reads %h after the reset", k, n, values[n + 1]));
@@ -1938,15 +1981,19 @@ module dpe_quad_tb;
       ring_send(ring_head(n, 1'b0, 3), 8'h00);
     for (int n = 0; n < 5; n++)
       ring_send(ring_head(n, 1'b0, 2), 8'h00);
+    for (int n = 0; n < 5; n++)
+      ring_send(ring_head(n, 1'b0, 1), 8'h00);
     ring_batch(values);
-    if (values.size() != 10) begin
-      fail($sformatf("core reset %0d: %0d of 10 reads came back", k, values.size()));
+    if (values.size() != 15) begin
+      fail($sformatf("core reset %0d: %0d of 15 reads came back", k, values.size()));
       return;
     end
     for (int n = 0; n < 5; n++) begin
       bit [7:0] status, scratch;
       status = values[n];
       scratch = values[n + 5];
+      if (values[n + 10] !== 8'h00)
+        fail($sformatf("core reset %0d: CONTROL of node %0d reads %h after the clear", k, n, values[n + 10]));
       if (status[0] || status[2] || status[3] || status[7:4] != 0)
         fail($sformatf("core reset %0d: STATUS of node %0d reads %h after the clear", k, n, status));
       if (scratch === late_value[n]) begin
