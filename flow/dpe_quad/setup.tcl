@@ -98,16 +98,14 @@ set scan_direction north                    ;# inputs south, outputs north
 set scan_exclude {*_sync.*}
 
 # PLACEMENT REGIONS
-# The broadcast stage drives the column pins of all four tiles, so it stands
-# in the spine midway between the south and the north tiles' column pins, in
-# a band of the given height. Its cells must stand in the band, and other
-# cells may. At the south end, where the placer had put it, its routes to
-# the north tiles ran to 261 um. The load steer's output registers in a band
-# of their own took the quad's worst setup slack from +39 to +9 ps, on a
-# path from the load port to the steer's capture gate, so they stay free.
-set centre_regions {
-  broadcast {u_broadcast.*} {col_*} 36.0
-}
+# No region: the placer puts the broadcast stage at the spine's south end,
+# from where its routes to the north tiles' column pins run to 261 um. A band
+# at the spine's centre made those routes 146 um, but it brings the
+# operand bus from the stream buffer and the south tiles' column bus past
+# its lower edge together, and with the loader fix of 58a8503 two M7 tracks
+# overflowed there. The column paths to the north tiles meet setup by 140 ps
+# without the band (runs/quad_hold.rst).
+set centre_regions {}
 
 # PLACEMENT
 # The spine's cells fill about an eighth of the rows, so the density bounds

@@ -65,7 +65,10 @@ set layer_adjustment 0.25
 # after the clock tree overflowed by a track or two beside the crossbar, and
 # at 0.55 it ended clean.
 set place_density 0.55
-set setup_margin 0
+
+# Repair aims 25 ps past zero. With no margin the adder tree's special-value
+# path came out anywhere from +6 to +38 ps from one netlist to the next.
+set setup_margin 25
 
 # CLOCK TREE
 # The tree's wires are estimated on M5, whose resistance is a third of the
