@@ -200,7 +200,7 @@ $(QUAD)/1_synth.v: $(STAMPS)/quad-synth
 	@cp $(QUAD)/synth/dpe_quad.v $@
 
 $(eval $(call stamp,quad-floorplan,$(QUAD)/1_synth.v $(TILE)/dpe_tile.lef $(QUAD_FLOW) flow/floorplan.tcl \
-  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl flow/dpe_quad/regions.tcl,$(DONT_USE_CELLS)))
+  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/2_floorplan.odb: $(STAMPS)/quad-floorplan
 	$(call pnr,dpe_quad,flow/floorplan.tcl,2_floorplan,$(QUAD_ENV) NETLIST=$(QUAD)/1_synth.v)
 

@@ -12,12 +12,6 @@ source [file join $block_dir floorplan.tcl]
 # SCAN FLOPS
 scan_swap
 
-# PLACEMENT REGIONS
-# Regions take their cells once the scan swap has made the flops anew.
-if {[file exists [file join $block_dir regions.tcl]]} {
-  source [file join $block_dir regions.tcl]
-}
-
 # CHECKS
 report_design_area
 report_floorplan [file join $reports_dir floorplan.txt]

@@ -97,19 +97,14 @@ set scan_max_length 1000
 set scan_direction north                    ;# inputs south, outputs north
 set scan_exclude {*_sync.*}
 
-# PLACEMENT REGIONS
-# No region: the placer puts the broadcast stage at the spine's south end,
-# from where its routes to the north tiles' column pins run to 261 um. A band
-# at the spine's centre made those routes 146 um, but it brings the
-# operand bus from the stream buffer and the south tiles' column bus past
-# its lower edge together, and with the loader fix of 58a8503 two M7 tracks
-# overflowed there. The column paths to the north tiles meet setup by 140 ps
-# without the band (runs/quad_hold.rst).
-set centre_regions {}
-
 # PLACEMENT
 # The spine's cells fill about an eighth of the rows, so the density bounds
-# only the operand buffer and the normalizer.
+# only the operand buffer and the normalizer. The spine's registers get no
+# region. A band at the spine's centre for the broadcast stage took its
+# routes to the north tiles' column pins from 261 to 146 um, but it brings
+# the operand bus from the stream buffer and the south tiles' column bus past
+# its lower edge together, and there two M7 tracks overflowed in one netlist
+# (runs/quad_hold.rst). The column paths meet setup by 140 ps without it.
 set place_density 0.60
 set setup_margin 0
 
