@@ -123,7 +123,7 @@ wires (setup at SS, hold at FF) and from ``scripts/check_hold_buffers``.
      - +35.6
      - +17.1
      - 3.93% / 1.78%
-     - kept (c0d89a7), flat hold FF +15.1
+     - flat hold FF +15.1, dropped later (below)
 
 Mending only the misses cut the quad's hold buffers from about 4,700 to
 1,100 to 2,100, depending on the margin, and the tile's from 1,850 to 750 to
@@ -172,6 +172,46 @@ M2 for the quad.
      - 113.5
      - 146.2
      - 122.4
+
+The band dropped
+----------------
+
+The loader fix of 58a8503 changed the tile's netlist, and with it the placement
+of both levels. On that netlist the band overflowed two M7 tracks at its
+lower west corner at global route (build of 87394b2's parent, with the
+band), where the operand bus from the stream buffer and the column buses of
+the south tiles pass its lower edge together: 768 bits of bus against 512
+through the same cut without the band. A second try with the tile's new
+setup aim (centre-j) routed without overflow but read -26.5 ps of setup at
+global route, below the floor of -10 ps that detailed routing starts from.
+The column paths meet setup by 140 ps or more without the band, so we
+dropped it (87394b2) and kept hold-h's settings.
+
+The same netlist change took the tile's worst setup from +32.8 to +6.4 ps,
+on the adder tree's special-value path, with no change to that logic. The
+tile's repair now aims 25 ps past zero (setup margin 25 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Quad setup (ps)
+     - Quad hold (ps)
+     - Hold buffers quad / tile
+     - Note
+   * - centre-j
+     - band, tile setup aim 25 ps
+     - -26.5 (global route)
+     - not run
+     - not run
+     - stopped at global route
+   * - layout-87394b2
+     - no band, tile setup aim 25 ps
+     - +39.7
+     - +17.1
+     - 5.90% / 2.45%
+     - tile setup +29.4, hold +15.1; flat setup SS +33.5, hold FF +15.0
 
 What was not tried: taking the spine's capture registers of each tile
 interface from the trunk buffer of that tile pair, so that launch and

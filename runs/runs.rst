@@ -310,3 +310,23 @@ flow are beside this file.
      - 0
      - 2,947
      - quad_hold.rst
+   * - centre-j
+     - quad
+     - global route, broadcast band with the loader fix, tile setup aim 25 ps
+     - -26.5 (global route)
+     - not read
+     - not run
+     - 0
+     - not run
+     - not read
+     - quad_hold.rst
+   * - layout-87394b2
+     - both
+     - final, GDS, no band, tile setup aim 25 ps
+     - +39.7 (quad), +29.4 (tile)
+     - 0
+     - +38.6 / +17.1 (quad), +29.5 / +15.1 (tile)
+     - 0
+     - 0
+     - not read
+     - quad_hold.rst
