@@ -1480,16 +1480,18 @@ module dpe_quad_tb;
 
     // A header that cuts a column short drops the open fold, and the next
     // record of the same tile starts with a column beat.
-    r = new(2, 74, 1);
-    add_random_column(r, 1, 3);
-    add_random_column(r, 1, 10);
-    cut_values(r, 1);
-    send(r);
-    r = new(2, 75, 0);
-    add_random_column(r, 0, 5);
-    add_random_column(r, 0, 2);
-    r.finish();
-    send(r);
+    for (int t = 0; t < TILES; t++) begin
+      r = new(t, 74, 1);
+      add_random_column(r, 1, 3);
+      add_random_column(r, 1, 10);
+      cut_values(r, 1);
+      send(r);
+      r = new(t, 75, 0);
+      add_random_column(r, 0, 5);
+      add_random_column(r, 0, 2);
+      r.finish();
+      send(r);
+    end
     wait_loaded();
     sweep(74, 2);
 
