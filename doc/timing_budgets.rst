@@ -116,38 +116,42 @@ tile):
    * - ``col_*`` (broadcast)
      - centre, at edge 1
      - 150 um, 24 um
-     - 262 um, 26 um
+     - 262 um, 5 um
    * - ``ld_*`` (steered beat)
      - centre steer register, at edge a + 1
      - 285 um, 25 um, estimated from the south bar
-     - 214 um, 5 um
+     - 214 um, 14 um
    * - ``wake``
      - south bar, at edge 0 (or a)
      - 285 um, 25 um
-     - 160 um, 9 um
+     - 157 um, 11 um
    * - ``sum_*`` (capture)
      - centre, at edge 11
      - 150 um, 24 um
-     - 74 um, 2 um
+     - 142 um, 2 um
    * - ``col_ready``, ``ld_ready``, ``ld_busy``
      - centre capture
      - 285 um, 25 um, estimated to the south bar
-     - 165 um, 14 um
+     - 194 um, 16 um
    * - ``ld_pending``
      - south bar (``stream_ready`` and the grant register)
      - 285 um, 25 um
-     - 156 um, 15 um
+     - 155 um, 15 um
 
 The planned routes ran from the spine's centre line, half way up the quad,
 or from the middle of the south bar. The plan's estimate took ``ld_*`` and
 the status bits along the longer route from the south bar, which covers the
 centre stage too. The placed figures are the Manhattan
 distances between each register and the tile pin that it drives or takes,
-over all bits and all four tiles, in the routed quad. The flow gives the
-spine's registers no region, so the placer puts the centre stage that drives
-``col_*`` and ``ld_*`` at the spine's south end, next to the south bar (at
-y = 2 to 30 um), and the sum capture beside each tile's sum pins. That makes
-the column bus to the north tiles the longest route, and the sums short.
+over all bits and all four tiles, in the routed quad of build
+layout-87394b2, which the release build repeats. The flow gives the spine's
+registers no region, so the placer puts the centre stage that drives
+``col_*`` and ``ld_*`` at the spine's south end, next to the south bar, and
+the sum capture in the spine's north half. That makes the column bus to the
+north tiles the longest route. A placement band at the spine's centre took
+that route to 146 um in a trial, but overflowed the routes below it on
+another netlist, and the column paths into the north tiles meet setup by
+140 ps or more without it (runs/quad_hold.rst).
 
 The broadcast drives four tile pins from one register whatever the pin's
 place along the edge. The tile width does not enter these budgets, because
