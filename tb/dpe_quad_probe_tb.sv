@@ -154,6 +154,7 @@ module dpe_quad_probe_tb;
   localparam real RING_WRITE_NS = 100.0;   // a core-side write keeps its tile's clock for at most ten ring cycles
   localparam int  REPORTS = 4;
   localparam int  CLEAR_END = 261;         // last cycle of the clear before the ports are ready
+  localparam int  POWER_UP_ARMING = 8;     // least power-up reset, in cycles, that arms the tiles' assertions
 
   dpe_quad_tb bench ();
 
@@ -328,13 +329,19 @@ module dpe_quad_probe_tb;
     running = bench.core_state == bench.CORE_RUN;
     check_gates();
 
-    // every assertion is armed once the reset is over
+    // Every assertion is armed once a core reset is over. check_arm counts
+    // reset edges only after the first six edges of its clock, so a power-up
+    // reset shorter than POWER_UP_ARMING leaves them for the next reset.
     if (running && !was_running && dpe_probe_pkg::arms_found > 0) begin
-      dpe_probe_pkg::copy_request++;
-      #0.001;
-      for (int i = 0; i < dpe_probe_pkg::arms_found && i < dpe_probe_pkg::ARM_SLOTS; i++)
-        if (dpe_probe_pkg::armed[i] !== 1'b1)
-          bench.fail($sformatf("assertions of %s not armed after the core reset", dpe_probe_pkg::arm_where[i]));
+      if (bench.resets_done == 1 && bench.reset_rise - bench.reset_fall < POWER_UP_ARMING) begin
+        $display("NOTE probes: a power-up reset of %0d cycles arms no assertion", bench.reset_rise - bench.reset_fall);
+      end else begin
+        dpe_probe_pkg::copy_request++;
+        #0.001;
+        for (int i = 0; i < dpe_probe_pkg::arms_found && i < dpe_probe_pkg::ARM_SLOTS; i++)
+          if (dpe_probe_pkg::armed[i] !== 1'b1)
+            bench.fail($sformatf("assertions of %s not armed after the core reset", dpe_probe_pkg::arm_where[i]));
+      end
     end
 
     if (bench.core_state == bench.CORE_CLEAR && bench.cycle - bench.reset_rise == CLEAR_END)
