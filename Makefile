@@ -361,22 +361,25 @@ handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
 	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
 
-# The routed tile beside the quad in the documents.
-handoff-picture: $(TILE)/6_final.odb
+# The routed tile and quad in the documents.
+handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 	$(call picture,$(TILE)/6_final.def,$(TILE)/reports/dpe_tile_small.png,$(CELL_LEFS) $(SRAM_LEFS),600)
 	cp $(TILE)/reports/dpe_tile_small.png doc/images/dpe_tile.png
+	$(call picture,$(QUAD)/6_final.def,$(QUAD)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,600)
+	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
 
 # SIGN-OFF
-# Both levels to GDS with their abstracts, then the sign-off command on each,
-# the tile first, since the quad reads its run. SIGNOFF_FLAGS passes
-# --record or --release to both runs.
+# Both levels to GDS with their abstracts and the hand-off set, whose
+# recipe runs the flat timing and power checks, then the sign-off command on
+# each level, the tile first, since the quad reads its run, and the other
+# own checks. SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 layout: tile quad
 signoff: layout handoff
 	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	$(MAKE) $(CHECKS_BESIDE_HANDOFF)
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement of the tile, whose stages fail on an

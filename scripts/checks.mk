@@ -39,7 +39,10 @@ endef
   check-flat-timing-ss check-flat-timing-ff check-reset-x check-scan-shift check-scan-shift-tile \
   check-scan-shift-quad check-power
 
-checks: check-slvt check-hold-buffers check-utilization check-flat-timing check-reset-x check-scan-shift check-power
+# The hand-off runs the flat timing and power checks into its own folder, so
+# make signoff runs only the others after it.
+CHECKS_BESIDE_HANDOFF := check-slvt check-hold-buffers check-utilization check-reset-x check-scan-shift
+checks: $(CHECKS_BESIDE_HANDOFF) check-flat-timing check-power
 
 # THRESHOLDS, HOLD BUFFERS AND UTILIZATION
 check-slvt:
