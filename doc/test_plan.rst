@@ -7,7 +7,9 @@ tiles are tested where they stand. Expected results come from a reference
 model written from the specification (``model/dpe_model_pkg.sv``), which is
 bit exact for both formats and also decodes load records into folds. The
 bench compares every result with the model, in order, one result for each
-accepted column.
+accepted column. A second top, ``dpe_quad_probe_tb``
+(``tb/dpe_quad_probe_tb.sv``), runs the same bench with probes inside the
+design for the few rules that no port shows (probe bench, below).
 
 Bench structure
 ---------------
@@ -22,6 +24,12 @@ run gives the same stimulus in every simulator.
 In every record that the bench sends, the reserved bits of the header and
 column beats and the unused slots of each column's last value beat hold
 random junk, which the tiles must ignore.
+
+Resets are driven like the other inputs, a quarter period after an edge, and
+are held low for at least the two cycles of their clock that the
+specification requires. The ``reset_limits`` run also releases
+``ring_rst_n`` at chosen times, down to the picosecond, against a
+``ring_clk`` edge.
 
 The following checks are made in every run:
 
@@ -46,8 +54,9 @@ The following checks are made in every run:
 * Core reset. ``stream_ready`` and ``load_ready`` are low from the third edge
   after ``rst_n`` falls, and ``load_busy`` and the result port from the
   fourth. Results that leave after the fall are a prefix of the columns in
-  flight, with no gap. After the release both readies stay low for at least
-  the 256-cycle clear and rise together.
+  flight, with no gap, also when ``rst_n`` rises again before the fourth
+  edge. After the release both readies rise together at edge 262, counted
+  from the first edge that samples ``rst_n`` high.
 * Ring. Every beat leaves ``ring_out`` six ``ring_clk`` cycles after it was on
   ``ring_in`` (edge e to edge e + 5). Headers and write data pass unchanged,
   ID reads return ``0xA0`` plus the node, and unmapped registers read zero.
@@ -55,11 +64,56 @@ The following checks are made in every run:
   ``ring_clk`` edge after ``ring_rst_n`` rises are dropped, and beats from
   that edge on are taken.
 
+Probe bench
+-----------
+
+``dpe_quad_probe_tb`` instantiates ``dpe_quad_tb`` and binds probes into
+three kinds of module whose names are the same in the RTL and in the
+flattened netlist that the sign-off mutant check simulates: the kit's clock
+gate cell (``ICGx2_ASAP7_75t_R``), the two SRAM models and ``check_arm``.
+Each probe finds its tile from its instance path, and the probe bench fails
+if it does not find four root gates and twenty SRAMs. The netlist carries
+no assertions, so there the arming check has nothing to judge and says so.
+The bench's own ports and model drive the checks:
+
+* Clock gating. The root gate's enable is read at the falling edge, which is
+  the value that the cell passes at the next rising edge. For a column
+  accepted at edge n, every tile's gate must pass edges n + 2 (T1) to
+  n + 10 (T9), as the specification's gating rules give (``wake`` at edge 0,
+  ``gate_en`` at edge 1). Because ``gate_en`` is a register, the gate may
+  pass two edges more, up to n + 12, after which the tile is idle. A tile
+  is also kept open while ``load_busy`` is high and for two edges after,
+  while the core is in reset or clearing, while the bench has written 1 to
+  that node's CONTROL bit 0, and for 100 ns (ten ring cycles) after a write
+  to one of its core-side registers entered the ring. On every other edge
+  the gate must be closed.
+* Weight image. Whenever ``load_busy`` falls, every fold that a tile has
+  written since the last core reset must hold the model's packed fold in all
+  five SRAMs, whole words and all lanes, so lanes outside the segments must
+  hold zero weights and rows. Folds not written since then must have zero
+  metadata. The same metadata check is made at the end of each clear. The
+  bench builds the packed words from the model's fold, in the layout of the
+  specification (SRAM layout).
+* Assertion arming. Once a core reset is over, every ``check_arm`` in the
+  design must have armed its module's assertions. ``check_arm`` counts
+  reset edges only after the first six edges of its clock, so that a random
+  start cannot arm it. A power-up reset shorter than eight cycles therefore
+  leaves at least the tiles' assertions unarmed, and the check then waits
+  for the next core reset, which must arm every module even at the least
+  width.
+
+Each run of the probe bench ends with a line that gives the number of image
+checks and, for each tile, the idle edges and how many of them passed the
+gate. Over the twelve runs the image check runs 2 to 55 times a run, and
+each tile has 16 (``load_stream``) to about 28,000 (``reset_limits``) idle
+edges, none of which passed its gate.
+
 Runs
 ----
 
-Together the runs take about 1.5 s in Verilator, plus 4 to 5 minutes of
-compilation.
+Together the twelve runs take 1.2 s of simulation in Verilator, plus 4 to 7
+minutes of compilation (sign-off bench check of commit bf77159,
+rtl_simulation_s).
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +142,11 @@ compilation.
        lanes and the others one, and folds cut into four at random lanes,
        with large weights of both signs (INT8 magnitudes of 65 to 128) and
        720 random columns. Every segment's adder tree then sees every lane
-       that it can hold.
+       that it can hold. Last, rounding in every result slot: in each tile a
+       BF16 fold of four segments, each with three products at ``Emax`` and
+       one seven to twelve exponents lower, so that every sum has 25 bits
+       and random low bits, and 200 columns of which about a quarter round
+       a tie.
      - R4, R11b
    * - ``packing``
      - A split at lane 15, a 16-nonzero column starting at lane 15, folds
@@ -100,7 +158,13 @@ compilation.
        every tile, with live weights in the fold behind: a record that ends
        exactly full, records whose last beat is the column beat that closes
        a full or four-segment fold, and a record whose last beat splits a
-       column at lane 15. None of them may write the fold behind.
+       column at lane 15. None of them may write the fold behind. Records
+       cut inside their last column while the open fold is partly full: on
+       the column beat of a column of one to four nonzeros, on the column
+       beat of one that would split at lane 15, and on a value beat before
+       the column's last nonzero. The cut column gives no sum. In every
+       tile, a header that cuts a column short, followed by a record for
+       the same tile.
      - R3, R4, R11a, R11c, S3
    * - ``load_stream``
      - Loads at full stream rate: six back-to-back full folds into one tile
@@ -147,6 +211,34 @@ compilation.
        random stream gaps, columns and beats withdrawn while not taken, noise
        on the data while valid is low, and a few special values.
      - R1, R3, R6, S1, S4
+   * - ``reset_limits``
+     - Both resets held low for exactly two cycles of their clocks from
+       power-up, with a column and a record on the pins from the first cycle
+       after the release (both accepted at edge 263). Then twelve core
+       resets of two cycles, each while a write to SCRATCH of one node
+       crosses (CONTROL with bit 0 set on every other one), with the reset
+       falling from about 10 cycles before to 34 cycles after the write's
+       data beat reaches that node, and with columns and a record in
+       flight. After
+       each, a column and a record are accepted at edge 263, SCRATCH of that
+       node reads zero during the clear, and one write and one read go to
+       every node from 190 to 260 cycles after the release, around the end
+       of the clear as the ring sees it. Each of these writes must be taken
+       or dropped with STATUS bit 1 (44 were taken and 16 dropped), CONTROL
+       of every node reads zero after the clear, and a later write is
+       taken. Then sixteen ring resets of exactly two ring cycles while a
+       core-side write crosses and columns and records run, released 4.4,
+       3.1, 1.3, 0.6, 0.2, 0.04, 0.01, 0.002 and 0 ns after and 2.7, 1.9,
+       0.4, 0.12, 0.03, 0.004 and 0.001 ns before a ``ring_clk`` edge, which
+       also puts the release at phases from 0.007 to 0.863 ns after a
+       ``clk`` edge. Each reset reaches the nodes about when the write's
+       data beat does, so some writes are lost with their frame (4 of 16)
+       and the others cross while the reset arrives. After each, a train of
+       beats from the first cycle, or a read and a write offered at the
+       first edge taken, must be taken from edge 4, STATUS reads zero once
+       the crossing is idle, and SCRATCH holds the old or the new value,
+       read twice alike.
+     - R2, R8, R9
 
 S6, R10, R11d and R11e are timing and
 floorplan matters, covered outside the bench as ``doc/design_review.rst``
@@ -175,38 +267,93 @@ From the project's root::
 ``tb/bench.f`` lists the RTL, the SRAM models, the kit's clock gate cell
 model (from ``$FLOW_HOME``), the model and the bench. The same list runs in
 the four-state simulator, which we use to look for unknowns after reset.
+The probe bench builds from the same list with ``tb/dpe_quad_probe_tb.sv``
+added and ``--top-module dpe_quad_probe_tb``, and takes the same plusargs.
+In sign-off it is an extra bench of the quad's configuration, so it counts
+for coverage and mutants but is not run on the netlists.
+
+Where the specification is silent
+---------------------------------
+
+* It gives no setup or hold window for the reset synchronizers. A
+  ``ring_rst_n`` release within 50 ps of a ``ring_clk`` edge may be sampled
+  at that edge or the next, so there the bench accepts the first beat taken
+  at edge 4 or 5 and offers its first frame at edge 5. Outside that window
+  it must be edge 4.
+* It does not say how long a core-side write keeps its tile's clock. The
+  bench allows ten ring cycles from the write's data beat at ``ring_in``,
+  which covers the farthest node, the two synchronizers and the
+  acknowledge.
 
 Not covered
 -----------
 
 * A record of more than 256 folds, which wraps onto its own first folds.
-* A reset release inside a synchronizer's setup window, which moves the first
-  edge by one. The bench changes its inputs far from the edges.
-* The shortest resets. The bench holds ``rst_n`` and ``ring_rst_n`` low for
-  at least eight cycles of their clocks, against the two cycles that the
-  specification requires.
-* The exact release edges. After a core reset the bench checks that both
-  readies stay low for at least the clear and rise together, not that they
-  rise at edge 262.
+* A release of ``rst_n`` inside its synchronizer's window, which moves the
+  first edge by one. ``rst_n`` always changes a quarter period after a
+  ``clk`` edge.
 * The spacing limits of the ring. Apart from a write right behind another,
   the bench lets each frame leave the ring before it sends the next, so
   writes six cycles apart (and five, where the second is dropped) and a read
   four cycles after a write are not run.
-* A core-side write whose crossing is still in progress when either reset
-  arrives, and a write accepted in the two to three ring cycles before the
-  ring side sees a core reset, which is lost without a flag. The bench does
-  not aim a write at these windows.
+* Which of its allowed outcomes a crossing write took when a reset met it.
+  The ``reset_limits`` run aims writes at the crossing from both sides, but
+  after a core reset a withdrawn write and one taken and then cleared both
+  read zero, and after a ring reset either value is allowed. The probe
+  bench does not compare a ring-side copy with its core register, because
+  neither keeps its name in the flattened netlist.
 * The stale-lane part of R4 cannot be reached at the ports, because the
-  loader writes zero weights to every lane outside a segment. A fault in the
-  adder tree's lane mask survives every run for that reason.
+  loader writes zero weights to every lane outside a segment (the probe
+  bench checks those zeros in the SRAMs). A fault in the adder tree's lane
+  mask survives every run for that reason.
 * Scan. ``scan_en`` is held low.
 
 Mutant survivors
 ----------------
 
 The sign-off mutant check draws its mutants over the RTL of each level. In
-the tile's check every tile of the quad carries the mutant. Three mutants
-that earlier runs left standing are now caught:
+the tile's check every tile of the quad carries the mutant. The probe bench
+counts there as an extra bench. These are the quad's figures, from
+``signoff run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants``
+for the default draw and ``--only lock,design,mutants --seed N`` for the
+others, with the RTL and bench of the commits named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - d18c03e, before the probe bench
+     - default
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - ``~core_reset_seen`` in ``accept``, ``lane_hit[5]`` stuck at 1
+   * - bf77159
+     - default
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - ``~core_reset_seen`` in ``accept``
+   * - db5e7ff
+     - seed 1
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - none
+   * - bf87502
+     - seed 2
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - a select constant in ``lane_weight``
+
+At a release only the design's own bench counts. Without the probe bench
+the default draw catches 19 of 20 in control logic, because only the probe
+bench sees ``lane_hit[5]``. The same default run covers 575 of 575 lines
+and 210 of 210 branches, and the tile's own check (``signoff run
+signoff/dpe_tile.toml --only lock,design,bench``) passes its eleven runs.
+
+Three mutants that earlier runs left standing are now caught:
 
 * Bit 5 of a 3:2 counter stuck at 0 in segment 3's adder tree. Segment 3
   seldom reached down to lanes 3 to 8, so many bits of the counters that
@@ -235,7 +382,42 @@ that earlier runs left standing are now caught:
   clear. It now writes every node and reads each STATUS, and the quad
   node's write goes last, well clear of the reset's own end.
 
-No sequence at the ports shows the survivors below, for these reasons:
+The probe bench catches two mutants that no port shows:
+
+* ``lane_hit[5]`` stuck at 1 in the loader, and with it ``offset < taken``
+  stuck at 1, which writes the same kind of stray lane. Either lets a beat
+  write lanes that it does not fill: lanes of the open fold at or above its
+  fill, or lanes of the next fold after a split above the lanes that
+  wrapped. A stray lane is either filled later or stays after the fold's
+  last segment end, where the adder tree masks it out of every sum, so the
+  result port never shows it. The weight image check reads the value SRAMs
+  after each record and finds the stray weight where the specification
+  asks for zero.
+* The tile's gate enable held at 1 (``gate_en`` stuck at 1, or an OR term
+  that makes it so). The interface specification rules that an open gate
+  changes no result, so only the clock gating check shows it, on the first
+  idle edge of any run.
+
+The same check first showed a fault of the RTL. A record that ends inside
+its last column left its last beat in the loader's head register, and the
+fold written at the record's end took that beat again as weights, and as a
+segment end when they completed or split the column. The fix is in the
+loader (``value_beat`` needs a valid head beat). The ``packing`` run now
+sends such records, and the extra segment showed at the result port too.
+
+The seed 2 draw left three mutants that the ports can show, and the runs
+now have cases for them: a sticky bit of one slot's rounding (``formats``,
+rounding in every slot), a header that did not clear the loader's
+``expect_values`` (``packing``, a header that cuts a column short in every
+tile) and an inverted condition of the core-side CONTROL update, which kept
+a stale value through a core reset (``reset_limits``, CONTROL written before
+the reset and read after the clear). The fourth, bit 6 of the constant
+shift in ``head_data[16*offset[1:0] +: 16]`` inverted, moves the select
+past the end of the 64-bit beat. We found no run that shows it and have
+not traced how the flattened netlist simulates that select.
+
+No sequence at the ports or probes shows the survivors below, for these
+reasons:
 
 * ``p_live`` of one lane stuck at 1 (multiplier). The flag only keeps or
   drops a BF16 lane's aligned term, and ``Emax`` is taken from the T5 flags.
@@ -245,26 +427,9 @@ No sequence at the ports shows the survivors below, for these reasons:
   NaN flag, so the segment's special code is not ``00`` and the spine
   drives the fixed infinity or NaN word in place of the sum. INT8 terms do
   not read the flag. Only the tile's ``sum_value`` of a special segment
-  differs, and no quad port shows it.
-* ``offset < taken`` stuck at 1 in the loader's ``lane_hit``, and
-  ``lane_hit[5]`` stuck at 1. Both let a beat write lanes that it does not
-  fill: lanes of the open fold at or above its fill, or lanes of the next
-  fold after a split above the lanes that wrapped. Lanes below the fill are
-  never written, and segment ends fall only on filled lanes, so every lane
-  inside a segment holds the weight and row of the beat that filled it. A
-  stray lane is either filled later or stays after the fold's last segment
-  end, where the adder tree masks it out of ``Emax``, the special codes and
-  the sums. The junk in the unused slots of every last value beat reaches
-  such lanes under these mutants and still shows at no port. Only the zero
-  weights that the specification asks for outside the segments differ, in
-  the value SRAM.
-* ``gate_en`` stuck at 1 (clock control). The enable is an OR of the open
-  conditions, one of which is CONTROL bit 0, so the mutant acts as that bit
-  held at 1 (during reset and the clear the gate is open anyway). The
-  interface specification rules that the bit changes no result. The ``ring``
-  run checks columns and loads with the bit set in every node, and the
-  ``isolated`` run columns with it set in one tile. Only power shows the
-  mutant.
+  differs, and no quad port shows it. The probe bench cannot read it
+  either, because the mutant check flattens the design and the tile's
+  ports keep no name there.
 * ``~core_reset_seen`` stuck at 1 in the ring node's ``accept``. A write
   during a core reset is still dropped and flagged, because ``drop_reset``
   does not read ``accept``, and the request register is cleared with
@@ -273,3 +438,5 @@ No sequence at the ports shows the survivors below, for these reasons:
   the core ignores requests during the reset and the clear, which outlast
   the synchronizer. The next accepted write reloads both registers in the
   cycle in which it raises the request, so the stray values are never read.
+  This still holds with the writes of the ``reset_limits`` run, which meet
+  the reset from both sides.
