@@ -398,6 +398,12 @@ The probe bench catches two mutants that no port shows:
   changes no result, so only the clock gating check shows it, on the first
   idle edge of any run.
 
+The draws above hold the OR terms of the gate enable but neither
+``gate_en`` itself nor ``offset < taken`` stuck at 1. Applied by hand to a
+copy of the RTL, ``gate_en`` stuck at 1 fails every run of the probe bench
+at the first idle edge, and ``offset < taken`` stuck at 1 fails the image
+check of the ``packing`` run.
+
 The same check first showed a fault of the RTL. A record that ends inside
 its last column left its last beat in the loader's head register, and the
 fold written at the record's end took that beat again as weights, and as a
