@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before any design work, from the
 requirements and the plan alone, and each finding below comes with a failing
-case. A second review of the plan gave S1 to S6. Every finding was fixed, and
-the specification carries the fixes.
+case. A second review of the plan gave S1 to S6, and a read of the first
+signed-off build gave C1 to C8. Every finding was fixed, and the
+specification carries the fixes.
 
 The last column names the bench run or the check that covers the case. Bench
 runs are named as in the test plan.
@@ -217,3 +218,97 @@ Second review
        both levels. The integration notes state the latency that the chip
        must balance.
      - placed timing at SS, insertion report
+
+Closure review
+--------------
+
+A read of the signed-off build of 1bc0dd9, with nothing run for it, gave C1
+to C8. Runs named in the last column are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The quad met hold by +5.9 ps at FF, and its hold buffers took 9.21%
+       of the spine's cell area against the 10% limit, so an ECO that added
+       a few dozen hold buffers would break the level. The router's hold
+       repair also padded ends that met the margin narrowly: global routing
+       put about five buffers on each of 650 ends.
+     - serious
+     - Hold is mended only where it misses the margin, at 17 ps in the quad
+       and 15 ps in the tile. Hold buffers fall to about 4% (quad) and 1.8%
+       (tile), and flat hold at FF reads over +10 ps.
+     - quad_hold.rst, flat timing, hold buffer check
+   * - C2
+     - The placer put the broadcast stage at the spine's south end, so its
+       routes to the north tiles' column pins ran to 261 um where the plan
+       had 150 um.
+     - minor
+     - A placement band at the spine's centre holds the broadcast stage.
+       Its longest route is 146 um. A band for the load steer's output
+       registers cost 30 ps of setup and was dropped.
+     - quad_hold.rst
+   * - C3
+     - The bump pattern stood VDD and VSS pads 3 um apart, which no
+       micro-bump rule allows, so the quad's static drop rested on a
+       pattern that cannot be built.
+     - serious
+     - 20 um pads at least 40 um apart, also across abutting quads, 21 a
+       rail, each feeding the three M9 straps of its rail under the pad.
+       The grid is unchanged.
+     - quad_bumps.rst, sign-off ir
+   * - C4
+     - The post-route repairs sat inside detailed routing, so a fix of the
+       last violations had no stage or file of its own.
+     - minor
+     - An ECO stage (``flow/eco.tcl``, with ``flow/BLOCK/eco.tcl``) works on
+       the routed database and saves ``5_3_eco``. make drives it.
+     - make tile-eco, quad-eco
+   * - C5
+     - Two mutants survived with arguments only: ``gate_en`` stuck at 1 in a
+       tile, and two stray-lane mutants of the loader, whose writes land
+       outside the segments.
+     - minor
+     - A probe bench around the main bench checks that each tile's gated
+       clock passes edges n+2 to n+10 of every column and nothing after
+       n+12, and that after each record all five SRAMs of every tile hold
+       the model's packed folds, whole words and all lanes. It kills both.
+       It is an extra bench, because the main bench may not look inside the
+       design, so at a release its kills do not count.
+     - probe bench (extra bench), mutants
+   * - C6
+     - The bench held every reset for 8 cycles or more, and its assertions
+       armed only after four reset edges, so a reset of the minimum width,
+       a release inside the synchronizer's window and a reset during a
+       crossing were never judged.
+     - serious
+     - Run ``reset_limits``: both resets at their two-cycle minimum at power
+       up, twelve core resets of two cycles while a ring write crosses,
+       sixteen ring resets released from 4.4 ns after to 2.7 ns before a
+       ``ring_clk`` edge, and a column, a record and ring accesses in the
+       first cycle after each. It found two faults: the assertions of an
+       idle tile never armed on a two-cycle reset (``check_arm`` takes the
+       number of edges), and a record cut inside its last column wrote its
+       last beat again as weights and added a segment (``value_beat`` needs
+       a valid head beat, 58a8503). A one-edge reset that a random start
+       fakes then armed the checks in gate-level simulation, so
+       ``check_arm`` counts only after six edges (bf87502).
+     - reset_limits, packing, gatesim
+   * - C7
+     - ``tile_multiplier`` had an input, ``format``, that it never read.
+     - minor
+     - The port and its connection are removed (d18c03e).
+     - bench, equivalence
+   * - C8
+     - The README compared the routed tile utilization (55.7%) with the 53%
+       target, which sizes the core at the floorplan.
+     - minor
+     - The utilization check reads the floorplan as well, and the README
+       shows both figures.
+     - utilization check
