@@ -242,17 +242,19 @@ to C8. Runs named in the last column are in ``runs/``.
        put about five buffers on each of 650 ends.
      - serious
      - Hold is mended only where it misses the margin, at 17 ps in the quad
-       and 15 ps in the tile. Hold buffers fall to about 4% (quad) and 1.8%
-       (tile), and flat hold at FF reads over +10 ps.
+       and 15 ps in the tile. Hold buffers fall to 5.9% (quad) and 2.45%
+       (tile), and flat hold at FF reads +15.0 ps (layout-87394b2).
      - quad_hold.rst, flat timing, hold buffer check
    * - C2
      - The placer put the broadcast stage at the spine's south end, so its
        routes to the north tiles' column pins ran to 261 um where the plan
        had 150 um.
      - minor
-     - A placement band at the spine's centre holds the broadcast stage.
-       Its longest route is 146 um. A band for the load steer's output
-       registers cost 30 ps of setup and was dropped.
+     - Left as placed. A placement band at the spine's centre took the
+       longest route to 146 um, but on a later netlist it overflowed two M7
+       tracks below the band, and a band for the load steer cost 30 ps of
+       setup. The column paths into the north tiles meet setup by 140 ps
+       or more without a band, and the budgets cover the 262 um route.
      - quad_hold.rst
    * - C3
      - The bump pattern stood VDD and VSS pads 3 um apart, which no
