@@ -9,14 +9,18 @@ their cycle rules are in the interface specification (``interface.rst``), and
 the floorplan, clocking and power grid in the specification
 (``specification.rst``).
 
-Figures below name the run that gave them. Two runs are quoted throughout:
+Figures below name the run that gave them. Most come from two runs:
 
-* sign-off, the passing ``signoff run`` of each level on the build of commit
-  1bc0dd9 (``runs/signoff_tile.rst``, ``runs/signoff_quad.rst``, quad run
-  qfinal-5), timed with sign-off's own extraction;
-* handoff-1, ``make handoff`` on that same build (``runs/handoff.rst``),
-  timed with the flow's extraction, which is the SPEF that the hand-off
-  carries.
+* release-1, the release build, which is ``make signoff`` in a clean clone
+  of commit 0609103 (``runs/handoff.rst``). Its figures come from the
+  reports of its hand-off set and from the flow's reports, timed with the
+  flow's extraction, which is the SPEF that the hand-off carries. It stopped
+  before its sign-off runs;
+* sign-off of 1bc0dd9, the passing ``signoff run`` of each level on the
+  build of commit 1bc0dd9 (``runs/signoff_tile.rst``,
+  ``runs/signoff_quad.rst``, quad run qfinal-5), timed with sign-off's own
+  extraction. That is an earlier layout than release-1's, and its figures
+  stand here until a sign-off run of the release build replaces them.
 
 Hand-off views
 --------------
@@ -80,7 +84,8 @@ generated or a virtual clock.
 
 A timer that ignores ``-reference_pin`` counts the budgets from the clock
 port, and loses the whole insertion delay from every port path. On the quad
-that turned a setup slack of +13.5 ps at SS into -227.4 ps (handoff-1).
+of release-1 that turned a setup slack of +41.4 ps at SS into -237.8 ps, in
+the comparison of ``make handoff-compare-fail`` run on that build's files.
 
 Clock
 -----
@@ -103,37 +108,42 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
-     - sign-off, mean arrival at the quad's registers
+     - sign-off of 1bc0dd9, mean arrival at the quad's registers
      - 315.8
      - 247.6
      - 211.2
    * - ``clk``
-     - handoff-1, reference pin of the plain ``func`` SDC, early and late
-     - 287.9, 331.9
-     - 225.2, 259.0
-     - 191.7, 220.0
+     - release-1 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 281.5, 328.4
+     - 221.5, 257.4
+     - 189.9, 220.2
    * - ``ring_clk``
-     - sign-off, mean arrival at the quad's registers
+     - sign-off of 1bc0dd9, mean arrival at the quad's registers
      - 163.3
      - 129.5
      - 111.6
    * - ``ring_clk``
-     - handoff-1, reference pin of the plain ``func`` SDC, early and late
-     - 147.3, 169.5
-     - 117.1, 134.2
-     - 101.1, 115.6
+     - release-1 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 161.1, 185.5
+     - 128.5, 147.4
+     - 111.7, 127.7
 
 Early and late include the 5% derates, and the mean of sign-off is taken
-midway between them. The two sources differ by a few ps because sign-off
-extracts the wires itself. ``clk`` enters at the middle of the south edge
+midway between them. The two sources differ by about 10 ps, because
+sign-off extracts the wires itself and timed an earlier layout. Release-1's
+insertion reports give the spine's sinks a mean of 282.0 ps (early) and
+327.7 ps (late) at SS, and 190.4 and 219.7 ps at FF, in line with the
+reference pin. ``clk`` enters at the middle of the south edge
 (x = 145.1 um) and ``ring_clk`` on the same edge at x = 202.3 um.
 
-Inside the quad (handoff-1, flat over both levels, late arrivals with the
-derates), every flop and SRAM clock pin of ``clk`` is reached between 302.7
-and 364.6 ps at SS and between 205.5 and 241.1 ps at FF, against the limit
-of 590 ps. The skew over the tiles and the spine is 61.8 ps at SS and 35.6 ps
-at FF, against 100 ps. The insertion report lists each tile, the spine and
-the 20 SRAM clock pins.
+Inside the quad (release-1 hand-off, insertion reports, flat over both
+levels, late arrivals with the derates), every flop and SRAM clock pin of
+``clk`` is reached between 311.6 and 358.2 ps at SS and between 211.1 and
+246.2 ps at FF, against the limit of 590 ps. The skew over the tiles and the
+spine is 46.7 ps at SS and 35.2 ps at FF, against 100 ps. The insertion
+report lists each tile, the spine and the 20 SRAM clock pins.
 
 ``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
 ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
@@ -149,10 +159,14 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-The quad signs off with these budgets (sign-off setup +21.6 ps at SS, hold
-+5.9 ps at FF). Flat over both levels with the flow's parasitics
-(handoff-1), the worst setup slack is +13.5 ps at SS and the worst hold slack
-+6.1 ps at FF, both inside the spine.
+The quad signed off with these budgets on the build of commit 1bc0dd9
+(setup +21.6 ps at SS, hold +5.9 ps at FF), and release-1 has no sign-off
+run. Flat over both levels with the flow's parasitics (release-1
+hand-off), the worst setup slack is +33.5 ps at SS, at a clock gate's enable,
+and the worst hold slack +15.0 ps at FF, inside the tiles. On paths that
+enter a tile or the spine from outside it, the least margins are +47.6 ps of
+setup at SS (from the ``scan_en`` port into NW) and +37.8 ps of hold at FF
+(from NE into the spine).
 
 Resets
 ------
@@ -224,9 +238,11 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - ``ring_clk``
      - 45
 
-The lengths are those of the routed build of commit 1bc0dd9, and every chain
-shifted through in the project's scan check (``runs/signoff_clean.rst``).
-The reset and crossing synchronizers stay out of the chains.
+The lengths are those of the scan chain reports of release-1. Release-1
+stopped before the project's scan shift check, which last shifted every chain
+through in the clean build of commit 37cd726 (``runs/signoff_clean.rst``),
+whose chains had the same lengths. The reset and crossing synchronizers stay
+out of the chains.
 
 Pins and layers
 ---------------
@@ -264,11 +280,13 @@ offsets in y.
 
 Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
 each tile and 2% from the bumps to the tiles' pins and the spine's cells.
-Sign-off measured 0.40% in the tile and 1.27% (VDD) and 1.19% (VSS) in the
-quad, so the two levels together drop at most 1.67%. The timing takes the
-corner voltage at every cell and no drop, so the quad's 3% is its own budget,
-and whatever the chip's grid drops up to the bumps comes on top and is the
-chip's budget.
+Sign-off's drop check gave 0.40% in the tile (sign-off of 1bc0dd9), and 1.63%
+(VDD) and 1.13% (VSS) in the quad with the bump pattern below (trial build
+centre-i, ``runs/quad_bumps.rst``), so the two levels together drop at most
+2.03%. Release-1 has no drop figure, since it stopped before sign-off. The
+timing takes the corner voltage at every cell and no drop, so the quad's 3% is
+its own budget, and whatever the chip's grid drops up to the bumps comes on
+top and is the chip's budget.
 
 Bumps
 -----
@@ -293,8 +311,9 @@ read again.
 Power to expect
 ---------------
 
-From handoff-1, on the routed netlists of both levels at TT (0.70 V, 25 C)
-and 1,066 MHz, with the activity of the testbench's workload:
+From release-1's hand-off report, on the routed netlists of both levels at
+TT (0.70 V, 25 C) and 1,066 MHz, with the activity of the testbench's
+workload:
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +322,17 @@ and 1,066 MHz, with the activity of the testbench's workload:
      - Standard cells
      - SRAMs
    * - Full load, 597 to 3,411 ns of the workload
-     - 96.2 mW (18.0 to 20.8 mW a tile, 18.6 mW in the spine)
+     - 97.1 mW (18.3 to 21.2 mW a tile, 18.1 mW in the spine)
      - 59.9 mW
    * - Idle (stream valid low, weights resident), 3,454 to 4,392 ns
-     - 1.29 mW, 1.3% of full load
+     - 1.43 mW, 1.5% of full load
      - 2.58 mW
 
-That is about 156 mW for the quad at full load. Sign-off's own power check on
-the tile gives the same standard-cell power (20.8 mW) but 38.2 mW of SRAM
-power a tile against 15.0 mW here, and 254 mW for the quad. Both rest on the
-SRAMs' typical-only view, so we plan the supply with the larger figure, about
-16 W for the 64 quads of the accelerator.
+That is about 157 mW for the quad at full load. Sign-off's own power check
+(sign-off of 1bc0dd9) gave a tile about the same standard-cell power (20.8 mW)
+but 38.2 mW of SRAM power against 15.0 mW here, and 254 mW for the quad. Both
+rest on the SRAMs' typical-only view, so we plan the supply with the larger
+figure, about 16 W for the 64 quads of the accelerator.
 
 ``reports/power.rpt`` splits each window by level (each tile and the spine)
 and by group (sequential, combinational, clock, SRAM). With the stream idle
