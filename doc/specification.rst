@@ -373,16 +373,17 @@ as edges after the one that accepts a column, that is 14.
 
 The places in the table are the stages' names. The flow gives the spine's
 registers no region, and the placer puts them where their wires are shortest.
-In the routed quad the operand buffer, the load capture and the centre stage
-(broadcast and load steer registers) stand together in the south bar and the
-lowest 30 um of the spine. The sum capture, the normalizer and the result
-register are spread over the spine's north half, the channel and the north
-bar (from about y = 110 um to the north edge), with 386 of the 657 result
-flops in the north bar. The longest wires are therefore the column bus from
-the south end of the spine to the north tiles' column pins (about 220 um
-north and up to 35 um across) and the result bits that cross the north bar
-to their pins. None of these stages holds more than a little logic besides
-its wire.
+In the routed quad of the release build (run release-1, ``make signoff`` from
+a clean clone of commit 0609103) the operand buffer, the load capture and the
+centre stage (broadcast and load steer registers) stand together in the south
+bar and the lowest 30 um of the spine. The sum capture, the normalizer and the
+result register are spread over the spine's north half, the channel and the
+north bar (from about y = 90 um to the north edge), with 402 of the 657
+result flops in the north bar. The longest wires are therefore the column bus
+from the south end of the spine to the north tiles' column pins (about 220 um
+north and up to 35 um across) and the result bits that cross the north bar to
+their pins. None of these stages holds more than a little logic besides its
+wire.
 
 Clocks, gating and resets
 -------------------------
@@ -398,13 +399,16 @@ and spacing, and it feeds the four tile clock pins (the middle of each tile's
 spine-facing edge) and nothing else. The spine's registers hang on a tree of
 their own, which the tree builder makes below a second root buffer beside the
 pin. The tree builder also buffers the ``clk`` net ahead of both roots, with
-one buffer before the trunk's root and five before the spine's. A balance step then puts ``BUFx4`` delay buffers in front of the root of
-the earlier side until the latest register of the spine and the latest of
-the tiles are within 8 ps at SS. It takes the tiles' latest register as the
-arrival at the tile's clock pin plus the latest clock tree path in the
-tile's timing view. The step runs after the tree and again on the extracted
-wires, and in the routed quad it added one buffer each time, both in front
-of the spine's root.
+one buffer before the trunk's root and five before the spine's. A balance
+step then puts ``BUFx4`` delay buffers in front of the root of the earlier
+side until the latest register of the spine and the latest of the tiles are
+within 8 ps at SS. It takes the tiles' latest register as the arrival at the
+tile's clock pin plus the latest clock tree path in the tile's timing view.
+The step runs after the tree and again on the extracted wires in the ECO
+stage. In the release build it added no buffer after the tree, where the
+gap was 3.4 ps, and one in front of the spine's root on the extracted wires,
+where the tiles' latest register came 26.9 ps after the spine's. That left
+4.1 ps at SS and 3.5 ps at FF.
 
 Inside the tile the root gate stands beside the clock pin in the middle of
 the east edge, and the tree builder makes the tree below it on M5 wire
@@ -415,12 +419,11 @@ pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
 on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
 registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
 
-Arrivals at SS follow, planned and as built. The built figures are the
-flow's clock reports on the routed layouts (earliest, mean and latest, with
-the 5% derates). The two flat lines come from a flat run of both routed
-netlists with each level's parasitics, made with a scratch script. The
-figures of record are those of the project's insertion report and flat skew
-script, which have not yet given their figures for this layout.
+Arrivals at SS follow, planned and as built in the release build. The
+built figures of each level are the flow's clock reports on its routed
+layout (earliest, mean and latest, with the 5% derates). The flat figures
+come from the project's insertion report of the same build, which times both
+routed netlists with each level's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -430,34 +433,37 @@ script, which have not yet given their figures for this layout.
      - Built
    * - Tile clock pin (the root gate's clock pin), from the quad pin
      - about 150 ps
-     - 115.5, 124.1, 132.7 ps
+     - 117.1, 125.8, 134.6 ps
    * - Tile registers behind the root gate, from the tile pin
      - about 200 ps
-     - 174.0, 199.2, 234.8 ps
+     - 168.6, 196.1, 227.9 ps
    * - Ungated tile registers, on their own branch, from the tile pin
      - balanced to the registers
-     - 184.2, 204.4, 221.4 ps
+     - 179.5, 194.2, 208.6 ps
    * - SRAM clock pins, from the tile pin
      - about 25 ps ahead of the registers
-     - 149.0, 171.2, 196.7 ps (28 ps ahead at the mean)
+     - 155.1, 171.6, 191.8 ps (24.5 ps ahead at the mean)
    * - Spine registers, from the quad pin
      - balanced to the tile registers, about 350 ps
-     - 294 to 359 ps, means 321 to 332 ps by clock gate
-   * - Every ``clk`` sink of the quad, flat
+     - 276.1 to 343.5 ps, means 302.9 to 310.6 ps by clock gate
+   * - Every ``clk`` sink of the quad, flat, early arrivals
      - within 100 ps, each under 590 ps
-     - 261.3 to 362.9 ps, spread 101.6 ps
-   * - Tile and spine registers alone, flat
-     -
-     - about 288 to 363 ps, spread about 75 ps
+     - 269.3 to 302.4 ps, skew 33.1 ps
+   * - Every ``clk`` sink of the quad, flat, late arrivals
+     - within 100 ps, each under 590 ps
+     - 311.6 to 358.2 ps, skew 46.7 ps
+   * - SRAM clock pins, flat, late arrivals
+     - about 25 ps ahead of the registers
+     - 311.6 to 322.1 ps
 
-The latest sink arrives 227 ps inside the 590 ps limit. Only the root gate's
-clock pin sits ahead of the window that holds every sink, because the gate
-must see the edge before it passes it on. The kit gives the SRAMs a typical
-timing view only, so every SRAM figure is an estimate.
+The latest sink arrives 231.8 ps inside the 590 ps limit. Only the root
+gate's clock pin sits ahead of the window that holds every sink, because the
+gate must see the edge before it passes it on. The kit gives the SRAMs a
+typical timing view only, so every SRAM figure is an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
 spine, must lie within 100 ps of each other. The plan shared that window as
-follows:
+follows, with the release build's figures:
 
 .. list-table::
    :header-rows: 1
@@ -467,24 +473,24 @@ follows:
      - Built, SS
    * - Registers within one tile's tree
      - 25 ps
-     - 60.8 ps, earliest to latest with the derates
+     - 59.3 ps, earliest to latest with the derates
    * - Between the four tiles (trunk taps, mirrored copies)
      - 15 ps
-     - 17.2 ps between the tiles' clock pins
+     - 17.5 ps between the tiles' clock pins
    * - Spine registers against tile registers
      - 20 ps
-     - latest registers 7.4 ps apart after the balance
+     - latest registers 4.1 ps apart after the balance
    * - SRAM clock pins ahead of their tile's registers
      - 25 ps
-     - 28 ps at the mean
+     - 24.5 ps at the mean
    * - Margin for corners and derates
      - 15 ps
      - taken up by the derates above
 
-In the flat run the registers alone spread over about 75 ps. The SRAM clock
-pins, clocked early by design and timed with the early derate, take the
-spread of all sinks to 101.6 ps, 1.6 ps over the 100 ps limit. This stands
-as a miss until the flat skew script gives its figure.
+The tile's tree takes more than its share, but the whole quad stays inside
+the window. Its insertion report gives a skew of 46.7 ps on late arrivals and
+33.1 ps on early ones, and 88.9 ps from the earliest early arrival to the
+latest late one, so the quad meets the 100 ps limit by either reading.
 
 The SRAM offset is set for hold, because each ``fakeram`` input needs 50 ps of
 hold at every corner. Clocking the SRAM 25 ps early gives the T1 registers
@@ -497,21 +503,23 @@ rest.
 The root gate's enable is launched by ``gate_en`` on the ungated branch and
 must reach the gate before its next edge. The path is timed from the early
 clock at the gate, so we keep ``gate_en`` beside the gate (about 10 um away
-in the routed tile). There the gate's clock pin sees the edge about 20 ps
-after the tile's clock pin and ``gate_en`` is launched up to about 211 ps
-after it, which leaves the enable's single OR and its wire the rest of the
-period less 28 ps of uncertainty. The path is not among the five worst
-``clk`` endpoints of the routed tile, the fifth of which has 46.9 ps of
-slack.
+in the routed tile). In the release build the gate's clock pin sees the
+edge 19.5 ps after the tile's clock pin and ``gate_en`` is launched up to
+204.8 ps after it, which leaves the enable's single OR and its wire the rest
+of the period less 28 ps of uncertainty. The path is not among the five
+worst ``clk`` endpoints of that routed tile, the fifth of which has 41.5 ps
+of slack. The gate's test enable, timed from ``scan_en``, is the fourth, with
+37.0 ps.
 
 ``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
 gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
 stands with the ring pins near the north end of its pin edge. The 590 ps
 limit does not apply to it. Its paths have 10 ns, and the hops between ring
 nodes (36 um across the spine to about 135 um from SE to NE) hold with few
-buffers. As built at SS the tile's ``ring_clk`` registers arrive 30.4 to
-39.5 ps after its pin, the tiles' ``ring_clk`` pins 109.5 to 136.6 ps after
-the quad's, and the spine's ring registers 140.8 to 164.7 ps after it.
+buffers. In the release build at SS the tile's ``ring_clk`` registers
+arrive 45.4 to 55.5 ps after its pin, the tiles' ``ring_clk`` pins 119.1 to
+142.7 ps after the quad's, and the spine's ring registers 158.5 to 186.3 ps
+after it.
 
 Tile clock gate
 ~~~~~~~~~~~~~~~
@@ -677,7 +685,8 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. The stitched chains hold:
+placement. In the release build the stitched chains hold (the flow's scan
+chain report of each level):
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +790,8 @@ to the 0.054 um site:
 The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
 the plan). At the floorplan the tile is at 52.9% (macros 26.2% of the core,
 cells and taps 26.6%), which the floorplan check in CI reads from the placed
-tile. Repair, clock and hold buffers take the routed tile to 56%.
+tile. Repair, clock and hold buffers take the routed tile of the release
+build to 56%.
 
 In the tile's own frame the pins are on the east edge and the SRAMs on the
 west:
