@@ -372,7 +372,9 @@ handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 # Both levels to GDS with their abstracts and the hand-off set, whose
 # recipe runs the flat timing and power checks, then the sign-off command on
 # each level, the tile first, since the quad reads its run, and the other
-# own checks. SIGNOFF_FLAGS passes --record or --release to both runs.
+# own checks. SIGNOFF_FLAGS passes --record or --release to both runs. The
+# command takes one of them a run, since a release compares its figures with
+# the record in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 layout: tile quad
