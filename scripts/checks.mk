@@ -199,8 +199,8 @@ checks-fail-hold-buffers:
 
 checks-fail-utilization:
 	@mkdir -p $(CHECKS)/fail
-	@! scripts/check_utilization $(CASES)/utilization/tile.def > $(CHECKS)/fail/utilization.log 2>&1
-	$(call expect_failure,$(CHECKS)/fail/utilization.log,FAIL utilization 2.5%$(comma) not 53% within 3 points)
+	@! scripts/check_utilization --floorplan $(CASES)/utilization/tile.def > $(CHECKS)/fail/utilization.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/utilization.log,FAIL utilization 2.5%$(comma) not 53% within 1 point)
 
 # Rows 30 um apart bring shifted neighbours within the bump rule.
 checks-fail-bumps:
