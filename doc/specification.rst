@@ -995,9 +995,9 @@ part of the path made ideal put two thirds of that in the M8 and M9 mesh
 between the bumps and most of the rest in the M7 straps over the tiles. The
 denser grid above dropped 1.27% and 1.19% in sign-off with a first bump
 pattern of 16 um pads, 36 a rail, whose VDD and VSS pads stood only 3 um
-apart. On the pattern above, which keeps the bump rule, it drops 1.63% and
-1.13% (trial build centre-i, runs/quad_bumps.rst), with the worst points in
-the bars' standard cells.
+apart. On the pattern above, which keeps the bump rule, it drops 1.38% and
+1.11% in the release build's sign-off (runs/quad_bumps.rst), with the worst
+points in the bars' standard cells.
 
 RTL freeze
 ----------

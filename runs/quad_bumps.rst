@@ -39,7 +39,7 @@ Result
 ------
 
 Sign-off's ir check on the trial build centre-i (flow of c0d89a7, bumps of
-599ac1b):
+599ac1b) and on the release build (runs/release.rst):
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +56,15 @@ Sign-off's ir check on the trial build centre-i (flow of c0d89a7, bumps of
      - 21
      - 1.63%
      - 1.13%
+   * - 20 um pads, 40 um rule (release build)
+     - 21
+     - 1.38%
+     - 1.11%
 
-Both rails stay under the quad's 2%, so the grid stays as it is. The drop
-of VDD rose by a third with 40% fewer bumps, and the wider pads held VSS
-level. The drop left to the chip above the bumps is unchanged.
+Both rails stay under the quad's 2%, so the grid stays as it is. With 40%
+fewer bumps the drop of VDD rose by a third on the trial build and by a
+tenth on the release build, whose spine draws its current elsewhere, and
+the wider pads held VSS level. The drop left to the chip above the bumps is unchanged.
 
 Not checked: the bump pads themselves (no layer above M9 is drawn, and no
 bump or pad rule is in the kit), current per bump, and electromigration.
