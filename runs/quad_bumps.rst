@@ -63,7 +63,7 @@ Sign-off's ir check on the trial build centre-i (flow of c0d89a7, bumps of
 
 Both rails stay under the quad's 2%, so the grid stays as it is. With 40%
 fewer bumps the drop of VDD rose by a third on the trial build and by a
-tenth on the release build, whose spine draws its current elsewhere, and
+tenth on the release build (the two layouts place the spine differently), and
 the wider pads held VSS level. The drop left to the chip above the bumps is unchanged.
 
 Not checked: the bump pads themselves (no layer above M9 is drawn, and no
