@@ -14,13 +14,16 @@ Figures below name the run that gave them. Most come from two runs:
 * release-1, the release build, which is ``make signoff`` in a clean clone
   of commit 0609103 (``runs/handoff.rst``). Its figures come from the
   reports of its hand-off set and from the flow's reports, timed with the
-  flow's extraction, which is the SPEF that the hand-off carries. It stopped
-  before its sign-off runs;
+  flow's extraction, which is the SPEF that the hand-off carries. Its make
+  run stopped before sign-off, which then ran on the same build by itself.
+  The tile's sign-off passed there, and the drop figures below come from it
+  and from the quad's;
 * sign-off of 1bc0dd9, the passing ``signoff run`` of each level on the
   build of commit 1bc0dd9 (``runs/signoff_tile.rst``,
   ``runs/signoff_quad.rst``, quad run qfinal-5), timed with sign-off's own
   extraction. That is an earlier layout than release-1's, and its figures
-  stand here until a sign-off run of the release build replaces them.
+  stand here until the quad's sign-off of the release build replaces
+  them.
 
 Hand-off views
 --------------
@@ -159,14 +162,14 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-The quad signed off with these budgets on the build of commit 1bc0dd9
-(setup +21.6 ps at SS, hold +5.9 ps at FF), and release-1 has no sign-off
-run. Flat over both levels with the flow's parasitics (release-1
-hand-off), the worst setup slack is +33.5 ps at SS, at a clock gate's enable,
-and the worst hold slack +15.0 ps at FF, inside the tiles. On paths that
-enter a tile or the spine from outside it, the least margins are +47.6 ps of
-setup at SS (from the ``scan_en`` port into NW) and +37.8 ps of hold at FF
-(from NE into the spine).
+The quad signed off with these budgets on the build of commit 1bc0dd9 (setup
++21.6 ps at SS, hold +5.9 ps at FF). Release-1's quad sign-off figures are not
+yet in these notes. Flat over both levels with the flow's parasitics
+(release-1 hand-off), the worst setup slack is +33.5 ps at SS, at a clock
+gate's enable, and the worst hold slack +15.0 ps at FF, inside the tiles. On
+paths that enter a tile or the spine from outside it, the least margins are
++47.6 ps of setup at SS (from the ``scan_en`` port into NW) and +37.8 ps of
+hold at FF (from NE into the spine).
 
 Resets
 ------
@@ -238,10 +241,9 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - ``ring_clk``
      - 45
 
-The lengths are those of the scan chain reports of release-1. Release-1
-stopped before the project's scan shift check, which last shifted every chain
-through in the clean build of commit 37cd726 (``runs/signoff_clean.rst``),
-whose chains had the same lengths. The reset and crossing synchronizers stay
+The lengths are those of the scan chain reports of release-1, and the
+project's scan shift check, run on that build after sign-off, shifted every
+chain through with no mismatch. The reset and crossing synchronizers stay
 out of the chains.
 
 Pins and layers
@@ -280,13 +282,12 @@ offsets in y.
 
 Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
 each tile and 2% from the bumps to the tiles' pins and the spine's cells.
-Sign-off's drop check gave 0.40% in the tile (sign-off of 1bc0dd9), and 1.63%
-(VDD) and 1.13% (VSS) in the quad with the bump pattern below (trial build
-centre-i, ``runs/quad_bumps.rst``), so the two levels together drop at most
-2.03%. Release-1 has no drop figure, since it stopped before sign-off. The
-timing takes the corner voltage at every cell and no drop, so the quad's 3% is
-its own budget, and whatever the chip's grid drops up to the bumps comes on
-top and is the chip's budget.
+Sign-off's drop check on release-1 gave 0.41% (VDD) and 0.42% (VSS) in the
+tile, and 1.38% (VDD) and 1.11% (VSS) in the quad with the bump pattern below,
+so the two levels together drop at most 1.79% (VDD). The timing takes the
+corner voltage at every cell and no drop, so the quad's 3% is its own budget,
+and whatever the chip's grid drops up to the bumps comes on top and is the
+chip's budget.
 
 Bumps
 -----
