@@ -177,7 +177,9 @@ the plain SDC. A per-corner plain SDC would remove such a difference, at the
 cost of one file a corner.
 
 The slacks above use the flow's SPEF, the one in the hand-off. Sign-off
-extracts its own, and release-1 has no sign-off figures (see "Not done").
+extracts its own. Its run on release-1's tile, made after the make run
+stopped (see "Not done"), gave +36.1 ps of setup and +14.2 ps of hold. The
+quad's sign-off figures of release-1 are not in this record.
 
 Reports
 -------
@@ -274,10 +276,12 @@ Not done
      signoff run signoff/dpe_tile.toml -j 8 --release --record
      SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-  Release-1 therefore has no sign-off run of either level, and the own
-  checks that follow sign-off in ``make signoff`` (SLVT share, hold buffers,
-  utilization, the four-state reset simulation and the scan shift) did not
-  run in it.
+  The make run of release-1 therefore ran no sign-off and none of the own
+  checks that follow it (SLVT share, hold buffers, utilization, the
+  four-state reset simulation and the scan shift). These were run on the
+  same build afterwards, outside the make run. The tile gave SIGNOFF PASS
+  there, and the utilization check failed once (56.2% against 53% within
+  3 points) and passed in a second run of the checks.
 * ``make handoff-compare-fail`` is not part of ``make signoff``. Its
   commands were run on the files of release-1 outside the make run, as
   above.
