@@ -280,8 +280,9 @@ Not done
   checks that follow it (SLVT share, hold buffers, utilization, the
   four-state reset simulation and the scan shift). These were run on the
   same build afterwards, outside the make run. The tile gave SIGNOFF PASS
-  there, and the utilization check failed once (56.2% against 53% within
-  3 points) and passed in a second run of the checks.
+  there. The utilization check failed on the routed tile (56.2% against
+  53% within 3 points), and passed in a second run of the checks after
+  commit d15e4fd made it judge the tile at the floorplan (52.9%).
 * ``make handoff-compare-fail`` is not part of ``make signoff``. Its
   commands were run on the files of release-1 outside the make run, as
   above.
