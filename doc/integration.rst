@@ -9,21 +9,16 @@ their cycle rules are in the interface specification (``interface.rst``), and
 the floorplan, clocking and power grid in the specification
 (``specification.rst``).
 
-Figures below name the run that gave them. Most come from two runs:
+Figures below name the run that gave them. They come from the release
+build, run release-1, which is ``make signoff`` in a clean clone of commit
+0609103 (``runs/handoff.rst``). Two parts of it are quoted:
 
-* release-1, the release build, which is ``make signoff`` in a clean clone
-  of commit 0609103 (``runs/handoff.rst``). Its figures come from the
-  reports of its hand-off set and from the flow's reports, timed with the
-  flow's extraction, which is the SPEF that the hand-off carries. Its make
-  run stopped before sign-off, which then ran on the same build by itself.
-  The tile's sign-off passed there, and the drop figures below come from it
-  and from the quad's;
-* sign-off of 1bc0dd9, the passing ``signoff run`` of each level on the
-  build of commit 1bc0dd9 (``runs/signoff_tile.rst``,
-  ``runs/signoff_quad.rst``, quad run qfinal-5), timed with sign-off's own
-  extraction. That is an earlier layout than release-1's, and its figures
-  stand here until the quad's sign-off of the release build replaces
-  them.
+* release-1 hand-off, the reports of its hand-off set and the flow's
+  reports, timed with the flow's extraction, which is the SPEF that the
+  hand-off carries;
+* release-1 sign-off, the passing ``signoff run`` of each level on the same
+  build, timed with sign-off's own extraction. The make run stopped before
+  it, and it ran on the build afterwards.
 
 Hand-off views
 --------------
@@ -111,10 +106,10 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
-     - sign-off of 1bc0dd9, mean arrival at the quad's registers
-     - 315.8
-     - 247.6
-     - 211.2
+     - release-1 sign-off, mean arrival at the quad's registers
+     - 307.4
+     - 242.1
+     - 207.6
    * - ``clk``
      - release-1 hand-off, reference pin of the plain ``func`` SDC, early
        and late
@@ -122,10 +117,10 @@ clock tree path of each clock pin.
      - 221.5, 257.4
      - 189.9, 220.2
    * - ``ring_clk``
-     - sign-off of 1bc0dd9, mean arrival at the quad's registers
-     - 163.3
-     - 129.5
-     - 111.6
+     - release-1 sign-off, mean arrival at the quad's registers
+     - 180.2
+     - 144.7
+     - 126.1
    * - ``ring_clk``
      - release-1 hand-off, reference pin of the plain ``func`` SDC, early
        and late
@@ -134,8 +129,8 @@ clock tree path of each clock pin.
      - 111.7, 127.7
 
 Early and late include the 5% derates, and the mean of sign-off is taken
-midway between them. The two sources differ by about 10 ps, because
-sign-off extracts the wires itself and timed an earlier layout. Release-1's
+midway between them. The two sources differ by 3 to 7 ps, because sign-off
+extracts the wires itself. Release-1's
 insertion reports give the spine's sinks a mean of 282.0 ps (early) and
 327.7 ps (late) at SS, and 190.4 and 219.7 ps at FF, in line with the
 reference pin. ``clk`` enters at the middle of the south edge
@@ -162,9 +157,8 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-The quad signed off with these budgets on the build of commit 1bc0dd9 (setup
-+21.6 ps at SS, hold +5.9 ps at FF). Release-1's quad sign-off figures are not
-yet in these notes. Flat over both levels with the flow's parasitics
+The quad signs off with these budgets (release-1 sign-off, setup +47.9 ps at
+SS, hold +16.6 ps at FF). Flat over both levels with the flow's parasitics
 (release-1 hand-off), the worst setup slack is +33.5 ps at SS, at a clock
 gate's enable, and the worst hold slack +15.0 ps at FF, inside the tiles. On
 paths that enter a tile or the spine from outside it, the least margins are
@@ -242,8 +236,8 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - 45
 
 The lengths are those of the scan chain reports of release-1, and the
-project's scan shift check, run on that build after sign-off, shifted every
-chain through with no mismatch. The reset and crossing synchronizers stay
+project's scan shift check, run on that build after its sign-off, shifted
+every chain through with no mismatch. The reset and crossing synchronizers stay
 out of the chains.
 
 Pins and layers
@@ -330,10 +324,10 @@ workload:
      - 2.58 mW
 
 That is about 157 mW for the quad at full load. Sign-off's own power check
-(sign-off of 1bc0dd9) gave a tile about the same standard-cell power (20.8 mW)
-but 38.2 mW of SRAM power against 15.0 mW here, and 254 mW for the quad. Both
-rest on the SRAMs' typical-only view, so we plan the supply with the larger
-figure, about 16 W for the 64 quads of the accelerator.
+(release-1 sign-off) gives a tile about the same standard-cell power (21.1 mW)
+but 38.2 mW of SRAM power against 15.0 mW here, and 254.9 mW for the quad.
+Both rest on the SRAMs' typical-only view, so we plan the supply with the
+larger figure, about 16 W for the 64 quads of the accelerator.
 
 ``reports/power.rpt`` splits each window by level (each tile and the spine)
 and by group (sequential, combinational, clock, SRAM). With the stream idle
