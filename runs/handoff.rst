@@ -177,9 +177,9 @@ the plain SDC. A per-corner plain SDC would remove such a difference, at the
 cost of one file a corner.
 
 The slacks above use the flow's SPEF, the one in the hand-off. Sign-off
-extracts its own. Its run on release-1's tile, made after the make run
-stopped (see "Not done"), gave +36.1 ps of setup and +14.2 ps of hold. The
-quad's sign-off figures of release-1 are not in this record.
+extracts its own. Its runs on release-1, made after the make run stopped
+(see "Not done"), gave +36.1 ps (tile) and +47.9 ps (quad) of setup at SS and
++14.2 ps and +16.6 ps of hold at FF.
 
 Reports
 -------
@@ -279,8 +279,8 @@ Not done
   The make run of release-1 therefore ran no sign-off and none of the own
   checks that follow it (SLVT share, hold buffers, utilization, the
   four-state reset simulation and the scan shift). These were run on the
-  same build afterwards, outside the make run. The tile gave SIGNOFF PASS
-  there. The utilization check failed on the routed tile (56.2% against
+  same build afterwards, outside the make run. Both levels gave SIGNOFF
+  PASS there. The utilization check failed on the routed tile (56.2% against
   53% within 3 points), and passed in a second run of the checks after
   commit d15e4fd made it judge the tile at the floorplan (52.9%).
 * ``make handoff-compare-fail`` is not part of ``make signoff``. Its
