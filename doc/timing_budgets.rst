@@ -289,33 +289,37 @@ Hold between spine and tile registers (FF):
   FF (about 30 ps at SS). Any more skew costs hold buffers on that side.
 
 As built, the quad's balance step holds the latest register of the spine
-within 7.4 ps of the latest of the tiles at SS (3.9 ps at FF), but within
-each level the registers spread over 60 to 65 ps at SS, earliest to latest
-with the derates, so hold is repaired on many paths between spine and tile.
-The quad's hold repair works with a margin of 5 ps, because 10 ps took its
-hold buffers to 8.8% of its standard-cell area, close to the 10% limit. The
-flow's final reports give:
+and the latest of the tiles together at SS, but within each level the
+registers spread over tens of picoseconds, so hold is repaired on many paths
+between spine and tile. The repair mends only ends that miss its margin, 17
+ps in the quad and 15 ps in the tile (runs/quad_hold.rst), and hold buffers
+take 5.90% of the quad's standard-cell area and 2.45% of the tile's. Figures
+of the release build (runs/release.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Setup, SS
-     - Hold, SS
      - Hold, FF
-   * - ``dpe_tile`` alone (run final-4)
-     - +37.6 ps
-     - +24.6 ps
-     - +12.9 ps
+     - Source
+   * - ``dpe_tile`` alone
+     - +36.1 ps
+     - +14.2 ps
+     - sign-off
    * - ``dpe_quad`` with the tile's timing views
-     - +29.1 ps
-     - +18.8 ps
-     - +5.8 ps
+     - +47.9 ps
+     - +16.6 ps
+     - sign-off
+   * - both levels flat
+     - +33.5 ps
+     - +15.0 ps
+     - flat timing script
 
-The quad's worst setup path lies in the load steer's framing logic, not on a
-route to a tile. These are the flow's own figures with each level's
-extracted parasitics. Sign-off has not yet timed the quad, and the
-project's flat timing script has not yet given its figures.
+The paths between spine and tiles hold more. In the flat run the least
+slack across that boundary is +47.6 ps of setup at SS (into ``u_tile_nw``)
+and +37.8 ps of hold at FF (into the spine). The flat run's worst setup,
++33.5 ps, is at a clock-gate enable.
 
 ``ring_clk`` ports run at 10 ns. A ring hop from one node's exit register to
 the next node's entry register crosses at most about 300 um, or about 0.4 ns
