@@ -716,28 +716,29 @@ Synthesis asks for a clock gate outright on every register enable of 32 bits
 or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
-and count neither tap nor fill cells. They come from the final layouts, the
-tile of run final-4 and the quad's latest final run.
+and count neither tap nor fill cells. All figures are those of the release
+build (runs/release.rst): synthesized counts from sign-off's size check,
+routed counts and SLVT shares from ``scripts/check_slvt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesized (gate32-a)
+     - Synthesized
      - Routed
      - SLVT share, routed
    * - ``dpe_tile``
-     - 25,858 cells, 5,448 registers, 166 clock gates
-     - 30,653 cells
-     - 5.2%
+     - 25,963 cells, 5,448 registers, 166 clock gates
+     - 31,570 cells
+     - 7.3%
    * - Spine (``dpe_quad`` without its tiles)
-     - 14,620 cells, 3,563 registers, 8 clock gates
-     - 23,556 cells
-     - 7.6%
+     - 14,555 cells, 3,563 registers, 8 clock gates
+     - 23,216 cells
+     - 5.4%
    * - Whole quad, four tiles and the spine
-     - 118,052 cells
-     - 146,168 cells
-     - 5.6%, against at most 35%
+     - 118,357 cells
+     - 149,496 cells
+     - 7.0%, against at most 35%
 
 Floorplan
 ---------
