@@ -330,3 +330,13 @@ flow are beside this file.
      - 0
      - not read
      - quad_hold.rst
+   * - release-1
+     - both
+     - sign-off, GDS, hand-off (clean clone of 0609103)
+     - +36.1 (tile), +47.9 (quad)
+     - 0
+     - +14.2 (tile), +16.6 (quad), FF
+     - 0
+     - 0
+     - 4,767 (tile), 2,966 (spine)
+     - release.rst
