@@ -368,6 +368,30 @@ handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 	$(call picture,$(QUAD)/6_final.def,$(QUAD)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,600)
 	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
 
+# ROUNDING ECO SOURCES
+# Release 1.0 is frozen. The round-toward-zero change lives as patches in
+# eco/rounding/, applied to a copy of the RTL, model and testbench in
+# build/rounding/. The ECO's bench, coverage, mutants and equivalence read
+# that copy.
+ROUNDING := $(BUILD)/rounding
+ROUNDING_PATCHES := $(sort $(wildcard eco/rounding/*.patch))
+ROUNDING_SOURCES := $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv) tb/bench.f
+
+$(eval $(call stamp,rounding-sources,$(ROUNDING_SOURCES) $(ROUNDING_PATCHES)))
+$(ROUNDING)/applied.txt: $(STAMPS)/rounding-sources
+	@echo "rounding: patched sources"
+	@rm -rf $(ROUNDING)/rtl $(ROUNDING)/model $(ROUNDING)/tb
+	@mkdir -p $(ROUNDING)
+	@cp -r rtl model tb $(ROUNDING)/
+	@for patch in $(ROUNDING_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ROUNDING) < $$patch || exit 1; \
+	  echo "$$patch $$(sha256sum < $$patch | cut -d' ' -f1)"; \
+	done > $@.new
+	@mv $@.new $@
+
+.PHONY: rounding-sources
+rounding-sources: $(ROUNDING)/applied.txt
+
 # SIGN-OFF
 # Both levels to GDS with their abstracts and the hand-off set, whose
 # recipe runs the flat timing and power checks, then the sign-off command on
