@@ -392,6 +392,70 @@ $(ROUNDING)/applied.txt: $(STAMPS)/rounding-sources
 .PHONY: rounding-sources
 rounding-sources: $(ROUNDING)/applied.txt
 
+# ROUNDING ECO
+# Round toward zero is added to release 1.0's routed quad as an ECO. The
+# patched RTL is synthesized only as the reference for the equivalence
+# check. The ECO's own logic is synthesized as a small patch, which
+# flow/dpe_quad_rounding/eco.tcl adds to the routed database: new cells in
+# free sites beside their loads, only the touched nets routed, no cell of
+# the start moved. The ECO'd quad keeps the design's name in its views.
+ROUND := $(BUILD)/dpe_quad_rounding
+ROUND_RTL := $(patsubst rtl/%,$(ROUNDING)/rtl/%,$(QUAD_RTL))
+ROUND_PATCH_SOURCES := flow/dpe_quad_rounding/rounding_patch.sv flow/dpe_quad_rounding/rounding_patch.sdc
+
+$(eval $(call stamp,rounding-synth,$(QUAD_RTL) $(ROUNDING_PATCHES) $(QUAD_SDC) $(TILE)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
+$(ROUND)/1_synth.v: $(STAMPS)/rounding-synth $(ROUNDING)/applied.txt
+	$(call synthesize,dpe_quad,$(ROUND)/synth,$(ROUND_RTL),,$(QUAD_SDC),$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib)
+	@cp $(ROUND)/synth/dpe_quad.v $@
+
+$(eval $(call stamp,rounding-patch,$(ROUND_PATCH_SOURCES) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_DONT_USE)))
+$(ROUND)/patch/rounding_patch.v: $(STAMPS)/rounding-patch
+	$(call synthesize,rounding_patch,$(ROUND)/patch,flow/dpe_quad_rounding/rounding_patch.sv,,flow/dpe_quad_rounding/rounding_patch.sdc,$(CELL_LIBS))
+
+$(eval $(call stamp,rounding-eco,$(QUAD)/6_final.odb $(QUAD)/6_final.spef $(ROUND)/patch/rounding_patch.v $(QUAD_FLOW) \
+  flow/dpe_quad_rounding/eco.tcl,$(DONT_USE_CELLS)))
+$(ROUND)/6_final.odb: $(STAMPS)/rounding-eco
+	$(call pnr,dpe_quad_rounding,flow/dpe_quad_rounding/eco.tcl,6_final,$(QUAD_CORNERS) ECO_START=$(QUAD) \
+	  ECO_PATCH=$(ROUND)/patch/rounding_patch.v)
+
+$(ROUND)/6_final.gds: $(ROUND)/6_final.odb $(TILE)/6_final.gds flow/stream.py
+	$(call stream,dpe_quad,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,$(CELL_GDS) $(TILE)/6_final.gds)
+
+# Worst slacks of the ECO'd quad, a session for each corner and mode.
+ROUND_TIMING := $(foreach corner,SS TT FF,$(foreach mode,$(MODES),$(ROUND)/timing/$(corner).$(mode).txt))
+$(ROUND)/timing/%.txt: $(ROUND)/6_final.odb flow/report_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr,dpe_quad_rounding,flow/report_timing.tcl,timing_$*,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+	  LIB_FILES="$(call corner_libs,$(basename $*)) $(TILE)/dpe_tile_$(call lower,$(basename $*)).lib" \
+	  SDC_FILE=constraints/dpe_quad.$(subst .,,$(suffix $*)).sdc TIMING_STAGE=6_final TIMING_OUT=$@)
+
+# Views for chip integration, made as the release quad's are.
+$(ROUND)/dpe_quad.lef: $(ROUND)/6_final.odb flow/abstract.tcl
+	$(call pnr,dpe_quad,flow/abstract.tcl,rounding_abstract,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+	  RESULTS_DIR=$(ROUND) REPORTS_DIR=$(ROUND)/reports ABSTRACT_STAGE=6_final)
+
+define rounding_view
+$(ROUND)/dpe_quad_$(1).lib: $(ROUND)/6_final.odb $(QUAD)/views/dpe_quad.view.sdc $(TILE)/dpe_tile_$(1).lib flow/timing_view.tcl
+	$$(call pnr,dpe_quad,flow/timing_view.tcl,rounding_view_$(1),LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+	  LIB_FILES="$(call corner_libs,$(2)) $(TILE)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc \
+	  RESULTS_DIR=$(ROUND) REPORTS_DIR=$(ROUND)/reports VIEW_STAGE=6_final VIEW_CORNER=$(1))
+endef
+$(eval $(call rounding_view,ss,SS))
+$(eval $(call rounding_view,tt,TT))
+$(eval $(call rounding_view,ff,FF))
+
+$(ROUND)/reports/6_final.png: $(ROUND)/6_final.odb
+	$(call picture,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
+
+.PHONY: rounding rounding-synth rounding-eco rounding-abstract rounding-timing
+rounding-synth: $(ROUND)/1_synth.v
+rounding-eco: $(ROUND)/6_final.odb
+rounding-abstract: $(ROUND)/dpe_quad.lef $(ROUND)/dpe_quad_ss.lib $(ROUND)/dpe_quad_tt.lib $(ROUND)/dpe_quad_ff.lib
+rounding-timing: $(ROUND_TIMING)
+rounding: rounding-synth $(ROUND)/6_final.gds rounding-timing $(ROUND)/reports/6_final.png
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+
 # SIGN-OFF
 # Both levels to GDS with their abstracts and the hand-off set, whose
 # recipe runs the flat timing and power checks, then the sign-off command on

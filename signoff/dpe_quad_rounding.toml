@@ -147,3 +147,33 @@ max = 0.590
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.100
+
+# FROZEN START
+# The round-toward-zero ECO on release 1.0's routed quad. Fill is taken out
+# only where a new cell stands, which the ECO script checks, and goes back
+# after routing. The four mode registers are new sinks on the normalizer's
+# first-stage gated clock, each beside the tile's format register that it
+# follows in the scan chain.
+[frozen]
+start = "build/dpe_quad/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_normalize.first_truncate*"]
+reason = "fill cells under the ECO's new cells; the four new mode registers on the first-stage gated clock"
+
+# ECO TARGETS
+# Set from the ECO's estimate before its sign-off run: 774 cells of the
+# synthesized patch, 4 mode registers, up to 120 buffers and resized copies
+# from repair, and up to 2,500 fill cells put back around them. Nets: 370
+# patch wires, 400 new register inputs, about 200 register nets that the
+# patch also reads, and the neighbours that the router moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000

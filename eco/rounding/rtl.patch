@@ -74,32 +74,41 @@
    input  logic         valid_in,        // capture stage
    input  logic [447:0] sum_value,       // slot s in [28s+27:28s]
    input  logic [35:0]  sum_exponent,    // tile t in [9t+8:9t]
-@@ -163,8 +164,8 @@
-     assign kept = field[27:4];
+@@ -53,6 +54,7 @@
+   logic [127:0] first_column;
+   logic [15:0]  first_mask;
+   logic [10:0]  first_base [4];    // emax - 121, two's complement
++  logic [3:0]   first_truncate;    // round toward zero on a BF16 fold
  
-     // Nearest even on the 24 bits below the leading one, the increment
--    // carried by a prefix AND
--    assign round_up = field[3] & (field[4] | (field[2:0] != 3'd0));
-+    // carried by a prefix AND. Toward zero keeps the 24 bits as they are.
-+    assign round_up = ~toward_zero & field[3] & (field[4] | (field[2:0] != 3'd0));
-     assign full[0] = kept;
+   always_ff @(posedge first_clk) begin
+     first_format <= sum_format;
+@@ -63,6 +65,7 @@
+   for (genvar t = 0; t < 4; t++) begin : g_base
+     always_ff @(posedge first_clk) begin
+       first_base[t] <= {2'b00, sum_exponent[9*t +: 9]} - 11'd121;
++      first_truncate[t] <= toward_zero & sum_format[t];
+     end
+   end
  
-     for (genvar k = 0; k < 5; k++) begin : g_full
-@@ -176,7 +177,8 @@
-     // The biased exponent is emax - 121 - zeros, plus one for a carry. Both
-     // values are formed beside the rounding. A carry out of the rounding, or
-     // the first stage's carried flag, takes the higher one and leaves the
--    // fraction at zero. The two never come together.
-+    // fraction at zero. The two never come together. Toward zero has no
-+    // carry out of the rounding, but keeps the carried flag.
-     assign lift = first_carried[s] | rounded[24];
-     assign exponent_low = first_base[T] - {6'd0, first_zeros[s]};
-     assign exponent_high = exponent_low + 11'd1;
-@@ -187,6 +189,8 @@
+@@ -126,8 +129,12 @@
+ 
+     assign wide = {1'b0, magnitude} << zeros;
+ 
++    // Toward zero clears the guard bit below the 24 kept bits as the field
++    // is registered, so the second stage finds no increment. The mode is
++    // taken here, with the column, because the second stage has no time
++    // left for the wire from the ring node.
+     always_ff @(posedge first_clk) begin
+-      first_field[s] <= sum_format[T] ? {wide[28] | wide[27], wide[26:0]} : sum;
++      first_field[s] <= sum_format[T] ? {wide[28] | wide[27], wide[26:4], wide[3] & ~toward_zero, wide[2:0]} : sum;
+       first_sign[s] <= sign;
+       first_zero[s] <= (sum == 28'd0);
+       first_special[s] <= sum_special[2*s +: 2];
+@@ -187,6 +194,8 @@
      always_comb begin
        if (flush)
          number = {first_sign[s], 31'd0};
-+      else if (overflow && toward_zero)
++      else if (overflow && first_truncate[T])
 +        number = {first_sign[s], 8'hFE, 23'h7F_FFFF};
        else if (overflow)
          number = {first_sign[s], 8'hFF, 23'd0};

@@ -1,0 +1,1 @@
+source [file join $::env(FLOW_DIR) dpe_quad setup.tcl]
