@@ -286,88 +286,6 @@ quad-gds: $(QUAD)/6_final.gds
 quad-picture: $(QUAD)/reports/3_3_place.png $(QUAD)/reports/6_final.png
 quad: quad-gds quad-picture
 
-# HAND-OFF
-# The views that chip integration takes, for each level: GDS, LEF, Liberty
-# at each corner, the routed netlist, its parasitics and the constraints of
-# each mode, as committed and as plain SDC. The project's own flat timing,
-# insertion and power checks write their reports into the folder, and a
-# manifest of every file is written last.
-HANDOFF := $(BUILD)/handoff
-PLAIN := $(BUILD)/plain_sdc
-MODES := func shift
-
-# The committed SDCs take their port references from the sign-off command's
-# helper, which a chip's timer lacks. Each is read once on the routed level
-# and written back with the reference pins resolved, then both are timed on
-# that level at SS and FF and must give the same worst slacks.
-plain_design_dpe_tile := PLAIN_TOP=dpe_tile PLAIN_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
-  PLAIN_NETLIST=$(TILE)/6_final.v PLAIN_SPEF=$(TILE)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(SRAM_LIBS)" \
-  PLAIN_LIBS_TT="$(call corner_libs,TT) $(SRAM_LIBS)" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
-plain_design_dpe_quad := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-  PLAIN_NETLIST=$(QUAD)/6_final.v PLAIN_SPEF=$(QUAD)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
-  PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
-plain_inputs_dpe_tile := $(TILE)/6_final.odb
-plain_inputs_dpe_quad := $(QUAD)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib \
-  $(TILE)/dpe_tile_ff.lib
-
-# $(call plain_sdc,level,mode)
-define plain_sdc
-$(PLAIN)/$(1).$(2).sdc: $(plain_inputs_$(1)) constraints/$(1).$(2).sdc scripts/plain_sdc.tcl
-	@mkdir -p $(PLAIN)
-	@echo "$(1): plain $(2) constraints"
-	@$(plain_design_$(1)) PLAIN_SDC=constraints/$(1).$(2).sdc PLAIN_OUT=$$@ \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/plain_sdc.tcl > $(PLAIN)/$(1).$(2).log 2>&1 \
-	  || { grep -E "FAIL|Error" $(PLAIN)/$(1).$(2).log; rm -f $$@; exit 1; }
-
-$(PLAIN)/$(1).$(2).compare.txt: $(PLAIN)/$(1).$(2).sdc scripts/compare_sdc
-	@echo "$(1): $(2) slacks with the committed and the plain constraints"
-	@$(plain_design_$(1)) scripts/compare_sdc constraints/$(1).$(2).sdc $(PLAIN)/$(1).$(2).sdc $(PLAIN)/$(1).$(2).compare \
-	  > $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
-endef
-$(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
-
-PLAIN_SDCS := $(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(PLAIN)/$(level).$(mode).sdc))
-PLAIN_COMPARES := $(PLAIN_SDCS:.sdc=.compare.txt)
-
-# The comparison must fail on a plain SDC whose port delays have lost their
-# reference pins, and so count from the clock port.
-.PHONY: handoff handoff-compare-fail handoff-picture
-handoff-compare-fail: $(PLAIN)/dpe_quad.func.sdc
-	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(PLAIN)/dpe_quad.func.unreferenced.sdc
-	@! $(plain_design_dpe_quad) scripts/compare_sdc constraints/dpe_quad.func.sdc $(PLAIN)/dpe_quad.func.unreferenced.sdc \
-	  $(PLAIN)/dpe_quad.func.unreferenced > $(PLAIN)/dpe_quad.func.unreferenced.txt 2>&1
-	$(call expect_failure,$(PLAIN)/dpe_quad.func.unreferenced.txt,SDC COMPARE FAIL)
-
-# $(call handoff_level,level,folder)
-define handoff_level
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-	cp $(PLAIN)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.plain.sdc
-	cp $(PLAIN)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.plain.sdc
-endef
-
-handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
-	@rm -rf $(HANDOFF)
-	$(call handoff_level,dpe_tile,$(TILE))
-	$(call handoff_level,dpe_quad,$(QUAD))
-	@mkdir -p $(HANDOFF)/reports
-	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
-	$(MAKE) --no-print-directory check-flat-timing check-power CHECK_REPORTS=$(HANDOFF)/reports
-	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
-	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
-	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
-
-# The routed tile and quad in the documents.
-handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
-	$(call picture,$(TILE)/6_final.def,$(TILE)/reports/dpe_tile_small.png,$(CELL_LEFS) $(SRAM_LEFS),600)
-	cp $(TILE)/reports/dpe_tile_small.png doc/images/dpe_tile.png
-	$(call picture,$(QUAD)/6_final.def,$(QUAD)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,600)
-	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
-
 # ROUNDING ECO SOURCES
 # Release 1.0 is frozen. The round-toward-zero change lives as patches in
 # eco/rounding/, applied to a copy of the RTL, model and testbench in
@@ -422,7 +340,7 @@ $(ROUND)/6_final.gds: $(ROUND)/6_final.odb $(TILE)/6_final.gds flow/stream.py
 	$(call stream,dpe_quad,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,$(CELL_GDS) $(TILE)/6_final.gds)
 
 # Worst slacks of the ECO'd quad, a session for each corner and mode.
-ROUND_TIMING := $(foreach corner,SS TT FF,$(foreach mode,$(MODES),$(ROUND)/timing/$(corner).$(mode).txt))
+ROUND_TIMING := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(ROUND)/timing/$(corner).$(mode).txt))
 $(ROUND)/timing/%.txt: $(ROUND)/6_final.odb flow/report_timing.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr,dpe_quad_rounding,flow/report_timing.tcl,timing_$*,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
@@ -456,20 +374,131 @@ rounding: rounding-synth $(ROUND)/6_final.gds rounding-timing $(ROUND)/reports/6
 
 lower = $(shell echo $(1) | tr A-Z a-z)
 
+# HAND-OFF
+# The views that chip integration takes, for each level: GDS, LEF, Liberty
+# at each corner, the routed netlist, its parasitics and the constraints of
+# each mode, as committed and as plain SDC. The project's own flat timing,
+# insertion and power checks write their reports into the folder, and a
+# manifest of every file is written last.
+HANDOFF := $(BUILD)/handoff
+PLAIN := $(BUILD)/plain_sdc
+MODES := func shift
+
+# The committed SDCs take their port references from the sign-off command's
+# helper, which a chip's timer lacks. Each is read once on the routed level
+# and written back with the reference pins resolved, then both are timed on
+# that level at SS and FF and must give the same worst slacks.
+plain_design_dpe_tile := PLAIN_TOP=dpe_tile PLAIN_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
+  PLAIN_NETLIST=$(TILE)/6_final.v PLAIN_SPEF=$(TILE)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(SRAM_LIBS)" \
+  PLAIN_LIBS_TT="$(call corner_libs,TT) $(SRAM_LIBS)" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
+plain_design_dpe_quad := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+  PLAIN_NETLIST=$(QUAD)/6_final.v PLAIN_SPEF=$(QUAD)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
+  PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
+plain_design_dpe_quad_rounding := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
+  PLAIN_NETLIST=$(ROUND)/6_final.v PLAIN_SPEF=$(ROUND)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
+  PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
+plain_inputs_dpe_tile := $(TILE)/6_final.odb
+plain_inputs_dpe_quad := $(QUAD)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib \
+  $(TILE)/dpe_tile_ff.lib
+plain_inputs_dpe_quad_rounding := $(ROUND)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib \
+  $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib
+
+# $(call plain_sdc,level,mode)
+define plain_sdc
+$(PLAIN)/$(1).$(2).sdc: $(plain_inputs_$(1)) constraints/$(3).$(2).sdc scripts/plain_sdc.tcl
+	@mkdir -p $(PLAIN)
+	@echo "$(1): plain $(2) constraints"
+	@$(plain_design_$(1)) PLAIN_SDC=constraints/$(3).$(2).sdc PLAIN_OUT=$$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/plain_sdc.tcl > $(PLAIN)/$(1).$(2).log 2>&1 \
+	  || { grep -E "FAIL|Error" $(PLAIN)/$(1).$(2).log; rm -f $$@; exit 1; }
+
+$(PLAIN)/$(1).$(2).compare.txt: $(PLAIN)/$(1).$(2).sdc scripts/compare_sdc
+	@echo "$(1): $(2) slacks with the committed and the plain constraints"
+	@$(plain_design_$(1)) scripts/compare_sdc constraints/$(3).$(2).sdc $(PLAIN)/$(1).$(2).sdc $(PLAIN)/$(1).$(2).compare \
+	  > $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+# $(call plain_sdc,level,mode,constraints' level)
+$(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(eval $(call plain_sdc,$(level),$(mode),$(level)))))
+$(foreach mode,$(MODES),$(eval $(call plain_sdc,dpe_quad_rounding,$(mode),dpe_quad)))
+
+PLAIN_SDCS := $(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(PLAIN)/$(level).$(mode).sdc))
+PLAIN_COMPARES := $(PLAIN_SDCS:.sdc=.compare.txt)
+ROUND_PLAIN_SDCS := $(foreach mode,$(MODES),$(PLAIN)/dpe_quad_rounding.$(mode).sdc)
+ROUND_PLAIN_COMPARES := $(ROUND_PLAIN_SDCS:.sdc=.compare.txt)
+
+# The comparison must fail on a plain SDC whose port delays have lost their
+# reference pins, and so count from the clock port.
+.PHONY: handoff handoff-compare-fail handoff-picture
+handoff-compare-fail: $(PLAIN)/dpe_quad.func.sdc
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(PLAIN)/dpe_quad.func.unreferenced.sdc
+	@! $(plain_design_dpe_quad) scripts/compare_sdc constraints/dpe_quad.func.sdc $(PLAIN)/dpe_quad.func.unreferenced.sdc \
+	  $(PLAIN)/dpe_quad.func.unreferenced > $(PLAIN)/dpe_quad.func.unreferenced.txt 2>&1
+	$(call expect_failure,$(PLAIN)/dpe_quad.func.unreferenced.txt,SDC COMPARE FAIL)
+
+# $(call handoff_level,level,folder)
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(PLAIN)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.plain.sdc
+	cp $(PLAIN)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.plain.sdc
+endef
+
+# The ECO'd quad of release 1.1 keeps the design's name, so its views go
+# into a folder of their own under the same file names as the quad's.
+ROUND_CHECKS := CHECKS=$(BUILD)/checks_rounding CHECK_QUAD=$(ROUND) CHECK_QUAD_RUN=dpe_quad_rounding \
+  CHECK_DESIGN=eco/rounding/design.json CHECK_SOURCES=$(ROUNDING)
+
+handoff: tile quad quad-abstract rounding rounding-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES) $(ROUND_PLAIN_SDCS) \
+  $(ROUND_PLAIN_COMPARES)
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,dpe_tile,$(TILE))
+	$(call handoff_level,dpe_quad,$(QUAD))
+	@mkdir -p $(HANDOFF)/dpe_quad_rounding/reports
+	cp $(ROUND)/6_final.gds $(HANDOFF)/dpe_quad_rounding/dpe_quad.gds
+	cp $(ROUND)/6_final.v $(HANDOFF)/dpe_quad_rounding/dpe_quad.v
+	cp $(ROUND)/6_final.spef $(HANDOFF)/dpe_quad_rounding/dpe_quad.spef
+	cp $(ROUND)/dpe_quad.lef $(ROUND)/dpe_quad_ss.lib $(ROUND)/dpe_quad_tt.lib $(ROUND)/dpe_quad_ff.lib \
+	  $(HANDOFF)/dpe_quad_rounding/
+	cp constraints/dpe_quad.func.sdc constraints/dpe_quad.shift.sdc $(HANDOFF)/dpe_quad_rounding/
+	cp $(PLAIN)/dpe_quad_rounding.func.sdc $(HANDOFF)/dpe_quad_rounding/dpe_quad.func.plain.sdc
+	cp $(PLAIN)/dpe_quad_rounding.shift.sdc $(HANDOFF)/dpe_quad_rounding/dpe_quad.shift.plain.sdc
+	@mkdir -p $(HANDOFF)/reports
+	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
+	@for compare in $(ROUND_PLAIN_COMPARES); do cp $$compare $(HANDOFF)/dpe_quad_rounding/reports/sdc_$$(basename $$compare); done
+	$(MAKE) --no-print-directory check-flat-timing check-power CHECK_REPORTS=$(HANDOFF)/reports
+	$(MAKE) --no-print-directory check-flat-timing check-power $(ROUND_CHECKS) CHECK_REPORTS=$(HANDOFF)/dpe_quad_rounding/reports
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
+	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
+
+# The routed tile and quad in the documents.
+handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
+	$(call picture,$(TILE)/6_final.def,$(TILE)/reports/dpe_tile_small.png,$(CELL_LEFS) $(SRAM_LEFS),600)
+	cp $(TILE)/reports/dpe_tile_small.png doc/images/dpe_tile.png
+	$(call picture,$(QUAD)/6_final.def,$(QUAD)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,600)
+	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
+
 # SIGN-OFF
-# Both levels to GDS with their abstracts and the hand-off set, whose
-# recipe runs the flat timing and power checks, then the sign-off command on
-# each level, the tile first, since the quad reads its run, and the other
-# own checks. SIGNOFF_FLAGS passes --record or --release to both runs. The
+# Both levels to GDS with their abstracts, the ECO'd quad of release 1.1 and
+# the hand-off set, whose recipe runs the flat timing and power checks, then
+# the sign-off command on each configuration, the tile first, since the
+# quads read its run, and the other own checks on both quads. SIGNOFF_FLAGS
+# passes --record or --release to every run. The
 # command takes one of them a run, since a release compares its figures with
 # the record in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
-layout: tile quad
+layout: tile quad rounding
 signoff: layout handoff
 	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dpe_quad_rounding.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(CHECKS_BESIDE_HANDOFF)
+	$(MAKE) $(ROUND_CHECKS) $(CHECKS_BESIDE_HANDOFF)
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement of the tile, whose stages fail on an

@@ -13,7 +13,14 @@ CHECKS := $(BUILD)/checks
 # handoff points it into the hand-off folder.
 CHECK_REPORTS ?= $(CHECKS)/reports
 CHECK_TILE := $(BUILD)/dpe_tile
-CHECK_QUAD := $(BUILD)/dpe_quad
+
+# The quad that the checks read, with its sign-off run's folder name and
+# the design description, RTL, model and testbench that go with it. The
+# round-toward-zero ECO sets these to its own build and patched copy.
+CHECK_QUAD ?= $(BUILD)/dpe_quad
+CHECK_QUAD_RUN ?= dpe_quad
+CHECK_DESIGN ?= design.json
+CHECK_SOURCES ?= .
 CASES := tests/cases
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR := $(CHECK_PLATFORM)/lib/NLDM
@@ -62,19 +69,21 @@ check-utilization:
 # mix with the one being timed (scripts/flat_inputs.py says what else the
 # copies change).
 FLAT_SOURCE ?= flow
+CHECK_LEVELS := dpe_tile:$(CHECK_TILE):dpe_tile dpe_quad:$(CHECK_QUAD):$(CHECK_QUAD_RUN)
 ifeq ($(FLAT_SOURCE),signoff)
-flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+flat_netlist = $(BUILD)/signoff/$(2)/layout/final.v
+flat_spef = $(BUILD)/signoff/$(2)/parasitics/$(3).spef
 else
-flat_netlist = $(BUILD)/$(1)/6_final.v
-flat_spef = $(BUILD)/$(1)/6_final.spef
+flat_netlist = $(1)/6_final.v
+flat_spef = $(1)/6_final.spef
 endif
 
 # $(call flat_timing,corner,judge insertion)
 define flat_timing
 	@rm -rf $(CHECKS)/flat_timing/$(1) && mkdir -p $(CHECKS)/flat_timing/$(1)
-	@for level in dpe_tile dpe_quad; do \
-	  netlist=$(call flat_netlist,$$level); spef=$(call flat_spef,$$level,$(1)); \
+	@for entry in $(CHECK_LEVELS); do \
+	  level=$${entry%%:*}; run=$${entry##*:}; folder=$${entry#*:}; folder=$${folder%:*}; \
+	  netlist=$(call flat_netlist,$$folder,$$run); spef=$(call flat_spef,$$folder,$$run,$(1)); \
 	  ls -l --time-style=+%F.%T $$netlist $$spef | awk '{print "input", $$7, $$6}'; \
 	  scripts/flat_inputs.py $$netlist $$spef $(CHECKS)/flat_timing/$(1)/$$level.v $(CHECKS)/flat_timing/$(1)/$$level.spef \
 	    || exit 1; done
@@ -103,7 +112,7 @@ CELL_SEQ_MODEL := $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_22010
 # $(call reset_files,rtl folder,file list)
 define reset_files
 	@mkdir -p $(dir $(2))
-	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	@python3 -c 'import json, sys; d = json.load(open("$(CHECK_DESIGN)")); \
 	  print("\n".join([m["model"] for m in d["macros"] if m.get("model")] + ["$(CELL_SEQ_MODEL)"] \
 	  + [f.replace("rtl/", "$(1)/", 1) for f in d["files"]] + ["tests/reset_x_tb.sv"]))' > $(2)
 endef
@@ -146,12 +155,13 @@ power_window = $$(sed -n 's/^FIGURE $(1) //p' $(POWER)/workload.log)
 
 check-power:
 	@rm -rf $(POWER) && mkdir -p $(POWER)/in
-	@for level in dpe_tile dpe_quad; do \
-	  ls -l --time-style=+%F.%T $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef | awk '{print "input", $$7, $$6}'; \
-	  scripts/flat_inputs.py $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $(POWER)/in/$$level.v \
+	@for entry in $(CHECK_LEVELS); do \
+	  level=$${entry%%:*}; folder=$${entry#*:}; folder=$${folder%:*}; \
+	  ls -l --time-style=+%F.%T $$folder/6_final.v $$folder/6_final.spef | awk '{print "input", $$7, $$6}'; \
+	  scripts/flat_inputs.py $$folder/6_final.v $$folder/6_final.spef $(POWER)/in/$$level.v \
 	    $(POWER)/in/$$level.spef || exit 1; done
 	@{ scripts/cell_models.py $(POWER)/cells; printf '%s\n' $(SRAM_MODELS) $(POWER_NETLISTS) \
-	  model/dpe_model_pkg.sv tb/dpe_quad_tb.sv; } > $(POWER)/workload.f
+	  $(CHECK_SOURCES)/model/dpe_model_pkg.sv $(CHECK_SOURCES)/tb/dpe_quad_tb.sv; } > $(POWER)/workload.f
 	@{ cat $(POWER)/workload.f; echo tests/power_window_tb.sv; } > $(POWER)/window.f
 	@echo "workload on the routed netlists"
 	@$(call checks_sim,$(POWER)/workload.f,dpe_quad_tb,+test=workload +period_ns=0.938) > $(POWER)/workload.log 2>&1; \
