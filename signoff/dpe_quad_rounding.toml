@@ -149,16 +149,14 @@ figure = "clock_skew_ns"
 max = 0.100
 
 # FROZEN START
-# The round-toward-zero ECO on release 1.0's routed quad. Fill is taken out
-# only where a new cell stands, which the ECO script checks, and goes back
-# after routing. The four mode registers are new sinks on the normalizer's
-# first-stage gated clock, each beside the tile's format register that it
-# follows in the scan chain.
+# The round-toward-zero ECO on release 1.0's routed quad. The four mode
+# registers are new sinks on the normalizer's first-stage gated clock, each
+# beside the tile's format register that it follows in the scan chain.
 [frozen]
 start = "build/dpe_quad/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_normalize.first_truncate*"]
-reason = "fill cells under the ECO's new cells; the four new mode registers on the first-stage gated clock"
+except = ["u_normalize.first_truncate*"]
+reason = "the four new mode registers on the first-stage gated clock"
 
 # ECO TARGETS
 # Set from the ECO's estimate before its sign-off run: 774 cells of the

@@ -104,12 +104,31 @@
        first_sign[s] <= sign;
        first_zero[s] <= (sum == 28'd0);
        first_special[s] <= sum_special[2*s +: 2];
-@@ -187,6 +194,8 @@
-     always_comb begin
-       if (flush)
-         number = {first_sign[s], 31'd0};
-+      else if (overflow && first_truncate[T])
-+        number = {first_sign[s], 8'hFE, 23'h7F_FFFF};
-       else if (overflow)
-         number = {first_sign[s], 8'hFF, 23'd0};
-       else
+@@ -156,6 +163,8 @@
+     logic [10:0] exponent;
+     logic        flush;
+     logic        overflow;
++    logic [10:0] exponent_truncated;
++    logic        saturate;
+     logic [31:0] number;
+     logic [31:0] result;
+ 
+@@ -208,8 +217,17 @@
+         result = number;
+     end
+ 
++    // Toward zero never carries out of the rounding, so its overflow is
++    // judged on the exponent without that carry. An overflowing BF16 sum
++    // then gives the largest finite number with its sign, made from the
++    // infinity by clearing the exponent's lowest bit and setting the
++    // fraction.
++    assign exponent_truncated = first_carried[s] ? exponent_high : exponent_low;
++    assign saturate = first_truncate[T] & ~first_zero[s] & (first_special[s] == 2'b00)
++                    & ~exponent_truncated[10] & (exponent_truncated[9:0] >= 10'd255);
++
+     always_ff @(posedge second_clk) begin
+-      value[32*s +: 32] <= result;
++      value[32*s +: 32] <= saturate ? {result[31:24], 1'b0, 23'h7F_FFFF} : result;
+     end
+   end
+ 

@@ -24,7 +24,7 @@ foreach inst [$top getInsts] {
   dict set start_cells [$inst getName] 1
   if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
     set box [$inst getBBox]
-    dict set start_fill [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    dict set start_fill [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
   }
 }
 
@@ -69,7 +69,7 @@ set inputs_moved {}
 dict set port_nets control_n [flop_output {u_ring_node.u_node.control[1]$_DFFE_PP_}]
 for {set t 0} {$t < 4} {incr t} {
   set format [flop "u_normalize.first_format\[$t\]\$_DFF_P_"]
-  set mode [odb::dbInst_create $top [$format getMaster] "u_normalize.first_truncate\[$t\]\$_DFF_P_"]
+  set mode [odb::dbInst_create $top [$format getMaster] [string map {first_format first_truncate} [$format getName]]]
   foreach pin {CLK SE} {
     [$mode findITerm $pin] connect [[$format findITerm $pin] getNet]
   }
@@ -397,38 +397,8 @@ foreach inst $held {
 report_global [file join $reports_dir eco_repaired.txt]
 
 # FILL
-# Fill goes back into every free site. Fill cells of the start whose sites
-# the ECO took are written out by name.
-# A new fill cell that stands where one of the start stood, with the same
-# master, takes that cell's name back, since the filler names cells by its
-# own count.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-set start_places [dict create]
-dict for {name place} $start_fill {
-  dict set start_places $place $name
-}
-set renamed {}
-foreach inst [$top getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $fill_cells $master] < 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  set place [list $master [$box xMin] [$box yMin]]
-  if {[dict exists $start_places $place]} {
-    $inst rename "${prefix}_fill_[llength $renamed]"
-    lappend renamed $inst [dict get $start_places $place]
-  }
-}
-foreach {inst name} $renamed {
-  $inst rename $name
-}
-
-# Every fill cell of the start that is gone must have stood under a new
-# cell.
+# Every fill cell of the start goes back as it was, unless a new cell
+# stands on its sites, and the filler closes the gaps beside the new cells.
 set new_rows [dict create]
 foreach inst [$top getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
@@ -438,12 +408,9 @@ foreach inst [$top getInsts] {
 }
 set taken {}
 foreach name [lsort [dict keys $start_fill]] {
-  if {[$top findInst $name] ne "NULL"} {
-    continue
-  }
-  lappend taken $name
-  lassign [dict get $start_fill $name] master x y
-  set right [expr {$x + [[$db findMaster $master] getWidth]}]
+  lassign [dict get $start_fill $name] master_name x y orient
+  set master [$db findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
   set covered 0
   if {[dict exists $new_rows $y]} {
     foreach span [dict get $new_rows $y] {
@@ -453,14 +420,38 @@ foreach name [lsort [dict keys $start_fill]] {
       }
     }
   }
-  if {!$covered} {
-    error "eco: fill cell $name of the start is gone, but no new cell stands on its sites"
+  if {$covered} {
+    lappend taken $name
+    continue
+  }
+  set inst [odb::dbInst_create $top $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set restored [dict create]
+foreach inst [$top getInsts] {
+  dict set restored [$inst getName] 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The filler names its cells by row and site, which could give a new cell
+# the name of a start cell that it only partly replaces.
+set count 0
+foreach inst [$top getInsts] {
+  if {![dict exists $restored [$inst getName]]} {
+    $inst rename "${prefix}_fill_$count"
+    incr count
   }
 }
+puts "eco: $count new fill cells beside the new cells"
+
 set out [open [file join $reports_dir eco_fill_taken.txt] w]
 puts $out [join $taken "\n"]
 close $out
-puts "eco: [llength $taken] fill cells of the start taken or changed"
+puts "eco: [llength $taken] fill cells of the start taken by new cells"
 
 # CHECKS
 check_macros
@@ -481,6 +472,16 @@ extract_for_timing 6_final
 read_constraints
 report_clock_tree [file join $reports_dir 6_final_clock.txt]
 report_global [file join $reports_dir 6_final.txt]
+# The mode bit's single-cycle path from the ring node to the first stage
+with_output_to_variable text {
+  report_checks -from [get_pins {u_ring_node.u_node.control[1]$_DFFE_PP_/CLK}] -path_delay max -scene slow \
+    -group_path_count 3 -format end -digits 1
+  report_checks -from [get_pins {u_ring_node.u_node.control[1]$_DFFE_PP_/CLK}] -path_delay max -scene slow -digits 1
+}
+set out [open [file join $reports_dir eco_mode_path.txt] w]
+puts $out $text
+close $out
+
 set out [open [file join $reports_dir 6_final_corners.txt] w]
 foreach corner {slow fast} {
   puts $out [format "%-5s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
