@@ -63,7 +63,7 @@ endef
 # OpenROAD's viewer draws a stage from its DEF.
 define picture
 	@echo "picture of $(1)"
-	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(3)" PICTURE_DEF=$(1) PICTURE=$(basename $(2)) PICTURE_PIXELS=$(4) \
+	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(3)" PICTURE_DEF=$(1) PICTURE=$(basename $(2)) PICTURE_PIXELS=$(4) $(5) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(basename $(2)).log 2>&1 \
 	  || { tail -20 $(basename $(2)).log; exit 1; }
 endef
@@ -365,7 +365,14 @@ $(eval $(call rounding_view,ff,FF))
 $(ROUND)/reports/6_final.png: $(ROUND)/6_final.odb
 	$(call picture,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
 
-.PHONY: rounding rounding-synth rounding-eco rounding-abstract rounding-timing
+# The ECO's own cells and wires over the tiles, for the documents.
+rounding-picture: $(ROUND)/6_final.odb
+	@mkdir -p $(ROUND)/reports
+	$(call picture,$(ROUND)/6_final.def,$(ROUND)/reports/eco_cells.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,900,\
+	  PICTURE_KEEP='eco_rounding_*' PICTURE_DROP='eco_rounding_fill_*')
+	cp $(ROUND)/reports/eco_cells_kept.png doc/images/dpe_quad_rounding_eco.png
+
+.PHONY: rounding rounding-synth rounding-eco rounding-abstract rounding-timing rounding-picture
 rounding-synth: $(ROUND)/1_synth.v
 rounding-eco: $(ROUND)/6_final.odb
 rounding-abstract: $(ROUND)/dpe_quad.lef $(ROUND)/dpe_quad_ss.lib $(ROUND)/dpe_quad_tt.lib $(ROUND)/dpe_quad_ff.lib

@@ -25,3 +25,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 save_image -width $width $::env(PICTURE).png
+
+# A picture of chosen cells alone, with their own wires, over the blocks:
+# PICTURE_KEEP names the cells and nets, PICTURE_DROP cells among them that
+# stay out.
+if {[info exists ::env(PICTURE_KEEP)]} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![string match $::env(PICTURE_KEEP) [$net getName]]} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![string match $::env(PICTURE_KEEP) $name] || [string match $::env(PICTURE_DROP) $name]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  save_image -width $width $::env(PICTURE)_kept.png
+}
