@@ -69,7 +69,8 @@
       "+test=isolated",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=reset_limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,20 @@ model = ["model/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
+# PROBE BENCH
+# The quad's probe bench around the tiles under test (doc/test_plan.rst), which also holds every tile's sum ports to
+# the model's adder tree. Its arming check is left to the runs on the RTL, because the mutant check flattens the tile
+# and its assertions with it. It counts for coverage and mutants only.
+[[extra_bench]]
+top = "dpe_tile_probe_tb"
+files = ["rtl/reset_sync.sv", "rtl/quad_reset.sv", "rtl/quad_stream_buffer.sv", "rtl/quad_broadcast.sv",
+         "rtl/quad_load_steer.sv", "rtl/quad_normalize.sv", "rtl/quad_result_merge.sv", "rtl/quad_ring_node.sv",
+         "rtl/dpe_quad.sv", "model/dpe_model_pkg.sv", "tb/dpe_quad_tb.sv", "tb/dpe_quad_probe_tb.sv",
+         "tb/dpe_tile_probe_tb.sv"]
+plusargs = ["+test=workload", "+test=formats", "+test=packing", "+test=load_stream", "+test=core_reset", "+test=ring",
+            "+test=ring_reset", "+test=isolated", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+            "+test=reset_limits"]
+
 # PORT BUDGETS
 # One set for all four placements, derived in doc/timing_budgets.rst. Delays count from the mean clock arrival at
 # the tile's registers.
