@@ -154,8 +154,9 @@ Result port
   A column whose folds hold no segments gives a result with a zero mask.
 * The result port has no ready. The consumer takes every result.
 * The slots, the mask and the values follow the specification (result format
-  and FP32 normalization). The sums of all four tiles for one column leave in
-  the same result.
+  and FP32 normalization), with BF16 sums rounded in the mode that the column
+  reads (rounding mode against columns). The sums of all four tiles for one
+  column leave in the same result.
 
 Load port
 ---------
@@ -244,7 +245,8 @@ Every node (0 quad, 1 SW, 2 SE, 3 NW, 4 NE) has these registers.
      - core
      - 0x00 by a core reset
      - bit 0 holds the node's clock gates open (tile: the root gate; quad: the
-       spine's valid gates); bits 7:1 are stored
+       spine's valid gates). In node 0, bit 1 selects round toward zero for
+       BF16 sums (release 1.1). The other bits are stored with no function.
    * - 0x2
      - SCRATCH
      - core
@@ -283,9 +285,89 @@ Core-side registers
 Ring against core traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ring traffic has no effect on columns, loads or results. CONTROL bit 0 only
-keeps clock gates open, which costs power and changes no result. SCRATCH has
-no function.
+Ring traffic has no effect on columns or loads. Its only effect on results is
+the rounding mode, CONTROL bit 1 of node 0, which the next section covers.
+CONTROL bit 0 only keeps clock gates open, which costs power and changes no
+result. SCRATCH has no function.
+
+Rounding mode against columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 1 of node 0 selects how BF16 sums are rounded (specification,
+FP32 normalization). It is 0, round to nearest even, after every core reset.
+In normal operation software writes CONTROL, reads it back and only then
+sends the columns that need the new mode:
+
+* Every column accepted after the write has taken effect uses the new mode.
+  A read-back of node 0's CONTROL that returns the written value shows that
+  it has, so columns accepted after that read's data beat leaves
+  ``ring_out`` use the new mode, until the next core reset or CONTROL write.
+* All 16 slots of a column use one mode, whatever happens to CONTROL while
+  the column is in flight.
+* The mode changes neither the latency nor the order of results, nor the
+  mask or the column indices. INT8 slots and special codes are the same in
+  both modes.
+
+A write that changes bit 1 while columns stream takes effect within a window
+of at most two edges. We number the ``clk`` edges at the ``clk`` pin and take
+as edge 1 the first one after the ``ring_clk`` edge, at the ``ring_clk`` pin,
+at which the quad node takes the write's data beat. Node 0 takes ``ring_in_*``
+straight from the pins, so that is the ``ring_clk`` edge at which the data
+beat is sampled at ``ring_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column accepted at edge
+     - At the pins
+     - At the registers
+   * - -10 or earlier
+     - old mode
+     - old mode
+   * - -9
+     - old or new mode
+     - old mode
+   * - -8
+     - old or new mode
+     - old or new mode
+   * - -7 or later
+     - new mode
+     - new mode
+
+The mode switches exactly once, with no switch back. Once a column has read
+the new mode, every column accepted after it reads the new mode too. The
+last column of the table counts both edges at the spine's registers, as a
+simulation without delays sees them, and its window is one edge narrower.
+
+The ring side raises its request at the edge that takes the data beat. Two
+synchronizer flops on ``clk`` pass it on, so CONTROL is written at edge 3 or 4
+counted at the registers, and a column accepted at edge n reads the mode held
+after edge n + 11 (specification, normalization stages). At the pins the
+window opens one edge earlier, because the spine's ``clk`` registers are
+clocked later after their pin than its ``ring_clk`` registers, by less than a
+period. At SS in run release-1 they are clocked 276 to 344 ps and 159 to 186
+ps after their pins (specification, clock tree), and the ECO keeps both trees.
+The first synchronizer edge after the request can then be edge 0 at the pin.
+
+Writes that are dropped or meet a reset:
+
+* A write dropped because node 0's crossing was busy (STATUS bit 0) leaves
+  the mode as it was.
+* A core reset clears CONTROL, so the mode is nearest even after every core
+  reset. A write lost around a core reset, whether dropped with STATUS bit 1
+  or withdrawn without a flag (core reset, below), therefore leaves the mode
+  at nearest even, whatever it was before.
+* Software writes CONTROL again after each core reset and reads it back
+  before it sends columns that need round toward zero. The read-back returns
+  the ring side's copy, which the core reset and the metadata clear also
+  clear. Node 0's ring side counts the core as in reset until the clear is
+  over, at least 262 ``clk`` edges (about 246 ns), far longer than its
+  two-flop synchronizer on ``ring_clk`` needs to see it. A read-back made
+  once STATUS bit 3 of node 0 reads 0 therefore never shows a value that
+  the core has lost.
+* A ring reset leaves CONTROL and the mode as they are. A write that meets
+  a ring reset may or may not take effect, as for any core-side register.
+  Once STATUS bit 2 of node 0 reads 0, the read-back tells which.
 
 Resets against traffic
 ----------------------

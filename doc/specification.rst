@@ -8,8 +8,8 @@ and the output columns that the lanes feed. Each tile holds up to 256 folds in
 SRAM. Every cycle one streaming column of 16 elements enters at the south edge
 and is broadcast to all four tiles, and each tile applies one fold to it. Each
 tile returns up to four segment sums a cycle. The spine normalizes them to
-FP32 and merges them onto a 640-bit result port at the north edge. That is 64
-nonzero MACs a cycle for the quad.
+FP32, rounding to nearest even or toward zero, and merges them onto a 640-bit
+result port at the north edge. That is 64 nonzero MACs a cycle for the quad.
 
 The clock is the LPDDR5X-8533 controller clock (data rate over eight), so
 weight loads cross no clock domain. The register ring runs on its own 100 MHz
@@ -126,20 +126,49 @@ alignment shift drops bits.
 FP32 normalization (spine)
 --------------------------
 
-For each slot with a sum, the spine forms a 32-bit value.
+For each slot with a sum, the spine forms a 32-bit value. BF16 sums are
+rounded in one of two modes, selected by CONTROL bit 1 of the quad node
+(register ring): 0 rounds to nearest with ties to even, and 1 rounds toward
+zero. A core reset clears the bit.
 
 * INT8: the 28-bit sum sign-extended to 32 bits.
 * BF16 special: ``0x7F800000`` (plus infinity), ``0xFF800000`` (minus
   infinity), ``0x7FC00000`` (NaN).
 * BF16 zero sum: ``0x00000000``.
-* Otherwise, with ``M = |S|`` and ``p`` the position of its leading one
-  (0 to 27), the biased exponent is ``b = p + Emax - 148``. The significand is
-  ``M`` rounded to 24 significant bits, to nearest with ties to even; a carry
-  out of the rounding raises ``b`` by one. The range tests below use ``b``
+* Otherwise, with ``M = |S|`` and ``p`` the position of its leading one, the
+  biased exponent is ``b = p + Emax - 148``. Sixteen terms below ``2**23``
+  keep ``M`` below ``2**27``, so ``p`` lies from 0 to 26. The significand is
+  ``M`` rounded to 24 significant bits in the selected mode, as below. When
+  ``b <= 0`` the result is a zero with the sum's sign (flushed). When
+  ``b >= 255`` it is an overflow, given below for each mode. Otherwise it is
+  ``{sign, b[7:0], fraction[22:0]}``.
+
+Round to nearest even (CONTROL bit 1 at 0)
+  A carry out of the rounding raises ``b`` by one. The range tests use ``b``
   after that carry, so a sum that rounds up to the smallest normal number
-  gives ``0x00800000`` (with its sign). When ``b <= 0`` the result is a zero
-  with the sum's sign (flushed). When ``b >= 255`` it is an infinity with the
-  sum's sign. Otherwise it is ``{sign, b[7:0], fraction[22:0]}``.
+  gives ``0x00800000`` (with its sign). An overflow gives an infinity with
+  the sum's sign.
+
+Round toward zero (CONTROL bit 1 at 1)
+  ``M`` keeps its 24 significant bits (bit ``p`` down) and drops the bits
+  below them, with no increment, so no rounding carry raises ``b``. A sum that
+  would round up to the smallest normal number under nearest even flushes
+  here. An overflow gives the largest finite number with the sum's sign
+  (``0x7F7FFFFF``, ``0xFF7FFFFF``). The flush rule, the special codes, zero
+  sums and INT8 slots are the same in both modes.
+
+The exponent ``b`` comes from the exact leading one in both modes. Note that
+the first normalize stage finds it with a correction for a negative power of
+two (pipeline, normalization stages), which lifts the exponent by one. That
+lift is no rounding carry and stays in round toward zero. For example one
+lane of ``0xBF80`` by ``0x3F80`` gives ``0xBF800000``, and ``0xA000`` by
+``0x2000`` gives ``0x80800000``, in both modes.
+
+A sum with ``M`` below ``2**24`` needs no rounding, so it reads the same in
+both modes unless it overflows. INT8 slots and segments of one or two lanes
+are always such sums. A one-lane segment of ``0x7F00`` by ``0x4000`` gives
+``0x7F800000`` under nearest even and ``0x7F7FFFFF`` under round toward
+zero.
 
 Result format
 -------------
@@ -352,11 +381,11 @@ Edges count from the edge that accepts a column.
    * - 12
      - normalize 1
      - spine
-     - leading-one position and shift
+     - leading-one position and shift, rounding mode taken
    * - 13
      - normalize 2
      - spine
-     - round, exponent, pack
+     - round or saturate, exponent, pack
    * - 14
      - result register
      - spine, north bar
@@ -384,6 +413,38 @@ from the south end of the spine to the north tiles' column pins (about 220 um
 north and up to 35 um across) and the result bits that cross the north bar to
 their pins. None of these stages holds more than a little logic besides its
 wire.
+
+Normalization stages
+~~~~~~~~~~~~~~~~~~~~
+
+The first stage (edge n + 12 for a column accepted at edge n) counts the
+leading zeros of each BF16 sum and shifts the magnitude up, so that its
+leading one stands in the top bit of the 28-bit field. The count is taken on
+the one's complement of a negative sum, beside the negation, so for a
+negative power of two it is one too high. The stage registers that case as
+``first_carried``, and the second stage raises the exponent by one for it.
+
+The rounding mode is taken in the first stage and travels with the column.
+At edge n + 12 each tile's ``first_truncate[t]`` register takes CONTROL bit 1
+of the quad node ANDed with that tile's ``sum_format[t]``. For a BF16 tile in
+round toward zero the stage also registers the guard bit of each slot
+(``first_field[s][3]``, the first bit below the 24 kept bits) as 0, so the
+second stage never takes the nearest-even increment. A column therefore
+reads the mode that CONTROL bit 1 holds after edge n + 11, and all 16 slots
+of a column use one mode.
+
+At edge n + 13 the second stage rounds, forms the exponent and packs the
+value. Where ``first_truncate[t]`` is set and the slot holds a finite,
+nonzero sum whose exponent reaches 255 without a rounding carry
+(``first_carried`` still counts), it turns the infinity into
+``{sign, 0xFE, 0x7FFFFF}``.
+
+We take the mode at the first stage because the second stage's rounding
+paths had only 41 to 120 ps of slack at SS in release 1.0, and the mode bit
+comes from the quad node at the south end of the spine, about 250 um away.
+The four ``first_truncate[t]`` registers are scan flops on the gated clock of
+``first_format[t]``, and each follows ``first_format[t]`` in its scan chain
+(scan).
 
 Clocks, gating and resets
 -------------------------
@@ -593,9 +654,10 @@ A core reset alone:
   without a new load;
 * drops the load record in progress; the loader then waits for a header;
 * clears the core-side ring registers (CONTROL and SCRATCH of every node) and
-  the ring-side copies of them. Ring traffic goes on, and a core-side write
-  that reaches its node while the node's ring side sees the core in reset or
-  clearing is dropped and flagged in STATUS.
+  the ring-side copies of them, so BF16 sums are rounded to nearest even
+  again. Ring traffic goes on, and a core-side write that reaches its node
+  while the node's ring side sees the core in reset or clearing is dropped
+  and flagged in STATUS.
 
 The ring side sees a core reset through a two-register synchronizer on
 ``ring_clk``. A core-side write that a node accepts in the two to three ring
@@ -653,12 +715,15 @@ register). The node numbers follow the tile numbers, not the order of the
 ring.
 
 Each node has ring-side registers (ID, STATUS) and core-side registers
-(CONTROL, SCRATCH). A write to a core-side register crosses to ``clk`` through
-a handshake with the data held stable, and is acknowledged back. The ring side
-keeps a copy of each core-side register, renewed from the core side on each
-acknowledge and cleared while the core is in reset, and a read returns that
-copy. The register map, the frame timing at the ports and the rules for
-writes that meet a busy crossing or a reset are in the interface
+(CONTROL, SCRATCH). CONTROL bit 0 holds the node's clock gates open. In the
+quad node (node 0) CONTROL bit 1 selects round toward zero for BF16 sums (FP32
+normalization), and bits 7:2 are stored with no function. In the tiles bits
+7:1 are stored with no function. A write to a core-side register crosses to
+``clk`` through a handshake with the data held stable, and is acknowledged
+back. The ring side keeps a copy of each core-side register, renewed from the
+core side on each acknowledge and cleared while the core is in reset, and a
+read returns that copy. The register map, the frame timing at the ports and
+the rules for writes that meet a busy crossing or a reset are in the interface
 specification.
 
 Scan
@@ -704,10 +769,19 @@ chain report of each level):
      - 55 flops
      - 10 flops of the two reset synchronizers and the quad node's three
        synchronizers
+   * - ``dpe_quad`` (spine), release 1.1
+     - 7 of 500 or 501 flops, 3,502 in all
+     - 55 flops
+     - as in release 1.0
 
-That is 5,442 scan flops in a tile and 3,553 in the spine, and 166 clock
-gates in a tile and 8 in the spine, each with its test enable on
-``scan_en``.
+That is 5,442 scan flops in a tile and 3,553 in the spine (3,557 in release
+1.1), and 166 clock gates in a tile and 8 in the spine, each with its test
+enable on ``scan_en``. The ECO of release 1.1 adds the four
+``first_truncate[t]`` registers to the spine's ``clk`` chains without
+restitching them. Each stands after ``first_format[t]``, which puts one in
+chain 0 (SW), two in chain 3 (SE, NW) and one in chain 5 (NE). We counted the
+chains of both releases by tracing ``scan_in`` to ``scan_out`` through the
+routed netlists.
 
 Cell counts
 -----------
@@ -717,8 +791,9 @@ or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
 and count neither tap nor fill cells. All figures are those of the release
-build (runs/release.rst): synthesized counts from sign-off's size check,
-routed counts and SLVT shares from ``scripts/check_slvt``.
+1.0 build (runs/release.rst): synthesized counts from sign-off's size check,
+routed counts and SLVT shares from ``scripts/check_slvt``. The cells that
+release 1.1 adds to the spine are given under RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1006,3 +1081,36 @@ RTL freeze
 The RTL in ``rtl/`` is frozen from the build that took both levels to GDS.
 An RTL change from here on needs a reason from a sign-off or run report, a
 review finding or a failing test, and its commit message names that reason.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the release 1.0 quad with one ECO, which adds round toward
+zero (FP32 normalization, normalization stages). Its RTL change is a patch in
+``eco/rounding/`` that the build applies to a copy of the sources, so
+``rtl/`` and the flow still rebuild release 1.0. The ECO edits release 1.0's
+routed quad. The tile is unchanged, and the ECO moves, resizes or removes no
+cell of the spine.
+
+The ECO adds 997 cells to the spine, as the sign-off run rounding-2 counts
+them. The ECO record (``runs/eco_rounding.rst``) splits them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Patch logic: guard-bit cut, overflow without the rounding carry and
+       saturation, value register inputs
+     - 774
+   * - Mode registers ``first_truncate[t]``
+     - 4
+   * - Buffers from repair, on the new nets only
+     - 219
+   * - Added in all
+     - 997
+
+That takes the routed spine from 23,216 to 24,213 cells (placed cells in the
+sign-off runs release-1 and rounding-2) and the whole quad from 149,496 to
+150,493. The patched RTL synthesizes to 3,567 registers in the spine, four
+more than release 1.0.
