@@ -34,10 +34,36 @@ if {[llength $faults]} {
   finish
 }
 
+# SRAM VIEWS
+# The engine takes no activity on a net that a clocked arc of a macro drives,
+# not even one set by hand, so the SRAMs' read data would draw no switching
+# power. Their views are read from copies whose clock to read data arcs are
+# combinational, which leaves every power table as it is.
+proc read_view {path} {
+  if {[file extension $path] ne ".lib"} {
+    read_liberty $path
+    return
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\smemory\s*\(} $text]} {
+    read_liberty $path
+    return
+  }
+  set arcs [regsub -all {timing_type\s*:\s*rising_edge\s*;} $text {timing_type : combinational;} text]
+  set handle [file tempfile copy]
+  puts -nonewline $handle $text
+  close $handle
+  read_liberty $copy
+  file delete $copy
+  puts "NOTE [file tail $path]: clocked read arcs read as combinational: $arcs"
+}
+
 # DESIGN
 # The blocks stay hierarchical, so that each takes its own parasitics.
 foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
+  read_view $lib
 }
 foreach netlist $::env(POWER_NETLISTS) {
   read_verilog $netlist
@@ -83,24 +109,30 @@ proc power_groups {} {
   return $groups
 }
 
-proc annotated_percent {} {
-  sta::redirect_string_begin
-  report_activity_annotation
-  set text [sta::redirect_string_end]
-  puts $text
+# The share counts the activity that power is computed with, pin by pin. The
+# engine's own annotation report counts what the file set, and with the kit's
+# SRAM views it missed every read data net.
+proc annotated_pins {} {
   set annotated 0
-  set missing ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*unannotated\s+(\d+)\s*$} $line -> count]} {
-      set missing $count
-    } elseif {[regexp {^\s*(saif|vcd|input|user|constant|clock)\s+(\d+)\s*$} $line -> kind count]} {
-      incr annotated $count
+  set missing {}
+  set silent_macro_pins {}
+  foreach leaf $::leaves {
+    lassign $leaf instance level group
+    foreach pin [get_pins -quiet -of_objects $instance] {
+      if {[$pin net] eq "NULL"} {
+        continue
+      }
+      if {[lindex [get_property $pin activity] 2] in {saif vcd input user constant clock}} {
+        incr annotated
+        continue
+      }
+      lappend missing [get_full_name $pin]
+      if {$group eq "Macro"} {
+        lappend silent_macro_pins [get_full_name $pin]
+      }
     }
   }
-  if {$missing eq "" || $annotated + $missing == 0} {
-    return ""
-  }
-  expr {100.0 * $annotated / ($annotated + $missing)}
+  return [list $annotated $missing $silent_macro_pins]
 }
 
 # POWER BY LEVEL
@@ -166,6 +198,28 @@ proc level_power {} {
   return $power
 }
 
+# The engine charges an SRAM's internal power at its clock and enable pins
+# alone, since it applies none that a view gives a bus, so internal power is
+# the clock's here and switching power that of the read data nets.
+proc sram_power {} {
+  set rows {}
+  foreach leaf $::leaves {
+    lassign $leaf instance level group
+    if {$group ne "Macro"} {
+      continue
+    }
+    set clock_mhz 0.0
+    foreach pin [get_pins -quiet -of_objects $instance -filter "direction == input"] {
+      if {[$pin net] ne "NULL" && [sta::is_clock $pin]} {
+        set clock_mhz [expr {[lindex [get_property $pin activity] 0] / 2e6}]
+      }
+    }
+    lappend rows [list $level [get_full_name $instance] [get_property $instance ref_name] $clock_mhz \
+      {*}[sta::instance_power $instance [sta::cmd_scene]]]
+  }
+  return $rows
+}
+
 set report {}
 set cells {}
 set macro_power 0.0
@@ -176,14 +230,20 @@ foreach {name vcd} $windows {
   } else {
     read_vcd -scope $scope $vcd
   }
-  set share [annotated_percent]
-  if {$share eq ""} {
-    fault "$name: the activity annotation report could not be read"
+  lassign [annotated_pins] annotated missing silent_macro_pins
+  if {$annotated + [llength $missing] == 0} {
+    fault "$name: no pin has any activity"
+    set share 0.0
   } else {
+    set share [expr {100.0 * $annotated / ($annotated + [llength $missing])}]
     puts [format "FIGURE power_annotated_pct_%s %.1f" $name $share]
     if {$share < $least_annotated} {
       fault [format "%s: %.1f%% of pins have simulated activity, at least %.0f%% needed" $name $share $least_annotated]
     }
+  }
+  if {[llength $silent_macro_pins]} {
+    fault [format "%s: %d SRAM pins carry no simulated activity, %s first" $name [llength $silent_macro_pins] \
+      [lindex $silent_macro_pins 0]]
   }
   set groups [power_groups]
   if {![dict exists $groups Total] || ![dict exists $groups Macro]} {
@@ -200,7 +260,7 @@ foreach {name vcd} $windows {
         fault [format "%s: the %s power by level adds up to %.4g W, not %.4g W" $name $group $sum [dict get $groups $group]]
       }
     }
-    dict set report $name [list $share $groups $power]
+    dict set report $name [list $share $groups $power [sram_power]]
   }
   set macro_power [expr {$macro_power + [dict get $groups Macro]}]
   puts [format "FIGURE cell_power_mw_%s %.3f" $name [expr {1e3 * $standard}]]
@@ -242,7 +302,7 @@ if {$report_dir ne ""} {
   }
   puts $file ""
   dict for {name entry} $report {
-    lassign $entry share groups power
+    lassign $entry share groups power srams
     puts $file "Window $name: [format %.1f $share]% of pins annotated from [dict get $windows $name]"
     puts $file [format "%-14s %10s %13s %9s %9s %9s %9s" level Sequential Combinational Clock Macro cells total]
     foreach level $levels {
@@ -262,6 +322,31 @@ if {$report_dir ne ""} {
       [milliwatts [expr {[dict get $groups Total] - [dict get $groups Macro]}]] [milliwatts [dict get $groups Total]]]
     puts $file "(mW; cells is every group but Macro; design is the power report's own total)"
     puts $file ""
+    if {[llength $srams]} {
+      puts $file "SRAMs in window $name"
+      puts $file [format "%-10s %-38s %-16s %9s %9s %9s %9s %9s" level instance cell "clock MHz" clock read \
+        leakage total]
+      set sums {0.0 0.0 0.0 0.0}
+      foreach level $levels {
+        foreach row $srams {
+          lassign $row row_level instance cell clock_mhz internal switching leakage total
+          if {$row_level ne $level} {
+            continue
+          }
+          if {[string first "$level/" $instance] == 0} {
+            set instance [string range $instance [string length "$level/"] end]
+          }
+          puts $file [format "%-10s %-38s %-16s %9.1f %9s %9s %9s %9s" $level $instance $cell $clock_mhz \
+            [milliwatts $internal] [milliwatts $switching] [milliwatts $leakage] [milliwatts $total]]
+          set sums [lmap sum $sums value [list $internal $switching $leakage $total] {expr {$sum + $value}}]
+        }
+      }
+      puts $file [format "%-10s %-38s %-16s %9s %9s %9s %9s %9s" all "[llength $srams] SRAMs" "" "" \
+        {*}[lmap sum $sums {milliwatts $sum}]]
+      puts $file "(mW; clock is the internal power at the clock and enable pins, read the switching power of the"
+      puts $file "read data nets; the view's internal power on the address and write data buses is not applied)"
+      puts $file ""
+    }
   }
   if {[info exists ratio]} {
     puts $file [format "Idle standard-cell power: %.1f%% of full load (limit %.0f%%)" [expr {100 * $ratio}] \
