@@ -323,11 +323,31 @@ workload:
      - 1.43 mW, 1.5% of full load
      - 2.58 mW
 
-That is about 157 mW for the quad at full load. Sign-off's own power check
-(release-1 sign-off) gives a tile about the same standard-cell power (21.1 mW)
-but 38.2 mW of SRAM power against 15.0 mW here, and 254.9 mW for the quad.
-Both rest on the SRAMs' typical-only view, so we plan the supply with the
-larger figure, about 16 W for the 64 quads of the accelerator.
+The SRAM column is the power of the kit's SRAM view alone, and release-1's
+check left out the switching power of the read data nets. On the same layouts
+the corrected check (run sram-power-1, ``runs/sram_power.rst``) gives 60.9 mW
+of SRAM power at full load, 15.2 mW a tile of which 0.26 mW is on the read
+data nets, and 97.3 mW of standard cells. The idle figures are unchanged.
+
+We plan each tile's SRAMs at 23.3 mW at full load. That is the
+specification's estimate of 4 mW for each 256x64 and 7 mW for the 256x128
+(23.0 mW), plus the 0.26 mW of the read data nets. In idle the SRAM clocks are
+gated and the SRAMs draw only leakage (0.64 mW a tile by the view). A quad
+then takes about 190 mW at full load (97.3 mW of standard cells and 93 mW of
+SRAMs), or about 12.2 W for the 64 quads of the accelerator.
+
+* The view's 2.87 mW a macro is a placeholder and not a figure of these
+  macros. The kit gives every fakeram the same clock energy (1.345 pJ per
+  clock edge) and the same leakage whatever its size, and its 256x128 draws
+  no more than a 256x64. The specification's estimate is the larger for
+  every macro.
+* Sign-off's figure (38.2 mW of SRAMs a tile, 254.9 mW a quad, release-1
+  sign-off) is the view's power plus the specification's estimate for each
+  macro, because the sign-off command adds the estimate on top of what the
+  view states. It counts each macro twice. The estimate stands in the locked
+  limits and the rule is the command's, so the project cannot change that
+  figure. The static drop above was signed off at it and keeps its margin at
+  the planning figure.
 
 ``reports/power.rpt`` splits each window by level (each tile and the spine)
 and by group (sequential, combinational, clock, SRAM). With the stream idle
