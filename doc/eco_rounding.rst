@@ -25,7 +25,9 @@ IEEE 754 defines it for binary32:
 * flushing (``b <= 0``), the special codes and INT8 slots are unchanged.
 
 A sum below 2**24 in magnitude is exact, so INT8 slots and segments of one
-or two lanes read the same in both modes.
+or two lanes read the same in both modes unless they overflow (one lane of
+``0x7F00`` by ``0x4000`` gives ``0x7F800000`` under nearest-even and
+``0x7F7FFFFF`` toward zero).
 
 The RTL change (``eco/rounding/rtl.patch``)
 -------------------------------------------
@@ -50,18 +52,25 @@ Outcome at a mode change
 ------------------------
 
 A column takes the mode that CONTROL bit 1 holds after edge n + 11, where n
-is the edge that accepted it. CONTROL is written on the core side two or
-three ``clk`` edges after the ring side takes the write (request synchronized
-by two flops, then one edge to write).
+is the edge that accepted it. The ring side raises the crossing's request on
+the edge that takes the write's data beat, two flops synchronize it, and the
+core side writes CONTROL on the next edge.
 
 Take as edge 1 the first ``clk`` edge after the ``ring_clk`` edge at which
-the quad node takes the write's data beat. Then:
+the quad node takes the write's data beat, both counted at the registers.
+CONTROL is written at edge 3, or at edge 4 when the request meets the
+synchronizer's setup window at edge 1. Then:
 
 * a column accepted at edge -9 or earlier reads the old mode;
 * a column accepted at edge -7 or later reads the new mode;
 * a column accepted at edge -8 reads either;
 * the mode switches exactly once, with no switch back, because it is one
   register bit read at one stage.
+
+Counted at the pins, the window is one edge wider (edge -9 may read either
+as well), because the spine's ``clk`` registers are clocked 90 to 185 ps
+later than its ``ring_clk`` registers at SS. ``doc/interface.rst`` states
+the window at the pins.
 
 A write dropped by a busy crossing (STATUS bit 0) leaves the mode as it was.
 A core reset clears CONTROL, so the mode is nearest-even after every core

@@ -340,3 +340,73 @@ flow are beside this file.
      - 0
      - 4,767 (tile), 2,966 (spine)
      - release.rst
+   * - eco-a
+     - quad ECO
+     - ECO routed, mode read at the second stage (scratch, e96a63b's forerunner)
+     - -631.3
+     - -215,380
+     - +15.3 (FF)
+     - 0
+     - 0
+     - not read
+     - eco_rounding.rst
+   * - eco-b
+     - quad ECO
+     - ECO routed, mode registers per slot, gate on the guard bit's output
+     - -159.2
+     - -5,280
+     - +5.3 (FF)
+     - 0
+     - 0
+     - not read
+     - eco_rounding.rst
+   * - eco-c
+     - quad ECO
+     - ECO routed, guard bit cut at the first stage
+     - -104.4
+     - -1,105
+     - +16.9 (FF)
+     - 0
+     - 0
+     - not read
+     - eco_rounding.rst
+   * - eco-d
+     - quad ECO
+     - ECO routed, value-input gates started on their registers
+     - -42.4
+     - -651
+     - +16.9 (FF)
+     - 0
+     - 0
+     - not read
+     - eco_rounding.rst
+   * - eco-f
+     - quad ECO
+     - ECO routed and repaired on new cells at a 20 ps setup margin, fill back
+     - +23.0
+     - 0
+     - +38.3 / +17.6
+     - 0
+     - 0
+     - not read
+     - eco_rounding.rst
+   * - rounding-1
+     - quad ECO
+     - sign-off of the ECO (e96a63b), stopped after equiv
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - eco_rounding.rst
+   * - rounding-2
+     - quad ECO
+     - sign-off of the ECO (64e62e0): all pass but levels (no tile run in that build) and record
+     - +29.1
+     - 0
+     - +41.7 / +16.6
+     - 0
+     - 0
+     - 3,059 (spine)
+     - eco_rounding.rst
