@@ -410,3 +410,23 @@ flow are beside this file.
      - 0
      - 3,059 (spine)
      - eco_rounding.rst
+   * - tilecfg-2
+     - tile
+     - sign-off lock, design, bench, coverage, mutants with the twelfth run and the tile's probe bench (9ee69c0): mutants 30 of 30, control 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - test_plan.rst
+   * - sram-power-1
+     - quad
+     - own power check on release-1's layouts with the SRAM read data nets counted: SRAMs 60.9 mW (15.2 mW a tile), cells 97.3 mW, idle 1.5%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - sram_power.rst
