@@ -950,8 +950,8 @@
      wait_streamed();
    endtask
  
-+  // Core reset of the least width, released offset ns from clk edge E, with
-+  // a column and a record on the pins from the first cycle after the release.
++  // Core reset released offset ns from clk edge E, with a column and a record
++  // on the pins from the first cycle after the release.
 +  // Edge 1 is E for a release before it and E + 1 for one after it, and a
 +  // release within SYNC_WINDOW of E may take either.
 +  int release_early = 0;
