@@ -11,6 +11,10 @@ accepted column. A second top, ``dpe_quad_probe_tb``
 (``tb/dpe_quad_probe_tb.sv``), runs the same bench with probes inside the
 design for the few rules that no port shows (probe bench, below).
 
+Release 1.0 is frozen. Release 1.1's round toward zero is an ECO
+(``doc/eco_rounding.rst``), and its tests are patches to the model and the
+bench in ``eco/rounding/`` (round-toward-zero ECO, below).
+
 Bench structure
 ---------------
 
@@ -57,6 +61,18 @@ The following checks are made in every run:
   flight, with no gap, also when ``rst_n`` rises again before the fourth
   edge. After the release both readies rise together at edge 262, counted
   from the first edge that samples ``rst_n`` high.
+* Rounding mode, in the ECO's bench. The model gives each column's result in
+  both modes, and every column reads nearest even unless a CONTROL write to
+  node 0 set bit 1. The window of a write counts from edge 1, the first
+  ``clk`` edge after the ``ring_clk`` edge at which the quad node takes the
+  write's data beat. A column accepted at edge -9 or earlier must read the
+  old mode, one at edge -7 or later the new mode, and one at edge -8 either,
+  which is the interface specification's window at the registers. All four
+  tiles of a column must read one mode, and once a column has read the new
+  mode no later column may read the old one. Every column accepted after
+  ``rst_n`` falls reads nearest even. A write that the run expects to be
+  dropped changes nothing, and one that meets a core reset may or may not
+  take effect.
 * Ring. Every beat leaves ``ring_out`` six ``ring_clk`` cycles after it was on
   ``ring_in`` (edge e to edge e + 5). Headers and write data pass unchanged,
   ID reads return ``0xA0`` plus the node, and unmapped registers read zero.
@@ -244,16 +260,106 @@ S6, R10, R11d and R11e are timing and
 floorplan matters, covered outside the bench as ``doc/design_review.rst``
 says.
 
+Round-toward-zero ECO
+---------------------
+
+``make rounding-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/rounding/`` and applies ``eco/rounding/model.patch``, the RTL patch
+and ``eco/rounding/tb.patch`` there. The ECO's sign-off configuration runs
+the patched bench and probe bench with the same twelve runs. We added no run
+and merged none, because each test fits a run that already sets up what it
+needs.
+
+The model's ``normalize`` takes the mode. Toward zero adds no increment and
+gives the largest finite number with the sum's sign (``0x7F7FFFFF``,
+``0xFF7FFFFF``) where nearest even gives an infinity. The exponent comes from
+the exact magnitude in both modes, so a negative power of two needs no
+correction there. The model gives each column's result in both modes, and the
+bench picks the one that the column's window allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What the ECO's bench adds
+   * - ``formats``
+     - Rounding folds in every tile: four folds that put a segment of 13 lanes
+       in slot 0, 1, 2 or 3 with one-lane segments in the others, with weights
+       at exponent 127 and the same four at exponent 1, negated in tiles 1
+       and 3, and a fold of four one-lane segments for powers of two. The
+       cases are single columns: a tie with the kept bits odd and one with
+       them even, sums just below and just above a tie, the same with three
+       bits below the kept ones, an all-ones significand that carries into
+       the exponent under nearest even, the largest finite result, an
+       overflow by the rounding carry and one by the exponent, an exact sum,
+       a sum that rounds up to the smallest normal number under nearest even
+       and flushes toward zero, one that flushes in both, and a tie at the
+       smallest exponent. Each runs in every slot with both signs. The
+       powers of two give -1 from ``0xBF80`` by ``0x3F80`` and
+       ``0x80800000`` from ``0xA000`` by ``0x2000`` in every slot. The run
+       then writes CONTROL bit 1 of node 0 and repeats the rounding folds,
+       the hand-made columns of fold 0 (specials, INT8 segments, flush and
+       overflow), the 400 wide-range columns, 240 columns on the four-segment
+       folds, the rounding carries and the 200 columns of rounding in every
+       slot, all toward zero, then the rounding folds and the carries once
+       more after the bit is cleared.
+   * - ``ring``
+     - The mode fold, in which every slot sums three lanes of ``0x3FFF`` by
+       ``0x3FFF`` and one of ``0x3F81`` by ``0x3C03`` (``0x413EA1C2`` nearest
+       even, ``0x413EA1C1`` toward zero, negated in tiles 1 and 3). Ten
+       CONTROL writes to node 0 switch the mode back and forth while columns
+       on that fold stream at one a cycle, each at a ``ring_clk`` edge that
+       leads edge 1 by another time, from 1 ps to 935 ps. Then a write and a
+       second one whose header enters ``ring_in`` five ring cycles later, in
+       both directions: the second is dropped, STATUS of node 0 reads
+       ``0x01``, CONTROL reads the first value and the columns keep its mode.
+       Toward zero is set before the run's core reset, a CONTROL write to
+       node 0 during the reset is dropped with STATUS bit 1, and after the
+       clear the reloaded mode fold reads nearest even.
+   * - ``ring_reset``
+     - Write spacing at every node while columns stream: two SCRATCH writes
+       whose headers enter five, six and seven ring cycles apart, then a read
+       whose data beat follows the second write's by four cycles. At five
+       the second write is dropped with STATUS bit 0, at six and seven both
+       are taken, and the read returns the last value taken.
+   * - ``reset_limits``
+     - 27 core resets released against a ``clk`` edge E, from 60 ps before to
+       60 ps after it in 5 ps steps and at 200 ps on either side, each with a
+       column and a header on the pins from the first cycle. The ports must
+       be ready from edge 262 and accept both at edge 263, counted from E
+       for a release more than 50 ps before E, from E + 1 for one more than
+       50 ps after it, and from either within 50 ps. The CONTROL write to
+       node 0 among the run's crossing writes meets a core reset, so the
+       bench allows either mode for the columns between it and the reset.
+
+In the mode changes of the ``ring`` run every switch fell between the
+columns accepted at edges -9 and -8, at all ten phases and in the two
+dropped-write tests (12 switches). A simulation without delays writes
+CONTROL at edge 3 whatever the phase, so the window's other edge is not
+reached. The ``reset_limits`` and ``ring_reset`` runs were also run once on
+the frozen RTL, where both limits hold (``runs/limit_runs.rst``).
+
+We checked that the patched runs fail where they should on three altered
+copies of the RTL patch: the mode read at the second normalize stage (the
+``ring`` run fails at the column accepted at edge -9, which read the new
+mode), the first stage's exponent lift dropped toward zero (``formats``
+fails on the negative powers of two) and the overflow left as an infinity
+toward zero (``formats`` fails on every overflow). The frozen RTL fails
+``formats`` and ``ring``, as a design without the mode must.
+
 Reference model
 ---------------
 
 The model holds the products, ``Emax``, the truncating alignment, the 28-bit
 sums, the special codes, FP32 normalization, the loader's packing and the
-result slots. ``tb/dpe_model_tb.sv`` checks it against hand-worked cases
-(207 checks), among them each rounding and range case of the ``formats`` run
-and each packing rule. Where the specification says that the carry out of
-the rounding raises ``b``, the model applies the carry before the flush test,
-so a sum just below the smallest normal number rounds up to it.
+result slots. ``tb/dpe_model_tb.sv`` checks it against hand-worked cases (207
+checks), among them each rounding and range case of the ``formats`` run and
+each packing rule. The ECO's model patch adds 37 checks of both modes (244 in
+all), among them the cases of the rounding folds, with results that we
+computed outside the model and typed in. Where the specification says that the
+carry out of the rounding raises ``b``, the model applies the carry before the
+flush test, so a sum just below the smallest normal number rounds up to it.
 
 Running
 -------
@@ -270,7 +376,9 @@ the four-state simulator, which we use to look for unknowns after reset.
 The probe bench builds from the same list with ``tb/dpe_quad_probe_tb.sv``
 added and ``--top-module dpe_quad_probe_tb``, and takes the same plusargs.
 In sign-off it is an extra bench of the quad's configuration, so it counts
-for coverage and mutants but is not run on the netlists.
+for coverage and mutants but is not run on the netlists. The ECO's bench and
+probe bench build the same way inside ``build/rounding/`` after ``make
+rounding-sources``.
 
 Where the specification is silent
 ---------------------------------
@@ -280,6 +388,10 @@ Where the specification is silent
   at that edge or the next, so there the bench accepts the first beat taken
   at edge 4 or 5 and offers its first frame at edge 5. Outside that window
   it must be edge 4.
+* The interface specification moves the first edge after a core reset by
+  one when the release of ``rst_n`` meets its synchronizer's window, but
+  gives the window no width. The ECO's ``reset_limits`` run takes 50 ps, as
+  for ``ring_rst_n``.
 * It does not say how long a core-side write keeps its tile's clock. The
   bench allows ten ring cycles from the write's data beat at ``ring_in``,
   which covers the farthest node, the two synchronizers and the
@@ -289,13 +401,18 @@ Not covered
 -----------
 
 * A record of more than 256 folds, which wraps onto its own first folds.
-* A release of ``rst_n`` inside its synchronizer's window, which moves the
-  first edge by one. ``rst_n`` always changes a quarter period after a
-  ``clk`` edge.
-* The spacing limits of the ring. Apart from a write right behind another,
-  the bench lets each frame leave the ring before it sends the next, so
-  writes six cycles apart (and five, where the second is dropped) and a read
-  four cycles after a write are not run.
+* In release 1.0's bench, a release of ``rst_n`` inside its synchronizer's
+  window, and the ring's spacing limits (writes five and six cycles apart, a
+  read four cycles behind a write). Only the ECO's bench runs them
+  (``reset_limits``, ``ring_reset``). The simulators have no setup window,
+  so those runs show that the logic behind the synchronizer gives an
+  allowed outcome, not how the synchronizer resolves. A read closer than
+  four cycles behind a write is not run.
+* The rounding mode's window at the pins, which is one edge wider than at
+  the registers. The bench sees the registers' window only. Without delays
+  CONTROL is always written at edge 3, so the column at edge -8 always reads
+  the new mode and the case where the request meets the synchronizer's
+  setup window (CONTROL at edge 4) never occurs.
 * Which of its allowed outcomes a crossing write took when a reset met it.
   The ``reset_limits`` run aims writes at the crossing from both sides, but
   after a core reset a withdrawn write and one taken and then cleared both
@@ -346,6 +463,37 @@ others, with the RTL and bench of the commits named:
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - a select constant in ``lane_weight``
+
+The ECO's configuration (``signoff/dpe_quad_rounding.toml``) draws over
+the patched RTL in ``build/rounding/`` and runs the patched bench and probe
+bench, with the RTL patch of commit 1261724 and the bench patch of commit
+dd6c01f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - ``~core_reset_seen`` in ``accept``
+   * - seed 2
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - the select constant in ``lane_weight``
+
+Both survivors are the release's, traced below. The default draw puts one
+mutant in the ECO's own logic (``~toward_zero`` stuck at 0 at the first
+stage's guard bit), which both ``formats`` and ``ring`` catch, and the seed 2
+draw puts none there. By the patched bench alone, as at a release, the default
+draw catches 19 of 20 in control logic and the seed 2 draw 28 of 30 over all
+modules. The default run covers 577 of 577 lines and 214 of 214 branches of
+the patched RTL, and its twelve runs took 2.0 s and 2.7 s of simulation in two
+sign-off runs on a shared machine (rtl_simulation_s), against 1.2 s before the
+patch.
 
 At a release only the design's own bench counts. Without the probe bench
 the default draw catches 19 of 20 in control logic, because only the probe
@@ -417,14 +565,25 @@ rounding in every slot), a header that did not clear the loader's
 ``expect_values`` (``packing``, a header that cuts a column short in every
 tile) and an inverted condition of the core-side CONTROL update, which kept
 a stale value through a core reset (``reset_limits``, CONTROL written before
-the reset and read after the clear). The fourth, bit 6 of the constant
-shift in ``head_data[16*offset[1:0] +: 16]`` inverted, moves the select
-past the end of the 64-bit beat. We found no run that shows it and have
-not traced how the flattened netlist simulates that select.
+the reset and read after the clear). The fourth is traced below.
 
 No sequence at the ports or probes shows the survivors below, for these
 reasons:
 
+* Bit 6 of a constant inverted in ``head_data[16*offset[1:0] +: 16]``, in
+  ``lane_weight`` of the south-east tile's loader (survivor 29 of the seed 2
+  draw). The mutant check reads the select as a shift whose 7-bit amount has
+  bits 3:0 at zero, bits 5:4 from ``offset[1:0]`` and bit 6 at a constant
+  zero, and writes it back as a signed part-select. With bit 6 set the
+  index is ``16 * offset - 64``, wholly outside the 64-bit beat, where the
+  language gives an unknown value. The four-state simulator shows that: run
+  on the mutated netlist of that draw, ``formats`` fails at its first column
+  with unknown slots in that tile (1,379 errors). The mutant check simulates
+  in two states, and that simulator takes a part-select's index modulo the
+  vector's width, which gives the index without the mutant. We ran the same
+  part-select alone in it, and all four offsets selected the unmutated
+  lanes. Every output is then the same as without the mutant in every
+  cycle, so no test can kill it in that check.
 * ``p_live`` of one lane stuck at 1 (multiplier). The flag only keeps or
   drops a BF16 lane's aligned term, and ``Emax`` is taken from the T5 flags.
   A lane that is not live has a zero operand or an infinite or NaN one. A
