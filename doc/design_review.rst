@@ -4,8 +4,9 @@ Design review
 The architecture plan was reviewed before any design work, from the
 requirements and the plan alone, and each finding below comes with a failing
 case. A second review of the plan gave S1 to S6, and a read of the first
-signed-off build gave C1 to C8. Every finding was fixed, and the
-specification carries the fixes.
+signed-off build gave C1 to C8. The round-toward-zero ECO of release 1.1 had
+its plan reviewed the same way, which gave E1 to E7. Every finding was fixed,
+and the specification carries the fixes.
 
 The last column names the bench run or the check that covers the case. Bench
 runs are named as in the test plan.
@@ -314,3 +315,99 @@ to C8. Runs named in the last column are in ``runs/``.
      - The utilization check reads the floorplan as well, and the README
        shows both figures.
      - utilization check
+
+Round-toward-zero ECO review
+----------------------------
+
+The ECO plan (``eco_rounding.rst``) was reviewed from the change request,
+the specification and the plan alone. The reviewer modelled the
+specification's normalization in both modes and the plan's method bit for
+bit, and found the rounding itself sound over 400,000 random columns and
+the worked cases; the faults below are in how the change was to be proved,
+stated and tested. Runs in the last column are the ECO bench's (``ring``,
+``formats``, ``ring_reset``, ``reset_limits``) and sign-off's checks of
+``signoff/dpe_quad_rounding.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The RTL judged the toward-zero overflow on the exponent after the
+       rounding carry, and the netlist edit on the exponent without it. In a
+       register state that no input reaches (mode register 1, guard bit 1,
+       kept bits all ones, base - zeros + carried = 254), the RTL gives
+       ``0x7F7FFFFF`` and the netlist ``0x7F800000``, so the equivalence
+       check, which takes registers as free, fails.
+     - moderate
+     - The RTL saturates with the netlist's own expression: mode register,
+       no zero, no special code, and base - zeros + carried from 255 to 1023
+       on 11 bits. Before the fix sign-off's equivalence check failed on
+       exactly these 384 registers (run rounding-1), and passes after it.
+     - equiv, rtl (rounding-2, release)
+   * - E2
+     - The plan said one- and two-lane segments read the same in both modes.
+       One lane of ``0x7F00`` by ``0x4000`` gives ``0x7F800000`` under
+       nearest even and ``0x7F7FFFFF`` toward zero.
+     - minor
+     - The plan, specification and interface say "unless they overflow".
+     - formats
+   * - E3
+     - The plan put the core-side write two or three edges after the ring
+       side, which would let the column at edge -9 read the new mode; its own
+       mechanism gives the third or fourth edge, counting edge 1.
+     - minor
+     - Stated as the third or fourth edge.
+     - ring
+   * - E4
+     - The window gave no point at which edges are counted. The spine's
+       ``clk`` registers are clocked 90 to 185 ps after its ``ring_clk``
+       registers at SS, so at the pins a ``clk`` edge up to that much before
+       the ``ring_clk`` edge still samples the request, and the column at
+       edge -9 can read the new mode.
+     - minor
+     - The interface states the window at the pins (edge -10 old, -9 and -8
+       either, -7 new) and at the registers (-9 old, -8 either, -7 new).
+       The bench, which has no clock insertion, checks the register window.
+       The pin window rests on the insertion figures and was not simulated
+       with delays.
+     - ring
+   * - E5
+     - The planned columns left mutants of the saturation alive: overflow
+       without the carried flag (``0xFF00`` by ``0x4000`` reaches 255 only
+       through it), saturation without the special or zero terms (a special
+       or a zero sum beside an overflowing lane).
+     - minor
+     - Open in part. The ECO bench's ``formats`` run checks ties, overflows
+       of both signs, the largest finite number and negative powers of two
+       in every slot, and the model's own test checks specials and a zero
+       sum toward zero, but the reviewer's columns that put a special code
+       or a zero sum beside an overflowing lane, and ``0xFF00`` by
+       ``0x4000``, are not among the bench's columns. Two mutant draws on
+       the patched copy (default and seed 2) left no survivor in the ECO's
+       logic, but drew only one mutant there.
+     - formats, mutants (two draws)
+   * - E6
+     - In RTL simulation the synchronizer resolves the same way at one
+       phase, so a single mode-change run never shows the window's edge, and
+       the plan named one direction only.
+     - minor
+     - The ``ring`` run changes the mode ten times at ten ``ring_clk``
+       phases, from 1 ps to 935 ps ahead of edge 1, with a column every
+       cycle; every switch fell between edges -9 and -8. A write of the
+       value CONTROL already holds is not run. The simulators have no setup
+       window, so the write at edge 4 is never seen.
+     - ring
+   * - E7
+     - The plan left out documents that the change request asks for: the
+       interface's outcome at a mode change, the specification's
+       normalization and CONTROL bit 1, the scan and cell tables.
+     - moderate
+     - The specification and interface describe the mode, the window and the
+       four new registers; the scan table counts them.
+     - specification, interface

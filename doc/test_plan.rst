@@ -124,6 +124,25 @@ gate. Over the twelve runs the image check runs 2 to 55 times a run, and
 each tile has 16 (``load_stream``) to about 28,000 (``reset_limits``) idle
 edges, none of which passed its gate.
 
+The tile's own configuration runs the same twelve runs and, as its extra
+bench, ``dpe_tile_probe_tb`` (``tb/dpe_tile_probe_tb.sv``), which wraps the
+quad's probe bench around the tiles under test. The tile's mutant check
+flattens only the tile, so there the probes find the spine's three
+``check_arm`` sites and none in a tile, and the wrapper leaves arming to the
+runs on the RTL, where all eleven sites are found. The tile's ports keep
+their names in that check, so the wrapper also holds each tile's sum ports
+to the model's adder tree. At edge 10 of every accepted column,
+``sum_valid`` and ``sum_mask`` must match one version of the fold that the
+column may meet, and so must the format, ``Emax`` and, for each segment in
+the mask, the 28-bit sum, the special code and the column index. Columns
+that a core reset meets in flight are not judged. Over the twelve runs it
+checks 76,144 tile sums, 1,075 of them with a special BF16 segment, and it
+catches ``p_live`` of lane 8 stuck at 1 in the ``formats`` run, because the
+spine drives a fixed word for a special segment but the tile's sum still
+differs. With the default draw the tile's check catches 30 of 30 mutants
+and 20 of 20 in control logic, against 28 of 30 and 19 of 20 by the main
+bench alone, which is the figure at a release (run tilecfg-2).
+
 Runs
 ----
 
@@ -592,9 +611,10 @@ reasons:
   NaN flag, so the segment's special code is not ``00`` and the spine
   drives the fixed infinity or NaN word in place of the sum. INT8 terms do
   not read the flag. Only the tile's ``sum_value`` of a special segment
-  differs, and no quad port shows it. The probe bench cannot read it
-  either, because the mutant check flattens the design and the tile's
-  ports keep no name there.
+  differs, and no quad port shows it. The quad's probe bench cannot read
+  it either, because the quad's mutant check flattens the design and the
+  tile's ports keep no name there. The tile's own check catches it through
+  the tile's sum ports (probe bench above).
 * ``~core_reset_seen`` stuck at 1 in the ring node's ``accept``. A write
   during a core reset is still dropped and flagged, because ``drop_reset``
   does not read ``accept``, and the request register is cleared with

@@ -430,3 +430,13 @@ flow are beside this file.
      - not run
      - not read
      - sram_power.rst
+   * - limits-frozen
+     - quad
+     - bench runs reset_limits and ring_reset of the ECO's bench on release 1.0's RTL (rst_n released in 5 ps steps across a clk edge, writes 5, 6 and 7 ring cycles apart): pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - limit_runs.rst
