@@ -181,5 +181,6 @@ insertion 358.3 ps and skew 46.7 ps at SS, and idle power 1.5% of full load.
 
 The ECO's layout is drawn alone in ``doc/images/dpe_quad_rounding_eco.png``:
 its cells sit in the spine's north half and north bar, beside the first-stage
-registers and the value registers, and its only long wire is the mode bit's
-from the quad node.
+registers and the value registers. The mode bit's wire from the quad node
+keeps the name of the register's net, and its buffers the router's names,
+so neither is drawn.
