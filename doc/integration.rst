@@ -20,6 +20,35 @@ build, run release-1, which is ``make signoff`` in a clean clone of commit
   build, timed with sign-off's own extraction. The make run stopped before
   it, and it ran on the build afterwards.
 
+Release 1.1
+-----------
+
+Release 1.1 is the same quad with one functional ECO: round toward zero in
+the spine's FP32 normalization, selected by CONTROL bit 1 of the quad node
+(``interface.rst``, rounding mode against columns). The tiles, the pins,
+their order and places, the outline, the placement of every cell of release
+1.0 and the clock tree are unchanged; sign-off's frozen check compares them
+with release 1.0's routed quad. The ECO adds 997 cells to the spine, among
+them four registers on the normalizer's gated clock, and reroutes 1,813
+nets (``runs/eco_rounding.rst``).
+
+For the chip this means:
+
+* The ECO'd quad keeps the cell name ``dpe_quad``. Its views are in
+  ``build/handoff/dpe_quad_rounding/`` under the same file names as release
+  1.0's in ``build/handoff/dpe_quad/``, with its own reports in
+  ``dpe_quad_rounding/reports/``. Use one or the other, never both.
+* The clock latency to balance and the port budgets do not change. The
+  ECO adds no cell to the clock tree but four sinks on one gated branch, and
+  the insertion of ``clk`` stays at 358.3 ps at SS (release-1.1 hand-off).
+* Software writes CONTROL bit 1 of node 0 after each core reset and reads
+  it back before it sends columns that need round toward zero. With bit 1
+  at 0, as after every core reset, every result is as in release 1.0.
+
+Release 1.1's figures below name run release-1.1, which is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone (``runs/release.rst``). Where a
+figure of release 1.0's quad is given, the ECO'd quad's follows it.
+
 Hand-off views
 --------------
 
@@ -31,7 +60,7 @@ last.
 .. list-table::
    :header-rows: 1
 
-   * - File (``dpe_tile/``, ``dpe_quad/``)
+   * - File (``dpe_tile/``, ``dpe_quad/``, ``dpe_quad_rounding/``)
      - Contents
    * - ``LEVEL.gds``
      - The routed layout. The quad's holds the four tile layouts in place.
@@ -165,6 +194,12 @@ paths that enter a tile or the spine from outside it, the least margins are
 +47.6 ps of setup at SS (from the ``scan_en`` port into NW) and +37.8 ps of
 hold at FF (from NE into the spine).
 
+Release 1.1's quad signs off with the same budgets at +29.1 ps of setup at
+SS and +16.6 ps of hold at FF (release-1.1 sign-off). Its worst path is a
+value register input behind one of the ECO's gates. Flat over both levels
+(release-1.1 hand-off) its worst setup slack is +22.9 ps at SS, in the
+spine, and its worst hold slack +15.0 ps at FF, inside the tiles.
+
 Resets
 ------
 
@@ -278,7 +313,8 @@ Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
 each tile and 2% from the bumps to the tiles' pins and the spine's cells.
 Sign-off's drop check on release-1 gave 0.41% (VDD) and 0.42% (VSS) in the
 tile, and 1.38% (VDD) and 1.11% (VSS) in the quad with the bump pattern below,
-so the two levels together drop at most 1.79% (VDD). The timing takes the
+so the two levels together drop at most 1.79% (VDD). Release 1.1's quad
+drops 1.39% (VDD) and 1.15% (VSS) (release-1.1 sign-off). The timing takes the
 corner voltage at every cell and no drop, so the quad's 3% is its own budget,
 and whatever the chip's grid drops up to the bumps comes on top and is the
 chip's budget.
