@@ -184,3 +184,11 @@ its cells sit in the spine's north half and north bar, beside the first-stage
 registers and the value registers. The mode bit's wire from the quad node
 keeps the name of the register's net, and its buffers the router's names,
 so neither is drawn.
+
+Release 1.1's build (release-1.1, ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone of 8287bed) rebuilt the ECO from release 1.0's routed quad
+and gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_quad_rounding: 31 passed; not applicable: antenna, rebuilt, faults

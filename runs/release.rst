@@ -1,6 +1,69 @@
 Release build
 =============
 
+Release 1.1
+-----------
+
+Run release-1.1 was ``make signoff`` in a fresh clone of commit 8287bed with
+an empty build folder, on 8 threads, in one go:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+   make signoff exit 0 after 9377 s
+
+It built the tile, release 1.0's quad and the round-toward-zero ECO on it,
+the hand-off set of all three (49 files in the manifest, with the ECO'd
+quad's views in ``dpe_quad_rounding/``) with the flat timing and power
+checks of both quads, then ran the sign-off command on each configuration
+and the other own checks on both quads. Every release 1.0 figure came out
+as in release-1, to the last digit.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dpe_quad_rounding: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Own checks (release-1.1)
+   :header-rows: 1
+
+   * - Check
+     - dpe_quad (1.0)
+     - dpe_quad_rounding (1.1)
+   * - Flat setup at SS, hold at FF
+     - +33.5 ps, +15.0 ps
+     - +22.9 ps, +15.0 ps
+   * - Insertion (max), skew at SS
+     - 358.2 ps, 46.7 ps
+     - 358.3 ps, 46.7 ps
+   * - Hold buffers, spine
+     - 5.90%
+     - 5.72%
+   * - SLVT, spine and all levels
+     - 5.4%, 7.0%
+     - 7.1%, 7.3%
+   * - Power, full load: cells, SRAMs; idle over full
+     - 97.3 mW, 60.9 mW; 1.5%
+     - 97.7 mW, 60.9 mW; 1.5%
+   * - Scan shift, flops in chains (outside)
+     - 25,321 (0), clean
+     - 25,325 (0), clean
+   * - Reset with unknown inputs
+     - pass
+     - pass
+   * - Plain SDC against the committed, func and shift
+     - agree
+     - agree
+
+The tile's own checks (utilization 52.9% at the floorplan, 56.2% routed;
+hold buffers 2.45%; SLVT 7.3%; scan shift of its 8 chains) passed in both
+runs of the checks. At this release the mutant figures count the main bench
+alone: 93.3% / 95.0% (tile), 96.7% / 95.0% (both quads).
+
+Release 1.0
+-----------
+
 The release build ran in a fresh clone of commit 0609103 with an empty build
 folder, on 8 threads:
 

@@ -440,3 +440,23 @@ flow are beside this file.
      - not run
      - not read
      - limit_runs.rst
+   * - rounding-record
+     - quad ECO
+     - sign-off of the ECO with --record (8287bed's inputs): SIGNOFF PASS
+     - +29.1
+     - 0
+     - +41.7 / +16.6
+     - 0
+     - 0
+     - 3,059 (spine)
+     - eco_rounding.rst
+   * - release-1.1
+     - all three
+     - make signoff --release in a clean clone of 8287bed: SIGNOFF PASS for dpe_tile, dpe_quad and dpe_quad_rounding, own checks pass on both quads
+     - +36.1 (tile), +47.9 (quad), +29.1 (ECO)
+     - 0
+     - +14.2 (tile), +16.6 (quad), +16.6 (ECO), FF
+     - 0
+     - 0
+     - 4,767 (tile), 2,966 (spine), 3,059 (ECO'd spine)
+     - release.rst
