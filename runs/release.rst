@@ -16,8 +16,11 @@ It built the tile, release 1.0's quad and the round-toward-zero ECO on it,
 the hand-off set of all three (49 files in the manifest, with the ECO'd
 quad's views in ``dpe_quad_rounding/``) with the flat timing and power
 checks of both quads, then ran the sign-off command on each configuration
-and the other own checks on both quads. Every release 1.0 figure came out
-as in release-1, to the last digit.
+and the other own checks on both quads. Every sign-off figure of the tile
+and of release 1.0's quad came out as in release-1, to the last digit. The
+own power check now reads 60.9 mW of SRAM power in the quad where release-1
+read 59.9 mW, because it counts the SRAMs' read data nets since aad142b
+(``sram_power.rst``).
 
 .. code-block:: text
 
