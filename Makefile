@@ -286,99 +286,6 @@ quad-gds: $(QUAD)/6_final.gds
 quad-picture: $(QUAD)/reports/3_3_place.png $(QUAD)/reports/6_final.png
 quad: quad-gds quad-picture
 
-# ROUNDING ECO SOURCES
-# Release 1.0 is frozen. The round-toward-zero change lives as patches in
-# eco/rounding/, applied to a copy of the RTL, model and testbench in
-# build/rounding/. The ECO's bench, coverage, mutants and equivalence read
-# that copy.
-ROUNDING := $(BUILD)/rounding
-ROUNDING_PATCHES := $(sort $(wildcard eco/rounding/*.patch))
-ROUNDING_SOURCES := $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv) tb/bench.f
-
-$(eval $(call stamp,rounding-sources,$(ROUNDING_SOURCES) $(ROUNDING_PATCHES)))
-$(ROUNDING)/applied.txt: $(STAMPS)/rounding-sources
-	@echo "rounding: patched sources"
-	@rm -rf $(ROUNDING)/rtl $(ROUNDING)/model $(ROUNDING)/tb
-	@mkdir -p $(ROUNDING)
-	@cp -r rtl model tb $(ROUNDING)/
-	@for patch in $(ROUNDING_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ROUNDING) < $$patch || exit 1; \
-	  echo "$$patch $$(sha256sum < $$patch | cut -d' ' -f1)"; \
-	done > $@.new
-	@mv $@.new $@
-
-.PHONY: rounding-sources
-rounding-sources: $(ROUNDING)/applied.txt
-
-# ROUNDING ECO
-# Round toward zero is added to release 1.0's routed quad as an ECO. The
-# patched RTL is synthesized only as the reference for the equivalence
-# check. The ECO's own logic is synthesized as a small patch, which
-# flow/dpe_quad_rounding/eco.tcl adds to the routed database: new cells in
-# free sites beside their loads, only the touched nets routed, no cell of
-# the start moved. The ECO'd quad keeps the design's name in its views.
-ROUND := $(BUILD)/dpe_quad_rounding
-ROUND_RTL := $(patsubst rtl/%,$(ROUNDING)/rtl/%,$(QUAD_RTL))
-ROUND_PATCH_SOURCES := flow/dpe_quad_rounding/rounding_patch.sv flow/dpe_quad_rounding/rounding_patch.sdc
-
-$(eval $(call stamp,rounding-synth,$(QUAD_RTL) $(ROUNDING_PATCHES) $(QUAD_SDC) $(TILE)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
-$(ROUND)/1_synth.v: $(STAMPS)/rounding-synth $(ROUNDING)/applied.txt
-	$(call synthesize,dpe_quad,$(ROUND)/synth,$(ROUND_RTL),,$(QUAD_SDC),$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib)
-	@cp $(ROUND)/synth/dpe_quad.v $@
-
-$(eval $(call stamp,rounding-patch,$(ROUND_PATCH_SOURCES) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_DONT_USE)))
-$(ROUND)/patch/rounding_patch.v: $(STAMPS)/rounding-patch
-	$(call synthesize,rounding_patch,$(ROUND)/patch,flow/dpe_quad_rounding/rounding_patch.sv,,flow/dpe_quad_rounding/rounding_patch.sdc,$(CELL_LIBS))
-
-$(eval $(call stamp,rounding-eco,$(QUAD)/6_final.odb $(QUAD)/6_final.spef $(ROUND)/patch/rounding_patch.v $(QUAD_FLOW) \
-  flow/dpe_quad_rounding/eco.tcl,$(DONT_USE_CELLS)))
-$(ROUND)/6_final.odb: $(STAMPS)/rounding-eco
-	$(call pnr,dpe_quad_rounding,flow/dpe_quad_rounding/eco.tcl,6_final,$(QUAD_CORNERS) ECO_START=$(QUAD) \
-	  ECO_PATCH=$(ROUND)/patch/rounding_patch.v)
-
-$(ROUND)/6_final.gds: $(ROUND)/6_final.odb $(TILE)/6_final.gds flow/stream.py
-	$(call stream,dpe_quad,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,$(CELL_GDS) $(TILE)/6_final.gds)
-
-# Worst slacks of the ECO'd quad, a session for each corner and mode.
-ROUND_TIMING := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(ROUND)/timing/$(corner).$(mode).txt))
-$(ROUND)/timing/%.txt: $(ROUND)/6_final.odb flow/report_timing.tcl
-	@mkdir -p $(dir $@)
-	$(call pnr,dpe_quad_rounding,flow/report_timing.tcl,timing_$*,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-	  LIB_FILES="$(call corner_libs,$(basename $*)) $(TILE)/dpe_tile_$(call lower,$(basename $*)).lib" \
-	  SDC_FILE=constraints/dpe_quad.$(subst .,,$(suffix $*)).sdc TIMING_STAGE=6_final TIMING_OUT=$@)
-
-# Views for chip integration, made as the release quad's are.
-$(ROUND)/dpe_quad.lef: $(ROUND)/6_final.odb flow/abstract.tcl
-	$(call pnr,dpe_quad,flow/abstract.tcl,rounding_abstract,LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-	  RESULTS_DIR=$(ROUND) REPORTS_DIR=$(ROUND)/reports ABSTRACT_STAGE=6_final)
-
-define rounding_view
-$(ROUND)/dpe_quad_$(1).lib: $(ROUND)/6_final.odb $(QUAD)/views/dpe_quad.view.sdc $(TILE)/dpe_tile_$(1).lib flow/timing_view.tcl
-	$$(call pnr,dpe_quad,flow/timing_view.tcl,rounding_view_$(1),LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-	  LIB_FILES="$(call corner_libs,$(2)) $(TILE)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc \
-	  RESULTS_DIR=$(ROUND) REPORTS_DIR=$(ROUND)/reports VIEW_STAGE=6_final VIEW_CORNER=$(1))
-endef
-$(eval $(call rounding_view,ss,SS))
-$(eval $(call rounding_view,tt,TT))
-$(eval $(call rounding_view,ff,FF))
-
-$(ROUND)/reports/6_final.png: $(ROUND)/6_final.odb
-	$(call picture,$(ROUND)/6_final.def,$@,$(CELL_LEFS) $(TILE)/dpe_tile.lef,2400)
-
-# The ECO's own cells and wires over the tiles, for the documents.
-rounding-picture: $(ROUND)/6_final.odb
-	@mkdir -p $(ROUND)/reports
-	$(call picture,$(ROUND)/6_final.def,$(ROUND)/reports/eco_cells.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,900,\
-	  PICTURE_KEEP='eco_rounding_*' PICTURE_DROP='eco_rounding_fill_*')
-	cp $(ROUND)/reports/eco_cells_kept.png doc/images/dpe_quad_rounding_eco.png
-
-.PHONY: rounding rounding-synth rounding-eco rounding-abstract rounding-timing rounding-picture
-rounding-synth: $(ROUND)/1_synth.v
-rounding-eco: $(ROUND)/6_final.odb
-rounding-abstract: $(ROUND)/dpe_quad.lef $(ROUND)/dpe_quad_ss.lib $(ROUND)/dpe_quad_tt.lib $(ROUND)/dpe_quad_ff.lib
-rounding-timing: $(ROUND_TIMING)
-rounding: rounding-synth $(ROUND)/6_final.gds rounding-timing $(ROUND)/reports/6_final.png
-
 lower = $(shell echo $(1) | tr A-Z a-z)
 
 # HAND-OFF
@@ -401,14 +308,9 @@ plain_design_dpe_tile := PLAIN_TOP=dpe_tile PLAIN_LEFS="$(CELL_LEFS) $(SRAM_LEFS
 plain_design_dpe_quad := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
   PLAIN_NETLIST=$(QUAD)/6_final.v PLAIN_SPEF=$(QUAD)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
   PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
-plain_design_dpe_quad_rounding := PLAIN_TOP=dpe_quad PLAIN_LEFS="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-  PLAIN_NETLIST=$(ROUND)/6_final.v PLAIN_SPEF=$(ROUND)/6_final.spef PLAIN_LIBS_SS="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" \
-  PLAIN_LIBS_TT="$(call corner_libs,TT) $(TILE)/dpe_tile_tt.lib" PLAIN_LIBS_FF="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
 plain_inputs_dpe_tile := $(TILE)/6_final.odb
 plain_inputs_dpe_quad := $(QUAD)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib $(TILE)/dpe_tile_tt.lib \
   $(TILE)/dpe_tile_ff.lib
-plain_inputs_dpe_quad_rounding := $(ROUND)/6_final.odb $(TILE)/dpe_tile.lef $(TILE)/dpe_tile_ss.lib \
-  $(TILE)/dpe_tile_tt.lib $(TILE)/dpe_tile_ff.lib
 
 # $(call plain_sdc,level,mode)
 define plain_sdc
@@ -426,12 +328,9 @@ $(PLAIN)/$(1).$(2).compare.txt: $(PLAIN)/$(1).$(2).sdc scripts/compare_sdc
 endef
 # $(call plain_sdc,level,mode,constraints' level)
 $(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(eval $(call plain_sdc,$(level),$(mode),$(level)))))
-$(foreach mode,$(MODES),$(eval $(call plain_sdc,dpe_quad_rounding,$(mode),dpe_quad)))
 
 PLAIN_SDCS := $(foreach level,dpe_tile dpe_quad,$(foreach mode,$(MODES),$(PLAIN)/$(level).$(mode).sdc))
 PLAIN_COMPARES := $(PLAIN_SDCS:.sdc=.compare.txt)
-ROUND_PLAIN_SDCS := $(foreach mode,$(MODES),$(PLAIN)/dpe_quad_rounding.$(mode).sdc)
-ROUND_PLAIN_COMPARES := $(ROUND_PLAIN_SDCS:.sdc=.compare.txt)
 
 # The comparison must fail on a plain SDC whose port delays have lost their
 # reference pins, and so count from the clock port.
@@ -454,30 +353,13 @@ define handoff_level
 	cp $(PLAIN)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.plain.sdc
 endef
 
-# The ECO'd quad of release 1.1 keeps the design's name, so its views go
-# into a folder of their own under the same file names as the quad's.
-ROUND_CHECKS := CHECKS=$(BUILD)/checks_rounding CHECK_QUAD=$(ROUND) CHECK_QUAD_RUN=dpe_quad_rounding \
-  CHECK_DESIGN=eco/rounding/design.json CHECK_SOURCES=$(ROUNDING)
-
-handoff: tile quad quad-abstract rounding rounding-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES) $(ROUND_PLAIN_SDCS) \
-  $(ROUND_PLAIN_COMPARES)
+handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,dpe_tile,$(TILE))
 	$(call handoff_level,dpe_quad,$(QUAD))
-	@mkdir -p $(HANDOFF)/dpe_quad_rounding/reports
-	cp $(ROUND)/6_final.gds $(HANDOFF)/dpe_quad_rounding/dpe_quad.gds
-	cp $(ROUND)/6_final.v $(HANDOFF)/dpe_quad_rounding/dpe_quad.v
-	cp $(ROUND)/6_final.spef $(HANDOFF)/dpe_quad_rounding/dpe_quad.spef
-	cp $(ROUND)/dpe_quad.lef $(ROUND)/dpe_quad_ss.lib $(ROUND)/dpe_quad_tt.lib $(ROUND)/dpe_quad_ff.lib \
-	  $(HANDOFF)/dpe_quad_rounding/
-	cp constraints/dpe_quad.func.sdc constraints/dpe_quad.shift.sdc $(HANDOFF)/dpe_quad_rounding/
-	cp $(PLAIN)/dpe_quad_rounding.func.sdc $(HANDOFF)/dpe_quad_rounding/dpe_quad.func.plain.sdc
-	cp $(PLAIN)/dpe_quad_rounding.shift.sdc $(HANDOFF)/dpe_quad_rounding/dpe_quad.shift.plain.sdc
 	@mkdir -p $(HANDOFF)/reports
 	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
-	@for compare in $(ROUND_PLAIN_COMPARES); do cp $$compare $(HANDOFF)/dpe_quad_rounding/reports/sdc_$$(basename $$compare); done
 	$(MAKE) --no-print-directory check-flat-timing check-power CHECK_REPORTS=$(HANDOFF)/reports
-	$(MAKE) --no-print-directory check-flat-timing check-power $(ROUND_CHECKS) CHECK_REPORTS=$(HANDOFF)/dpe_quad_rounding/reports
 	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
@@ -490,22 +372,19 @@ handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
 
 # SIGN-OFF
-# Both levels to GDS with their abstracts, the ECO'd quad of release 1.1 and
-# the hand-off set, whose recipe runs the flat timing and power checks, then
-# the sign-off command on each configuration, the tile first, since the
-# quads read its run, and the other own checks on both quads. SIGNOFF_FLAGS
-# passes --record or --release to every run. The
+# Both levels to GDS with their abstracts and the hand-off set, whose recipe
+# runs the flat timing and power checks, then the sign-off command on each
+# level, the tile first, since the quad reads its run, and the other own
+# checks. SIGNOFF_FLAGS passes --record or --release to every run. The
 # command takes one of them a run, since a release compares its figures with
 # the record in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
-layout: tile quad rounding
+layout: tile quad
 signoff: layout handoff
 	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/dpe_quad_rounding.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(CHECKS_BESIDE_HANDOFF)
-	$(MAKE) $(ROUND_CHECKS) $(CHECKS_BESIDE_HANDOFF)
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement of the tile, whose stages fail on an

@@ -83,6 +83,7 @@ module dpe_quad (
   logic         hop_valid [5];
   logic [7:0]   hop_data [5];
   logic         hold;
+  logic         toward_zero;
 
   // OPERAND BUFFER AND BROADCAST
   logic         op_valid;
@@ -345,6 +346,7 @@ module dpe_quad (
     .rst          (rst_centre),
     .scan_en      (scan_en),
     .hold         (hold),
+    .toward_zero  (toward_zero),
     .valid_in     (captured_valid),
     .sum_value    (captured_value),
     .sum_exponent (captured_exponent),
@@ -388,7 +390,8 @@ module dpe_quad (
     .clk            (clk),
     .rst            (rst_south),
     .tiles_ready    (tiles_ready),
-    .hold           (hold)
+    .hold           (hold),
+    .toward_zero    (toward_zero)
   );
 
   // CHECKS

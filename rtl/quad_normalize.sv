@@ -4,6 +4,7 @@ module quad_normalize (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         hold,            // CONTROL bit 0 of the quad node
+  input  logic         toward_zero,     // CONTROL bit 1 of the quad node
   input  logic         valid_in,        // capture stage
   input  logic [447:0] sum_value,       // slot s in [28s+27:28s]
   input  logic [35:0]  sum_exponent,    // tile t in [9t+8:9t]
@@ -53,6 +54,7 @@ module quad_normalize (
   logic [127:0] first_column;
   logic [15:0]  first_mask;
   logic [10:0]  first_base [4];    // emax - 121, two's complement
+  logic [3:0]   first_truncate;    // round toward zero on a BF16 fold
 
   always_ff @(posedge first_clk) begin
     first_format <= sum_format;
@@ -63,6 +65,7 @@ module quad_normalize (
   for (genvar t = 0; t < 4; t++) begin : g_base
     always_ff @(posedge first_clk) begin
       first_base[t] <= {2'b00, sum_exponent[9*t +: 9]} - 11'd121;
+      first_truncate[t] <= toward_zero & sum_format[t];
     end
   end
 
@@ -126,8 +129,12 @@ module quad_normalize (
 
     assign wide = {1'b0, magnitude} << zeros;
 
+    // Toward zero clears the guard bit below the 24 kept bits as the field
+    // is registered, so the second stage finds no increment. The mode is
+    // taken here, with the column, because the second stage has no time
+    // left for the wire from the ring node.
     always_ff @(posedge first_clk) begin
-      first_field[s] <= sum_format[T] ? {wide[28] | wide[27], wide[26:0]} : sum;
+      first_field[s] <= sum_format[T] ? {wide[28] | wide[27], wide[26:4], wide[3] & ~toward_zero, wide[2:0]} : sum;
       first_sign[s] <= sign;
       first_zero[s] <= (sum == 28'd0);
       first_special[s] <= sum_special[2*s +: 2];
@@ -156,6 +163,8 @@ module quad_normalize (
     logic [10:0] exponent;
     logic        flush;
     logic        overflow;
+    logic [10:0] exponent_truncated;
+    logic        saturate;
     logic [31:0] number;
     logic [31:0] result;
 
@@ -208,8 +217,17 @@ module quad_normalize (
         result = number;
     end
 
+    // Toward zero never carries out of the rounding, so its overflow is
+    // judged on the exponent without that carry. An overflowing BF16 sum
+    // then gives the largest finite number with its sign, made from the
+    // infinity by clearing the exponent's lowest bit and setting the
+    // fraction.
+    assign exponent_truncated = first_carried[s] ? exponent_high : exponent_low;
+    assign saturate = first_truncate[T] & ~first_zero[s] & (first_special[s] == 2'b00)
+                    & ~exponent_truncated[10] & (exponent_truncated[9:0] >= 10'd255);
+
     always_ff @(posedge second_clk) begin
-      value[32*s +: 32] <= result;
+      value[32*s +: 32] <= saturate ? {result[31:24], 1'b0, 23'h7F_FFFF} : result;
     end
   end
 

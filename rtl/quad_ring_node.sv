@@ -20,7 +20,8 @@ module quad_ring_node (
   input  logic       clk,
   input  logic       rst,
   input  logic       tiles_ready,
-  output logic       hold
+  output logic       hold,
+  output logic       toward_zero
 );
 
   // CORE STATE FOR THE RING SIDE
@@ -48,6 +49,7 @@ module quad_ring_node (
     .rst            (rst),
     .clearing       (core_held),
     .hold           (hold),
+    .toward_zero    (toward_zero),
     .ring_request   ()
   );
 

@@ -13,6 +13,7 @@ module tile_ring_node (
   input  logic       rst,
   input  logic       clearing,       // core reset or metadata clear
   output logic       hold,
+  output logic       toward_zero,    // CONTROL bit 1, used by the quad node only
   output logic       ring_request
 );
 
@@ -201,6 +202,7 @@ module tile_ring_node (
   end
 
   assign hold = control[0];
+  assign toward_zero = control[1];
   assign ring_request = request_seen | acknowledge;
 
 endmodule

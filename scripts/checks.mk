@@ -15,8 +15,7 @@ CHECK_REPORTS ?= $(CHECKS)/reports
 CHECK_TILE := $(BUILD)/dpe_tile
 
 # The quad that the checks read, with its sign-off run's folder name and
-# the design description, RTL, model and testbench that go with it. The
-# round-toward-zero ECO sets these to its own build and patched copy.
+# the design description, RTL, model and testbench that go with it.
 CHECK_QUAD ?= $(BUILD)/dpe_quad
 CHECK_QUAD_RUN ?= dpe_quad
 CHECK_DESIGN ?= design.json

@@ -34,18 +34,19 @@ module dpe_model_tb;
     return f;
   endfunction
 
-  function automatic bit [31:0] value_of(fold_t f, bit [255:0] data, int s);
+  function automatic bit [31:0] value_of(fold_t f, bit [255:0] data, int s, bit toward_zero = 1'b0);
     tile_result_t r;
-    r = apply_fold(f, data);
+    r = apply_fold(f, data, toward_zero);
     return r.slot[s][31:0];
   endfunction
 
-  function automatic bit [31:0] one_segment(bit format, bit [15:0] weights[$], bit [15:0] elements[$]);
+  function automatic bit [31:0] one_segment(bit format, bit [15:0] weights[$], bit [15:0] elements[$],
+                                            bit toward_zero = 1'b0);
     bit [255:0] data;
     data = '0;
     foreach (elements[i])
       data = put(data, i, elements[i]);
-    return value_of(segment_fold(format, weights), data, 0);
+    return value_of(segment_fold(format, weights), data, 0, toward_zero);
   endfunction
 
   // ARITHMETIC
@@ -277,8 +278,127 @@ module dpe_model_tb;
     expect_word("stray beats", l.writes.size(), 0);
   endtask
 
+  // ROUNDING TOWARD ZERO
+  function automatic weight_list_t same_weights(bit [15:0] value, int n);
+    weight_list_t w;
+    for (int i = 0; i < n; i++)
+      w.push_back(value);
+    return w;
+  endfunction
+
+  task automatic toward_zero_cases();
+    weight_list_t weights, elements;
+
+    // the cases above that round up, overflow or flush
+    expect_word("toward zero, tie kept even", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h34FF}, 1'b1), 32'h413E_80C0);
+    expect_word("toward zero, tie kept odd", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h357F}, 1'b1), 32'h413E_80C1);
+    expect_word("toward zero, tie of the mode change", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3F81},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3C03}, 1'b1), 32'h413E_A1C1);
+    expect_word("nearest even, tie of the mode change", one_segment(1, '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3F81},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3C03}), 32'h413E_A1C2);
+    expect_word("toward zero, no carry", one_segment(1,
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF},
+      '{16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3FFF, 16'h3D80, 16'h3900, 16'h3500}, 1'b1), 32'h417F_FFFF);
+    expect_word("toward zero, no carry out of the flush range", one_segment(1,
+      '{16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F},
+      '{16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1F7F, 16'h1D00, 16'h1880, 16'h1480}, 1'b1), 32'h0000_0000);
+    expect_word("toward zero, overflow", one_segment(1, '{16'h4000}, '{16'h7F00}, 1'b1), 32'h7F7F_FFFF);
+    expect_word("toward zero, negative overflow", one_segment(1, '{16'h7F7F}, '{16'hFF7F}, 1'b1), 32'hFF7F_FFFF);
+    expect_word("toward zero, largest exponent", one_segment(1, '{16'h3F80}, '{16'h7F00}, 1'b1), 32'h7F00_0000);
+
+    // negative powers of two, whose leading-zero count the first stage corrects
+    expect_word("toward zero, minus one", one_segment(1, '{16'h3F80}, '{16'hBF80}, 1'b1), 32'hBF80_0000);
+    expect_word("toward zero, minus the smallest normal", one_segment(1, '{16'h2000}, '{16'hA000}, 1'b1), 32'h8080_0000);
+    expect_word("toward zero, minus two from two lanes", one_segment(1, '{16'h3F80, 16'h3F80},
+      '{16'hBFC0, 16'hBF00}, 1'b1), 32'hC000_0000);
+
+    // specials, zero and INT8 are the same in both modes
+    expect_word("toward zero, inf", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h7F80, 16'h3F80}, 1'b1), 32'h7F80_0000);
+    expect_word("toward zero, minus inf", one_segment(1, '{16'hBF80, 16'h3F80}, '{16'h7F80, 16'h3F80}, 1'b1), 32'hFF80_0000);
+    expect_word("toward zero, nan", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h7FC1, 16'h3F80}, 1'b1), 32'h7FC0_0000);
+    expect_word("toward zero, zero sum", one_segment(1, '{16'h3F80, 16'h3F80}, '{16'h3FC0, 16'hBFC0}, 1'b1), 32'h0000_0000);
+    expect_word("toward zero, int8", one_segment(0, '{16'h1103, 16'h22FE, 16'h337F}, '{16'hAA0A, 16'h55FB, 16'hFF80}, 1'b1),
+      32'hFFFF_C0A8);
+
+    // Sums of 26 and 27 bits from 13 lanes, six against weights with a
+    // significand of 255 and seven against 128
+
+    // tie, kept odd
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F46,
+                 16'h3F00, 16'h3ABE, 16'h36B0, 16'h0000, 16'h0000, 16'h0000};
+    expect_word("tie, kept odd, nearest even", one_segment(1, weights, elements), 32'h4152_E6B6);
+    expect_word("tie, kept odd, toward zero", one_segment(1, weights, elements, 1'b1), 32'h4152_E6B5);
+
+    // just below a tie
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F,
+                 16'h3F6A, 16'h3F00, 16'h3A19, 16'h3650, 16'h0000, 16'h0000};
+    expect_word("just below a tie, nearest even", one_segment(1, weights, elements), 32'h4165_1327);
+    expect_word("just below a tie, toward zero", one_segment(1, weights, elements, 1'b1), 32'h4165_1327);
+
+    // just above a tie, negative
+    weights = {same_weights(16'hBFFF, 6), same_weights(16'hBF80, 7)};
+    elements = '{16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h0000, 16'h0000, 16'h3F55,
+                 16'h3B3F, 16'h376C, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    expect_word("just above a tie, nearest even", one_segment(1, weights, elements), 32'hC10C_5C7F);
+    expect_word("just above a tie, toward zero", one_segment(1, weights, elements, 1'b1), 32'hC10C_5C7E);
+
+    // all ones, carry
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F, 16'h3F7F,
+                 16'h3F7F, 16'h3F7F, 16'h3F1A, 16'h3F00, 16'h3B73, 16'h3778};
+    expect_word("all ones, carry, nearest even", one_segment(1, weights, elements), 32'h4180_0000);
+    expect_word("all ones, carry, toward zero", one_segment(1, weights, elements, 1'b1), 32'h417F_FFFF);
+
+    // three bits, above
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h3EFF, 16'h3EFF, 16'h3EFF, 16'h3EFF, 16'h3EFF, 16'h3EFF, 16'h3EFF,
+                 16'h3EFF, 16'h3EFF, 16'h3EB3, 16'h3E80, 16'h38CD, 16'h3400};
+    expect_word("three bits, above, nearest even", one_segment(1, weights, elements), 32'h4100_C0C7);
+    expect_word("three bits, above, toward zero", one_segment(1, weights, elements, 1'b1), 32'h4100_C0C6);
+
+    // largest finite
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F,
+                 16'h7D7F, 16'h7D7F, 16'h7D1A, 16'h7D00, 16'h7973, 16'h7574};
+    expect_word("largest finite, nearest even", one_segment(1, weights, elements), 32'h7F7F_FFFF);
+    expect_word("largest finite, toward zero", one_segment(1, weights, elements, 1'b1), 32'h7F7F_FFFF);
+
+    // carry overflow, negative
+    weights = {same_weights(16'hBFFF, 6), same_weights(16'hBF80, 7)};
+    elements = '{16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F, 16'h7D7F,
+                 16'h7D7F, 16'h7D7F, 16'h7D1A, 16'h7D00, 16'h7973, 16'h7578};
+    expect_word("carry overflow, nearest even", one_segment(1, weights, elements), 32'hFF80_0000);
+    expect_word("carry overflow, toward zero", one_segment(1, weights, elements, 1'b1), 32'hFF7F_FFFF);
+
+    // overflow
+    weights = {same_weights(16'h3FFF, 6), same_weights(16'h3F80, 7)};
+    elements = '{16'h7DFF, 16'h7DFF, 16'h7DFF, 16'h7DFF, 16'h0000, 16'h0000, 16'h7DFD,
+                 16'h7988, 16'h7538, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    expect_word("overflow, nearest even", one_segment(1, weights, elements), 32'h7F80_0000);
+    expect_word("overflow, toward zero", one_segment(1, weights, elements, 1'b1), 32'h7F7F_FFFF);
+
+    // rounds up to smallest normal, negative
+    weights = {same_weights(16'h80FF, 6), same_weights(16'h8080, 7)};
+    elements = '{16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F,
+                 16'h3D7F, 16'h3D7F, 16'h3D1A, 16'h3D00, 16'h3973, 16'h3578};
+    expect_word("rounds up to smallest normal, nearest even", one_segment(1, weights, elements), 32'h8080_0000);
+    expect_word("rounds up to smallest normal, toward zero", one_segment(1, weights, elements, 1'b1), 32'h8000_0000);
+
+    // flushes
+    weights = {same_weights(16'h00FF, 6), same_weights(16'h0080, 7)};
+    elements = '{16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F, 16'h3D7F,
+                 16'h3D7F, 16'h3D7F, 16'h3D1A, 16'h3D00, 16'h3973, 16'h3574};
+    expect_word("flushes, nearest even", one_segment(1, weights, elements), 32'h0000_0000);
+    expect_word("flushes, toward zero", one_segment(1, weights, elements, 1'b1), 32'h0000_0000);
+  endtask
+
   initial begin
     arithmetic();
+    toward_zero_cases();
     loader_cases();
     $display("model self-test: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

@@ -1,1 +1,0 @@
-source [file join $::env(FLOW_DIR) dpe_quad setup.tcl]
