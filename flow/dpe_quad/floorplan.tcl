@@ -1,19 +1,23 @@
 # OUTLINE
-# The tiles' outline comes from their abstract, and the bars, channel and
-# spine fill in around them.
+# The die is fixed. The tiles' outline comes from their abstract, and the
+# bars, channel and spine must fill the rest exactly.
 set site_width 0.054
 set row_height 0.27
 set tile [[ord::get_db] findMaster $tile_master]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
 set spine [expr {ceil($spine_width / $site_width - 1e-6) * $site_width}]
-set width [expr {2 * $tile_width + $spine}]
 set south [expr {$south_rows * $row_height}]
 set channel [expr {$channel_rows * $row_height}]
 set north [expr {$north_rows * $row_height}]
-set height [expr {$south + 2 * $tile_height + $channel + $north}]
+set width $die_width
+set height $die_height
 puts [format "outline: tiles %.3f x %.3f um, spine %.3f um: die %.3f x %.3f um" \
   $tile_width $tile_height $spine $width $height]
+if {abs(2 * $tile_width + $spine - $width) > 1e-6 || abs($south + 2 * $tile_height + $channel + $north - $height) > 1e-6} {
+  error [format "floorplan: tiles, spine and bars come to %.3f x %.3f um, not the die's %.3f x %.3f um" \
+    [expr {2 * $tile_width + $spine}] [expr {$south + 2 * $tile_height + $channel + $north}] $width $height]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers

@@ -7,7 +7,11 @@
 # overflowed the horizontal tracks where the bar meets the tiles' corners.
 # The die's north edge must also lie on an M5 track, or the router leaves
 # the north pins' wire ends outside the die: 55 rows do, 60 do not.
+# The die is fixed at these figures, the chip's slot for the quad, and the
+# floorplan stops if the tiles and bars do not fill it.
 set site asap7sc7p5t
+set die_width 290.25
+set die_height 285.66
 set south_rows 37
 set channel_rows 30
 set north_rows 55

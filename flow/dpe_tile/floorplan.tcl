@@ -1,20 +1,20 @@
 # OUTLINE
-# The height is fixed by the SRAM columns. The width makes cells, their scan
-# twins, taps and macros fill the target share of the core, with taps and
-# endcaps counted as two ends a row and a tap every two tap distances, since
-# tapcell staggers the taps of neighbouring rows.
+# The outline is fixed. Cells, their scan twins, taps and macros are measured
+# against the target utilization here, before placement adds any cell.
 set site_width 0.054
 set row_height 0.27
-set tap_area [master_area [[ord::get_db] findMaster $tap_cell]]
-lassign [design_areas] cell_area macro_area
-set fixed_area [expr {$cell_area + [scan_growth] + $macro_area}]
 set height [expr {$core_rows * $row_height}]
-set width [expr {$fixed_area / ($target_utilization * $height)}]
+set width $core_width
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+  error "floorplan: core width $width um is not a whole number of sites"
+}
+set tap_area [master_area [[ord::get_db] findMaster $tap_cell]]
 set tap_estimate [expr {$core_rows * (2 + ceil($width / (2 * $tap_distance))) * $tap_area}]
-set width [expr {($fixed_area + $tap_estimate) / ($target_utilization * $height)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-puts [format "outline: cells %.1f um2, scan %.1f, macros %.1f, taps about %.1f: core %.3f x %.3f um" \
-  $cell_area [scan_growth] $macro_area $tap_estimate $width $height]
+lassign [design_areas] cell_area macro_area
+set fixed_area [expr {$cell_area + [scan_growth] + $macro_area + $tap_estimate}]
+puts [format "outline: cells %.1f um2, scan %.1f, macros %.1f, taps about %.1f in a core of %.3f x %.3f um: %.1f%% against %.0f%%" \
+  $cell_area [scan_growth] $macro_area $tap_estimate $width $height \
+  [expr {100 * $fixed_area / ($width * $height)}] [expr {100 * $target_utilization}]]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers

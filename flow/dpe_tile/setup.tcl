@@ -1,9 +1,11 @@
 # OUTLINE
 # The core is 468 rows of 0.27 um (126.36 um) for the column of three SRAMs,
-# 126 um with two gaps of 96 nm, and as wide as the cells and macros need at
-# the target utilization.
+# 126 um with two gaps of 96 nm. Its width of 2,354 sites was sized for 53%
+# utilization from release 1.1's netlist and is now fixed, because the quad's
+# slot is fixed. Utilization is measured against the target at the floorplan.
 set site asap7sc7p5t
 set core_rows 468
+set core_width 127.116
 set target_utilization 0.53
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
