@@ -129,7 +129,9 @@ FP32 normalization (spine)
 For each slot with a sum, the spine forms a 32-bit value. BF16 sums are
 rounded in one of two modes, selected by CONTROL bit 1 of the quad node
 (register ring): 0 rounds to nearest with ties to even, and 1 rounds toward
-zero. A core reset clears the bit.
+zero. Every core reset clears the bit, so the design starts in round to
+nearest even. Which columns a write of the bit reaches is stated in the
+interface specification (rounding mode against columns).
 
 * INT8: the 28-bit sum sign-extended to 32 bits.
 * BF16 special: ``0x7F800000`` (plus infinity), ``0xFF800000`` (minus
@@ -402,8 +404,8 @@ as edges after the one that accepts a column, that is 14.
 
 The places in the table are the stages' names. The flow gives the spine's
 registers no region, and the placer puts them where their wires are shortest.
-In the routed quad of the release build (run release-1, ``make signoff`` from
-a clean clone of commit 0609103) the operand buffer, the load capture and the
+In release 1.0's routed quad (run release-1, ``make signoff`` from a clean
+clone of commit 0609103) the operand buffer, the load capture and the
 centre stage (broadcast and load steer registers) stand together in the south
 bar and the lowest 30 um of the spine. The sum capture, the normalizer and the
 result register are spread over the spine's north half, the channel and the
@@ -442,9 +444,11 @@ nonzero sum whose exponent reaches 255 without a rounding carry
 We take the mode at the first stage because the second stage's rounding
 paths had only 41 to 120 ps of slack at SS in release 1.0, and the mode bit
 comes from the quad node at the south end of the spine, about 250 um away.
-The four ``first_truncate[t]`` registers are scan flops on the gated clock of
-``first_format[t]``, and each follows ``first_format[t]`` in its scan chain
-(scan).
+The path from CONTROL bit 1 to the four ``first_truncate[t]`` registers and
+the 16 guard-bit inputs is an ordinary single-cycle path with no exception,
+because a CONTROL write can land while columns stream. The
+``first_truncate[t]`` registers are clocked by the first stage's gated clock,
+as ``first_format[t]`` is.
 
 Clocks, gating and resets
 -------------------------
@@ -466,7 +470,7 @@ side until the latest register of the spine and the latest of the tiles are
 within 8 ps at SS. It takes the tiles' latest register as the arrival at the
 tile's clock pin plus the latest clock tree path in the tile's timing view.
 The step runs after the tree and again on the extracted wires in the ECO
-stage. In the release build it added no buffer after the tree, where the
+stage. In release 1.0's build it added no buffer after the tree, where the
 gap was 3.4 ps, and one in front of the spine's root on the extracted wires,
 where the tiles' latest register came 26.9 ps after the spine's. That left
 4.1 ps at SS and 3.5 ps at FF.
@@ -480,7 +484,7 @@ pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
 on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
 registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
 
-Arrivals at SS follow, planned and as built in the release build. The
+Arrivals at SS follow, planned and as built in release 1.0's build. The
 built figures of each level are the flow's clock reports on its routed
 layout (earliest, mean and latest, with the 5% derates). The flat figures
 come from the project's insertion report of the same build, which times both
@@ -524,7 +528,7 @@ typical timing view only, so every SRAM figure is an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
 spine, must lie within 100 ps of each other. The plan shared that window as
-follows, with the release build's figures:
+follows, with the figures of release 1.0's build:
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +568,7 @@ rest.
 The root gate's enable is launched by ``gate_en`` on the ungated branch and
 must reach the gate before its next edge. The path is timed from the early
 clock at the gate, so we keep ``gate_en`` beside the gate (about 10 um away
-in the routed tile). In the release build the gate's clock pin sees the
+in the routed tile). In release 1.0's build the gate's clock pin sees the
 edge 19.5 ps after the tile's clock pin and ``gate_en`` is launched up to
 204.8 ps after it, which leaves the enable's single OR and its wire the rest
 of the period less 28 ps of uncertainty. The path is not among the five
@@ -577,7 +581,7 @@ gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
 stands with the ring pins near the north end of its pin edge. The 590 ps
 limit does not apply to it. Its paths have 10 ns, and the hops between ring
 nodes (36 um across the spine to about 135 um from SE to NE) hold with few
-buffers. In the release build at SS the tile's ``ring_clk`` registers
+buffers. In release 1.0's build at SS the tile's ``ring_clk`` registers
 arrive 45.4 to 55.5 ps after its pin, the tiles' ``ring_clk`` pins 119.1 to
 142.7 ps after the quad's, and the spine's ring registers 158.5 to 186.3 ps
 after it.
@@ -750,7 +754,7 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. In the release build the stitched chains hold (the flow's scan
+placement. In release 1.0's build the stitched chains hold (the flow's scan
 chain report of each level):
 
 .. list-table::
@@ -769,19 +773,13 @@ chain report of each level):
      - 55 flops
      - 10 flops of the two reset synchronizers and the quad node's three
        synchronizers
-   * - ``dpe_quad`` (spine), release 1.1
-     - 7 of 500 or 501 flops, 3,502 in all
-     - 55 flops
-     - as in release 1.0
 
-That is 5,442 scan flops in a tile and 3,553 in the spine (3,557 in release
-1.1), and 166 clock gates in a tile and 8 in the spine, each with its test
-enable on ``scan_en``. The ECO of release 1.1 adds the four
-``first_truncate[t]`` registers to the spine's ``clk`` chains without
-restitching them. Each stands after ``first_format[t]``, which puts one in
-chain 0 (SW), two in chain 3 (SE, NW) and one in chain 5 (NE). We counted the
-chains of both releases by tracing ``scan_in`` to ``scan_out`` through the
-routed netlists.
+That is 5,442 scan flops in a tile and 3,553 in the spine, and 166 clock
+gates in a tile and 8 in the spine, each with its test enable on
+``scan_en``. We counted the chains by tracing ``scan_in`` to ``scan_out``
+through the routed netlists. The spine of release 1.2 also holds the four
+``first_truncate[t]`` registers of the rounding mode, which are stitched in
+placement order like every other flop.
 
 Cell counts
 -----------
@@ -790,10 +788,11 @@ Synthesis asks for a clock gate outright on every register enable of 32 bits
 or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
-and count neither tap nor fill cells. All figures are those of the release
-1.0 build (runs/release.rst): synthesized counts from sign-off's size check,
-routed counts and SLVT shares from ``scripts/check_slvt``. The cells that
-release 1.1 adds to the spine are given under RTL freeze.
+and count neither tap nor fill cells. All figures are those of release
+1.0's build (runs/release.rst): synthesized counts from sign-off's size
+check, routed counts and SLVT shares from ``scripts/check_slvt``. The
+rounding mode adds four registers to the spine, and its RTL synthesized to
+3,567 spine registers in release 1.1's build.
 
 .. list-table::
    :header-rows: 1
@@ -818,7 +817,12 @@ release 1.1 adds to the spine are given under RTL freeze.
 Floorplan
 ---------
 
-The quad is 290.25 x 285.66 um as built. The figure is drawn to no scale.
+Both outlines are fixed. The quad's die is 290.25 x 285.66 um, which is its
+slot in the chip, and each tile's core is 127.116 x 126.36 um. Both are set
+in the level's floorplan setup, and the quad's floorplan stops if the tiles,
+spine, channel and bars do not fill its die exactly. The tile's utilization
+is measured at its floorplan against 53% (tile outline, below). The drawing
+is not to scale.
 
 .. code-block:: text
 
@@ -849,10 +853,9 @@ macro's edge, and M4 needs 72 nm to a wide shape. The inner column is then
 3 x 42 + 2 x 0.096 = 126.19 um tall, and the least number of 0.27 um rows
 that holds it is 468 (126.36 um).
 
-Its width follows from 53% utilization, counted as standard cells, tap cells
-and macros over the core. The floorplan script makes the sum from the
-synthesized netlist (run gate32-a in the run table) and rounds the width up
-to the 0.054 um site:
+Its width of 2,354 sites was sized for 53% utilization, counted as standard
+cells, tap cells and macros over the core, from release 1.0's synthesized
+netlist (run gate32-a in the run table), and rounded up to the 0.054 um site:
 
 * Macros: 4 x 702.24 + 1,404.48 = 4,213.4 um².
 * Standard cells: 25,858 cells as synthesized, 3,832.7 um², and 396.7 um²
@@ -864,10 +867,23 @@ to the 0.054 um site:
   the width is 16,058 / 126.36 = 127.08 um, or 127.116 um on the site grid.
 
 The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
-the plan). At the floorplan the tile is at 52.9% (macros 26.2% of the core,
-cells and taps 26.6%), which the floorplan check in CI reads from the placed
-tile. Repair, clock and hold buffers take the routed tile of the release
-build to 56%.
+the plan). In the builds of releases 1.0 and 1.1 the tile was at 52.9% at the
+floorplan (macros 26.2% of the core, cells and taps 26.6%), and repair, clock
+and hold buffers took the routed tile to 56%.
+
+Up to release 1.1 the floorplan sized the width again from each synthesized
+netlist. At 127.116 um that leaves about 2 um² of cell area before the width
+steps up a site. With 3% more cells the tile becomes 129.006 um wide
+(16,301 um²) and the quad 83,993 um², against sign-off's die-area goals of
+16,063 and 82,913 um², and a single extra site already fails both. The
+quad's slot in the chip does not change between releases, so the outline is
+now an input and utilization a result (design review, G2):
+
+* The tile's floorplan reports cells, scan growth, taps and macros over the
+  fixed core against 53%.
+* The project's utilization check holds that floorplan figure to 53% within
+  one point, and the floorplan check in CI holds the placed tile within
+  three.
 
 In the tile's own frame the pins are on the east edge and the SRAMs on the
 west:
@@ -1072,7 +1088,7 @@ between the bumps and most of the rest in the M7 straps over the tiles. The
 denser grid above dropped 1.27% and 1.19% in sign-off with a first bump
 pattern of 16 um pads, 36 a rail, whose VDD and VSS pads stood only 3 um
 apart. On the pattern above, which keeps the bump rule, it drops 1.38% and
-1.11% in the release build's sign-off (runs/quad_bumps.rst), with the worst
+1.11% in release 1.0's sign-off (runs/quad_bumps.rst), with the worst
 points in the bars' standard cells.
 
 RTL freeze
@@ -1082,35 +1098,16 @@ The RTL in ``rtl/`` is frozen from the build that took both levels to GDS.
 An RTL change from here on needs a reason from a sign-off or run report, a
 review finding or a failing test, and its commit message names that reason.
 
-Release 1.1
-~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.1 is the release 1.0 quad with one ECO, which adds round toward
-zero (FP32 normalization, normalization stages). Its RTL change is a patch in
-``eco/rounding/`` that the build applies to a copy of the sources, so
-``rtl/`` and the flow still rebuild release 1.0. The ECO edits release 1.0's
-routed quad. The tile is unchanged, and the ECO moves, resizes or removes no
-cell of the spine.
-
-The ECO adds 997 cells to the spine, as the sign-off run rounding-2 counts
-them. The ECO record (``runs/eco_rounding.rst``) splits them as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - Patch logic: guard-bit cut, overflow without the rounding carry and
-       saturation, value register inputs
-     - 774
-   * - Mode registers ``first_truncate[t]``
-     - 4
-   * - Buffers from repair, on the new nets only
-     - 219
-   * - Added in all
-     - 997
-
-That takes the routed spine from 23,216 to 24,213 cells (placed cells in the
-sign-off runs release-1 and rounding-2) and the whole quad from 149,496 to
-150,493. The patched RTL synthesizes to 3,567 registers in the spine, four
-more than release 1.0.
+Release 1.0 froze the RTL. Release 1.1 added round toward zero as an ECO on
+release 1.0's routed quad, with its RTL change kept as a patch, so that the
+frozen sources still rebuilt release 1.0. The 1,200 MHz grade rebuilds every
+stage from synthesis, which an edit of an old routed database cannot carry,
+so release 1.2 applies that change to ``rtl/`` and builds the quad from the
+RTL. The function is release 1.1's, and only ``quad_normalize``,
+``quad_ring_node``, ``tile_ring_node`` and ``dpe_quad`` changed. The tile's
+ring node drives CONTROL bit 1 out as ``toward_zero``, which the tiles leave
+open, so the tile's logic is as before. Each release rebuilds from its tag
+(integration notes, releases).
