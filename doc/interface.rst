@@ -246,7 +246,7 @@ Every node (0 quad, 1 SW, 2 SE, 3 NW, 4 NE) has these registers.
      - 0x00 by a core reset
      - bit 0 holds the node's clock gates open (tile: the root gate; quad: the
        spine's valid gates). In node 0, bit 1 selects round toward zero for
-       BF16 sums (release 1.1). The other bits are stored with no function.
+       BF16 sums. The other bits are stored with no function.
    * - 0x2
      - SCRATCH
      - core
@@ -294,8 +294,10 @@ Rounding mode against columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 CONTROL bit 1 of node 0 selects how BF16 sums are rounded (specification,
-FP32 normalization). It is 0, round to nearest even, after every core reset.
-In normal operation software writes CONTROL, reads it back and only then
+FP32 normalization). At 0 they round to nearest even. At 1 they round toward
+zero, and a finite sum too large for FP32 gives the largest finite number
+with its sign in place of an infinity. The bit is 0 after every core reset,
+so each core reset returns the quad to nearest even. In normal operation software writes CONTROL, reads it back and only then
 sends the columns that need the new mode:
 
 * Every column accepted after the write has taken effect uses the new mode.
@@ -345,8 +347,8 @@ counted at the registers, and a column accepted at edge n reads the mode held
 after edge n + 11 (specification, normalization stages). At the pins the
 window opens one edge earlier, because the spine's ``clk`` registers are
 clocked later after their pin than its ``ring_clk`` registers, by less than a
-period. At SS in run release-1 they are clocked 276 to 344 ps and 159 to 186
-ps after their pins (specification, clock tree), and the ECO keeps both trees.
+period. At SS in release 1.0's build (run release-1) they are clocked 276
+to 344 ps and 159 to 186 ps after their pins (specification, clock tree).
 The first synchronizer edge after the request can then be edge 0 at the pin.
 
 Writes that are dropped or meet a reset:
