@@ -9,58 +9,55 @@ their cycle rules are in the interface specification (``interface.rst``), and
 the floorplan, clocking and power grid in the specification
 (``specification.rst``).
 
-Figures below name the run that gave them. They come from the release
-build, run release-1, which is ``make signoff`` in a clean clone of commit
-0609103 (``runs/handoff.rst``). Two parts of it are quoted:
+Releases
+--------
 
-* release-1 hand-off, the reports of its hand-off set and the flow's
-  reports, timed with the flow's extraction, which is the SPEF that the
-  hand-off carries;
+* Release 1.0 is the commit tagged ``release-1.0`` (6cd26af).
+* Release 1.1 is the commit tagged ``release-1.1`` (20227ac). It adds round
+  toward zero to the spine's FP32 normalization, selected by CONTROL bit 1
+  of the quad node, as a functional ECO on release 1.0's routed quad.
+* Release 1.2 has release 1.1's function built from the RTL, with both
+  outlines fixed at release 1.1's dimensions. Both levels are built from
+  the RTL at 938 ps.
+
+A release is rebuilt with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+from a clean checkout of its tag. Release 1.1's build makes release 1.0's
+quad first and then applies the ECO to it.
+
+At the boundary release 1.2 is release 1.1. The cell name ``dpe_quad``, the
+outline, the ports and their pin positions, the port budgets and the
+rounding mode are the same. Its layouts are new builds of both levels, so
+its netlists, parasitics, timing views and clock latency are its own and
+replace release 1.1's.
+
+Figures below name the run that gave them. They come from the builds of
+releases 1.0 and 1.1:
+
+* release-1 hand-off, the reports of release 1.0's hand-off set and the
+  flow's reports, timed with the flow's extraction, which is the SPEF that
+  the hand-off carries. Run release-1 is ``make signoff`` in a clean clone
+  of commit 0609103 (``runs/handoff.rst``).
 * release-1 sign-off, the passing ``signoff run`` of each level on the same
   build, timed with sign-off's own extraction. The make run stopped before
   it, and it ran on the build afterwards.
-
-Release 1.1
------------
-
-Release 1.1 is the same quad with one functional ECO: round toward zero in
-the spine's FP32 normalization, selected by CONTROL bit 1 of the quad node
-(``interface.rst``, rounding mode against columns). The tiles, the pins,
-their order and places, the outline, the placement of every cell of release
-1.0 and the clock tree are unchanged; sign-off's frozen check compares them
-with release 1.0's routed quad. The ECO adds 997 cells to the spine, among
-them four registers on the normalizer's gated clock, and reroutes 1,813
-nets (``runs/eco_rounding.rst``).
-
-For the chip this means:
-
-* The ECO'd quad keeps the cell name ``dpe_quad``. Its views are in
-  ``build/handoff/dpe_quad_rounding/`` under the same file names as release
-  1.0's in ``build/handoff/dpe_quad/``, with its own reports in
-  ``dpe_quad_rounding/reports/``. Use one or the other, never both.
-* The clock latency to balance and the port budgets do not change. The
-  ECO adds no cell to the clock tree but four sinks on one gated branch, and
-  the insertion of ``clk`` stays at 358.3 ps at SS (release-1.1 hand-off).
-* Software writes CONTROL bit 1 of node 0 after each core reset and reads
-  it back before it sends columns that need round toward zero. With bit 1
-  at 0, as after every core reset, every result is as in release 1.0.
-
-Release 1.1's figures below name run release-1.1, which is ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone (``runs/release.rst``). Where a
-figure of release 1.0's quad is given, the ECO'd quad's follows it.
+* release-1.1 hand-off and sign-off, the same parts of release 1.1's build,
+  which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
+  clone of commit 8287bed (``runs/release.rst``). Release 1.1 kept release
+  1.0's tiles, pins and clock tree, and its figures are given where its ECO
+  moved them.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/``, with one folder a
-level, the reports of the project's own checks in ``reports/``, and
-``manifest.txt`` (path, size in bytes and SHA-256 of every file), written
-last.
+level (``dpe_tile/`` and ``dpe_quad/``), the reports of the project's own
+checks in ``reports/``, and ``manifest.txt`` (path, size in bytes and
+SHA-256 of every file), written last.
 
 .. list-table::
    :header-rows: 1
 
-   * - File (``dpe_tile/``, ``dpe_quad/``, ``dpe_quad_rounding/``)
+   * - File (``dpe_tile/``, ``dpe_quad/``)
      - Contents
    * - ``LEVEL.gds``
      - The routed layout. The quad's holds the four tile layouts in place.
@@ -170,7 +167,9 @@ levels, late arrivals with the derates), every flop and SRAM clock pin of
 ``clk`` is reached between 311.6 and 358.2 ps at SS and between 211.1 and
 246.2 ps at FF, against the limit of 590 ps. The skew over the tiles and the
 spine is 46.7 ps at SS and 35.2 ps at FF, against 100 ps. The insertion
-report lists each tile, the spine and the 20 SRAM clock pins.
+report lists each tile, the spine and the 20 SRAM clock pins. Release 1.1's
+ECO added four sinks on one gated branch of the spine and no cell to the
+tree, and its latest sink arrives at 358.3 ps at SS (release-1.1 hand-off).
 
 ``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
 ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
@@ -196,9 +195,9 @@ hold at FF (from NE into the spine).
 
 Release 1.1's quad signs off with the same budgets at +29.1 ps of setup at
 SS and +16.6 ps of hold at FF (release-1.1 sign-off). Its worst path is a
-value register input behind one of the ECO's gates. Flat over both levels
-(release-1.1 hand-off) its worst setup slack is +22.9 ps at SS, in the
-spine, and its worst hold slack +15.0 ps at FF, inside the tiles.
+value register input behind one of the gates that its ECO added. Flat over
+both levels (release-1.1 hand-off) its worst setup slack is +22.9 ps at SS,
+in the spine, and its worst hold slack +15.0 ps at FF, inside the tiles.
 
 Resets
 ------
@@ -236,6 +235,11 @@ Ring
 * A write that a node accepts in the two to three ring cycles before its ring
   side sees a core reset is lost without a flag. This is a known behaviour.
   The register reads zero after the reset either way.
+* CONTROL bit 1 of node 0 selects round toward zero for BF16 sums, and every
+  core reset clears it. Software writes it again after each core reset and
+  reads it back before it sends columns that need round toward zero
+  (interface specification, rounding mode against columns). With the bit at
+  0 every result is as in release 1.0.
 
 Scan
 ----
