@@ -5,8 +5,10 @@ The architecture plan was reviewed before any design work, from the
 requirements and the plan alone, and each finding below comes with a failing
 case. A second review of the plan gave S1 to S6, and a read of the first
 signed-off build gave C1 to C8. The round-toward-zero ECO of release 1.1 had
-its plan reviewed the same way, which gave E1 to E7. Every finding was fixed,
-and the specification carries the fixes.
+its plan reviewed the same way, which gave E1 to E7, and the plan for
+release 1.2 and the 1,200 MHz grade gave G1 to G4. Each row gives the fix
+that was taken, or what stays open, and the specification carries the
+fixes.
 
 The last column names the bench run or the check that covers the case. Bench
 runs are named as in the test plan.
@@ -319,14 +321,16 @@ to C8. Runs named in the last column are in ``runs/``.
 Round-toward-zero ECO review
 ----------------------------
 
-The ECO plan (``eco_rounding.rst``) was reviewed from the change request,
-the specification and the plan alone. The reviewer modelled the
+Release 1.1's ECO plan was reviewed from the change request, the
+specification and the plan alone. The reviewer modelled the
 specification's normalization in both modes and the plan's method bit for
 bit, and found the rounding itself sound over 400,000 random columns and
 the worked cases; the faults below are in how the change was to be proved,
-stated and tested. Runs in the last column are the ECO bench's (``ring``,
-``formats``, ``ring_reset``, ``reset_limits``) and sign-off's checks of
-``signoff/dpe_quad_rounding.toml``.
+stated and tested. Runs in the last column are those of release 1.1's bench
+(``ring``, ``formats``, ``ring_reset``, ``reset_limits``) and sign-off's
+checks of its ECO configuration, at the tag ``release-1.1``. Release 1.2
+takes that bench into ``tb/`` and the change into ``rtl/``, so the same bench
+runs cover the cases in the quad built from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -409,5 +413,81 @@ stated and tested. Runs in the last column are the ECO bench's (``ring``,
        normalization and CONTROL bit 1, the scan and cell tables.
      - moderate
      - The specification and interface describe the mode, the window and the
-       four new registers; the scan table counts them.
+       four new registers, and release 1.1's scan table counted them.
      - specification, interface
+
+Review of the 1,200 MHz grade plan
+----------------------------------
+
+The plan for release 2.0, the same quad at 1,200 MHz (833 ps), with release
+1.2 ahead of it at 938 ps, was reviewed from the requirements and the plan,
+with the design's documents and bench read to work the cases. Figures in the
+cases are those of releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench runs at a 1 ps precision. At ``+period_ns=0.833`` each half
+       period rounds to 417 ps, so ``clk`` runs at 834 ps, while the
+       ``reset_limits`` run places the release of ``rst_n`` at
+       ``(E - 0.5) * 0.833 ns`` plus an offset. After twelve core resets E
+       is above 3,500 and the release lies about 3 ns in the past, so the
+       run aborts in the simulator. The same drift moves the 5 ps sweep
+       across the synchronizer's window and the ``clk`` phases at which the
+       ``ring`` run aims its CONTROL writes.
+     - serious
+     - Release 1.2 places every event of the bench from the clock's own edge
+       times, never from an edge count times the period. The bench and
+       model are locked only after they pass at both periods.
+     - every bench run at ``+period_ns=0.833`` and ``0.938``, which release
+       1.2 records before the lock, and sign-off's bench check at 833 ps
+       in release 2.0
+   * - G2
+     - The tile's floorplan sized its width from the synthesized area at 53%
+       and rounded up to a site. Release 1.1's 127.116 um leaves about
+       2 um² of cell area. With 3% more cells the tile becomes 129.006 um
+       wide, 16,301 um², and the quad 83,993 um², against die-area goals of
+       16,063 and 82,913 um². A single extra site fails both.
+     - serious
+     - Both outlines are fixed at release 1.1's dimensions in the floorplan
+       setup (tile core 127.116 x 126.36 um, quad die 290.25 x 285.66 um),
+       the quad's floorplan stops if its parts do not fill the die, and the
+       tile's utilization is measured at the floorplan against 53%.
+     - sign-off's die-area goals, the utilization check at the floorplan
+       and the floorplan check in CI, in releases 1.2 and 2.0
+   * - G3
+     - Release 1.1 signed off at +29.1 ps in the quad and +22.9 ps flat, not
+       release 1.0's +47.9 and +33.5 ps, so the gap at 833 ps is about -76
+       and -82 ps. The plan's gate-enable step aimed at the tile's root gate,
+       whose enable already leaves a register beside the gate and keeps
+       about 620 ps at 833 ps. The likely short path is a gate inside the
+       tile enabled straight from a tile input pin (the column register's
+       gate on ``col_valid``), which has only the gate's early clock less
+       the tile's input budget.
+     - moderate
+     - The grade starts from release 1.1's figures and then release 1.2's.
+       In release 1.2 the flat timing script prints the worst enable path
+       of each class of clock gate and the ``scan_en`` paths at 938 ps,
+       with the constraints unchanged. In release 2.0 an enable that comes
+       from an input pin is taken from a register.
+     - the flat timing report's worst gate-enable paths, which release 1.2
+       records at 938 ps, and at 833 ps in release 2.0
+   * - G4
+     - ``scan_en`` is timed in the functional mode. In release 1.0's flat
+       timing its path into ``u_tile_nw`` had +47.6 ps at 938 ps, about
+       -57 ps at 833 ps, and inside the tile the root gate's test enable had
+       +37.0 ps at a 550 ps input budget, about -68 ps at 833 ps. No step of
+       the plan touched these paths.
+     - moderate
+     - Reported in release 1.2 (G3's report). For release 2.0 the
+       functional mode is to hold ``scan_en`` at 0 by case analysis,
+       because it is static in operation, and the shift mode times it.
+     - the flat timing report's ``scan_en`` paths, which release 1.2
+       records, and sign-off's timing in both modes in release 2.0
