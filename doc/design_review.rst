@@ -330,7 +330,7 @@ stated and tested. Runs in the last column are those of release 1.1's bench
 (``ring``, ``formats``, ``ring_reset``, ``reset_limits``) and sign-off's
 checks of its ECO configuration, at the tag ``release-1.1``. Release 1.2
 takes that bench into ``tb/`` and the change into ``rtl/``, so the same bench
-runs cover the cases in the quad built from the RTL.
+runs apply to the quad built from the RTL.
 
 .. list-table::
    :header-rows: 1
