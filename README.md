@@ -8,9 +8,8 @@ INT8 or BF16 weights packed onto 16 lanes. Every cycle one streaming column of
 and up to 16 FP32 or INT8 segment sums leave on a 640-bit port at the north
 edge, 14 cycles later. That is 64 nonzero MACs a cycle. The quad owns its
 clock from the pin to every tile and SRAM, and a 100 MHz register ring
-threads the spine and the four tiles. Since release 1.1 the FP32 sums can be
-rounded toward zero as well as to nearest even, selected by CONTROL bit 1 of
-the quad's ring node.
+threads the spine and the four tiles. The FP32 sums are rounded to nearest
+even or toward zero, selected by CONTROL bit 1 of the quad's ring node.
 
 ![Routed quad, 290 x 286 um: four tiles (abstracts) around the spine, south and north bars](doc/images/dpe_quad.png)
 
@@ -18,21 +17,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 routed tile is drawn in [doc/images/dpe_tile.png](doc/images/dpe_tile.png).
-Release 1.1's change is described in
-[doc/eco_rounding.rst](doc/eco_rounding.rst), and its cells are drawn alone
-in [doc/images/dpe_quad_rounding_eco.png](doc/images/dpe_quad_rounding_eco.png).
+
+The head is release 1.2. It has release 1.1's function, round toward zero
+included, built from the RTL, and both outlines fixed at release 1.1's
+dimensions, which are the quad's slot in the chip. The tile's utilization is
+measured at its floorplan against 53%. The figures below are release 1.1's.
 
 ## Release 1.1
-
-Release 1.1 is the commit tagged `release-1.1`. It adds round toward zero to
-the spine's FP32 normalization as an ECO on release 1.0's routed quad: the
-patches in `eco/rounding/` change a copy of the RTL, model and testbench in
-`build/rounding/`, and `flow/dpe_quad_rounding/eco.tcl` adds the change's
-own logic to the routed database, 997 cells with none of release 1.0's
-moved, resized or removed, and routes only the nets it touches
-(`runs/eco_rounding.rst`). Release 1.0's RTL, model, bench, constraints and
-flow stay as they were, so `make` still rebuilds and signs off release 1.0,
-and the ECO'd quad beside it. The tile is the same in both.
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in one go in a fresh
 clone of commit 8287bed with an empty build folder (2 h 36 min,
@@ -73,11 +64,20 @@ the project's own checks and the hand-off reports.
 
 Figures that rest on the SRAMs' typical-only models are estimates.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is the commit tagged `release-1.0`, built from the design, flow
-and constraints of commit 0609103 (`runs/release.rst`). Its layouts are the
-start of release 1.1's ECO and are rebuilt unchanged by `make`.
+Release 1.0 is the commit tagged `release-1.0` (6cd26af), whose layouts come
+from the design, flow and constraints of commit 0609103, and release 1.1 is
+the commit tagged `release-1.1` (20227ac). Either is rebuilt from a clean
+checkout of its tag with
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+Release 1.1 added round toward zero as an ECO on release 1.0's routed quad,
+with its RTL, model and testbench changes as patches applied to a copy, so
+its build makes release 1.0's quad first and then the ECO on it
+(`runs/eco_rounding.rst`). Release 1.2 has the same function built from the
+RTL.
 
 ## Open items
 
@@ -85,15 +85,15 @@ Nothing stands in `signoff/pending` or `tb/pending`. These are weak points,
 not misses:
 
 * The mode-change window is checked in simulation at the registers, where
-  every switch fell between edges -9 and -8 at ten ring phases. The
-  simulators have no setup window, so the core-side write at the fourth edge
-  is never seen, and the window at the pins, one edge wider, rests on the
-  clock insertion figures. A write of the value that CONTROL already holds
-  is not run (`doc/design_review.rst`, E4 and E6).
+  every switch of release 1.1's bench fell between edges -9 and -8 at ten
+  ring phases. The simulators have no setup window, so the core-side write
+  at the fourth edge is never seen, and the window at the pins, one edge
+  wider, rests on the clock insertion figures. Release 1.1's bench ran no write of the value
+  that CONTROL already holds (`doc/design_review.rst`, E4 and E6).
 * The review's columns that put a special code or a zero sum beside an
-  overflowing lane, and `0xFF00` by `0x4000`, are not among the bench's
-  columns. Two mutant draws on the patched copy left no survivor in the
-  ECO's logic but drew only one mutant there (E5).
+  overflowing lane, and `0xFF00` by `0x4000`, were not among release 1.1's
+  bench columns. Its two mutant draws left no survivor in the rounding
+  logic but drew only one mutant there (E5).
 * The release runs count mutants against the main bench alone. The probe
   benches (`tb/dpe_quad_probe_tb.sv`, and `tb/dpe_tile_probe_tb.sv` for the
   tile's own check) kill the remaining gate-enable, stray-lane and `p_live`
@@ -109,9 +109,9 @@ not misses:
 * The bump pattern assumes a rule of 20 um pads at least 40 um apart, which
   the chip must offer (`doc/integration.rst`).
 * Setup moves by 20 to 30 ps from one netlist to the next; the tile's
-  repair aims 25 ps past zero for that reason. The ECO's own repair aimed
-  20 ps past zero on its new cells, and its worst path is a value register
-  input behind one of its gates.
+  repair aims 25 ps past zero for that reason. In release 1.1 the ECO's
+  repair aimed 20 ps past zero on its new cells, and the quad's worst path
+  was a value register input behind one of its gates.
 
 ## Layout of the repository
 
@@ -121,8 +121,7 @@ not misses:
 | `model/` | reference model and the SRAM simulation models |
 | `tb/`, `tests/` | the quad testbench, the probe bench, the project's own check benches and their test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, placement, clock tree, routing, ECO and view scripts, per level in `flow/dpe_tile/` and `flow/dpe_quad/`, and release 1.1's ECO in `flow/dpe_quad_rounding/` |
-| `eco/` | release 1.1's change to the RTL, model and testbench, as patches on a copy |
+| `flow/` | floorplan, scan, placement, clock tree, routing, ECO and view scripts, per level in `flow/dpe_tile/` and `flow/dpe_quad/` |
 | `tools/` | the bindings to the synthesis, place-and-route, simulation and equivalence programs (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks and the hand-off scripts |
@@ -136,15 +135,14 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.0's quad and on the ECO's patched copy, the lock,
-design and bench checks on the tile, the tile's flow through placement (which
-fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
-or an unconnected supply) with the equivalence proof of its netlist, the
-early sign-off runs on both levels, and the floorplan check.
+checks on the quad, the lock, design and bench checks on the tile, the
+tile's flow through placement (which fails on an unconstrained endpoint, an
+unmatched constraint, an illegal macro or an unconnected supply) with the
+equivalence proof of its netlist, the early sign-off runs on both levels,
+and the floorplan check.
 
-    make layout      # both levels to GDS, with the tile's abstract and views, and the ECO'd quad
-    make rounding    # release 1.1's ECO alone, on the routed quad of release 1.0
-    make handoff     # the hand-off set of both levels and the ECO'd quad in build/handoff, with reports and manifest
+    make layout      # both levels to GDS, with the tile's abstract and views
+    make handoff     # the hand-off set of both levels in build/handoff, with its reports and manifest
     make signoff     # everything from a clean checkout, the sign-off command and the own checks
     make checks      # the own checks alone; make checks-fail shows each failing on a bad input
 
