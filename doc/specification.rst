@@ -854,8 +854,8 @@ macro's edge, and M4 needs 72 nm to a wide shape. The inner column is then
 that holds it is 468 (126.36 um).
 
 Its width of 2,354 sites was sized for 53% utilization, counted as standard
-cells, tap cells and macros over the core, from release 1.0's synthesized
-netlist (run gate32-a in the run table), and rounded up to the 0.054 um site:
+cells, tap cells and macros over the core, from the synthesized netlist of
+run gate32-a (run table), and rounded up to the 0.054 um site:
 
 * Macros: 4 x 702.24 + 1,404.48 = 4,213.4 um².
 * Standard cells: 25,858 cells as synthesized, 3,832.7 um², and 396.7 um²
