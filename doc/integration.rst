@@ -28,7 +28,9 @@ At the boundary release 1.2 is release 1.1. The cell name ``dpe_quad``, the
 outline, the ports and their pin positions, the port budgets and the
 rounding mode are the same. Its layouts are new builds of both levels, so
 its netlists, parasitics, timing views and clock latency are its own and
-replace release 1.1's.
+replace release 1.1's. The outline is now fixed in the floorplan setup as
+the quad's slot in the chip, so a new netlist no longer moves it
+(specification, floorplan).
 
 Figures below name the run that gave them. They come from the builds of
 releases 1.0 and 1.1:
