@@ -3,9 +3,11 @@ Round-toward-zero ECO on the routed quad
 
 Release 1.1 adds round toward zero (CONTROL bit 1 of the quad node) to the
 spine's normalizer as an ECO on release 1.0's routed quad
-(``build/dpe_quad/6_final.odb``, rebuilt unchanged by ``make``). The plan is
-``doc/eco_rounding.rst``; this is the record of how the edit was made and
-what it gave. Figures name their run: ``eco-a`` to ``eco-f`` are the ECO
+(``build/dpe_quad/6_final.odb`` of that release). The plan,
+``doc/eco_rounding.rst``, the patches in ``eco/rounding/`` and the ECO's
+flow stand at the commit tagged ``release-1.1``; release 1.2 builds the same
+function from the RTL. This is the record of how the edit was made and what
+it gave. Figures name their run: ``eco-a`` to ``eco-f`` are the ECO
 script's own runs in a scratch folder, ``rounding-1`` and ``rounding-2`` are
 sign-off runs of ``signoff/dpe_quad_rounding.toml`` on the main build.
 
