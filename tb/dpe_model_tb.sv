@@ -396,9 +396,81 @@ module dpe_model_tb;
     expect_word("flushes, toward zero", one_segment(1, weights, elements, 1'b1), 32'h0000_0000);
   endtask
 
+  // SATURATION
+  // Six lanes on rows 0 to 5, in four segments that end at the lanes given
+  function automatic fold_t six_lane_fold(bit [15:0] weights[6], int ends[4]);
+    fold_t f;
+    f = '0;
+    f.format = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      f.weight[i] = weights[i];
+      f.row[i] = 4'(i);
+    end
+    foreach (ends[k])
+      f.seg_end[ends[k]] = 1'b1;
+    f.count = 3'd4;
+    return f;
+  endfunction
+
+  function automatic bit [255:0] six_rows(bit [15:0] rows[6]);
+    bit [255:0] data;
+    data = '0;
+    foreach (rows[i])
+      data = put(data, i, rows[i]);
+    return data;
+  endfunction
+
+  task automatic expect_slots(string name, fold_t f, bit [255:0] data, bit toward_zero, bit [31:0] wanted[4]);
+    tile_result_t r;
+    r = apply_fold(f, data, toward_zero);
+    for (int k = 0; k < 4; k++)
+      expect_word($sformatf("%s, %s, slot %0d", name, toward_zero ? "toward zero" : "nearest even", k), r.slot[k][31:0],
+                  wanted[k]);
+  endtask
+
+  // The folds and columns of the formats run's saturation cases, with
+  // results worked from the specification by hand.
+  task automatic saturation_cases();
+    fold_t lift_fold, lift_negated, high_fold, high_negated;
+    bit [255:0] data;
+
+    expect_word("0xFF00 by 0x4000, nearest even", one_segment(1, '{16'h4000}, '{16'hFF00}), 32'hFF80_0000);
+    expect_word("0xFF00 by 0x4000, toward zero", one_segment(1, '{16'h4000}, '{16'hFF00}, 1'b1), 32'hFF7F_FFFF);
+    expect_word("0xFF00 by 0xC000, nearest even", one_segment(1, '{16'hC000}, '{16'hFF00}), 32'h7F80_0000);
+    expect_word("0xFF00 by 0xC000, toward zero", one_segment(1, '{16'hC000}, '{16'hFF00}, 1'b1), 32'h7F7F_FFFF);
+
+    lift_fold = six_lane_fold('{16'h4000, 16'h4000, 16'h4000, 16'h3F80, 16'h4000, 16'h4000}, '{0, 1, 3, 5});
+    lift_negated = six_lane_fold('{16'hC000, 16'hC000, 16'hC000, 16'hBF80, 16'hC000, 16'hC000}, '{0, 1, 3, 5});
+    data = six_rows('{16'hFF00, 16'h7F00, 16'h7F00, 16'h7F80, 16'h7F00, 16'hFF00});
+    expect_slots("overflow by the lift, inf beside an overflow, zero sum", lift_fold, data, 1'b0,
+                 '{32'hFF80_0000, 32'h7F80_0000, 32'h7F80_0000, 32'h0000_0000});
+    expect_slots("overflow by the lift, inf beside an overflow, zero sum", lift_fold, data, 1'b1,
+                 '{32'hFF7F_FFFF, 32'h7F7F_FFFF, 32'h7F80_0000, 32'h0000_0000});
+    expect_slots("the same negated", lift_negated, data, 1'b0,
+                 '{32'h7F80_0000, 32'hFF80_0000, 32'hFF80_0000, 32'h0000_0000});
+    expect_slots("the same negated", lift_negated, data, 1'b1,
+                 '{32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'hFF80_0000, 32'h0000_0000});
+    data = six_rows('{16'h7F00, 16'hFF00, 16'h7F00, 16'h7FC1, 16'h7F00, 16'h7F00});
+    expect_slots("NaN beside an overflow", lift_fold, data, 1'b1,
+                 '{32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h7FC0_0000, 32'h7F7F_FFFF});
+
+    high_fold = six_lane_fold('{16'h7F00, 16'h7F00, 16'h7F00, 16'h3F80, 16'h7F00, 16'h3F80}, '{1, 3, 4, 5});
+    high_negated = six_lane_fold('{16'hFF00, 16'hFF00, 16'hFF00, 16'hBF80, 16'hFF00, 16'hBF80}, '{1, 3, 4, 5});
+    data = six_rows('{16'h7F00, 16'hFF00, 16'h7F00, 16'h7F80, 16'h7F00, 16'h3F80});
+    expect_slots("zero sum at Emax 508, inf beside an overflow", high_fold, data, 1'b0,
+                 '{32'h0000_0000, 32'h7F80_0000, 32'h7F80_0000, 32'h0000_0000});
+    expect_slots("zero sum at Emax 508, inf beside an overflow", high_fold, data, 1'b1,
+                 '{32'h0000_0000, 32'h7F80_0000, 32'h7F7F_FFFF, 32'h0000_0000});
+    expect_slots("the same negated", high_negated, data, 1'b0,
+                 '{32'h0000_0000, 32'hFF80_0000, 32'hFF80_0000, 32'h0000_0000});
+    expect_slots("the same negated", high_negated, data, 1'b1,
+                 '{32'h0000_0000, 32'hFF80_0000, 32'hFF7F_FFFF, 32'h0000_0000});
+  endtask
+
   initial begin
     arithmetic();
     toward_zero_cases();
+    saturation_cases();
     loader_cases();
     $display("model self-test: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

@@ -17,14 +17,16 @@ module dpe_quad_tb;
   localparam int  RING_FIRST_EDGE = 4;     // first ring_clk edge after ring_rst_n rises that takes a beat
   localparam int  RING_RESET_CYCLES = 8;
   localparam real RING_PERIOD = 10.0;
+  localparam longint RING_PERIOD_PS = 10000;
   localparam real RING_START = 3.3;        // time of the first ring_clk edge
-  localparam real SYNC_WINDOW = 0.05;      // a reset edge this close to a clock edge may be sampled either side
+  localparam longint SYNC_WINDOW_PS = 50;  // a reset edge this close to a clock edge may be sampled either side
   localparam real WATCHDOG_NS = 150000.0;
 
   // CLOCKS
-  real  period_ns = 0.938;
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
+  real    period_ns = 0.938;
+  longint period_ps = 938;
+  logic   clk = 1'b0;
+  logic   ring_clk = 1'b0;
 
 
   // DESIGN
@@ -130,32 +132,71 @@ module dpe_quad_tb;
   bit      load_free = 1'b1;
   bit      rst_n_next = 1'b0;
   bit      reset_async = 1'b0;       // a task drives rst_n at times of its own
+  longint  rst_n_fall_ps = 0;
   bit      idle_noise = 1'b0;
   int      withdraw_percent = 0;     // a column or beat not taken is now and then withdrawn for a cycle
   event    sampled;
   longint  cycle = 0;
-  real     last_edge_ns = 0.0;
+  longint  last_edge_ps = 0;
+  longint  first_edge_ps = 0;
+  event    clk_rose;
+
+  // The simulator (5.046) gives zero for $realtime times a constant, so the
+  // time is copied before it is scaled.
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic real ns(longint ps);
+    return real'(ps) / 1000.0;
+  endfunction
 
   // Each clock is made by the process that drives and samples its ports, so
   // edge, drive and sample keep their order whatever the scheduler does.
+  // The period is kept in whole picoseconds, the bench's precision, and an
+  // odd period gets a low phase one picosecond longer than its high phase,
+  // so that the clock runs at exactly the period asked for. Events tied to
+  // an edge are placed from that edge's recorded time.
   initial begin
-    real quarter;
+    longint high_ps, low_ps, quarter_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    quarter = $floor(period_ns * 250.0 + 0.5) / 1000.0;
-    #(period_ns / 2.0);
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    quarter_ps = longint'(real'(period_ps) / 4.0 + 0.001);
+    #(ns(low_ps));
     forever begin
       clk = 1'b1;
       cycle++;
-      last_edge_ns = $realtime;
-      #(quarter);
+      last_edge_ps = now_ps();
+      if (cycle == 1)
+        first_edge_ps = last_edge_ps;
+      -> clk_rose;
+      #(ns(quarter_ps));
       drive();
-      #(period_ns / 2.0 - quarter);
+      #(ns(high_ps - quarter_ps));
       clk = 1'b0;
-      #(quarter);
+      #(ns(quarter_ps));
       sample();
-      #(period_ns / 2.0 - quarter);
+      #(ns(low_ps - quarter_ps));
     end
   end
+
+  task automatic wait_clk_edge(longint n);
+    while (cycle < n)
+      @(clk_rose);
+  endtask
+
+  // time from t to the first clk edge after it
+  function automatic longint clk_lead_ps(longint t);
+    longint next;
+    next = last_edge_ps + period_ps;
+    while (next <= t)
+      next += period_ps;
+    return next - t;
+  endfunction
 
   function automatic column_t idle_column();
     column_t c;
@@ -181,8 +222,11 @@ module dpe_quad_tb;
   endfunction
 
   task automatic drive();
-    if (!reset_async)
+    if (!reset_async) begin
+      if (rst_n === 1'b1 && !rst_n_next)
+        rst_n_fall_ps = now_ps();
       rst_n = rst_n_next;
+    end
     if (stream_free) begin
       if (stream_queue.size() > 0) begin
         stream_now = stream_queue.pop_front();
@@ -637,7 +681,7 @@ module dpe_quad_tb;
     expected.push_back(e);
     columns_accepted++;
     last_accept_edge = cycle + 1;
-    last_accept_ns = $realtime + period_ns / 4.0;
+    last_accept_ns = ns(last_edge_ps + period_ps);
   endtask
 
   task automatic accept_beat();
@@ -726,14 +770,19 @@ module dpe_quad_tb;
   bit [7:0]     ring_header = '0;
   event         ring_sampled;
 
+  longint last_ring_edge_ps = 0;
+  event   ring_rose;
+
   initial begin
-    #3.3;
+    #(RING_START);
     forever begin
       ring_clk = 1'b1;
       ring_cycle++;
+      last_ring_edge_ps = now_ps();
       if (control_driven)
         control_taken();
       control_driven = 1'b0;
+      -> ring_rose;
       #(RING_PERIOD / 4.0);
       ring_drive();
       #(RING_PERIOD / 4.0);
@@ -744,27 +793,38 @@ module dpe_quad_tb;
     end
   end
 
+  task automatic wait_ring_edge(longint n);
+    while (ring_cycle < n)
+      @(ring_rose);
+  endtask
+
   // A CONTROL write's data beat driven to the quad node is taken at the next
   // ring_clk edge, where the write's window for the rounding mode is set.
+  // Where that edge meets a clk edge, either clk edge may be edge 1, so the
+  // window is widened by one edge.
   bit       driven_in_frame = 1'b0;
   bit [7:0] driven_header = '0;
   bit       control_driven = 1'b0;
   bit [7:0] control_value = '0;
-  real      control_lead = 0.0;     // time from that ring_clk edge to edge 1
+  longint   control_lead_ps = 0;    // time from that ring_clk edge to edge 1
 
   task automatic control_taken();
     write_outcome_t outcome;
+    longint edge_one;
+    bit coincident;
     outcome = WRITE_TAKEN;
     if (control_outcomes.size() > 0)
       outcome = control_outcomes.pop_front();
-    control_lead = last_edge_ns + period_ns - $realtime;
+    control_lead_ps = clk_lead_ps(last_ring_edge_ps);
+    coincident = control_lead_ps == period_ps;
+    edge_one = last_edge_ps == last_ring_edge_ps ? cycle + 1 : cycle + 1 + longint'(coincident);
     if (trace)
-      $display("TRACE ring CONTROL write %h to the quad node before clk edge %0d, %0.3f ns ahead, %s",
-               control_value, cycle + 1, control_lead, outcome.name());
+      $display("TRACE ring CONTROL write %h to the quad node before clk edge %0d, %0d ps ahead, %s",
+               control_value, edge_one, control_lead_ps, outcome.name());
     if (outcome == WRITE_DROPPED)
       return;
-    mode_events.push_back(mode_event(cycle + 1, cycle + 1 + MODE_OLD_LAST,
-                                     outcome == WRITE_TAKEN ? cycle + MODE_NEW_FIRST : NEVER, control_value[1]));
+    mode_events.push_back(mode_event(edge_one, edge_one + MODE_OLD_LAST - longint'(coincident),
+                                     outcome == WRITE_TAKEN ? edge_one - 1 + MODE_NEW_FIRST : NEVER, control_value[1]));
   endtask
 
   task automatic ring_drive();
@@ -1203,9 +1263,14 @@ module dpe_quad_tb;
       column(f % FOLDS, random_column(low, high, 0));
   endtask
 
+  // Counts the low cycles from the first sample that sees rst_n low, also
+  // when called between a drive and a sample.
   task automatic core_reset(int low_cycles);
     rst_n_next = 1'b0;
-    cycles(low_cycles);
+    do
+      @(sampled);
+    while (rst_n !== 1'b0);
+    cycles(low_cycles - 1);
     rst_n_next = 1'b1;
     cycles(1);
   endtask
@@ -1243,6 +1308,9 @@ module dpe_quad_tb;
       fail($sformatf("%0d load beats sent, %0d accepted", beats_sent, beats_accepted));
     if (results_seen > 0)
       $display("FIGURE latency_cycles %0d", latency_high);
+    if (cycle > 1)
+      $display("NOTE clk edges 1 to %0d at %0d ps and %0d ps, %0.3f ps apart", cycle, first_edge_ps, last_edge_ps,
+               real'(last_edge_ps - first_edge_ps) / real'(cycle - 1));
     $display("NOTE %s: %0d columns, %0d results, %0d load beats, %0d core resets, ready %0d cycles after the last reset",
              test_name, columns_accepted, results_seen, beats_accepted, resets_done, clear_seen);
     if (errors == 0)
@@ -1424,7 +1492,9 @@ module dpe_quad_tb;
     // again after the mode returns to nearest even, the other cases once in
     // each mode.
     load_rounding_folds();
+    load_saturation_folds();
     rounding_columns();
+    saturation_columns();
     quiet();
     ring_write(0, 1, 8'h02);
     hand_made_columns();
@@ -1433,9 +1503,11 @@ module dpe_quad_tb;
     carry_columns();
     slot_columns();
     rounding_columns();
+    saturation_columns();
     quiet();
     ring_write(0, 1, 8'h00);
     rounding_columns();
+    saturation_columns();
     carry_columns();
     quiet();
   endtask
@@ -1634,6 +1706,57 @@ module dpe_quad_tb;
     column(POWER_FOLD, fill(16'h2000));
     column(POWER_FOLD, fill(16'hA000));
   endtask
+
+  // SATURATION FOLDS
+  // An overflowing lane beside a special code, beside a zero sum and alone.
+  // In fold 29 every live product has exponent 382 (0x7F00 or 0xFF00 by
+  // 0x4000), so 0xFF00 by 0x4000 overflows only through the first stage's
+  // lift for a negative power of two. Segments: one lane on row 0, one on
+  // row 1, two on rows 2 and 3 (weights 2 and 1), two on rows 4 and 5. Fold
+  // 30 has Emax 508 (0x7F00 by 0x7F00), where a zero sum's exponent before
+  // the zero test is above 255. Segments: rows 0 and 1, rows 2 and 3
+  // (weights 0x7F00 and 1), row 4, and row 5 with weight 1, which the
+  // alignment shifts out. Tiles 1 and 3 hold the weights negated.
+  localparam int SATURATION_FOLD = 29;
+
+  task automatic load_saturation_folds();
+    dpe_record r;
+    for (int t = 0; t < TILES; t++) begin
+      bit sign;
+      sign = t % 2;
+      r = new(t, SATURATION_FOLD, 1);
+      r.add_column(8'(8'hB0 + 4 * t), 16'h0001, '{bf16(sign, 128, 0)});
+      r.add_column(8'(8'hB1 + 4 * t), 16'h0002, '{bf16(sign, 128, 0)});
+      r.add_column(8'(8'hB2 + 4 * t), 16'h000C, '{bf16(sign, 128, 0), bf16(sign, 127, 0)});
+      r.add_column(8'(8'hB3 + 4 * t), 16'h0030, '{bf16(sign, 128, 0), bf16(sign, 128, 0)});
+      r.finish();
+      send(r);
+      r = new(t, SATURATION_FOLD + 1, 1);
+      r.add_column(8'(8'hC0 + 4 * t), 16'h0003, '{bf16(sign, 254, 0), bf16(sign, 254, 0)});
+      r.add_column(8'(8'hC1 + 4 * t), 16'h000C, '{bf16(sign, 254, 0), bf16(sign, 127, 0)});
+      r.add_column(8'(8'hC2 + 4 * t), 16'h0010, '{bf16(sign, 254, 0)});
+      r.add_column(8'(8'hC3 + 4 * t), 16'h0020, '{bf16(sign, 127, 0)});
+      r.finish();
+      send(r);
+    end
+    wait_loaded();
+  endtask
+
+  function automatic bit [255:0] six_rows(bit [15:0] row0, bit [15:0] row1, bit [15:0] row2, bit [15:0] row3,
+                                          bit [15:0] row4, bit [15:0] row5);
+    return put(put(put(put(put(put('0, 0, row0), 1, row1), 2, row2), 3, row3), 4, row4), 5, row5);
+  endfunction
+
+  task automatic saturation_columns();
+    column(SATURATION_FOLD, six_rows(16'hFF00, 16'h7F00, 16'h7F00, 16'h7F80, 16'h7F00, 16'hFF00));
+    column(SATURATION_FOLD, six_rows(16'hFF00, 16'h7F00, 16'hFF00, 16'hFF80, 16'hFF00, 16'h7F00));
+    column(SATURATION_FOLD, six_rows(16'h7F00, 16'hFF00, 16'h7F00, 16'h7FC1, 16'h7F00, 16'h7F00));
+    column(SATURATION_FOLD, six_rows(16'hFF00, 16'hFF00, 16'hFF00, 16'h7F80, 16'hFF00, 16'h7F00));
+    column(SATURATION_FOLD + 1, six_rows(16'h7F00, 16'hFF00, 16'h7F00, 16'h7F80, 16'h7F00, 16'h3F80));
+    column(SATURATION_FOLD + 1, six_rows(16'hFF00, 16'h7F00, 16'hFF00, 16'hFF80, 16'hFF00, 16'h7F00));
+    column(SATURATION_FOLD + 1, six_rows(16'h7F00, 16'h7F00, 16'h7F00, 16'h7FC1, 16'h0000, 16'hBF80));
+  endtask
+
   // RUN: PACKING
   task automatic run_packing();
     dpe_record r;
@@ -2022,13 +2145,15 @@ module dpe_quad_tb;
 
   // A CONTROL write to the quad node while mode columns stream at one a
   // cycle. The write waits for a ring cycle whose edge, at which the node
-  // takes the data beat, leads the next clk edge by lead_low to lead_high ns.
-  task automatic mode_change(bit toward_zero, real lead_low, real lead_high);
-    real taken_at, lead;
+  // takes the data beat, leads the next clk edge by lead_low to lead_high ps.
+  // The data beat is taken at the third ring edge from now. Both clocks keep
+  // their periods in whole picoseconds, so that edge and the clk edges
+  // before it are known exactly.
+  task automatic mode_change(bit toward_zero, longint lead_low, longint lead_high, string what = "");
+    longint lead;
     ring_settle();
     for (int n = 0; n < 1000; n++) begin
-      taken_at = RING_START + RING_PERIOD * real'(ring_cycle + 2);
-      lead = period_ns / 2.0 + period_ns * $ceil((taken_at - period_ns / 2.0) / period_ns) - taken_at;
+      lead = clk_lead_ps(last_ring_edge_ps + 3 * RING_PERIOD_PS);
       if (lead >= lead_low && lead < lead_high)
         break;
       ring_cycles(1);
@@ -2037,8 +2162,10 @@ module dpe_quad_tb;
     mode_columns(48);
     ring_settle();
     wait_results();
-    $display("NOTE CONTROL write to %s, its data beat taken %0.3f ns ahead of edge 1",
-             mode_name(toward_zero), control_lead);
+    if (control_lead_ps != lead)
+      fail($sformatf("bench: CONTROL data beat aimed %0d ps ahead of a clk edge, taken %0d ps ahead", lead, control_lead_ps));
+    $display("NOTE CONTROL write%s to %s, its data beat taken %0d ps ahead of edge 1",
+             what, mode_name(toward_zero), control_lead_ps);
   endtask
 
   // A second CONTROL write whose header enters ring_in five ring cycles
@@ -2059,6 +2186,18 @@ module dpe_quad_tb;
     ring_expect(0, 1, {6'd0, toward_zero, 1'b0}, "CONTROL after a dropped write");
     mode_columns(16);
     wait_results();
+  endtask
+
+  task automatic mode_held(bit toward_zero);
+    int changes;
+    changes = mode_changes;
+    mode_change(toward_zero, 1, 5, " of the held value");
+    mode_change(toward_zero, 470, 500, " of the held value");
+    mode_change(toward_zero, period_ps - 4, period_ps, " of the held value");
+    if (mode_changes != changes)
+      fail($sformatf("CONTROL writes of the held value changed the rounding mode %0d times", mode_changes - changes));
+    ring_expect(0, 3, 8'h00, "STATUS after CONTROL writes of the held value");
+    ring_expect(0, 1, {6'd0, toward_zero, 1'b0}, "CONTROL after writes of the held value");
   endtask
 
   // RUN: RING
@@ -2152,17 +2291,22 @@ module dpe_quad_tb;
     load_mode_fold();
     mode_columns(16);
     for (int i = 0; i < 10; i++) begin
-      real low;
-      low = i == 0 ? 0.0 : (i == 9 ? period_ns - 0.004 : 0.1 * real'(i) - 0.03);
-      mode_change(i % 2 == 0, low, i == 0 ? 0.004 : low + 0.03);
+      longint low;
+      low = i == 0 ? 1 : (i == 9 ? period_ps - 4 : 100 * i - 30);
+      mode_change(i % 2 == 0, low, i == 0 ? 5 : (i == 9 ? period_ps : low + 30));
     end
     mode_write_dropped(1'b1);
     mode_write_dropped(1'b0);
     $display("NOTE rounding mode changes: %0d seen, each from the column accepted at edge %0d to %0d",
              mode_changes, mode_switch_low, mode_switch_high);
+
+    // CONTROL written with the value that it already holds, in each mode,
+    // while mode columns stream. Every column must keep the held mode.
+    mode_held(1'b0);
     ring_write(0, 1, 8'h02);
     mode_columns(16);
     wait_results();
+    mode_held(1'b1);
 
     // Core-side writes during a core reset. The mode is toward zero before
     // it, and the core reset returns it to nearest even.
@@ -2390,12 +2534,18 @@ module dpe_quad_tb;
   int crossing_old = 0;
   int crossing_new = 0;
 
+  real crossing_fall_low = 1.0e9;
+  real crossing_fall_high = -1.0e9;
+
   // Core reset of the least width while a write to a core-side register
   // crosses, with a column and a record on the pins from the first cycle
-  // after it, and one write to each node around the end of the clear.
+  // after it, and one write to each node around the end of the clear. The
+  // reset is placed delay_clk cycles after the ring edge at which the node
+  // takes the write's data beat.
   task automatic core_reset_crossing(int k, int delay_clk, int end_clk);
     int node, crossing;
-    longint release_cycle;
+    longint release_cycle, taken_ps;
+    real fall;
     bit [7:0] values[$];
     bit [7:0] late_value [5];
 
@@ -2413,9 +2563,17 @@ module dpe_quad_tb;
     ring_send(ring_head(node, 1'b1, crossing), 8'h61 + 8'(2 * k));
     while (ring_queue.size() > 0)
       @(ring_sampled);
+    taken_ps = last_ring_edge_ps + RING_PERIOD_PS * (1 + ring_position(node));
+    ring_cycles(ring_position(node));
     cycles(delay_clk);
     core_reset(RESET_LEAST);
     release_cycle = cycle;
+    fall = real'(rst_n_fall_ps - taken_ps) / real'(period_ps);
+    if (fall < crossing_fall_low)
+      crossing_fall_low = fall;
+    if (fall > crossing_fall_high)
+      crossing_fall_high = fall;
+    $display("NOTE core reset %0d falls %0.2f clk cycles after node %0d takes the write's data beat", k, fall, node);
     send(random_record((k + 1) % TILES, 16 + k % 8, 1, 2, 3, 9));
 
     // the register reads zero during the clear
@@ -2487,27 +2645,40 @@ module dpe_quad_tb;
     wait_streamed();
   endtask
 
-  // Ring reset of the least width, released offset ns from a ring_clk edge,
-  // while a core-side write crosses and columns and a record run.
-  task automatic ring_reset_at(longint release_edge, real offset);
-    real release_time, fall_time, phase;
-    release_time = RING_START + RING_PERIOD * real'(release_edge - 1) + offset;
-    fall_time = release_time - RESET_LEAST * RING_PERIOD;
-    ring_reset_async = 1'b1;
-    ring_rst_n_next = 1'b1;
-    #(fall_time - $realtime);
-    ring_rst_n = 1'b0;
-    ring_fall = longint'($floor((fall_time - RING_START) / RING_PERIOD)) + 1;
-    #(release_time - $realtime);
-    ring_release_loose = offset < SYNC_WINDOW && offset > -SYNC_WINDOW;
-    ring_release = offset < SYNC_WINDOW ? release_edge - 1 : release_edge;
-    ring_rst_n = 1'b1;
-    ring_reset_async = 1'b0;
-    phase = release_time - period_ns * $floor((release_time - period_ns / 2.0) / period_ns) - period_ns / 2.0;
-    $display("NOTE ring_rst_n released %0.3f ns from ring_clk edge %0d, %0.3f ns after a clk edge", offset, release_edge, phase);
+  // waits until offset_ps after ring_clk edge n, or before it for a negative offset
+  task automatic ring_edge_offset(longint n, longint offset_ps);
+    if (offset_ps < 0) begin
+      wait_ring_edge(n - 1);
+      #(ns(RING_PERIOD_PS + offset_ps));
+    end else begin
+      wait_ring_edge(n);
+      if (offset_ps > 0)
+        #(ns(offset_ps));
+    end
   endtask
 
-  task automatic ring_reset_crossing(int j, real offset);
+  // Ring reset of the least width, released offset_ps from a ring_clk edge,
+  // while a core-side write crosses and columns and a record run.
+  task automatic ring_reset_at(longint release_edge, longint offset_ps);
+    longint release_ps, edge_ps, phase;
+    ring_reset_async = 1'b1;
+    ring_rst_n_next = 1'b1;
+    ring_edge_offset(release_edge - RESET_LEAST, offset_ps);
+    ring_rst_n = 1'b0;
+    ring_fall = ring_cycle;
+    ring_edge_offset(release_edge, offset_ps);
+    release_ps = now_ps();
+    ring_release_loose = offset_ps < SYNC_WINDOW_PS && offset_ps > -SYNC_WINDOW_PS;
+    ring_release = offset_ps < SYNC_WINDOW_PS ? release_edge - 1 : release_edge;
+    ring_rst_n = 1'b1;
+    ring_reset_async = 1'b0;
+    edge_ps = ring_cycle == release_edge ? last_ring_edge_ps : last_ring_edge_ps + RING_PERIOD_PS;
+    phase = (release_ps - last_edge_ps) % period_ps;
+    $display("NOTE ring_rst_n released %0d ps from ring_clk edge %0d, %0d ps after a clk edge",
+             release_ps - edge_ps, release_edge, phase);
+  endtask
+
+  task automatic ring_reset_crossing(int j, longint offset_ps);
     int node, other;
     longint first;
     bit [7:0] old_value, new_value, value, again, status;
@@ -2524,7 +2695,7 @@ module dpe_quad_tb;
     new_value = 8'h80 + 8'(j);
     ring_settle();
     ring_send(ring_head(node, 1'b1, 2), new_value);
-    ring_reset_at(ring_cycle + 4 + j % 3, offset);
+    ring_reset_at(ring_cycle + 4 + j % 3, offset_ps);
 
     // the first edge that the ring takes, one later if the release met an edge
     first = ring_release + RING_FIRST_EDGE - 1 + (ring_release_loose ? 1 : 0);
@@ -2569,31 +2740,38 @@ module dpe_quad_tb;
   // Core reset released offset ns from clk edge E, with a column and a record
   // on the pins from the first cycle after the release.
   // Edge 1 is E for a release before it and E + 1 for one after it, and a
-  // release within SYNC_WINDOW of E may take either.
+  // release within SYNC_WINDOW_PS of E may take either.
   int release_early = 0;
   int release_later = 0;
 
-  task automatic core_release_at(real offset);
-    longint near_edge, first;
-    real release_time;
+  task automatic core_release_at(longint offset_ps);
+    longint near_edge, first, release_ps, measured;
     quiet();
     rst_n_next = 1'b0;
     cycles(RESET_LEAST + 1);
     near_edge = cycle + 2;
-    release_time = (real'(near_edge) - 0.5) * period_ns + offset;
     reset_async = 1'b1;
     rst_n_next = 1'b1;
-    #(release_time - $realtime);
+    if (offset_ps < 0) begin
+      wait_clk_edge(near_edge - 1);
+      #(ns(period_ps + offset_ps));
+    end else begin
+      wait_clk_edge(near_edge);
+      if (offset_ps > 0)
+        #(ns(offset_ps));
+    end
+    release_ps = now_ps();
     rst_n = 1'b1;
     reset_async = 1'b0;
     cycles(1);
+    measured = release_ps - last_edge_ps;
 
     // the ports are ready from edge 262 counted from edge 1
     release_shift = int'(near_edge - reset_rise - 1);
     release_late = release_shift + 1;
-    if (offset <= -SYNC_WINDOW)
+    if (offset_ps <= -SYNC_WINDOW_PS)
       release_late = release_shift;
-    if (offset >= SYNC_WINDOW)
+    if (offset_ps >= SYNC_WINDOW_PS)
       release_shift = release_late;
     column(0, random_column(116, 138, 0));
     send(random_record(0, 0, 1, 2, 3, 8));
@@ -2604,15 +2782,17 @@ module dpe_quad_tb;
       release_early++;
     else
       release_later++;
-    $display("NOTE rst_n released %0.3f ns from clk edge %0d, taken as edge 1 by edge %0d", offset, near_edge, first);
-    check_first_access($sformatf("the release %0.3f ns from a clk edge", offset));
+    if (measured != offset_ps)
+      fail($sformatf("bench: rst_n aimed %0d ps from clk edge %0d, released %0d ps from it", offset_ps, near_edge, measured));
+    $display("NOTE rst_n released %0d ps from clk edge %0d, taken as edge 1 by edge %0d", measured, near_edge, first);
+    check_first_access($sformatf("the release %0d ps from a clk edge", offset_ps));
     release_shift = 0;
     release_late = 0;
     wait_loaded();
   endtask
 
   task automatic run_reset_limits();
-    real offsets [16] = '{3.1, -2.7, 0.6, -0.4, 0.2, -0.12, 0.04, -0.03, 0.01, -0.004, 0.0, 0.002, -0.001, 1.3, -1.9, 4.4};
+    longint offsets [16] = '{3100, -2700, 600, -400, 200, -120, 40, -30, 10, -4, 0, 2, -1, 1300, -1900, 4400};
 
     preload(16, 3, 8, 4'b0110);
     for (int n = 0; n < 5; n++)
@@ -2620,7 +2800,9 @@ module dpe_quad_tb;
 
     // core resets, the write crossing at a different cycle each time
     for (int k = 0; k < 12; k++)
-      core_reset_crossing(k, 4 * k + ring_position(k % 5) * 11, 190 + 10 * (k % 8));
+      core_reset_crossing(k, 4 * k, 190 + 10 * (k % 8));
+    $display("NOTE core resets fell %0.2f to %0.2f clk cycles after the crossing write's data beat reached its node",
+             crossing_fall_low, crossing_fall_high);
     wait_loaded();
 
     // ring resets released at many phases against both clocks
@@ -2629,9 +2811,9 @@ module dpe_quad_tb;
 
     // core resets released in 5 ps steps across a clk edge
     for (int step = -12; step <= 12; step++)
-      core_release_at(0.005 * real'(step));
-    core_release_at(-0.2);
-    core_release_at(0.2);
+      core_release_at(5 * step);
+    core_release_at(-200);
+    core_release_at(200);
     $display("NOTE rst_n releases across a clk edge: %0d taken at that edge, %0d at the next", release_early, release_later);
     $display("NOTE writes at the end of the clear: %0d taken, %0d dropped with STATUS bit 1", late_taken, late_dropped);
     $display("NOTE writes crossing at a ring reset: %0d took effect, %0d did not", crossing_new, crossing_old);
@@ -2738,7 +2920,8 @@ module dpe_quad_tb;
     prng = prng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     for (int i = 0; i < 8; i++)
       void'(random32());
-    $display("NOTE run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("NOTE run %s, seed %0d, clk period %0d ps", test_name, seed, longint'(period_ns * 1000.0));
     mode_events.push_back(mode_event(0, 0, 0, 1'b0));
     mode_last_seen = '{-1000, -1000};
 
