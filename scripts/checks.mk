@@ -191,9 +191,9 @@ check-power:
 
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
 checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
 	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
 
 checks-fail-slvt:
@@ -218,7 +218,8 @@ checks-fail-bumps:
 	$(call expect_failure,$(CHECKS)/fail/bumps.log,under the rule's 40.0 um)
 
 # A top with two copies of a block, one of them behind a long trunk, and a
-# spine flop that drives both on the earliest clock.
+# spine flop that drives both on the earliest clock. It holds no clock gate
+# and no scan_en, so the enable report fails as well.
 checks-fail-flat-timing:
 	@mkdir -p $(CHECKS)/fail
 	@! FLAT_TOP=quad_case FLAT_CORNER=SS FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=1 \
@@ -230,6 +231,24 @@ checks-fail-flat-timing:
 	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL insertion: 1312.7 ps$(comma) over 590 ps)
 	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL skew: 1312.7 ps over the quad$(comma) over 100 ps)
 	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL hold: -1258.7 ps into u_tile_b at SS)
+	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL gate enables: no root gate u_tile_a/u_clock_control.u_root_gate.u_cell)
+	$(call expect_failure,$(CHECKS)/fail/flat_timing.log,FAIL scan_en: no port scan_en in quad_case)
+
+# Root gates with an SRAM behind them, a spine gate and scan_en, but no gate
+# that synthesis inserted. That class alone must fail, and nothing else may.
+GATE_CASE_FAULT := FAIL gate enables: no gate found among the gates inserted by synthesis
+checks-fail-flat-timing-gates:
+	@mkdir -p $(CHECKS)/fail
+	@! FLAT_TOP=gate_quad_case FLAT_CORNER=SS FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=0 \
+	  FLAT_BLOCKS="u_tile_a $(CASES)/flat_timing/gates_block.spef u_tile_b $(CASES)/flat_timing/gates_block.spef" \
+	  FLAT_LIBS="$(call check_libs,SS)" FLAT_NETLISTS="$(CASES)/flat_timing/gates_block.v $(CASES)/flat_timing/gates_top.v" \
+	  FLAT_TOP_SPEF=$(CASES)/flat_timing/gates_top.spef FLAT_SDC=$(CASES)/flat_timing/gates.sdc \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/fail/flat_timing_gates.raw 2>&1
+	@grep -vE "^Warning 1212" $(CHECKS)/fail/flat_timing_gates.raw > $(CHECKS)/fail/flat_timing_gates.log
+	$(call expect_failure,$(CHECKS)/fail/flat_timing_gates.log,$(GATE_CASE_FAULT))
+	$(call expect_failure,$(CHECKS)/fail/flat_timing_gates.log,FLAT SS FAIL)
+	@! grep "^FAIL" $(CHECKS)/fail/flat_timing_gates.log | grep -vF -- "$(GATE_CASE_FAULT)" \
+	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
 
 checks-fail-reset-x:
 	@rm -rf $(CHECKS)/fail/reset_x && mkdir -p $(CHECKS)/fail/reset_x

@@ -255,6 +255,347 @@ if {$report_dir ne ""} {
   puts "REPORT $name"
 }
 
+# CLOCK GATE ENABLES
+# Reported, not judged: the worst setup path into the enable of each class of
+# clock gate, and from scan_en into every region. A class without a gate, a
+# gate in no class or a section without a path fails the run, because the
+# names below then no longer match the design.
+set root_gate u_clock_control.u_root_gate.u_cell   ;# in every block instance
+set inserted_gate {clockgate$_*}                    ;# synthesis names its own gates so
+set spine_gate {*u_cell}                            ;# the clock_gate wrapper's cell
+set enable_pin ENA
+set scan_port scan_en
+set gate_lines {}
+set gate_paths ""
+
+proc is_macro {cell} {
+  foreach pattern $::macro_cells {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc local_name {name} {
+  set region [region_of $name]
+  if {$region eq "spine"} {
+    return $name
+  }
+  return [string range $name [string length "$region/"] end]
+}
+
+proc plural {number noun} {
+  return "$number $noun[expr {$number == 1 ? "" : "s"}]"
+}
+
+proc gate_line {text} {
+  lappend ::gate_lines $text
+  puts $text
+}
+
+# The block pins that a path crosses. Inside a block a port's net has the
+# port's name, so the net of the first or last point inside names the pin.
+proc crossed_pins {path} {
+  set crossed {}
+  set previous ""
+  set previous_region ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set region [region_of [get_full_name $pin]]
+    if {$previous ne "" && $region ne $previous_region} {
+      set sides {}
+      if {$previous_region ne "spine"} {
+        lappend sides $previous $previous_region
+      }
+      if {$region ne "spine"} {
+        lappend sides $pin $region
+      }
+      foreach {inside block} $sides {
+        set net [$inside net]
+        set name [expr {$net eq "NULL" ? "" : [get_full_name $net]}]
+        set boundary [get_pins -quiet $name]
+        if {$name ne "" && $boundary ne "" && [get_property $boundary is_hierarchical]} {
+          lappend crossed $name
+        } else {
+          lappend crossed "$block/?"
+        }
+      }
+    }
+    set previous $pin
+    set previous_region $region
+  }
+  return $crossed
+}
+
+# One line per path: slack, startpoint, the block pins crossed, endpoint.
+proc path_summary {path} {
+  set points [list [get_full_name [get_property $path startpoint]] {*}[crossed_pins $path] \
+    [get_full_name [get_property $path endpoint]]]
+  format "%.1f ps: %s" [get_property $path slack] [join $points " -> "]
+}
+
+proc path_text {path title} {
+  sta::redirect_string_begin
+  sta::report_path_ends [list $path]
+  return "\n=== $title\n[sta::redirect_string_end]"
+}
+
+# The gate nearest to a clock pin, back through cells of one input. A net
+# that leaves the level ends the search without a gate.
+proc gate_behind {pin} {
+  for {set step 0} {$step < 100} {incr step} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $candidate is_hierarchical]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Classes by name
+gate_line "Clock gate enables at $corner, worst setup path of each class (reported, not judged)"
+set classes {root inserted spine sram}
+set class_title [dict create root "root gates of the blocks ($root_gate)" \
+  inserted "gates inserted by synthesis ($inserted_gate)" spine "gates of the spine's RTL ($spine_gate)" \
+  sram "gates that clock the SRAMs, traced from their clock pins"]
+set members [dict create root {} inserted {} spine {} sram {}]
+set enable_of [dict create]
+set unclassed {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $cell]
+  set region [region_of $name]
+  set leaf [local_name $name]
+  if {$region ne "spine" && $leaf eq $root_gate} {
+    dict lappend members root $name
+  } elseif {[string match $inserted_gate $leaf]} {
+    dict lappend members inserted $name
+  } elseif {$region eq "spine" && [string match $spine_gate $leaf]} {
+    dict lappend members spine $name
+  } else {
+    lappend unclassed $name
+  }
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $enable_pin"]
+  if {$pin eq ""} {
+    fault "gate enables: $name has no pin $enable_pin"
+  } else {
+    dict set enable_of $name $pin
+  }
+}
+if {[llength $unclassed]} {
+  fault "gate enables: [llength $unclassed] clock gates in no class, such as [lrange $unclassed 0 2]"
+}
+foreach {instance spef} $blocks {
+  if {"$instance/$root_gate" ni [dict get $members root]} {
+    fault "gate enables: no root gate $instance/$root_gate"
+  }
+}
+
+set sram_pins 0
+set ungated_srams {}
+foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+  if {![is_macro [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  incr sram_pins
+  set gate [gate_behind $pin]
+  if {$gate eq ""} {
+    lappend ungated_srams [get_full_name $pin]
+  } elseif {$gate ni [dict get $members sram]} {
+    dict lappend members sram $gate
+  }
+}
+if {[llength $ungated_srams]} {
+  gate_line "NOTE gate enables: [llength $ungated_srams] of [plural $sram_pins "SRAM clock pin"] have no clock gate in\
+    their level, such as [lindex $ungated_srams 0]"
+}
+
+# Worst enable path of every gate, read at once
+set worst_of [dict create]
+set enable_pins [dict values $enable_of]
+if {[llength $enable_pins]} {
+  set found [find_timing_paths -path_delay max -to $enable_pins -group_path_count [llength $enable_pins] \
+    -endpoint_path_count 1]
+} else {
+  set found {}
+}
+foreach path $found {
+  dict set worst_of [get_full_name [[get_property $path endpoint] instance]] $path
+}
+
+foreach class $classes {
+  set gates [dict get $members $class]
+  if {![llength $gates]} {
+    fault "gate enables: no gate found among the [dict get $class_title $class]"
+    continue
+  }
+  set counts {}
+  foreach region $regions {
+    set count 0
+    foreach gate $gates {
+      if {[region_of $gate] eq $region} {
+        incr count
+      }
+    }
+    if {$count} {
+      lappend counts "$count in $region"
+    }
+  }
+  set worst ""
+  set timed 0
+  foreach gate $gates {
+    if {![dict exists $worst_of $gate]} {
+      continue
+    }
+    incr timed
+    set path [dict get $worst_of $gate]
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    fault "gate enables: no timed enable path into the [dict get $class_title $class]"
+    continue
+  }
+  set extra ""
+  if {$class eq "sram"} {
+    set roots 0
+    foreach gate $gates {
+      if {$gate in [dict get $members root]} {
+        incr roots
+      }
+    }
+    set extra ", behind [expr {$sram_pins - [llength $ungated_srams]}] of [plural $sram_pins "SRAM clock pin"], $roots of them root gates"
+  }
+  gate_line "ENABLE $corner $class [path_summary $worst] ([plural [llength $gates] gate], $timed timed: [join $counts {, }]$extra)"
+  append gate_paths [path_text $worst "Worst enable path, [dict get $class_title $class]"]
+}
+
+# Enables that enter a block at one of its input pins
+set block_inputs {}
+set block_enables {}
+foreach {instance spef} $blocks {
+  lappend block_inputs {*}[get_pins -quiet -of_objects [get_cells -quiet $instance] -filter "direction == input"]
+  dict for {gate pin} $enable_of {
+    if {[region_of $gate] eq $instance} {
+      lappend block_enables $pin
+    }
+  }
+}
+set through {}
+if {[llength $block_inputs] && [llength $block_enables]} {
+  set through [find_timing_paths -path_delay max -through $block_inputs -to $block_enables \
+    -group_path_count [llength $block_enables] -endpoint_path_count 1]
+}
+if {[llength $through]} {
+  set worst [lindex $through 0]
+  set inputs [dict create]
+  foreach path $through {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+    foreach pin [crossed_pins $path] {
+      dict incr inputs [local_name $pin]
+    }
+  }
+  set by_pin [lmap {pin count} $inputs {format "%d through %s" $count $pin}]
+  gate_line "ENABLE $corner tile_input [path_summary $worst] ([plural [llength $through] gate]: [join $by_pin {, }])"
+  append gate_paths [path_text $worst "Worst enable path from a tile input pin"]
+} else {
+  gate_line "ENABLE $corner tile_input none: no gate enable comes straight from a tile input pin"
+}
+
+# SCAN ENABLE
+# scan_en is timed in the functional mode like any input, to the flops' scan
+# enables and to the gates' test enables of each region.
+gate_line "scan_en at $corner in the functional mode, worst setup path into each region (reported, not judged)"
+set scan_ends [dict create]
+if {[get_ports -quiet $scan_port] eq ""} {
+  fault "scan_en: no port $scan_port in $top"
+} else {
+  set clock_of [dict create]
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set clock_of [get_full_name $cell] [get_name $clock]
+    }
+  }
+  foreach pin [get_fanout -from [get_ports $scan_port] -flat -endpoints_only] {
+    set cell [$pin instance]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set region [region_of $name]
+    if {$region ne "spine" && [local_name $name] eq $root_gate} {
+      set kind root_gate
+    } elseif {[string match ICG* [get_property $cell ref_name]]} {
+      set kind other_gates
+    } elseif {[dict exists $clock_of $name]} {
+      set kind [dict get $clock_of $name]_flops
+    } else {
+      set kind other_pins
+    }
+    dict lappend scan_ends "$region $kind" $pin
+  }
+  set kinds [list ${clock_name}_flops root_gate]
+  foreach key [dict keys $scan_ends] {
+    if {[lindex $key 1] ni $kinds} {
+      lappend kinds [lindex $key 1]
+    }
+  }
+  foreach region $regions {
+    foreach kind $kinds {
+      set required [expr {$region ne "spine" && $kind in [list ${clock_name}_flops root_gate]}]
+      if {![dict exists $scan_ends "$region $kind"]} {
+        if {$required} {
+          fault "scan_en: $scan_port reaches no [string map {_ " "} $kind] in $region"
+        }
+        continue
+      }
+      set pins [dict get $scan_ends "$region $kind"]
+      set worst ""
+      foreach path [find_timing_paths -path_delay max -from [get_ports $scan_port] -to $pins \
+        -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        fault "scan_en: no timed path into $region $kind"
+        continue
+      }
+      gate_line "SCAN_EN $corner $region $kind [path_summary $worst] ([plural [llength $pins] pin])"
+      append gate_paths [path_text $worst "Worst $scan_port path into $region, [string map {_ " "} $kind]"]
+    }
+  }
+}
+
+if {$report_dir ne ""} {
+  set file [open [file join $report_dir flat_timing_$corner.rpt] a]
+  puts $file "\n=== Clock gate enables and scan_en"
+  puts $file [join $gate_lines "\n"]
+  puts -nonewline $file $gate_paths
+  close $file
+}
+
 # CLOCK INSERTION
 # The rising edge's late arrival at every flop and SRAM clock pin of the core
 # clock, from the quad's clock pin. Clock gates are no sinks. Skew is the
@@ -271,15 +612,6 @@ proc judged {text} {
   } else {
     puts "NOTE $text, not judged at $::corner"
   }
-}
-
-proc is_macro {cell} {
-  foreach pattern $::macro_cells {
-    if {[string match $pattern $cell]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 set head "($clock_name ^) r "
