@@ -191,9 +191,11 @@ check-power:
 
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-power-sram \
+  checks-fail-bumps
 checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-power-sram \
+  checks-fail-bumps
 	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
 
 checks-fail-slvt:
@@ -286,3 +288,22 @@ checks-fail-power:
 	@grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(CHECKS)/fail/power/power.log > $(CHECKS)/fail/power.log
 	$(call expect_failure,$(CHECKS)/fail/power.log,FAIL idle standard-cell power is 100.0% of full load$(comma) at most 15%)
 
+# An SRAM whose enable net the activity files do not carry, so its two pins
+# there get only propagated activity. The pins share stays above 95% and the
+# idle window has its clock stopped, so no other fault can fire.
+SRAM_CASE_FAULT := SRAM pins carry no simulated activity
+checks-fail-power-sram:
+	@mkdir -p $(CHECKS)/fail/power_sram
+	@for window in full idle; do \
+	  scripts/vcd_to_saif.py power_sram_case $(CASES)/power/sram.v --vcd $(CASES)/power/sram_$$window.vcd \
+	    --scope power_case_tb.dut --saif $(CHECKS)/fail/power_sram/$$window.saif || exit 1; done
+	@! POWER_TOP=power_sram_case POWER_SCOPE=power_case_tb/dut POWER_BLOCKS="" \
+	  POWER_WINDOWS="full $(CHECKS)/fail/power_sram/full.saif idle $(CHECKS)/fail/power_sram/idle.saif" \
+	  POWER_LIBS="$(call check_libs,TT)" POWER_NETLISTS=$(CASES)/power/sram.v \
+	  POWER_TOP_SPEF=$(CASES)/power/sram.spef POWER_SDC=$(CASES)/power/case.sdc \
+	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(CHECKS)/fail/power_sram/power.log 2>&1
+	@grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(CHECKS)/fail/power_sram/power.log > $(CHECKS)/fail/power_sram.log
+	$(call expect_failure,$(CHECKS)/fail/power_sram.log,FAIL full: 2 $(SRAM_CASE_FAULT)$(comma) u_sram/we_in first)
+	$(call expect_failure,$(CHECKS)/fail/power_sram.log,FAIL idle: 2 $(SRAM_CASE_FAULT)$(comma) u_sram/we_in first)
+	@! grep "^FAIL" $(CHECKS)/fail/power_sram.log | grep -vF -- "$(SRAM_CASE_FAULT)" \
+	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
