@@ -11,19 +11,42 @@ accepted column. A second top, ``dpe_quad_probe_tb``
 (``tb/dpe_quad_probe_tb.sv``), runs the same bench with probes inside the
 design for the few rules that no port shows (probe bench, below).
 
-Release 1.0 is frozen. Release 1.1's round toward zero is an ECO
-(``doc/eco_rounding.rst``), and its tests are patches to the model and the
-bench in ``eco/rounding/`` (round-toward-zero ECO, below).
+The bench, the probe benches and the model test both rounding modes of the
+normalizer (rounding modes and saturation, below). After release 1.2,
+``tb/dpe_quad_tb.sv``, ``tb/dpe_model_tb.sv`` and ``model/dpe_model_pkg.sv``
+are locked as that release runs them, so every run must hold at any ``clk``
+period, 0.938 ns and 0.833 ns among them.
 
 Bench structure
 ---------------
 
 Each clock is made by the process that drives and samples its ports. Inputs
 change a quarter period after the rising edge and outputs are sampled a
-quarter period before the next one. ``clk`` runs at ``+period_ns`` (0.938 ns)
-and ``ring_clk`` at 10 ns. The run is chosen by ``+test=NAME`` and the random
-run takes ``+seed=N``. Random numbers come from the bench's own generator, so a
-run gives the same stimulus in every simulator.
+quarter period after the falling edge. ``clk`` runs at ``+period_ns`` (0.938
+ns in the design file) and ``ring_clk`` at 10 ns, with its first edge at 3.3
+ns. The run is chosen by ``+test=NAME`` and the random run takes
+``+seed=N``. Random numbers come from the bench's own generator, so a run
+gives the same stimulus in every simulator.
+
+The bench keeps the design file's timescale of 1 ns / 1 ps, which sign-off
+also passes to the simulator, and holds both periods in whole picoseconds.
+A period with an odd number of picoseconds gets a low phase one picosecond
+longer than its high phase (416 ps and 417 ps at 0.833 ns). The clock then
+runs at exactly the period asked for, where two rounded half periods would
+run at 834 ps and drift by 1 ps a cycle from any time computed as an edge
+count times the period. Every event that is meant to fall at an offset from
+an edge (a reset release, the CONTROL writes of the mode sweep, the power
+window's times) is placed from that edge's recorded time, never from an edge
+count. Where a ``ring_clk`` edge must lead a ``clk`` edge by a chosen time,
+the bench picks the ring cycle from the recorded times of both clocks and
+checks afterwards that the lead it aimed at was the lead it got. Each run
+prints the mean spacing of its ``clk`` edges (``NOTE clk edges``), which is
+938.000 ps and 833.000 ps at the two periods.
+
+At 0.833 ns a ``ring_clk`` edge can fall on a ``clk`` edge (once in 833 ring
+cycles), which never happens at 0.938 ns. A CONTROL write whose data beat is
+taken on such an edge may count either ``clk`` edge as edge 1, so its mode
+window is one edge wider.
 
 In every record that the bench sends, the reserved bits of the header and
 column beats and the unused slots of each column's last value beat hold
@@ -61,7 +84,7 @@ The following checks are made in every run:
   flight, with no gap, also when ``rst_n`` rises again before the fourth
   edge. After the release both readies rise together at edge 262, counted
   from the first edge that samples ``rst_n`` high.
-* Rounding mode, in the ECO's bench. The model gives each column's result in
+* Rounding mode. The model gives each column's result in
   both modes, and every column reads nearest even unless a CONTROL write to
   node 0 set bit 1. The window of a write counts from edge 1, the first
   ``clk`` edge after the ``ring_clk`` edge at which the quad node takes the
@@ -120,9 +143,10 @@ The bench's own ports and model drive the checks:
 
 Each run of the probe bench ends with a line that gives the number of image
 checks and, for each tile, the idle edges and how many of them passed the
-gate. Over the twelve runs the image check runs 2 to 55 times a run, and
-each tile has 16 (``load_stream``) to about 28,000 (``reset_limits``) idle
-edges, none of which passed its gate.
+gate. Over the twelve runs at 0.938 ns the image check runs 2 to 95 times
+a run, and each tile has 16 (``load_stream``) to about 29,400 (``ring``)
+idle edges, none of which passed its gate. At 0.833 ns the idle edges reach
+about 46,600 a tile in the ``ring`` run, again with none passed.
 
 The tile's own configuration runs the same twelve runs and, as its extra
 bench, ``dpe_tile_probe_tb`` (``tb/dpe_tile_probe_tb.sv``), which wraps the
@@ -136,7 +160,8 @@ to the model's adder tree. At edge 10 of every accepted column,
 column may meet, and so must the format, ``Emax`` and, for each segment in
 the mask, the 28-bit sum, the special code and the column index. Columns
 that a core reset meets in flight are not judged. Over the twelve runs it
-checks 76,144 tile sums, 1,075 of them with a special BF16 segment, and it
+checks 87,176 tile sums at 0.938 ns, 1,546 of them with a special BF16
+segment (88,156 and 1,479 at 0.833 ns), and it
 catches ``p_live`` of lane 8 stuck at 1 in the ``formats`` run, because the
 spine drives a fixed word for a special segment but the tile's sum still
 differs. With the default draw the tile's check catches 30 of 30 mutants
@@ -146,9 +171,10 @@ bench alone, which is the figure at a release (run tilecfg-2).
 Runs
 ----
 
-Together the twelve runs take 1.2 s of simulation in Verilator, plus 4 to 7
-minutes of compilation (sign-off bench check of commit bf77159,
-rtl_simulation_s).
+Together the twelve runs take 2.4 s of simulation in Verilator at 0.938 ns
+and 2.3 s at 0.833 ns, plus about 3 minutes of compilation (sign-off bench
+checks of commit 9b8fc78, rtl_simulation_s, ``runs/bench_period.rst``).
+Every run of the bench and of both probe benches passes at both periods.
 
 .. list-table::
    :header-rows: 1
@@ -252,21 +278,21 @@ rtl_simulation_s).
        after the release (both accepted at edge 263). Then twelve core
        resets of two cycles, each while a write to SCRATCH of one node
        crosses (CONTROL with bit 0 set on every other one), with the reset
-       falling from about 10 cycles before to 34 cycles after the write's
-       data beat reaches that node, and with columns and a record in
-       flight. After
-       each, a column and a record are accepted at edge 263, SCRATCH of that
+       falling from 2.5 cycles before to 41 cycles after the ring edge at
+       which that node takes the write's data beat, in steps of four
+       cycles, and with columns and a record in flight. After each, a column and a record are accepted at edge 263, SCRATCH of that
        node reads zero during the clear, and one write and one read go to
        every node from 190 to 260 cycles after the release, around the end
        of the clear as the ring sees it. Each of these writes must be taken
-       or dropped with STATUS bit 1 (44 were taken and 16 dropped), CONTROL
+       or dropped with STATUS bit 1 (44 were taken and 16 dropped at 0.938
+       ns, 46 and 14 at 0.833 ns), CONTROL
        of every node reads zero after the clear, and a later write is
        taken. Then sixteen ring resets of exactly two ring cycles while a
        core-side write crosses and columns and records run, released 4.4,
        3.1, 1.3, 0.6, 0.2, 0.04, 0.01, 0.002 and 0 ns after and 2.7, 1.9,
        0.4, 0.12, 0.03, 0.004 and 0.001 ns before a ``ring_clk`` edge, which
-       also puts the release at phases from 0.007 to 0.863 ns after a
-       ``clk`` edge. Each reset reaches the nodes about when the write's
+       also puts the release at phases from 31 to 783 ps after a ``clk``
+       edge at 0.938 ns and from 30 to 831 ps at 0.833 ns. Each reset reaches the nodes about when the write's
        data beat does, so some writes are lost with their frame (4 of 16)
        and the others cross while the reset arrives. After each, a train of
        beats from the first cycle, or a read and a write offered at the
@@ -279,29 +305,23 @@ S6, R10, R11d and R11e are timing and
 floorplan matters, covered outside the bench as ``doc/design_review.rst``
 says.
 
-Round-toward-zero ECO
----------------------
+Rounding modes and saturation
+-----------------------------
 
-``make rounding-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
-``build/rounding/`` and applies ``eco/rounding/model.patch``, the RTL patch
-and ``eco/rounding/tb.patch`` there. The ECO's sign-off configuration runs
-the patched bench and probe bench with the same twelve runs. We added no run
-and merged none, because each test fits a run that already sets up what it
-needs.
-
-The model's ``normalize`` takes the mode. Toward zero adds no increment and
-gives the largest finite number with the sum's sign (``0x7F7FFFFF``,
-``0xFF7FFFFF``) where nearest even gives an infinity. The exponent comes from
-the exact magnitude in both modes, so a negative power of two needs no
-correction there. The model gives each column's result in both modes, and the
-bench picks the one that the column's window allows.
+Both rounding modes are part of the design, and four of the twelve runs
+test them. The model's ``normalize`` takes the mode. Toward zero adds no
+increment and gives the largest finite number with the sum's sign
+(``0x7F7FFFFF``, ``0xFF7FFFFF``) where nearest even gives an infinity. The
+exponent comes from the exact magnitude in both modes, so a negative power of
+two needs no correction there. The model gives each column's result in both
+modes, and the bench picks the one that the column's window allows.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Run
-     - What the ECO's bench adds
+     - Rounding mode and range cases
    * - ``formats``
      - Rounding folds in every tile: four folds that put a segment of 13 lanes
        in slot 0, 1, 2 or 3 with one-lane segments in the others, with weights
@@ -322,17 +342,25 @@ bench picks the one that the column's window allows.
        overflow), the 400 wide-range columns, 240 columns on the four-segment
        folds, the rounding carries and the 200 columns of rounding in every
        slot, all toward zero, then the rounding folds and the carries once
-       more after the bit is cleared.
+       more after the bit is cleared. The saturation folds (below) run in
+       all three phases.
    * - ``ring``
      - The mode fold, in which every slot sums three lanes of ``0x3FFF`` by
        ``0x3FFF`` and one of ``0x3F81`` by ``0x3C03`` (``0x413EA1C2`` nearest
        even, ``0x413EA1C1`` toward zero, negated in tiles 1 and 3). Ten
        CONTROL writes to node 0 switch the mode back and forth while columns
        on that fold stream at one a cycle, each at a ``ring_clk`` edge that
-       leads edge 1 by another time, from 1 ps to 935 ps. Then a write and a
+       leads edge 1 by another time, from 1 ps to the period less 1 ps
+       (1 ps to 935 ps at 0.938 ns, 3 ps to 832 ps at 0.833 ns). Then a write and a
        second one whose header enters ``ring_in`` five ring cycles later, in
        both directions: the second is dropped, STATUS of node 0 reads
        ``0x01``, CONTROL reads the first value and the columns keep its mode.
+       Then CONTROL is written with the value that it already holds, first
+       nearest even and then toward zero, three times in each mode with the
+       data beat taken 1 to 5 ps, 470 to 500 ps and the period less 4 ps
+       ahead of a ``clk`` edge, while mode columns stream. Every column must
+       read the held mode, and STATUS and CONTROL must read ``0x00`` and the
+       held value.
        Toward zero is set before the run's core reset, a CONTROL write to
        node 0 during the reset is dropped with STATUS bit 1, and after the
        clear the reloaded mode fold reads nearest even.
@@ -352,20 +380,69 @@ bench picks the one that the column's window allows.
        node 0 among the run's crossing writes meets a core reset, so the
        bench allows either mode for the columns between it and the reset.
 
+The saturation folds of the ``formats`` run put an overflowing lane beside
+a special code, beside a zero sum and alone, in every tile, negated in tiles
+1 and 3, so each case runs with both signs. They are fold 29, where every
+live product has exponent 382, and fold 30, where ``Emax`` is 508. The
+second normalize stage saturates a slot only when it is not special and
+not zero. At ``Emax`` 508 the exponent that a zero sum would get is 356, so
+only the zero test keeps that slot at zero. The results below come from the
+model, and the model self-test checks them against the same values worked
+by hand from the specification (FP32 normalization).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case (tile 0, weights positive)
+     - Nearest even
+     - Toward zero
+   * - ``0xFF00`` by ``0x4000``, one lane, which overflows only through the
+       first stage's lift for a negative power of two
+     - ``0xFF800000``
+     - ``0xFF7FFFFF``
+   * - ``0x7F00`` by ``0x4000``, one lane, and ``0xFF00`` by ``0xC000``
+     - ``0x7F800000``
+     - ``0x7F7FFFFF``
+   * - ``0x7F00`` by ``0x4000`` beside an infinity of either sign in its
+       segment (fold 29), and ``0x7F00`` by ``0x7F00`` beside one (fold 30)
+     - the infinity
+     - the infinity
+   * - An overflowing lane beside a NaN in its segment
+     - ``0x7FC00000``
+     - ``0x7FC00000``
+   * - Two overflowing lanes that cancel, at ``Emax`` 382 and at 508
+     - ``0x00000000``
+     - ``0x00000000``
+   * - A lane that the alignment shifts out beside overflowing segments
+       (fold 30, weight 1 by ``0x3F80``, ``0xBF80`` or ``0x7F00``)
+     - ``0x00000000``
+     - ``0x00000000``
+   * - Overflow alone: two lanes of ``0x7F00`` by ``0x4000`` (fold 29),
+       one or two lanes of ``0x7F00`` by ``0x7F00`` (fold 30)
+     - ``0x7F800000``
+     - ``0x7F7FFFFF``
+
+Tiles 1 and 3 give the same words with the sign bit inverted, except the
+zero sums and the NaN, which keep theirs. Seven columns run on the two folds
+(four on fold 29, three on fold 30), so every case stands in every slot
+that the folds give it and in all four tiles.
+
 In the mode changes of the ``ring`` run every switch fell between the
 columns accepted at edges -9 and -8, at all ten phases and in the two
-dropped-write tests (12 switches). A simulation without delays writes
-CONTROL at edge 3 whatever the phase, so the window's other edge is not
-reached. The ``reset_limits`` and ``ring_reset`` runs were also run once on
-the frozen RTL, where both limits hold (``runs/limit_runs.rst``).
+dropped-write tests (12 switches), at 0.938 ns and at 0.833 ns. A
+simulation without delays writes CONTROL at edge 3 whatever the phase, so
+the window's other edge is not reached. The ``reset_limits`` and
+``ring_reset`` runs were also run once on release 1.0's RTL, where both
+limits hold (``runs/limit_runs.rst``).
 
-We checked that the patched runs fail where they should on three altered
-copies of the RTL patch: the mode read at the second normalize stage (the
-``ring`` run fails at the column accepted at edge -9, which read the new
-mode), the first stage's exponent lift dropped toward zero (``formats``
-fails on the negative powers of two) and the overflow left as an infinity
-toward zero (``formats`` fails on every overflow). The frozen RTL fails
-``formats`` and ``ring``, as a design without the mode must.
+When the mode was first added we checked that these runs fail where they
+should on three altered copies of the RTL: the mode read at the second
+normalize stage (the ``ring`` run fails at the column accepted at edge -9,
+which read the new mode), the first stage's exponent lift dropped toward
+zero (``formats`` fails on the negative powers of two) and the overflow left
+as an infinity toward zero (``formats`` fails on every overflow). Release
+1.0's RTL fails ``formats`` and ``ring``, as a design without the mode must.
 
 Reference model
 ---------------
@@ -374,9 +451,10 @@ The model holds the products, ``Emax``, the truncating alignment, the 28-bit
 sums, the special codes, FP32 normalization, the loader's packing and the
 result slots. ``tb/dpe_model_tb.sv`` checks it against hand-worked cases (207
 checks), among them each rounding and range case of the ``formats`` run and
-each packing rule. The ECO's model patch adds 37 checks of both modes (244 in
-all), among them the cases of the rounding folds, with results that we
-computed outside the model and typed in. Where the specification says that the
+each packing rule. Release 1.1 added 37 checks of both modes and release 1.2
+40 checks of the saturation folds (284 in all), among them the cases of the
+rounding and saturation folds, with results that we computed outside the
+model and typed in. Where the specification says that the
 carry out of the rounding raises ``b``, the model applies the carry before the
 flush test, so a sum just below the smallest normal number rounds up to it.
 
@@ -395,9 +473,9 @@ the four-state simulator, which we use to look for unknowns after reset.
 The probe bench builds from the same list with ``tb/dpe_quad_probe_tb.sv``
 added and ``--top-module dpe_quad_probe_tb``, and takes the same plusargs.
 In sign-off it is an extra bench of the quad's configuration, so it counts
-for coverage and mutants but is not run on the netlists. The ECO's bench and
-probe bench build the same way inside ``build/rounding/`` after ``make
-rounding-sources``.
+for coverage and mutants but is not run on the netlists. The tile's probe
+bench adds ``tb/dpe_tile_probe_tb.sv`` after it, with ``--top-module
+dpe_tile_probe_tb``.
 
 Where the specification is silent
 ---------------------------------
@@ -409,8 +487,8 @@ Where the specification is silent
   it must be edge 4.
 * The interface specification moves the first edge after a core reset by
   one when the release of ``rst_n`` meets its synchronizer's window, but
-  gives the window no width. The ECO's ``reset_limits`` run takes 50 ps, as
-  for ``ring_rst_n``.
+  gives the window no width. The ``reset_limits`` run takes 50 ps, as for
+  ``ring_rst_n``.
 * It does not say how long a core-side write keeps its tile's clock. The
   bench allows ten ring cycles from the write's data beat at ``ring_in``,
   which covers the farthest node, the two synchronizers and the
@@ -420,13 +498,12 @@ Not covered
 -----------
 
 * A record of more than 256 folds, which wraps onto its own first folds.
-* In release 1.0's bench, a release of ``rst_n`` inside its synchronizer's
-  window, and the ring's spacing limits (writes five and six cycles apart, a
-  read four cycles behind a write). Only the ECO's bench runs them
-  (``reset_limits``, ``ring_reset``). The simulators have no setup window,
-  so those runs show that the logic behind the synchronizer gives an
-  allowed outcome, not how the synchronizer resolves. A read closer than
-  four cycles behind a write is not run.
+* How a synchronizer resolves a release of ``rst_n`` or ``ring_rst_n``
+  inside its window, and a ring write that meets the request
+  synchronizer's window. The simulators have no setup window, so the
+  ``reset_limits`` and ``ring_reset`` runs show only that the logic behind
+  the synchronizer gives an allowed outcome. A read closer than four cycles
+  behind a write is not run.
 * The rounding mode's window at the pins, which is one edge wider than at
   the registers. The bench sees the registers' window only. Without delays
   CONTROL is always written at edge 3, so the column at edge -8 always reads
