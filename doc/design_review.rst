@@ -478,7 +478,8 @@ cases are those of releases 1.0 and 1.1.
        with the constraints unchanged. In release 2.0 an enable that comes
        from an input pin is taken from a register.
      - the flat timing report's worst gate-enable paths, which release 1.2
-       records at 938 ps, and at 833 ps in release 2.0
+       records at 938 ps (``runs/gate_enables.rst``), and at 833 ps in
+       release 2.0
    * - G4
      - ``scan_en`` is timed in the functional mode. In release 1.0's flat
        timing its path into ``u_tile_nw`` had +47.6 ps at 938 ps, about
@@ -490,4 +491,5 @@ cases are those of releases 1.0 and 1.1.
        functional mode is to hold ``scan_en`` at 0 by case analysis,
        because it is static in operation, and the shift mode times it.
      - the flat timing report's ``scan_en`` paths, which release 1.2
-       records, and sign-off's timing in both modes in release 2.0
+       records (``runs/gate_enables.rst``), and sign-off's timing in both
+       modes in release 2.0
