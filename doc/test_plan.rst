@@ -166,7 +166,8 @@ catches ``p_live`` of lane 8 stuck at 1 in the ``formats`` run, because the
 spine drives a fixed word for a special segment but the tile's sum still
 differs. With the default draw the tile's check catches 30 of 30 mutants
 and 20 of 20 in control logic, against 28 of 30 and 19 of 20 by the main
-bench alone, which is the figure at a release (run tilecfg-2).
+bench alone, which is the figure at a release (run tilecfg-2, and the same
+again in release 1.2).
 
 Runs
 ----
@@ -520,16 +521,57 @@ Not covered
   bench checks those zeros in the SRAMs). A fault in the adder tree's lane
   mask survives every run for that reason.
 * Scan. ``scan_en`` is held low.
+* A CONTROL write whose data beat is taken on a ``ring_clk`` edge that
+  meets a ``clk`` edge. The bench widens the window for it, but no run has
+  met one, so that branch is unexercised.
+* At 0.833 ns only the two-state runs of the bench and both probe benches
+  have been run. The gate-level runs, the four-state simulator and the
+  coverage check have not been run at that period.
 
 Mutant survivors
 ----------------
 
 The sign-off mutant check draws its mutants over the RTL of each level. In
-the tile's check every tile of the quad carries the mutant. The probe bench
-counts there as an extra bench. These are the quad's figures, from
-``signoff run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants``
-for the default draw and ``--only lock,design,mutants --seed N`` for the
-others, with the RTL and bench of the commits named:
+the tile's check every tile of the quad carries the mutant. The probe benches
+count there as extra benches. Release 1.2's figures come from ``signoff run
+CONFIG --only mutants -j 4`` with the bench of commit 9b8fc78, and
+``--seed 2`` for the second draw (``runs/mutants_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - All modules
+     - Control logic
+     - By the main bench alone
+     - Survivors
+   * - quad, default
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 29 of 30, 19 of 20
+     - ``~core_reset_seen`` in ``accept``
+   * - quad, seed 2
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 28 of 30, 20 of 20
+     - a select constant in ``lane_weight``
+   * - tile, default
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - 28 of 30, 19 of 20
+     - none
+
+Both quad survivors are traced below. Only the probe bench catches
+``lane_hit[5]`` stuck at 1 (default draw) and the OR of the tile's gate
+enable terms stuck at 1 (seed 2). Neither draw puts a mutant in the
+normalizer's saturation logic. We applied three such changes by hand: the
+zero test or the special test left out of the saturation, which the earlier
+bench already caught, and the overflow test toward zero without the first
+stage's lift, which only the saturation folds catch (``0xFF00`` by
+``0x4000`` then reads ``0xFF800000`` toward zero).
+
+Earlier releases drew over the same RTL without the mode (release 1.0) and
+over the RTL with release 1.1's patch applied, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -559,43 +601,21 @@ others, with the RTL and bench of the commits named:
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - a select constant in ``lane_weight``
-
-The ECO's configuration (``signoff/dpe_quad_rounding.toml``) draws over
-the patched RTL in ``build/rounding/`` and runs the patched bench and probe
-bench, with the RTL patch of commit 1261724 and the bench patch of commit
-dd6c01f:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - All modules
-     - Control logic
-     - Survivors
-   * - default
+   * - 1261724 and dd6c01f (release 1.1)
+     - default
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - ``~core_reset_seen`` in ``accept``
-   * - seed 2
+   * - 1261724 and dd6c01f (release 1.1)
+     - seed 2
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - the select constant in ``lane_weight``
 
-Both survivors are the release's, traced below. The default draw puts one
-mutant in the ECO's own logic (``~toward_zero`` stuck at 0 at the first
-stage's guard bit), which both ``formats`` and ``ring`` catch, and the seed 2
-draw puts none there. By the patched bench alone, as at a release, the default
-draw catches 19 of 20 in control logic and the seed 2 draw 28 of 30 over all
-modules. The default run covers 577 of 577 lines and 214 of 214 branches of
-the patched RTL, and its twelve runs took 2.0 s and 2.7 s of simulation in two
-sign-off runs on a shared machine (rtl_simulation_s), against 1.2 s before the
-patch.
-
-At a release only the design's own bench counts. Without the probe bench
-the default draw catches 19 of 20 in control logic, because only the probe
-bench sees ``lane_hit[5]``. The same default run covers 575 of 575 lines
-and 210 of 210 branches, and the tile's own check (``signoff run
-signoff/dpe_tile.toml --only lock,design,bench``) passes its eleven runs.
+Release 1.1's default draw put one mutant in the mode logic
+(``~toward_zero`` stuck at 0 at the first stage's guard bit), which both
+``formats`` and ``ring`` catch, and release 1.2's default draw draws the
+same one, caught by ``formats``.
 
 Three mutants that earlier runs left standing are now caught:
 
@@ -642,11 +662,12 @@ The probe bench catches two mutants that no port shows:
   changes no result, so only the clock gating check shows it, on the first
   idle edge of any run.
 
-The draws above hold the OR terms of the gate enable but neither
+The quad's draws hold the OR terms of the gate enable but neither
 ``gate_en`` itself nor ``offset < taken`` stuck at 1. Applied by hand to a
 copy of the RTL, ``gate_en`` stuck at 1 fails every run of the probe bench
 at the first idle edge, and ``offset < taken`` stuck at 1 fails the image
-check of the ``packing`` run.
+check of the ``packing`` run. The tile's draw of release 1.2 holds both,
+and the tile's probe bench catches them in the same runs.
 
 The same check first showed a fault of the RTL. A record that ends inside
 its last column left its last beat in the loader's head register, and the
