@@ -309,8 +309,9 @@ says.
 Rounding modes and saturation
 -----------------------------
 
-Both rounding modes are part of the design, and four of the twelve runs
-test them. The model's ``normalize`` takes the mode. Toward zero adds no
+Both rounding modes are part of the design. The table lists the rounding
+cases that the runs hold, and the reset and ring limits that came into the
+bench with the mode. The model's ``normalize`` takes the mode. Toward zero adds no
 increment and gives the largest finite number with the sum's sign
 (``0x7F7FFFFF``, ``0xFF7FFFFF``) where nearest even gives an infinity. The
 exponent comes from the exact magnitude in both modes, so a negative power of

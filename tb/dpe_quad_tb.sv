@@ -2540,8 +2540,9 @@ module dpe_quad_tb;
   // Core reset of the least width while a write to a core-side register
   // crosses, with a column and a record on the pins from the first cycle
   // after it, and one write to each node around the end of the clear. The
-  // reset is placed delay_clk cycles after the ring edge at which the node
-  // takes the write's data beat.
+  // reset falls delay_clk cycles after a point 2.5 ns ahead of the ring edge
+  // at which the node takes the write's data beat, and the bench prints
+  // where it fell against that edge.
   task automatic core_reset_crossing(int k, int delay_clk, int end_clk);
     int node, crossing;
     longint release_cycle, taken_ps;
