@@ -86,6 +86,8 @@ design file's ``clk`` at 0.833 ns (period and target), one as committed::
    figures: bench_columns_per_kcycle=1000 bench_full_start_ns=597 bench_full_end_ns=3411
             bench_idle_start_ns=3454 bench_idle_end_ns=4392 bench_latency_cycles=14
 
+Commit cc6b6de later changed one comment of the bench and nothing else.
+
 The two probe benches are not run by the bench check, so they were built
 with the simulator's own command (``tb/bench.f`` plus the probe files, as
 the test plan's Running section says) and run with the twelve plusargs at
