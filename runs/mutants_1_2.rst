@@ -128,8 +128,8 @@ run of the bench of commit 9b8fc78 and of the bench before it (commit
      - fails, 15 errors, all on fold 29
 
 The first two were already caught by the hand-made columns of fold 0 and
-the wide-range columns of fold 3 toward zero. The third is the case that
-the review asked for: without the lift an overflow of ``0xFF00`` by
+the wide-range columns of fold 3 toward zero. The third needs a negative
+power of two that overflows: without the lift an overflow of ``0xFF00`` by
 ``0x4000`` is judged below 255, so toward zero gives the infinity:
 
 .. code-block:: text
