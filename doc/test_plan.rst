@@ -529,6 +529,30 @@ Not covered
   have been run. The gate-level runs, the four-state simulator and the
   coverage check have not been run at that period.
 
+Equivalence points on random cycles
+-----------------------------------
+
+Sign-off's RTL check of the tile in release 1.2's build (``signoff run
+signoff/dpe_tile.toml`` on the build of 621c5df) is not a full proof. It
+reports ``7 of 16966 compare points rest on 20000 random cycles``, and its
+list of points names seven undecided registers of the adder tree:
+
+* ``u_adder_tree.member7[1][0]``, ``member7[2][0]``, ``member7[2][1]``,
+  ``member7[3][0]``, ``member7[3][1]`` and ``member7[3][2]``,
+* ``u_adder_tree.partial_carry8[3][27]``.
+
+The check's log gives the solver's command, with a limit of 3,000
+conflicts, and the list of points left open, and nothing more on the cause.
+The six ``member7[k][i]`` points are registers that the RTL holds at zero
+once they are loaded: lane ``i`` is a member of segment ``k`` only with
+``k`` segment ends below it, which cannot be for ``k > i``. The netlist can
+tie such a register to zero, while the RTL's copy holds an unknown value up
+to its first enabled edge, so only a proof over reachable states can match
+them. Why ``partial_carry8[3][27]``, the top bit of the last segment's carry
+row, stays open is not known; no constant in the RTL explains it. The
+tile's own runs and the 20,000 random cycles give no difference at any of
+the seven. The quad's RTL check in the same build is a full proof.
+
 Mutant survivors
 ----------------
 
