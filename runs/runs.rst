@@ -460,3 +460,53 @@ flow are beside this file.
      - 0
      - 4,767 (tile), 2,966 (spine), 3,059 (ECO'd spine)
      - release.rst
+   * - rebuild-1.2
+     - tile and quad
+     - layout of both levels from the folded RTL, outlines fixed (bc7f2d2): tile 53.0% at the floorplan; flow's own final timing
+     - +29.4 (tile), +12.4 (quad)
+     - 0
+     - +15.1 (tile), +17.2 (quad), FF
+     - 0
+     - 0
+     - 4,767 (tile), 3,031 (spine)
+     - release.rst
+   * - signoff-1.2-1
+     - tile and quad
+     - sign-off of the rebuild without --record (621c5df): dpe_tile SIGNOFF PASS; dpe_quad 29 checks pass, record fails on the moved quad figures (cells 14,927 against 14,555, setup, cell area)
+     - +36.1 (tile), +13.2 (quad)
+     - 0
+     - +14.2 (tile), +14.5 (quad), FF
+     - 0
+     - 0
+     - 4,767 (tile), 3,031 (spine)
+     - release.rst
+   * - gate-enables
+     - quad, flat
+     - flat timing check with the gate-enable and scan_en report on the rebuild (621c5df): worst enable the spine's load capture gate from load_first
+     - +14.5 (flat, all endpoints)
+     - 0
+     - +29.5 / +14.3
+     - not run
+     - not run
+     - not read
+     - gate_enables.rst
+   * - bench-period
+     - quad
+     - sign-off bench check at +period_ns 0.833 and 0.938 on scratch design files of 9b8fc78: 16 of 16 at each; both probe benches, 12 runs each at both periods, pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - bench_period.rst
+   * - mutants-1.2
+     - quad and tile
+     - sign-off mutants on the folded RTL: quad default 29/30 and 20/20, quad seed 2 29/30 and 20/20, tile default 30/30 and 20/20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - mutants_1_2.rst
