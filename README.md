@@ -81,37 +81,48 @@ RTL.
 
 ## Open items
 
-Nothing stands in `signoff/pending` or `tb/pending`. These are weak points,
-not misses:
+Nothing stands in `signoff/pending`. These are weak points, not misses:
 
+* The quad's worst setup path, in its own sign-off and flat, is the enable
+  of the spine's load capture gate, taken straight from the `load_first`
+  pin with its 515 ps budget, behind a hold buffer, into a gate clocked
+  early (`runs/gate_enables.rst`). No review row named it. At 833 ps it
+  lacks about 90 ps, and release 2.0 must take that enable from a register.
+* Sign-off's RTL check of the tile is not a full proof: 7 of 16,966 compare
+  points, six segment-membership registers of the adder tree that the RTL
+  holds at zero (`u_adder_tree.member7[k][i]` with k > i) and
+  `u_adder_tree.partial_carry8[3][27]`, rest on 20,000 random cycles. The
+  quad's RTL check is a full proof (`doc/test_plan.rst`, Equivalence points
+  on random cycles).
 * The mode-change window is checked in simulation at the registers, where
-  every switch of release 1.1's bench fell between edges -9 and -8 at ten
-  ring phases. The simulators have no setup window, so the core-side write
-  at the fourth edge is never seen, and the window at the pins, one edge
-  wider, rests on the clock insertion figures. Release 1.1's bench ran no write of the value
-  that CONTROL already holds (`doc/design_review.rst`, E4 and E6).
-* The review's columns that put a special code or a zero sum beside an
-  overflowing lane, and `0xFF00` by `0x4000`, were not among release 1.1's
-  bench columns. Its two mutant draws left no survivor in the rounding
-  logic but drew only one mutant there (E5).
+  every switch fell between edges -9 and -8 at both periods. The simulators
+  have no setup window, so the core-side write at the fourth edge is never
+  seen, and the window at the pins, one edge wider, rests on the clock
+  insertion figures. The bench widens the window by one edge for a write
+  taken where a `ring_clk` edge meets a `clk` edge, which no run has met.
+* At 0.833 ns only the two-state runs of the bench and both probe benches
+  have been run (`runs/bench_period.rst`); gate-level runs, the four-state
+  simulator and coverage have not.
 * The release runs count mutants against the main bench alone. The probe
   benches (`tb/dpe_quad_probe_tb.sv`, and `tb/dpe_tile_probe_tb.sv` for the
   tile's own check) kill the remaining gate-enable, stray-lane and `p_live`
-  mutants; their kills count only outside a release. The seed-2 draw's
-  survivor #29 and the other survivors are argued in `doc/test_plan.rst`.
+  mutants; their kills count only outside a release. No draw put a mutant
+  in the saturation logic; three hand-made ones are recorded in
+  `runs/mutants_1_2.rst`. The survivors are argued in `doc/test_plan.rst`.
 * Power, drop and every path through an SRAM rest on the SRAMs'
   typical-only models and are estimates. Sign-off's 38.2 mW of SRAM power
   a tile adds the limits' SRAM estimate on top of the view's own power; we
   plan 23.3 mW a tile (`runs/sram_power.rst`).
+* The power check's case of a counter fails for a second reason beside its
+  planted one, since the timer ignores the activity of a flop whose D is
+  its own QN; the SRAM case fails for its planted reason alone.
 * ASAP7 has no sign-off DRC deck beyond the flow's; sign-off samples windows
   of the die (36 of 169 in the tile, 174 of 870 in the quad), and its LVS
   traces metal to the cells' pins without extracting devices.
 * The bump pattern assumes a rule of 20 um pads at least 40 um apart, which
   the chip must offer (`doc/integration.rst`).
 * Setup moves by 20 to 30 ps from one netlist to the next; the tile's
-  repair aims 25 ps past zero for that reason. In release 1.1 the ECO's
-  repair aimed 20 ps past zero on its new cells, and the quad's worst path
-  was a value register input behind one of its gates.
+  repair aims 25 ps past zero for that reason.
 
 ## Layout of the repository
 
