@@ -5,17 +5,17 @@ dpe_quad,bench_full_start_ns,597
 dpe_quad,bench_idle_end_ns,4392
 dpe_quad,bench_idle_start_ns,3454
 dpe_quad,bench_latency_cycles,14
-dpe_quad,cell_area_um2,2966.24
+dpe_quad,cell_area_um2,3030.63
 dpe_quad,core_area_um2,82912.8
 dpe_quad,die_area_um2,82912.8
 dpe_quad,excepted_endpoints,266
 dpe_quad,exceptions,13
-dpe_quad,hold_slack_ns,0.016586
+dpe_quad,hold_slack_ns,0.014482
 dpe_quad,max_delays_ns,0.938
 dpe_quad,period_ns,0.938
 dpe_quad,power_mw,254.861
-dpe_quad,setup_slack_ns,0.047873
-dpe_quad,synth_cells,14555
+dpe_quad,setup_slack_ns,0.013231
+dpe_quad,synth_cells,14927
 dpe_quad,timed_endpoints,22055
 dpe_quad,wire_length_um,291304
 dpe_quad_rounding,bench_columns_per_kcycle,1000
