@@ -18,25 +18,6 @@ dpe_quad,setup_slack_ns,0.013231
 dpe_quad,synth_cells,14927
 dpe_quad,timed_endpoints,22055
 dpe_quad,wire_length_um,291304
-dpe_quad_rounding,bench_columns_per_kcycle,1000
-dpe_quad_rounding,bench_full_end_ns,3411
-dpe_quad_rounding,bench_full_start_ns,597
-dpe_quad_rounding,bench_idle_end_ns,4392
-dpe_quad_rounding,bench_idle_start_ns,3454
-dpe_quad_rounding,bench_latency_cycles,14
-dpe_quad_rounding,cell_area_um2,3059.5
-dpe_quad_rounding,core_area_um2,82912.8
-dpe_quad_rounding,die_area_um2,82912.8
-dpe_quad_rounding,excepted_endpoints,266
-dpe_quad_rounding,exceptions,13
-dpe_quad_rounding,hold_slack_ns,0.016642
-dpe_quad_rounding,max_delays_ns,0.938
-dpe_quad_rounding,period_ns,0.938
-dpe_quad_rounding,power_mw,255.228
-dpe_quad_rounding,setup_slack_ns,0.029094
-dpe_quad_rounding,synth_cells,14927
-dpe_quad_rounding,timed_endpoints,22075
-dpe_quad_rounding,wire_length_um,299167
 dpe_tile,bench_columns_per_kcycle,1000
 dpe_tile,bench_full_end_ns,3411
 dpe_tile,bench_full_start_ns,597
