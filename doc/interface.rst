@@ -347,8 +347,8 @@ counted at the registers, and a column accepted at edge n reads the mode held
 after edge n + 11 (specification, normalization stages). At the pins the
 window opens one edge earlier, because the spine's ``clk`` registers are
 clocked later after their pin than its ``ring_clk`` registers, by less than a
-period. At SS in release 1.0's build (run release-1) they are clocked 276
-to 344 ps and 159 to 186 ps after their pins (specification, clock tree).
+period. At SS in release 1.2's build (run release-1.2) they are clocked 296
+to 357 ps and 162 to 188 ps after their pins (specification, clock tree).
 The first synchronizer edge after the request can then be edge 0 at the pin.
 
 Writes that are dropped or meet a reset:
