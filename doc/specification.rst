@@ -404,17 +404,19 @@ as edges after the one that accepts a column, that is 14.
 
 The places in the table are the stages' names. The flow gives the spine's
 registers no region, and the placer puts them where their wires are shortest.
-In release 1.0's routed quad (run release-1, ``make signoff`` from a clean
-clone of commit 0609103) the operand buffer, the load capture and the
-centre stage (broadcast and load steer registers) stand together in the south
-bar and the lowest 30 um of the spine. The sum capture, the normalizer and the
+In release 1.2's routed quad (run release-1.2, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 75a0ef9) the operand
+buffer, the load capture and the centre stage (broadcast and load steer
+registers) stand together in the south bar and the lowest 30 um of the
+spine, all but 9 of their 697 flops. The sum capture, the normalizer and the
 result register are spread over the spine's north half, the channel and the
-north bar (from about y = 90 um to the north edge), with 402 of the 657
-result flops in the north bar. The longest wires are therefore the column bus
-from the south end of the spine to the north tiles' column pins (about 220 um
-north and up to 35 um across) and the result bits that cross the north bar to
-their pins. None of these stages holds more than a little logic besides its
-wire.
+north bar (from about y = 89 um to the north edge), with 395 of the 657
+result flops in the north bar. Release 1.0's quad (run release-1, from
+commit 0609103) was placed the same way, with 402 in the north bar. The
+longest wires are therefore the column bus from the south end of the spine
+to the north tiles' column pins (about 220 um north and up to 35 um across)
+and the result bits that cross the north bar to their pins. None of these
+stages holds more than a little logic besides its wire.
 
 Normalization stages
 ~~~~~~~~~~~~~~~~~~~~
@@ -463,17 +465,22 @@ spine's centre and one buffer level with each pair of tile clock pins, all
 and spacing, and it feeds the four tile clock pins (the middle of each tile's
 spine-facing edge) and nothing else. The spine's registers hang on a tree of
 their own, which the tree builder makes below a second root buffer beside the
-pin. The tree builder also buffers the ``clk`` net ahead of both roots, with
-one buffer before the trunk's root and five before the spine's. A balance
-step then puts ``BUFx4`` delay buffers in front of the root of the earlier
-side until the latest register of the spine and the latest of the tiles are
-within 8 ps at SS. It takes the tiles' latest register as the arrival at the
-tile's clock pin plus the latest clock tree path in the tile's timing view.
-The step runs after the tree and again on the extracted wires in the ECO
-stage. In release 1.0's build it added no buffer after the tree, where the
-gap was 3.4 ps, and one in front of the spine's root on the extracted wires,
-where the tiles' latest register came 26.9 ps after the spine's. That left
-4.1 ps at SS and 3.5 ps at FF.
+pin. The tree builder also buffers the ``clk`` net ahead of both roots. In
+release 1.2's build one buffer drives both, and five more stand before the
+spine's root. A balance step then puts ``BUFx4`` delay buffers in front of
+the root of the earlier side until the latest register of the spine and the
+latest of the tiles are within 8 ps at SS. It takes the tiles' latest
+register as the arrival at the tile's clock pin plus the latest clock tree
+path in the tile's timing view. A buffer that leaves a larger gap than
+before, on the other side, is taken out again and the step stops there. The step runs after the tree and again on the extracted wires
+in the ECO stage. In release 1.2's build (run release-1.2) it put one buffer
+in front of the spine's root after the tree, where the tiles' latest
+register came 18.4 ps after the spine's, and one more on the extracted
+wires, where the gap was 11.9 ps. That left the spine's latest register
+9.9 ps after the tiles' at SS, because a buffer in front of the trunk's root
+would have left a larger gap, and the tiles' latest 0.7 ps after the
+spine's at FF. In release 1.0's build the step added one buffer in all and
+left 4.1 ps at SS.
 
 Inside the tile the root gate stands beside the clock pin in the middle of
 the east edge, and the tree builder makes the tree below it on M5 wire
@@ -484,11 +491,12 @@ pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
 on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
 registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
 
-Arrivals at SS follow, planned and as built in release 1.0's build. The
-built figures of each level are the flow's clock reports on its routed
-layout (earliest, mean and latest, with the 5% derates). The flat figures
-come from the project's insertion report of the same build, which times both
-routed netlists with each level's parasitics.
+Arrivals at SS follow, planned and as built in release 1.2's build (run
+release-1.2). The built figures of each level are the flow's clock reports
+on its routed layout (earliest, mean and latest, with the 5% derates). The
+flat figures come from the insertion report of the same run's hand-off,
+which times both routed netlists with each level's parasitics. The tile's
+layout is release 1.1's and 1.0's, and so are its own figures.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +506,7 @@ routed netlists with each level's parasitics.
      - Built
    * - Tile clock pin (the root gate's clock pin), from the quad pin
      - about 150 ps
-     - 117.1, 125.8, 134.6 ps
+     - 116.8, 125.6, 134.5 ps
    * - Tile registers behind the root gate, from the tile pin
      - about 200 ps
      - 168.6, 196.1, 227.9 ps
@@ -510,16 +518,16 @@ routed netlists with each level's parasitics.
      - 155.1, 171.6, 191.8 ps (24.5 ps ahead at the mean)
    * - Spine registers, from the quad pin
      - balanced to the tile registers, about 350 ps
-     - 276.1 to 343.5 ps, means 302.9 to 310.6 ps by clock gate
+     - 295.9 to 357.4 ps, means 321.7 to 329.7 ps by clock gate
    * - Every ``clk`` sink of the quad, flat, early arrivals
      - within 100 ps, each under 590 ps
-     - 269.3 to 302.4 ps, skew 33.1 ps
+     - 269.0 to 310.9 ps, skew 41.8 ps
    * - Every ``clk`` sink of the quad, flat, late arrivals
      - within 100 ps, each under 590 ps
-     - 311.6 to 358.2 ps, skew 46.7 ps
+     - 311.3 to 358.2 ps, skew 46.9 ps
    * - SRAM clock pins, flat, late arrivals
      - about 25 ps ahead of the registers
-     - 311.6 to 322.1 ps
+     - 311.3 to 322.1 ps
 
 The latest sink arrives 231.8 ps inside the 590 ps limit. Only the root
 gate's clock pin sits ahead of the window that holds every sink, because the
@@ -528,7 +536,7 @@ typical timing view only, so every SRAM figure is an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
 spine, must lie within 100 ps of each other. The plan shared that window as
-follows, with the figures of release 1.0's build:
+follows, with the figures of release 1.2's build (run release-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +549,10 @@ follows, with the figures of release 1.0's build:
      - 59.3 ps, earliest to latest with the derates
    * - Between the four tiles (trunk taps, mirrored copies)
      - 15 ps
-     - 17.5 ps between the tiles' clock pins
+     - 17.7 ps between the tiles' clock pins
    * - Spine registers against tile registers
      - 20 ps
-     - latest registers 4.1 ps apart after the balance
+     - latest registers 9.9 ps apart after the balance
    * - SRAM clock pins ahead of their tile's registers
      - 25 ps
      - 24.5 ps at the mean
@@ -553,9 +561,10 @@ follows, with the figures of release 1.0's build:
      - taken up by the derates above
 
 The tile's tree takes more than its share, but the whole quad stays inside
-the window. Its insertion report gives a skew of 46.7 ps on late arrivals and
-33.1 ps on early ones, and 88.9 ps from the earliest early arrival to the
+the window. Its insertion report gives a skew of 46.9 ps on late arrivals and
+41.8 ps on early ones, and 89.2 ps from the earliest early arrival to the
 latest late one, so the quad meets the 100 ps limit by either reading.
+Release 1.0's quad had 46.7, 33.1 and 88.9 ps (run release-1).
 
 The SRAM offset is set for hold, because each ``fakeram`` input needs 50 ps of
 hold at every corner. Clocking the SRAM 25 ps early gives the T1 registers
@@ -568,23 +577,25 @@ rest.
 The root gate's enable is launched by ``gate_en`` on the ungated branch and
 must reach the gate before its next edge. The path is timed from the early
 clock at the gate, so we keep ``gate_en`` beside the gate (about 10 um away
-in the routed tile). In release 1.0's build the gate's clock pin sees the
-edge 19.5 ps after the tile's clock pin and ``gate_en`` is launched up to
+in the routed tile). In release 1.2's tile (run release-1.2, the same
+layout as in releases 1.0 and 1.1) the gate's clock pin sees the edge
+19.5 ps after the tile's clock pin and ``gate_en`` is launched up to
 204.8 ps after it, which leaves the enable's single OR and its wire the rest
 of the period less 28 ps of uncertainty. The path is not among the five
 worst ``clk`` endpoints of that routed tile, the fifth of which has 41.5 ps
 of slack. The gate's test enable, timed from ``scan_en``, is the fourth, with
-37.0 ps.
+37.0 ps. Flat over both levels (release-1.2, the hand-off's flat timing
+report at SS) the root gates' enables keep +508.1 ps.
 
 ``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
 gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
 stands with the ring pins near the north end of its pin edge. The 590 ps
 limit does not apply to it. Its paths have 10 ns, and the hops between ring
 nodes (36 um across the spine to about 135 um from SE to NE) hold with few
-buffers. In release 1.0's build at SS the tile's ``ring_clk`` registers
-arrive 45.4 to 55.5 ps after its pin, the tiles' ``ring_clk`` pins 119.1 to
-142.7 ps after the quad's, and the spine's ring registers 158.5 to 186.3 ps
-after it.
+buffers. In release 1.2's build (run release-1.2, the flow's clock
+reports) at SS the tile's ``ring_clk`` registers arrive 45.4 to 55.5 ps after
+its pin, the tiles' ``ring_clk`` pins 123.8 to 146.8 ps after the quad's, and
+the spine's ring registers 162.1 to 188.1 ps after it.
 
 Tile clock gate
 ~~~~~~~~~~~~~~~
@@ -618,6 +629,16 @@ Spine pipeline registers are gated by their stage valid bits. These gates are
 open during reset. Bit 0 of the quad node's CONTROL register holds them open.
 Every gate is an ICG cell whose test enable is ``scan_en``, so in ``shift``
 mode every gate passes the clock.
+
+The load steer's capture gate (``u_load_steer.u_capture_gate``) takes its
+enable straight from the load port's pins, with no register between, so the
+path has the period less the port's 515 ps budget, counted against the
+gate's early clock. It is the quad's worst setup path in release 1.2, from
+``load_first``: +14.5 ps at SS flat (release-1.2, the hand-off's flat timing
+report) and +13.2 ps in the quad's sign-off of the same layouts (run
+signoff-1.2-1, at commit 621c5df). Less the 105 ps that 833 ps takes, it
+would miss by about 90 ps, so release 2.0 must take that enable from a
+register (``runs/gate_enables.rst``).
 
 Core reset
 ~~~~~~~~~~
@@ -754,8 +775,8 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. In release 1.0's build the stitched chains hold (the flow's scan
-chain report of each level):
+placement. In release 1.2's build (run release-1.2) the stitched chains
+hold, by the flow's scan chain and scan swap reports of each level:
 
 .. list-table::
    :header-rows: 1
@@ -769,17 +790,17 @@ chain report of each level):
      - 45 flops
      - 6 flops of the ring node's three synchronizers
    * - ``dpe_quad`` (spine)
-     - 7 of 499 or 500 flops, 3,498 in all
+     - 7 of 500 or 501 flops, 3,502 in all
      - 55 flops
      - 10 flops of the two reset synchronizers and the quad node's three
        synchronizers
 
-That is 5,442 scan flops in a tile and 3,553 in the spine, and 166 clock
+That is 5,442 scan flops in a tile and 3,557 in the spine, and 166 clock
 gates in a tile and 8 in the spine, each with its test enable on
-``scan_en``. We counted the chains by tracing ``scan_in`` to ``scan_out``
-through the routed netlists. The spine of release 1.2 also holds the four
-``first_truncate[t]`` registers of the rounding mode, which are stitched in
-placement order like every other flop.
+``scan_en``. The tile's chains are those of releases 1.0 and 1.1. The
+spine's ``clk`` chains hold four flops more than in release 1.0 (3,498),
+the four ``first_truncate[t]`` registers of the rounding mode, which are
+stitched in placement order like every other flop.
 
 Cell counts
 -----------
@@ -867,9 +888,11 @@ run gate32-a (run table), and rounded up to the 0.054 um site:
   the width is 16,058 / 126.36 = 127.08 um, or 127.116 um on the site grid.
 
 The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
-the plan). In the builds of releases 1.0 and 1.1 the tile was at 52.9% at the
-floorplan (macros 26.2% of the core, cells and taps 26.6%), and repair, clock
-and hold buffers took the routed tile to 56%.
+the plan). In release 1.2's build the tile's floorplan reports 52.9% over the
+fixed core (macros 26.2%, cells, scan growth and taps 26.6%), as in the
+builds of releases 1.0 and 1.1, and repair, clock and hold buffers take the
+routed tile to 56% (run release-1.2, the flow's floorplan and final
+reports).
 
 Up to release 1.1 the floorplan sized the width again from each synthesized
 netlist. At 127.116 um that leaves about 2 um² of cell area before the width
