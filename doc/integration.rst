@@ -32,21 +32,22 @@ replace release 1.1's. The outline is now fixed in the floorplan setup as
 the quad's slot in the chip, so a new netlist no longer moves it
 (specification, floorplan).
 
-Figures below name the run that gave them. They come from the builds of
-releases 1.0 and 1.1:
+Figures below name the run that gave them. Run release-1.2 is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit 75a0ef9, and
+its parts are named as follows:
 
-* release-1 hand-off, the reports of release 1.0's hand-off set and the
-  flow's reports, timed with the flow's extraction, which is the SPEF that
-  the hand-off carries. Run release-1 is ``make signoff`` in a clean clone
-  of commit 0609103 (``runs/handoff.rst``).
-* release-1 sign-off, the passing ``signoff run`` of each level on the same
-  build, timed with sign-off's own extraction. The make run stopped before
-  it, and it ran on the build afterwards.
-* release-1.1 hand-off and sign-off, the same parts of release 1.1's build,
-  which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
-  clone of commit 8287bed (``runs/release.rst``). Release 1.1 kept release
-  1.0's tiles, pins and clock tree, and its figures are given where its ECO
-  moved them.
+* release-1.2 hand-off, the reports of the hand-off set and the flow's
+  reports, timed with the flow's extraction, which is the SPEF that the
+  hand-off carries.
+* release-1.2 sign-off, the ``signoff run`` of each level, timed with
+  sign-off's own extraction.
+
+Figures of earlier builds are kept where a comparison needs them, under the
+same names: release-1 is ``make signoff`` in a clean clone of commit 0609103
+(``runs/handoff.rst``), and release-1.1 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 8287bed
+(``runs/release.rst``). Release 1.1 kept release 1.0's tiles, pins and clock
+tree.
 
 Hand-off views
 --------------
@@ -134,44 +135,35 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
-     - release-1 sign-off, mean arrival at the quad's registers
-     - 307.4
-     - 242.1
-     - 207.6
-   * - ``clk``
-     - release-1 hand-off, reference pin of the plain ``func`` SDC, early
+     - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
        and late
-     - 281.5, 328.4
-     - 221.5, 257.4
-     - 189.9, 220.2
+     - 301.0, 348.8
+     - 236.0, 272.4
+     - 201.2, 231.5
    * - ``ring_clk``
-     - release-1 sign-off, mean arrival at the quad's registers
-     - 180.2
-     - 144.7
-     - 126.1
-   * - ``ring_clk``
-     - release-1 hand-off, reference pin of the plain ``func`` SDC, early
+     - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
        and late
-     - 161.1, 185.5
-     - 128.5, 147.4
-     - 111.7, 127.7
+     - 163.6, 187.4
+     - 129.9, 148.5
+     - 112.5, 128.5
 
-Early and late include the 5% derates, and the mean of sign-off is taken
-midway between them. The two sources differ by 3 to 7 ps, because sign-off
-extracts the wires itself. Release-1's
-insertion reports give the spine's sinks a mean of 282.0 ps (early) and
-327.7 ps (late) at SS, and 190.4 and 219.7 ps at FF, in line with the
-reference pin. ``clk`` enters at the middle of the south edge
-(x = 145.1 um) and ``ring_clk`` on the same edge at x = 202.3 um.
+Early and late include the 5% derates. Release-1.2's insertion reports give
+the spine's sinks a mean of 301.1 ps (early) and 348.8 ps (late) at SS, and
+201.2 and 231.4 ps at FF, in line with the reference pin. ``clk`` enters at
+the middle of the south edge (x = 145.1 um) and ``ring_clk`` on the same edge
+at x = 202.3 um.
 
-Inside the quad (release-1 hand-off, insertion reports, flat over both
+The rebuilt spine's tree reaches its registers about 20 ps later than
+release 1.0's and 1.1's, whose reference pin of ``clk`` arrived at 281.5 and
+328.4 ps at SS (release-1 hand-off). A chip tree balanced for release 1.1
+must be balanced again for release 1.2.
+
+Inside the quad (release-1.2 hand-off, insertion reports, flat over both
 levels, late arrivals with the derates), every flop and SRAM clock pin of
-``clk`` is reached between 311.6 and 358.2 ps at SS and between 211.1 and
+``clk`` is reached between 311.3 and 358.2 ps at SS and between 210.8 and
 246.2 ps at FF, against the limit of 590 ps. The skew over the tiles and the
-spine is 46.7 ps at SS and 35.2 ps at FF, against 100 ps. The insertion
-report lists each tile, the spine and the 20 SRAM clock pins. Release 1.1's
-ECO added four sinks on one gated branch of the spine and no cell to the
-tree, and its latest sink arrives at 358.3 ps at SS (release-1.1 hand-off).
+spine is 46.9 ps at SS and 35.4 ps at FF, against 100 ps. The insertion report
+lists each tile, the spine and the 20 SRAM clock pins.
 
 ``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
 ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
@@ -187,19 +179,25 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-The quad signs off with these budgets (release-1 sign-off, setup +47.9 ps at
-SS, hold +16.6 ps at FF). Flat over both levels with the flow's parasitics
-(release-1 hand-off), the worst setup slack is +33.5 ps at SS, at a clock
-gate's enable, and the worst hold slack +15.0 ps at FF, inside the tiles. On
-paths that enter a tile or the spine from outside it, the least margins are
-+47.6 ps of setup at SS (from the ``scan_en`` port into NW) and +37.8 ps of
-hold at FF (from NE into the spine).
+Release 1.2's quad signs off with these budgets (+13.2 ps of setup at SS and
++14.5 ps of hold at FF in the sign-off of the same layouts, run signoff-1.2-1
+at commit 621c5df). Its worst setup path is no port register and no gate of an
+ECO. It is the enable of the spine's load capture gate
+(``u_load_steer.u_capture_gate``), which is decided from the load port's pins
+without a register, ``load_first`` on the worst path. The path has what the
+515 ps input budget leaves of the period, counted against the gate's early
+clock (specification, spine gates). Flat over both levels with the flow's
+parasitics (release-1.2 hand-off), the worst setup slack is +14.5 ps at SS, on
+the same path, and the worst hold slack +14.3 ps at FF, at a port register of
+the spine (``stream_data[117]`` into the operand buffer). On paths that enter
+a tile or the spine from outside it, the least margins are +96.7 ps of setup
+at SS (from the ``scan_en`` port into the ring registers of NW) and +38.0 ps
+of hold at FF (from SE's sums into the spine).
 
-Release 1.1's quad signs off with the same budgets at +29.1 ps of setup at
-SS and +16.6 ps of hold at FF (release-1.1 sign-off). Its worst path is a
-value register input behind one of the gates that its ECO added. Flat over
-both levels (release-1.1 hand-off) its worst setup slack is +22.9 ps at SS,
-in the spine, and its worst hold slack +15.0 ps at FF, inside the tiles.
+Release 1.0's quad signed off with the same budgets at +47.9 ps of setup at
+SS and +16.6 ps of hold at FF (release-1 sign-off), and release 1.1's at
++29.1 ps and +16.6 ps (release-1.1 sign-off), with its worst path at a value
+register behind one of the gates that its ECO added.
 
 Resets
 ------
@@ -262,7 +260,7 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
    * - 6:0
      - spine
      - ``clk``
-     - 499 or 500
+     - 500 or 501
    * - 7
      - spine
      - ``ring_clk``
@@ -276,10 +274,8 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - ``ring_clk``
      - 45
 
-The lengths are those of the scan chain reports of release-1, and the
-project's scan shift check, run on that build after its sign-off, shifted
-every chain through with no mismatch. The reset and crossing synchronizers stay
-out of the chains.
+The lengths are those of the flow's scan chain reports in release-1.2. The
+reset and crossing synchronizers stay out of the chains.
 
 Pins and layers
 ---------------
@@ -348,7 +344,7 @@ read again.
 Power to expect
 ---------------
 
-From release-1's hand-off report, on the routed netlists of both levels at
+From release-1.2's hand-off report, on the routed netlists of both levels at
 TT (0.70 V, 25 C) and 1,066 MHz, with the activity of the testbench's
 workload:
 
@@ -359,23 +355,22 @@ workload:
      - Standard cells
      - SRAMs
    * - Full load, 597 to 3,411 ns of the workload
-     - 97.1 mW (18.3 to 21.2 mW a tile, 18.1 mW in the spine)
-     - 59.9 mW
+     - 97.4 mW (18.4 to 21.2 mW a tile, 18.2 mW in the spine)
+     - 60.9 mW (15.2 mW a tile)
    * - Idle (stream valid low, weights resident), 3,454 to 4,392 ns
-     - 1.43 mW, 1.5% of full load
+     - 1.39 mW, 1.4% of full load
      - 2.58 mW
 
-The SRAM column is the power of the kit's SRAM view alone, and release-1's
-check left out the switching power of the read data nets. On the same layouts
-the corrected check (run sram-power-1, ``runs/sram_power.rst``) gives 60.9 mW
-of SRAM power at full load, 15.2 mW a tile of which 0.26 mW is on the read
-data nets, and 97.3 mW of standard cells. The idle figures are unchanged.
+The SRAM column is the power of the kit's SRAM view, with the switching power
+of the read data nets (0.26 mW a tile) counted. Release 1.0's build gave
+97.3 mW of standard cells at full load and 1.5% in idle (run sram-power-1,
+``runs/sram_power.rst``).
 
 We plan each tile's SRAMs at 23.3 mW at full load. That is the
 specification's estimate of 4 mW for each 256x64 and 7 mW for the 256x128
 (23.0 mW), plus the 0.26 mW of the read data nets. In idle the SRAM clocks are
 gated and the SRAMs draw only leakage (0.64 mW a tile by the view). A quad
-then takes about 190 mW at full load (97.3 mW of standard cells and 93 mW of
+then takes about 190 mW at full load (97.4 mW of standard cells and 93 mW of
 SRAMs), or about 12.2 W for the 64 quads of the accelerator.
 
 * The view's 2.87 mW a macro is a placeholder and not a figure of these
