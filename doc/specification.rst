@@ -632,13 +632,12 @@ mode every gate passes the clock.
 
 The load steer's capture gate (``u_load_steer.u_capture_gate``) takes its
 enable straight from the load port's pins, with no register between, so the
-path has the period less the port's 515 ps budget, counted against the
-gate's early clock. It is the quad's worst setup path in release 1.2, from
-``load_first``: +14.5 ps at SS flat (release-1.2, the hand-off's flat timing
-report) and +13.2 ps in the quad's sign-off of the same layouts (run
-signoff-1.2-1, at commit 621c5df). Less the 105 ps that 833 ps takes, it
-would miss by about 90 ps, so release 2.0 must take that enable from a
-register (``runs/gate_enables.rst``).
+path has the period less the port's 515 ps budget, counted against the gate's
+early clock. In release 1.2 the path from ``load_first`` is the quad's worst
+setup path, with +14.5 ps at SS flat (release-1.2, the hand-off's flat timing
+report) and +13.2 ps in the quad's own sign-off (release-1.2). Less the
+105 ps that 833 ps takes, it would miss by about 90 ps, so release 2.0 must
+take that enable from a register (``runs/gate_enables.rst``).
 
 Core reset
 ~~~~~~~~~~
@@ -800,7 +799,9 @@ gates in a tile and 8 in the spine, each with its test enable on
 ``scan_en``. The tile's chains are those of releases 1.0 and 1.1. The
 spine's ``clk`` chains hold four flops more than in release 1.0 (3,498),
 the four ``first_truncate[t]`` registers of the rounding mode, which are
-stitched in placement order like every other flop.
+stitched in placement order like every other flop. The project's scan chain
+check traced the same chains through the routed netlists of release-1.2,
+25,325 flops in the quad's 40 chains and none outside them.
 
 Cell counts
 -----------
@@ -809,11 +810,10 @@ Synthesis asks for a clock gate outright on every register enable of 32 bits
 or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
-and count neither tap nor fill cells. All figures are those of release
-1.0's build (runs/release.rst): synthesized counts from sign-off's size
-check, routed counts and SLVT shares from ``scripts/check_slvt``. The
-rounding mode adds four registers to the spine, and its RTL synthesized to
-3,567 spine registers in release 1.1's build.
+and count neither tap nor fill cells. All figures are those of release 1.2's
+build (run release-1.2): synthesized counts from sign-off's size check,
+routed counts and SLVT shares from ``scripts/check_slvt``. The tile's are
+those of releases 1.0 and 1.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -827,13 +827,17 @@ rounding mode adds four registers to the spine, and its RTL synthesized to
      - 31,570 cells
      - 7.3%
    * - Spine (``dpe_quad`` without its tiles)
-     - 14,555 cells, 3,563 registers, 8 clock gates
-     - 23,216 cells
-     - 5.4%
+     - 14,927 cells, 3,567 registers, 8 clock gates
+     - 23,661 cells
+     - 6.4%
    * - Whole quad, four tiles and the spine
-     - 118,357 cells
-     - 149,496 cells
-     - 7.0%, against at most 35%
+     - 118,729 cells
+     - 149,941 cells
+     - 7.2%, against at most 35%
+
+The rounding mode adds four registers and the logic of round toward zero to
+the spine. Release 1.0's spine had 14,555 cells and 3,563 registers as
+synthesized, 23,216 cells routed and 5.4% SLVT (run release-1).
 
 Floorplan
 ---------
@@ -888,11 +892,10 @@ run gate32-a (run table), and rounded up to the 0.054 um site:
   the width is 16,058 / 126.36 = 127.08 um, or 127.116 um on the site grid.
 
 The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
-the plan). In release 1.2's build the tile's floorplan reports 52.9% over the
-fixed core (macros 26.2%, cells, scan growth and taps 26.6%), as in the
-builds of releases 1.0 and 1.1, and repair, clock and hold buffers take the
-routed tile to 56% (run release-1.2, the flow's floorplan and final
-reports).
+the plan). In release 1.2's build (run release-1.2) the project's
+utilization check gives 52.9% at the floorplan over the fixed core (macros
+26.2%, cells, scan growth and taps 26.6%), as in the builds of releases 1.0
+and 1.1, and repair, clock and hold buffers take the routed tile to 56.2%.
 
 Up to release 1.1 the floorplan sized the width again from each synthesized
 netlist. At 127.116 um that leaves about 2 um² of cell area before the width
@@ -1110,9 +1113,11 @@ part of the path made ideal put two thirds of that in the M8 and M9 mesh
 between the bumps and most of the rest in the M7 straps over the tiles. The
 denser grid above dropped 1.27% and 1.19% in sign-off with a first bump
 pattern of 16 um pads, 36 a rail, whose VDD and VSS pads stood only 3 um
-apart. On the pattern above, which keeps the bump rule, it drops 1.38% and
-1.11% in release 1.0's sign-off (runs/quad_bumps.rst), with the worst
-points in the bars' standard cells.
+apart. On the pattern above, which keeps the bump rule, it drops 1.33%
+(VDD) and 1.08% (VSS) in release 1.2's sign-off (run release-1.2), with the
+worst points at the spine's north end and in the north bar. Release 1.0's
+quad dropped 1.38% and 1.11% on the same grid and bumps
+(``runs/quad_bumps.rst``).
 
 RTL freeze
 ----------
