@@ -135,11 +135,21 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
+     - release-1.2 sign-off, mean arrival at the quad's registers
+     - 327.2
+     - 256.2
+     - 218.2
+   * - ``clk``
      - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
        and late
      - 301.0, 348.8
      - 236.0, 272.4
      - 201.2, 231.5
+   * - ``ring_clk``
+     - release-1.2 sign-off, mean arrival at the quad's registers
+     - 182.8
+     - 146.2
+     - 127.1
    * - ``ring_clk``
      - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
        and late
@@ -147,11 +157,13 @@ clock tree path of each clock pin.
      - 129.9, 148.5
      - 112.5, 128.5
 
-Early and late include the 5% derates. Release-1.2's insertion reports give
-the spine's sinks a mean of 301.1 ps (early) and 348.8 ps (late) at SS, and
-201.2 and 231.4 ps at FF, in line with the reference pin. ``clk`` enters at
-the middle of the south edge (x = 145.1 um) and ``ring_clk`` on the same edge
-at x = 202.3 um.
+Early and late include the 5% derates, and the mean of sign-off is taken
+midway between them. The two sources differ by 2 to 7 ps, because sign-off
+extracts the wires itself. Release-1.2's insertion reports give the spine's
+sinks a mean of 301.1 ps (early) and 348.8 ps (late) at SS, and 201.2 and
+231.4 ps at FF, in line with the reference pin. ``clk`` enters at the middle
+of the south edge (x = 145.1 um) and ``ring_clk`` on the same edge at
+x = 202.3 um.
 
 The rebuilt spine's tree reaches its registers about 20 ps later than
 release 1.0's and 1.1's, whose reference pin of ``clk`` arrived at 281.5 and
@@ -179,10 +191,9 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-Release 1.2's quad signs off with these budgets (+13.2 ps of setup at SS and
-+14.5 ps of hold at FF in the sign-off of the same layouts, run signoff-1.2-1
-at commit 621c5df). Its worst setup path is no port register and no gate of an
-ECO. It is the enable of the spine's load capture gate
+Release 1.2's quad signs off with these budgets (release-1.2 sign-off, setup
++13.2 ps at SS, hold +14.5 ps at FF). Its worst setup path is no port register
+and no gate of an ECO. It is the enable of the spine's load capture gate
 (``u_load_steer.u_capture_gate``), which is decided from the load port's pins
 without a register, ``load_first`` on the worst path. The path has what the
 515 ps input budget leaves of the period, counted against the gate's early
@@ -274,8 +285,9 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - ``ring_clk``
      - 45
 
-The lengths are those of the flow's scan chain reports in release-1.2. The
-reset and crossing synchronizers stay out of the chains.
+The lengths are those of the flow's scan chain reports in release-1.2, and
+the project's scan shift check in that run shifted every chain through with
+no mismatch. The reset and crossing synchronizers stay out of the chains.
 
 Pins and layers
 ---------------
@@ -313,13 +325,13 @@ offsets in y.
 
 Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
 each tile and 2% from the bumps to the tiles' pins and the spine's cells.
-Sign-off's drop check on release-1 gave 0.41% (VDD) and 0.42% (VSS) in the
-tile, and 1.38% (VDD) and 1.11% (VSS) in the quad with the bump pattern below,
-so the two levels together drop at most 1.79% (VDD). Release 1.1's quad
-drops 1.39% (VDD) and 1.15% (VSS) (release-1.1 sign-off). The timing takes the
-corner voltage at every cell and no drop, so the quad's 3% is its own budget,
-and whatever the chip's grid drops up to the bumps comes on top and is the
-chip's budget.
+Sign-off's drop check gave 0.41% (VDD) and 0.42% (VSS) in the tile, and 1.33%
+(VDD) and 1.08% (VSS) in the quad with the bump pattern below (release-1.2
+sign-off), so the two levels together drop at most 1.74% (VDD). Release 1.0's
+quad dropped 1.38% (VDD) and 1.11% (VSS) on the same grid (release-1
+sign-off). The timing takes the corner voltage at every cell and no drop, so
+the quad's 3% is its own budget, and whatever the chip's grid drops up to the
+bumps comes on top and is the chip's budget.
 
 Bumps
 -----
@@ -378,8 +390,8 @@ SRAMs), or about 12.2 W for the 64 quads of the accelerator.
   clock edge) and the same leakage whatever its size, and its 256x128 draws
   no more than a 256x64. The specification's estimate is the larger for
   every macro.
-* Sign-off's figure (38.2 mW of SRAMs a tile, 254.9 mW a quad, release-1
-  sign-off) is the view's power plus the specification's estimate for each
+* Sign-off's figure (38.2 mW of SRAMs a tile, 255.0 mW for the whole quad,
+  release-1.2 sign-off) is the view's power plus the specification's estimate for each
   macro, because the sign-off command adds the estimate on top of what the
   view states. It counts each macro twice. The estimate stands in the locked
   limits and the rule is the command's, so the project cannot change that
