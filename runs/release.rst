@@ -1,6 +1,132 @@
 Release build
 =============
 
+Release 1.2
+-----------
+
+Run release-1.2 was ``make signoff`` in a fresh clone of commit 75a0ef9 with
+an empty build folder, on 8 threads, in one go:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+   exit 0 after 4258 s
+
+It synthesized both levels from the RTL, with round toward zero now in
+``rtl/``, laid them out in the fixed outlines, made the hand-off set of both
+levels (31 files in the manifest) with the flat timing and power checks,
+ran the sign-off command on each level and then the other own checks. Its
+DEFs and netlists are the same, byte for byte, as those of the working
+build of bc7f2d2, whose sign-off (run signoff-1.2-1) renewed the quad's
+record for its size, placement and slack (84e7891).
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile is release 1.1's tile: the same netlist, 25,963 cells, in the same
+outline, and every sign-off figure as recorded. The quad's spine now
+synthesizes the rounding logic with the normalizer, 14,927 cells against
+release 1.0's 14,555 and the ECO's 997 added ones.
+
+.. list-table:: Release 1.2 from the RTL against release 1.1's ECO
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.1 (ECO), run release-1.1
+     - Release 1.2 (RTL), run release-1.2
+   * - Cells, synthesized
+     - tile; spine; all levels
+     - 25,963; 14,555 and 997 added by the ECO; 118,729 (sign-off levels)
+     - 25,963; 14,927; 118,729 (sign-off levels)
+   * - Standard-cell area, routed
+     - spine
+     - 3,059.5 um2
+     - 3,030.6 um2
+   * - Setup at SS (sign-off)
+     - tile; quad
+     - +36.1 ps; +29.1 ps
+     - +36.1 ps; +13.2 ps
+   * - Hold at FF (sign-off)
+     - tile; quad
+     - +14.2 ps; +16.6 ps
+     - +14.2 ps; +14.5 ps
+   * - Flat setup at SS, every endpoint
+     - both levels
+     - +22.9 ps
+     - +14.5 ps (spine registers +48.3, tiles +34.9)
+   * - Flat hold at FF
+     - both levels
+     - +15.0 ps
+     - +14.3 ps
+   * - Insertion (max) and skew at SS
+     - flat
+     - 358.3 ps, 46.7 ps
+     - 358.2 ps, 46.9 ps
+   * - Hold buffers, share of cell area
+     - tile; spine
+     - 2.45%; 5.72%
+     - 2.45%; 5.83%
+   * - SLVT share of cells
+     - tile; spine; all levels
+     - 7.3%; 7.1%; 7.3%
+     - 7.3%; 6.4%; 7.2%
+   * - Power (sign-off, quad with its tiles)
+     - quad
+     - 255.2 mW
+     - 255.0 mW
+   * - Power (own check): cells, SRAMs; idle over full load
+     - quad
+     - 97.7 mW, 60.9 mW; 1.5%
+     - 97.4 mW, 60.9 mW; 1.4%
+   * - Static drop, VDD and VSS
+     - tile; quad
+     - 0.41%, 0.42%; 1.39%, 1.15%
+     - 0.41%, 0.42%; 1.33%, 1.08%
+
+The quad's worst path moved. In release 1.1 it was a value register input
+behind one of the ECO's gates. Built from the RTL, the value registers keep
++55.8 ps, and the worst path is the enable of the load capture gate
+(``u_load_steer.u_capture_gate``), taken from the ``load_first`` pin with
+its 515 ps budget through a 66 ps hold buffer, into a gate whose clock arrives at
+266 ps, about 85 ps ahead of the spine's registers:
+
+.. code-block:: text
+
+   Startpoint: load_first (input port clocked by clk)
+   Endpoint: u_load_steer.u_capture_gate.u_cell
+             (rising clock gating-check end-point clocked by clk)
+        0.0665    0.9624 v hold9284/Y (HB2xp67_ASAP7_75t_R)
+                  1.0971   data arrival time
+                  1.2039 ^ u_load_steer.u_capture_gate.u_cell/CLK (ICGx8DC_ASAP7_75t_L)
+                  0.0132   slack (MET)
+
+Release 1.0's flat worst path (+33.5 ps) was also a clock gate's enable.
+This one's margin rests on the hold repair of each netlist, and at 833 ps
+it lacks about 90 ps (``gate_enables.rst``).
+
+Own checks of run release-1.2: flat timing at SS and FF passed, insertion
+358.2 ps and skew 46.9 ps at SS, power with 100% of pins annotated in both
+windows, SLVT, hold buffers, tile utilization 52.9% at the floorplan
+(56.2% routed), reset with unknown inputs (no faulty sample, ready after 262
+cycles), scan chains of both levels (5,442 flops a tile, 25,325 in the quad,
+none outside a chain, chains of 45 to 771 flops) and scan shift with no
+mismatch. At the release the mutant figures count the main bench alone:
+93.3% / 95.0% (tile), 96.7% / 95.0% (quad). Coverage is 100% of lines and
+branches at both levels.
+
+Sign-off's RTL check of the tile is not a full proof, as in release 1.1:
+
+.. code-block:: text
+
+   note: not a full proof: 7 of 16966 compare points rest on 20000 random cycles
+   (u_adder_tree.member7[1][0], u_adder_tree.member7[2][0], u_adder_tree.member7[2][1] and 4 more)
+
+The points and what the log shows of their cause are in the test plan
+(Equivalence points on random cycles). The quad's RTL check is a full proof.
+
 Release 1.1
 -----------
 

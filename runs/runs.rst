@@ -510,3 +510,13 @@ flow are beside this file.
      - not run
      - not read
      - mutants_1_2.rst
+   * - release-1.2
+     - tile and quad
+     - make signoff --release in a clean clone of 75a0ef9 (71 min): SIGNOFF PASS for dpe_tile and dpe_quad, own checks pass; flat +14.5 / +14.3 ps, insertion 358.2 ps, skew 46.9 ps
+     - +36.1 (tile), +13.2 (quad)
+     - 0
+     - +14.2 (tile), +14.5 (quad), FF
+     - 0
+     - 0
+     - 4,767 (tile), 3,031 (spine)
+     - release.rst

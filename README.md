@@ -18,51 +18,53 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 routed tile is drawn in [doc/images/dpe_tile.png](doc/images/dpe_tile.png).
 
-The head is release 1.2. It has release 1.1's function, round toward zero
-included, built from the RTL, and both outlines fixed at release 1.1's
-dimensions, which are the quad's slot in the chip. The tile's utilization is
-measured at its floorplan against 53%. The figures below are release 1.1's.
+The head is release 1.2, tagged `release-1.2`. It has release 1.1's
+function, round toward zero included, built from the RTL, and both outlines
+fixed at release 1.1's dimensions, which are the quad's slot in the chip.
+The tile's utilization is measured at its floorplan against 53%.
 
-## Release 1.1
+## Release 1.2
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in one go in a fresh
-clone of commit 8287bed with an empty build folder (2 h 36 min,
-`runs/release.rst`, run release-1.1). It built the tile, release 1.0's quad
-and the ECO'd quad, the hand-off set of all three with its reports, and then
-gave:
+clone of commit 75a0ef9 with an empty build folder (71 min,
+`runs/release.rst`, run release-1.2). It synthesized and laid out both
+levels, made the hand-off set with its reports, and then gave:
 
     SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS dpe_quad_rounding: 31 passed; not applicable: antenna, rebuilt, faults
 
-and every own check passed on both quads. The commits after 8287bed add
-documents and records only. The figures below are from that run: the
-sign-off command's report of each configuration (also in `runs/signoff.csv`),
-the project's own checks and the hand-off reports.
+and every own check passed. The commits after 75a0ef9 add documents and
+records only. The release 1.2 figures below are from that run: the
+sign-off command's report of each level (also in `runs/signoff.csv`), the
+project's own checks and the hand-off reports. The release 1.1 figures are
+from run release-1.1, whose quad was release 1.0's with the rounding mode
+added as an ECO. The tile is the same in both.
 
-| Target | Limit | dpe_tile | dpe_quad 1.0 | dpe_quad 1.1 (ECO) | Source |
+| Target | Limit | dpe_tile (1.1 and 1.2) | dpe_quad 1.2 (RTL) | dpe_quad 1.1 (ECO) | Source |
 |---|---|---|---|---|---|
-| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +36.1 ps | +47.9 ps | +29.1 ps | sign-off slack |
-| Hold slack, worst of SS and FF | >= 0 | +14.2 ps | +16.6 ps | +16.6 ps | sign-off slack |
-| Flat setup (SS) and hold (FF) across both levels | >= 0 | | +33.5 ps, +15.0 ps | +22.9 ps, +15.0 ps | own script |
+| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +36.1 ps | +13.2 ps | +29.1 ps | sign-off slack |
+| Hold slack, worst of SS and FF | >= 0 | +14.2 ps | +14.5 ps | +16.6 ps | sign-off slack |
+| Flat setup (SS) and hold (FF) across both levels | >= 0 | | +14.5 ps, +14.3 ps | +22.9 ps, +15.0 ps | own script |
 | Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | 358.2 ps | 358.3 ps | own script |
-| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | 46.7 ps | 46.7 ps | own script |
-| Static IR drop | tile 1%, quad 2% | 0.42% | 1.38% VDD, 1.11% VSS | 1.39% VDD, 1.15% VSS | sign-off ir |
-| Hold buffers, share of standard-cell area | < 10% | 2.45% | 5.90% | 5.72% | own script |
-| SLVT share of cells, routed | <= 35% | 7.3% | 5.4% (spine), 7.0% (all levels) | 7.1% (spine), 7.3% (all levels) | own script |
-| Idle standard-cell power over full load | <= 15% | | 1.5% (estimate) | 1.5% (estimate) | own script |
+| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | 46.9 ps | 46.7 ps | own script |
+| Static IR drop | tile 1%, quad 2% | 0.42% | 1.33% VDD, 1.08% VSS | 1.39% VDD, 1.15% VSS | sign-off ir |
+| Hold buffers, share of standard-cell area | < 10% | 2.45% | 5.83% | 5.72% | own script |
+| SLVT share of cells, routed | <= 35% | 7.3% | 6.4% (spine), 7.2% (all levels) | 7.1% (spine), 7.3% (all levels) | own script |
+| Idle standard-cell power over full load | <= 15% | | 1.4% (estimate) | 1.5% (estimate) | own script |
 | Latency, column in to sums out | <= 16 cycles | | 14 | 14 | bench figure |
 | Throughput | 1 column a cycle | | 1000 columns a kcycle | 1000 columns a kcycle | bench figure |
 | Tile utilization, cells and macros over the core | 53% | 52.9% at the floorplan (56.2% routed) | | | own script |
 | Die area | tile <= 16,063 um2, quad <= 82,913 um2 | 16,062 um2 | 82,913 um2 | 82,913 um2 | sign-off goals |
-| Cells, synthesized | about 119,000 in all | 25,963 | 118,357 (all levels) | 118,729 (all levels) | sign-off size |
-| ECO: cells moved, added; nets rerouted | 0; at most 3,500; at most 3,000 (goals from the ECO's estimate) | | | 0; 997; 1,813 | sign-off frozen, goals |
-| Frozen pins, pin order, outline, placement, clock tree | unchanged | | | pass (4 new clock sinks, listed) | sign-off frozen |
+| Cells, synthesized | about 119,000 in all | 25,963 | 118,729 (all levels; spine 14,927) | 118,729 (all levels; the ECO added 997 cells to release 1.0's layout) | sign-off size, levels |
 | DRC, LVS, routing, antennas | clean | pass | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants killed at a release (main bench), all and control logic | the limits' bars | 93.3%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off mutants |
 
-Figures that rest on the SRAMs' typical-only models are estimates.
+Figures that rest on the SRAMs' typical-only models are estimates. The
+bench runs at 0.833 ns as well (`runs/bench_period.rst`), and the flat
+report's clock-gate enable and `scan_en` paths at 938 ps are recorded for
+the 1,200 MHz grade in `runs/gate_enables.rst`. A clean CI run is recorded
+in `runs/release.rst`.
 
 ## Earlier releases
 
