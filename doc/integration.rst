@@ -391,12 +391,12 @@ SRAMs), or about 12.2 W for the 64 quads of the accelerator.
   no more than a 256x64. The specification's estimate is the larger for
   every macro.
 * Sign-off's figure (38.2 mW of SRAMs a tile, 255.0 mW for the whole quad,
-  release-1.2 sign-off) is the view's power plus the specification's estimate for each
-  macro, because the sign-off command adds the estimate on top of what the
-  view states. It counts each macro twice. The estimate stands in the locked
-  limits and the rule is the command's, so the project cannot change that
-  figure. The static drop above was signed off at it and keeps its margin at
-  the planning figure.
+  release-1.2 sign-off) is the view's power plus the specification's estimate
+  for each macro, because the sign-off command adds the estimate on top of
+  what the view states. It counts each macro twice. The estimate stands in the
+  locked limits and the rule is the command's, so the project cannot change
+  that figure. The static drop above was signed off at it and keeps its margin
+  at the planning figure.
 
 ``reports/power.rpt`` splits each window by level (each tile and the spine)
 and by group (sequential, combinational, clock, SRAM). With the stream idle

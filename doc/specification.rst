@@ -467,20 +467,19 @@ spine-facing edge) and nothing else. The spine's registers hang on a tree of
 their own, which the tree builder makes below a second root buffer beside the
 pin. The tree builder also buffers the ``clk`` net ahead of both roots. In
 release 1.2's build one buffer drives both, and five more stand before the
-spine's root. A balance step then puts ``BUFx4`` delay buffers in front of
-the root of the earlier side until the latest register of the spine and the
-latest of the tiles are within 8 ps at SS. It takes the tiles' latest
-register as the arrival at the tile's clock pin plus the latest clock tree
-path in the tile's timing view. A buffer that leaves a larger gap than
-before, on the other side, is taken out again and the step stops there. The step runs after the tree and again on the extracted wires
-in the ECO stage. In release 1.2's build (run release-1.2) it put one buffer
-in front of the spine's root after the tree, where the tiles' latest
-register came 18.4 ps after the spine's, and one more on the extracted
-wires, where the gap was 11.9 ps. That left the spine's latest register
-9.9 ps after the tiles' at SS, because a buffer in front of the trunk's root
-would have left a larger gap, and the tiles' latest 0.7 ps after the
-spine's at FF. In release 1.0's build the step added one buffer in all and
-left 4.1 ps at SS.
+spine's root. A balance step then puts ``BUFx4`` delay buffers in front of the
+root of the earlier side until the latest register of the spine and the latest
+of the tiles are within 8 ps at SS. It takes the tiles' latest register as the
+arrival at the tile's clock pin plus the latest clock tree path in the tile's
+timing view. A buffer that leaves a larger gap than before is taken out again,
+and the step stops there. The step runs after the tree and again on the
+extracted wires in the ECO stage. In release 1.2's build (run release-1.2) it
+put one buffer in front of the spine's root after the tree, where the tiles'
+latest register came 18.4 ps after the spine's, and one more on the extracted
+wires, where the gap was 11.9 ps. That left the spine's latest register 9.9 ps
+after the tiles' at SS, because a buffer in front of the trunk's root would
+have left a larger gap, and the tiles' latest 0.7 ps after the spine's at FF.
+In release 1.0's build the step added one buffer in all and left 4.1 ps at SS.
 
 Inside the tile the root gate stands beside the clock pin in the middle of
 the east edge, and the tree builder makes the tree below it on M5 wire
