@@ -462,7 +462,7 @@ flow are beside this file.
      - release.rst
    * - rebuild-1.2
      - tile and quad
-     - layout of both levels from the folded RTL, outlines fixed (bc7f2d2): tile 53.0% at the floorplan; flow's own final timing
+     - layout of both levels from the folded RTL, outlines fixed (bc7f2d2): tile at 53.0% by the floorplan's estimate with taps estimated (52.9% by the utilization check on the same layout in release-1.2); flow's own final timing
      - +29.4 (tile), +12.4 (quad)
      - 0
      - +15.1 (tile), +17.2 (quad), FF
