@@ -90,6 +90,14 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
   pin with its 515 ps budget, behind a hold buffer, into a gate clocked
   early (`runs/gate_enables.rst`). No review row named it. At 833 ps it
   lacks about 90 ps, and release 2.0 must take that enable from a register.
+* The spine's clock arrives about 20 ps later than in releases 1.0 and 1.1
+  (reference pin 301.0 and 348.8 ps at SS, against 281.5 and 328.4 ps), so
+  a chip balanced to release 1.1's views must balance its tree again
+  (`doc/integration.rst`). The quad's balance step ended with the spine's
+  latest register 9.9 ps after the tiles', above its 8 ps aim.
+* The worst flat hold path, +14.3 ps at FF, now ends at a port register of
+  the spine (`stream_data`), and rests on the port budget's minimum input
+  delay of 0; in releases 1.0 and 1.1 it lay inside the tiles.
 * Sign-off's RTL check of the tile is not a full proof: 7 of 16,966 compare
   points, six segment-membership registers of the adder tree that the RTL
   holds at zero (`u_adder_tree.member7[k][i]` with k > i) and
