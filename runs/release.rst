@@ -127,6 +127,39 @@ Sign-off's RTL check of the tile is not a full proof, as in release 1.1:
 The points and what the log shows of their cause are in the test plan
 (Equivalence points on random cycles). The quad's RTL check is a full proof.
 
+CI time
+~~~~~~~
+
+Release 1.1's CI took 21.8 minutes. Its two function checks, of release
+1.0's quad and of the ECO's patched copy, ran side by side, and the tile's
+function check ran after them. Release 1.2 has one quad, and the tile's
+check now starts beside the quad's (b6d6a5b). ``.ci/run`` was run in a fresh
+clone with an empty ``HOME`` and no other variables:
+
+.. code-block:: text
+
+   env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> bash .ci/run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+   * - ci-1.2-a
+     - aee5893, tile check after the wait
+     - 8 passed
+     - 19 min 57 s, beside mutant runs of 4 threads
+   * - ci-1.2-b
+     - 6e90819, tile check beside the quad's
+     - 8 passed
+     - 12 min 48 s, machine otherwise idle
+
+The quad's function check, with its mutants, sets the time. Run ci-1.2-a
+shared the machine with other sign-off runs, so the two times do not
+measure the change alone.
+
 Release 1.1
 -----------
 

@@ -520,3 +520,13 @@ flow are beside this file.
      - 0
      - 4,767 (tile), 3,031 (spine)
      - release.rst
+   * - ci-1.2-b
+     - CI
+     - clean clone of 6e90819, empty HOME: .ci/run, 8 checks pass in 12 min 48 s (ci-1.2-a at aee5893: 19 min 57 s beside other runs)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst
