@@ -387,14 +387,15 @@ runs apply to the quad built from the RTL.
        through it), saturation without the special or zero terms (a special
        or a zero sum beside an overflowing lane).
      - minor
-     - Open in part. The ECO bench's ``formats`` run checks ties, overflows
-       of both signs, the largest finite number and negative powers of two
-       in every slot, and the model's own test checks specials and a zero
-       sum toward zero, but the reviewer's columns that put a special code
-       or a zero sum beside an overflowing lane, and ``0xFF00`` by
-       ``0x4000``, are not among the bench's columns. Two mutant draws on
-       the patched copy (default and seed 2) left no survivor in the ECO's
-       logic, but drew only one mutant there.
+     - Release 1.1's bench checked ties, overflows of both signs, the
+       largest finite number and negative powers of two in every slot, but
+       not the reviewer's columns. Release 1.2's ``formats`` run adds two
+       folds in both modes and both signs: ``0xFF00`` by ``0x4000``, which
+       overflows only through the carried flag, a special code beside an
+       overflowing lane, and a zero sum beside overflowing lanes. No mutant
+       draw put a mutant in the saturation; of three made by hand, dropping
+       the carried flag from the toward-zero test survives release 1.1's
+       bench and fails release 1.2's (``runs/mutants_1_2.rst``).
      - formats, mutants (two draws)
    * - E6
      - In RTL simulation the synchronizer resolves the same way at one
@@ -403,9 +404,12 @@ runs apply to the quad built from the RTL.
      - minor
      - The ``ring`` run changes the mode ten times at ten ``ring_clk``
        phases, from 1 ps to 935 ps ahead of edge 1, with a column every
-       cycle; every switch fell between edges -9 and -8. A write of the
-       value CONTROL already holds is not run. The simulators have no setup
-       window, so the write at edge 4 is never seen.
+       cycle; every switch fell between edges -9 and -8, at 0.938 ns and
+       at 0.833 ns. Release 1.2's ``ring`` run also writes CONTROL with the
+       value it already holds, three times in each mode at three phases,
+       with columns that differ between the modes, and no column leaves the
+       held mode. The simulators have no setup window, so the write at edge
+       4 is never seen.
      - ring
    * - E7
      - The plan left out documents that the change request asks for: the
