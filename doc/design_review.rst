@@ -448,11 +448,16 @@ cases are those of releases 1.0 and 1.1.
        ``ring`` run aims its CONTROL writes.
      - serious
      - Release 1.2 places every event of the bench from the clock's own edge
-       times, never from an edge count times the period. The bench and
-       model are locked only after they pass at both periods.
-     - every bench run at ``+period_ns=0.833`` and ``0.938``, which release
-       1.2 records before the lock, and sign-off's bench check at 833 ps
-       in release 2.0
+       times, never from an edge count times the period, and holds the
+       period in whole picoseconds with a low phase 1 ps longer than the
+       high phase for an odd period, so the clock runs at 833 ps. Measured
+       at the abort, the release lay about 42 ns in the past, not 3 ns,
+       since the ring reset sweep had run the edge count further. The
+       bench and model are locked only after they pass at both periods.
+     - every run of the bench and of both probe benches at
+       ``+period_ns=0.833`` and ``0.938``, which release 1.2 records
+       (``runs/bench_period.rst``), and sign-off's bench check at 833 ps in
+       release 2.0
    * - G2
      - The tile's floorplan sized its width from the synthesized area at 53%
        and rounded up to a site. Release 1.1's 127.116 um leaves about
