@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 938 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -70,14 +70,14 @@ set_output_delay {*}$ring -min 0 $scan_ring_out
 # maximum delay below then sets the bound.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING TO CORE CROSSINGS
 # Ring requests and core acknowledges pass two-flop synchronizers, and the register data that they qualify is held
 # until the far side has taken it. One core cycle bounds every path between the clocks, so the held data has settled
 # before the synchronized request that reads it. Hold is not checked between the unrelated clocks.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -47,13 +47,13 @@ set_output_delay {*}$ring -min -20 $ring_outputs
 # NODE ADDRESS
 # tile_id is tied in the spine and never changes, but it feeds registers of both clocks. It takes one core cycle as a
 # bound in place of a budget, and no hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_ports {tile_id[*]}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {tile_id[*]}]
 set_false_path -hold -from [get_ports {tile_id[*]}]
 
 # RING TO CORE CROSSINGS
 # No chain crosses between the clocks, and the ring handshakes keep the bound of the functional mode: one core
 # cycle on every path between the clocks, with hold not checked between the unrelated clocks.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

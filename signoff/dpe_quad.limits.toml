@@ -10,12 +10,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 0.938
+max_delay_ns = 0.833
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.938
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

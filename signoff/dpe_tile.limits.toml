@@ -9,13 +9,16 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+[timing]
+max_delay_ns = 0.833
+
 [power]
-macro_mw = { fakeram_256x64 = 4.0, fakeram_256x128 = 7.0 }
+macro_mw = { fakeram_256x64 = 4.5, fakeram_256x128 = 7.9 }
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.938
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -39,9 +39,6 @@ plusargs = ["+test=workload", "+test=formats", "+test=packing", "+test=load_stre
 # PORT BUDGETS
 # One set for all four placements, derived in doc/timing_budgets.rst. Delays count from the mean clock arrival at
 # the tile's registers.
-[timing]
-max_delay_ns = 0.938
-
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_L"
