@@ -74,9 +74,13 @@ TILE_RTL := rtl/dpe_tile.sv $(wildcard rtl/tile_*.sv) rtl/check_arm.sv rtl/clock
   rtl/sram_256x64.sv rtl/sram_256x128.sv
 TILE_SDC := constraints/dpe_tile.func.sdc
 TILE_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_tile/setup.tcl $(PNR_HOOKS) $(TILE_SDC)
-TILE_ENV := LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIBS) $(SRAM_LIBS)" SDC_FILE=$(TILE_SDC)
+TILE_ENV := LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIBS) $(SRAM_LIBS)" SDC_FILE=$(TILE_SDC) FLOW_SCAN_FREE=1
 TILE_CORNERS := $(TILE_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
 SCAN_OUTPUTS := scan_out
+
+# Synthesis reads the functional constraints as the layout flow does, with
+# scan_en free.
+$(TILE)/1_synth.v $(QUAD)/1_synth.v: export FLOW_SCAN_FREE := 1
 
 $(eval $(call stamp,tile-synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
 $(TILE)/1_synth.v: $(STAMPS)/tile-synth
@@ -145,7 +149,7 @@ define tile_view
 $(eval $(call stamp,tile-view-$(1),$(TILE)/6_final.odb $(TILE)/views/dpe_tile.view.sdc $(TILE_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
 $(TILE)/dpe_tile_$(1).lib: $(STAMPS)/tile-view-$(1)
 	$$(call pnr,dpe_tile,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
-	  LIB_FILES="$(call corner_libs,$(2)) $(SRAM_LIBS)" SDC_FILE=$(TILE)/views/dpe_tile.view.sdc TILE_VIEWS=1 \
+	  LIB_FILES="$(call corner_libs,$(2)) $(SRAM_LIBS)" SDC_FILE=$(TILE)/views/dpe_tile.view.sdc TILE_VIEWS=1 FLOW_SCAN_FREE=1 \
 	  VIEW_STAGE=6_final VIEW_CORNER=$(1))
 endef
 $(eval $(call tile_view,ss,SS))
@@ -191,7 +195,7 @@ QUAD := $(BUILD)/dpe_quad
 QUAD_RTL := $(filter-out rtl/dpe_tile.sv,$(wildcard rtl/*.sv))
 QUAD_SDC := constraints/dpe_quad.func.sdc
 QUAD_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_quad/setup.tcl $(PNR_HOOKS) $(QUAD_SDC)
-QUAD_ENV := LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" LIB_FILES="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" SDC_FILE=$(QUAD_SDC)
+QUAD_ENV := LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" LIB_FILES="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" SDC_FILE=$(QUAD_SDC) FLOW_SCAN_FREE=1
 QUAD_CORNERS := $(QUAD_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
 
 $(eval $(call stamp,quad-synth,$(QUAD_RTL) $(QUAD_SDC) $(TILE)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
@@ -251,7 +255,7 @@ define quad_view
 $(eval $(call stamp,quad-view-$(1),$(QUAD)/6_final.odb $(QUAD)/views/dpe_quad.view.sdc $(TILE)/dpe_tile_$(1).lib $(QUAD_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/dpe_quad_$(1).lib: $(STAMPS)/quad-view-$(1)
 	$$(call pnr,dpe_quad,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" \
-	  LIB_FILES="$(call corner_libs,$(2)) $(TILE)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc \
+	  LIB_FILES="$(call corner_libs,$(2)) $(TILE)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc FLOW_SCAN_FREE=1 \
 	  VIEW_STAGE=6_final VIEW_CORNER=$(1))
 endef
 $(eval $(call quad_view,ss,SS))

@@ -4,6 +4,17 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
+# SCAN ENABLE
+# The layout flow sets FLOW_SCAN_FREE and leaves scan_en free, so that hold is still repaired on the chains' shift
+# paths.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # Static at 0 in operation. It changes only in the shift mode, whose constraints time it.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Its setup belongs to the shift mode, as above.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
