@@ -74,9 +74,13 @@ module quad_load_steer (
     end
   end
 
+  // The gate opens on the registered load_ready rather than on the beat,
+  // because an enable decoded from the pins leaves the gate less than the
+  // port's budget ahead of its early clock. A word captured outside a record
+  // beat is never steered, since capture_valid stays low.
   clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (record_beat | hold | rst_south),
+    .enable    (load_ready | hold | rst_south),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
