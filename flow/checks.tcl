@@ -179,6 +179,31 @@ proc threshold_mix {} {
   list $total $counts
 }
 
+# Worst setup slack at the registers of each unit, named by the first part
+# of the register's instance name with its indexes folded.
+proc unit_slacks {} {
+  set worst [dict create]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set instance [get_full_name [get_property $pin instance]]
+    if {![regexp {^([^.]+)\.} $instance -> unit]} {
+      set unit (top)
+    }
+    regsub -all {\[\d+\]} $unit {[*]} unit
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+      dict set worst $unit $slack
+    }
+  }
+  set text "\nworst setup slack by unit\n"
+  foreach unit [lsort [dict keys $worst]] {
+    append text [format "  %-24s %8.1f\n" $unit [dict get $worst $unit]]
+  }
+  return $text
+}
+
 proc report_global {file} {
   with_output_to_variable text {
     report_design_area
@@ -188,6 +213,7 @@ proc report_global {file} {
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
   }
+  append text [unit_slacks]
   lassign [threshold_mix] total counts
   append text "\nstandard cells $total:"
   dict for {flavour count} $counts {
