@@ -295,9 +295,10 @@ lower = $(shell echo $(1) | tr A-Z a-z)
 # HAND-OFF
 # The views that chip integration takes, for each level: GDS, LEF, Liberty
 # at each corner, the routed netlist, its parasitics and the constraints of
-# each mode, as committed and as plain SDC. The project's own flat timing,
-# insertion and power checks write their reports into the folder, and a
-# manifest of every file is written last.
+# each mode, as committed and as plain SDC. The project's own flat timing
+# (at 833 ps and in the 938 ps bin), insertion and power checks write their
+# reports into the folder, side by side, and a manifest of every file is
+# written last.
 HANDOFF := $(BUILD)/handoff
 PLAIN := $(BUILD)/plain_sdc
 MODES := func shift
@@ -363,7 +364,7 @@ handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
 	$(call handoff_level,dpe_quad,$(QUAD))
 	@mkdir -p $(HANDOFF)/reports
 	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
-	$(MAKE) --no-print-directory check-flat-timing check-power CHECK_REPORTS=$(HANDOFF)/reports
+	$(MAKE) --no-print-directory -j 5 check-flat-timing check-flat-timing-938 check-power CHECK_REPORTS=$(HANDOFF)/reports
 	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 	  echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done > manifest.txt
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"

@@ -20,6 +20,13 @@ CHECK_QUAD ?= $(BUILD)/dpe_quad
 CHECK_QUAD_RUN ?= dpe_quad
 CHECK_DESIGN ?= design.json
 CHECK_SOURCES ?= .
+
+# Simulations run clk at the period of the design description, as sign-off's
+# bench run does.
+CHECK_PERIOD_NS = $(shell python3 -c 'import json; print(*[clock["period_ns"] for clock in \
+  json.load(open("$(CHECK_DESIGN)"))["clocks"] if clock["port"] == "clk"])' 2>/dev/null)
+check_period = @[ -n "$(CHECK_PERIOD_NS)" ] || { echo "FAIL no clk period in $(CHECK_DESIGN)"; exit 1; }
+
 CASES := tests/cases
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR := $(CHECK_PLATFORM)/lib/NLDM
@@ -42,13 +49,13 @@ define expect_failure
 endef
 
 .PHONY: checks checks-fail check-slvt check-hold-buffers check-utilization check-flat-timing \
-  check-flat-timing-ss check-flat-timing-ff check-reset-x check-scan-shift check-scan-shift-tile \
-  check-scan-shift-quad check-power
+  check-flat-timing-ss check-flat-timing-ff check-flat-timing-938 check-flat-timing-938-ss check-flat-timing-938-ff \
+  check-reset-x check-scan-shift check-scan-shift-tile check-scan-shift-quad check-power model-test
 
 # The hand-off runs the flat timing and power checks into its own folder, so
 # make signoff runs only the others after it.
-CHECKS_BESIDE_HANDOFF := check-slvt check-hold-buffers check-utilization check-reset-x check-scan-shift
-checks: $(CHECKS_BESIDE_HANDOFF) check-flat-timing check-power
+CHECKS_BESIDE_HANDOFF := check-slvt check-hold-buffers check-utilization check-reset-x check-scan-shift model-test
+checks: $(CHECKS_BESIDE_HANDOFF) check-flat-timing check-flat-timing-938 check-power
 
 # THRESHOLDS, HOLD BUFFERS AND UTILIZATION
 check-slvt:
@@ -77,32 +84,59 @@ flat_netlist = $(1)/6_final.v
 flat_spef = $(1)/6_final.spef
 endif
 
-# $(call flat_timing,corner,judge insertion)
+# $(call flat_folder,corner,bin)
+flat_folder = $(CHECKS)/flat_timing$(if $(2),_$(2))/$(1)
+
+# $(call flat_timing,corner,judge insertion,constraints,bin)
+# A bin names another clk period in ps and goes to a folder of its own. The
+# layout flow's FLOW_SCAN_FREE is cleared, so that the functional constraints
+# hold scan_en at 0 as sign-off reads them.
 define flat_timing
-	@rm -rf $(CHECKS)/flat_timing/$(1) && mkdir -p $(CHECKS)/flat_timing/$(1)
+	@rm -rf $(call flat_folder,$(1),$(4)) && mkdir -p $(call flat_folder,$(1),$(4))
 	@for entry in $(CHECK_LEVELS); do \
 	  level=$${entry%%:*}; run=$${entry##*:}; folder=$${entry#*:}; folder=$${folder%:*}; \
 	  netlist=$(call flat_netlist,$$folder,$$run); spef=$(call flat_spef,$$folder,$$run,$(1)); \
 	  ls -l --time-style=+%F.%T $$netlist $$spef | awk '{print "input", $$7, $$6}'; \
-	  scripts/flat_inputs.py $$netlist $$spef $(CHECKS)/flat_timing/$(1)/$$level.v $(CHECKS)/flat_timing/$(1)/$$level.spef \
-	    || exit 1; done
-	@echo "flat timing at $(1)"
-	@FLAT_TOP=dpe_quad FLAT_CORNER=$(1) FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=$(2) \
-	  FLAT_BLOCKS="$(foreach instance,$(TILE_INSTANCES),$(instance) $(CHECKS)/flat_timing/$(1)/dpe_tile.spef)" \
+	  scripts/flat_inputs.py $$netlist $$spef $(call flat_folder,$(1),$(4))/$$level.v \
+	    $(call flat_folder,$(1),$(4))/$$level.spef || exit 1; done
+	@echo "flat timing at $(1)$(if $(4), with clk at $(4) ps)"
+	@env -u FLOW_SCAN_FREE FLAT_TOP=dpe_quad FLAT_CORNER=$(1) FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=$(2) \
+	  FLAT_BIN=$(4) FLAT_BLOCKS="$(foreach instance,$(TILE_INSTANCES),$(instance) $(call flat_folder,$(1),$(4))/dpe_tile.spef)" \
 	  FLAT_LIBS="$(call check_libs,$(1))" \
-	  FLAT_NETLISTS="$(CHECKS)/flat_timing/$(1)/dpe_tile.v $(CHECKS)/flat_timing/$(1)/dpe_quad.v" \
-	  FLAT_TOP_SPEF=$(CHECKS)/flat_timing/$(1)/dpe_quad.spef FLAT_SDC=constraints/dpe_quad.func.sdc \
-	  FLAT_REPORTS=$(CHECK_REPORTS) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1).log 2>&1; \
-	  status=$$?; grep -vE "^Warning (1212|1652|1010)" $(CHECKS)/flat_timing/$(1).log | grep -vE "^ *$$"; exit $$status
+	  FLAT_NETLISTS="$(call flat_folder,$(1),$(4))/dpe_tile.v $(call flat_folder,$(1),$(4))/dpe_quad.v" \
+	  FLAT_TOP_SPEF=$(call flat_folder,$(1),$(4))/dpe_quad.spef FLAT_SDC=$(3) \
+	  FLAT_REPORTS=$(CHECK_REPORTS) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+	  > $(call flat_folder,$(1),$(4)).log 2>&1; \
+	  status=$$?; grep -vE "^Warning (1212|1652|1010)" $(call flat_folder,$(1),$(4)).log | grep -vE "^ *$$"; exit $$status
 endef
 
 check-flat-timing: check-flat-timing-ss check-flat-timing-ff
 
 check-flat-timing-ss:
-	$(call flat_timing,SS,1)
+	$(call flat_timing,SS,1,constraints/dpe_quad.func.sdc)
 
 check-flat-timing-ff:
-	$(call flat_timing,FF,0)
+	$(call flat_timing,FF,0,constraints/dpe_quad.func.sdc)
+
+# 938 PS BIN
+# The same routed netlists at release 1.2's clock, 1,066 MHz. The copy of the
+# functional constraints moves clk and the one-period maximum delays to
+# 938 ps and keeps every port budget in picoseconds, since the fabric around
+# the quad keeps its speed in either bin.
+FLAT_BIN_PS := 938
+FLAT_BIN_SDC := $(CHECKS)/flat_timing_$(FLAT_BIN_PS)/dpe_quad.func.$(FLAT_BIN_PS).sdc
+
+$(FLAT_BIN_SDC): constraints/dpe_quad.func.sdc scripts/sdc_at_period.py
+	@mkdir -p $(dir $@)
+	scripts/sdc_at_period.py $< $@ --clock clk --period $(FLAT_BIN_PS)
+
+check-flat-timing-938: check-flat-timing-938-ss check-flat-timing-938-ff
+
+check-flat-timing-938-ss: $(FLAT_BIN_SDC)
+	$(call flat_timing,SS,0,$(FLAT_BIN_SDC),$(FLAT_BIN_PS))
+
+check-flat-timing-938-ff: $(FLAT_BIN_SDC)
+	$(call flat_timing,FF,0,$(FLAT_BIN_SDC),$(FLAT_BIN_PS))
 
 # RESET WITH UNKNOWN INPUTS
 # The RTL of design.json, the SRAM models and the kit's clock gate model.
@@ -117,8 +151,9 @@ define reset_files
 endef
 
 check-reset-x:
+	$(check_period)
 	$(call reset_files,rtl,$(CHECKS)/reset_x/files.f)
-	$(call checks_sim,$(CHECKS)/reset_x/files.f,reset_x_tb,) > $(CHECKS)/reset_x/run.log 2>&1; \
+	$(call checks_sim,$(CHECKS)/reset_x/files.f,reset_x_tb,+period_ns=$(CHECK_PERIOD_NS)) > $(CHECKS)/reset_x/run.log 2>&1; \
 	  status=$$?; grep -E "^(FIGURE|FAULT|RESET X|ERROR)" $(CHECKS)/reset_x/run.log; exit $$status
 
 # SCAN SHIFT
@@ -153,6 +188,7 @@ POWER_NETLISTS := $(POWER)/in/dpe_tile.v $(POWER)/in/dpe_quad.v
 power_window = $$(sed -n 's/^FIGURE $(1) //p' $(POWER)/workload.log)
 
 check-power:
+	$(check_period)
 	@rm -rf $(POWER) && mkdir -p $(POWER)/in
 	@for entry in $(CHECK_LEVELS); do \
 	  level=$${entry%%:*}; folder=$${entry#*:}; folder=$${folder%:*}; \
@@ -163,15 +199,15 @@ check-power:
 	  $(CHECK_SOURCES)/model/dpe_model_pkg.sv $(CHECK_SOURCES)/tb/dpe_quad_tb.sv; } > $(POWER)/workload.f
 	@{ cat $(POWER)/workload.f; echo tests/power_window_tb.sv; } > $(POWER)/window.f
 	@echo "workload on the routed netlists"
-	@$(call checks_sim,$(POWER)/workload.f,dpe_quad_tb,+test=workload +period_ns=0.938) > $(POWER)/workload.log 2>&1; \
+	@$(call checks_sim,$(POWER)/workload.f,dpe_quad_tb,+test=workload +period_ns=$(CHECK_PERIOD_NS)) > $(POWER)/workload.log 2>&1; \
 	  status=$$?; grep -E "^(FIGURE|BENCH)" $(POWER)/workload.log; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(POWER)/workload.log
 	@echo "full-load window, nets dumped"
-	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=0.938 \
+	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=$(CHECK_PERIOD_NS) \
 	  +window_from_ns=$(call power_window,full_start_ns) +window_to_ns=$(call power_window,full_end_ns) \
 	  +window_vcd=$(POWER)/full.vcd) > $(POWER)/full.log 2>&1
 	@echo "idle window, nets dumped"
-	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=0.938 \
+	@$(call checks_sim,$(POWER)/window.f,power_window_tb,+test=workload +period_ns=$(CHECK_PERIOD_NS) \
 	  +window_from_ns=$(call power_window,idle_start_ns) +window_to_ns=$(call power_window,idle_end_ns) \
 	  +window_vcd=$(POWER)/idle.vcd) > $(POWER)/idle.log 2>&1
 	scripts/vcd_to_saif.py dpe_quad $(POWER_NETLISTS) --vcd $(POWER)/full.vcd --scope power_window_tb.bench.dut --saif $(POWER)/full.saif
@@ -183,19 +219,35 @@ check-power:
 	  POWER_WINDOWS="full $(POWER)/full.saif idle $(POWER)/idle.saif" POWER_LIBS="$(call check_libs,TT)" \
 	  POWER_NETLISTS="$(POWER_NETLISTS)" POWER_TOP_SPEF=$(POWER)/in/dpe_quad.spef POWER_SDC=constraints/dpe_quad.func.sdc \
 	  POWER_REPORTS=$(CHECK_REPORTS) POWER_CORNER="TT (0.70 V, 25 C), the kit's typical libraries" \
-	  POWER_WORKLOAD="dpe_quad_tb +test=workload, clk at 0.938 ns, on the routed netlists of both levels" \
+	  POWER_WORKLOAD="dpe_quad_tb +test=workload, clk at $(CHECK_PERIOD_NS) ns, on the routed netlists of both levels" \
 	  POWER_SPANS="full $(call power_window,full_start_ns) $(call power_window,full_end_ns) \
 	  idle $(call power_window,idle_start_ns) $(call power_window,idle_end_ns)" \
 	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(POWER)/power.log 2>&1; \
 	  status=$$?; grep -E "^(FIGURE|FAIL|NOTE|POWER|REPORT) " $(POWER)/power.log; exit $$status
 
+# MODEL SELF-TEST
+# The reference model against its hand-worked cases. The bench reports a
+# wrong case on a line of its own and ends with its verdict, but leaves the
+# simulator's exit status alone.
+MODEL_TEST := $(CHECKS)/model_test
+
+# $(call model_test_passed,log)
+model_test_passed = [ "$$(grep "^BENCH " $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q "^ERROR" $(1)
+
+model-test:
+	@mkdir -p $(MODEL_TEST)
+	@printf '%s\n' model/dpe_model_pkg.sv tb/dpe_model_tb.sv > $(MODEL_TEST)/files.f
+	@$(call checks_sim,$(MODEL_TEST)/files.f,dpe_model_tb,) > $(MODEL_TEST)/run.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|model self-test|BENCH)" $(MODEL_TEST)/run.log; \
+	  [ $$status -eq 0 ] && $(call model_test_passed,$(MODEL_TEST)/run.log)
+
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-power-sram \
-  checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-flat-timing-scan checks-fail-flat-timing-bin checks-fail-reset-x \
+  checks-fail-scan-shift checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test
 checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
-  checks-fail-flat-timing-gates checks-fail-reset-x checks-fail-scan-shift checks-fail-power checks-fail-power-sram \
-  checks-fail-bumps
+  checks-fail-flat-timing-gates checks-fail-flat-timing-scan checks-fail-flat-timing-bin checks-fail-reset-x \
+  checks-fail-scan-shift checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test
 	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
 
 checks-fail-slvt:
@@ -252,12 +304,38 @@ checks-fail-flat-timing-gates:
 	@! grep "^FAIL" $(CHECKS)/fail/flat_timing_gates.log | grep -vF -- "$(GATE_CASE_FAULT)" \
 	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
 
+# The same case with the layout flow's setting, which leaves scan_en free in
+# the functional constraints. Only the scan_en faults may join the gate case's
+# own.
+checks-fail-flat-timing-scan:
+	@mkdir -p $(CHECKS)/fail
+	@! FLOW_SCAN_FREE=1 FLAT_TOP=gate_quad_case FLAT_CORNER=SS FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=0 \
+	  FLAT_BLOCKS="u_tile_a $(CASES)/flat_timing/gates_block.spef u_tile_b $(CASES)/flat_timing/gates_block.spef" \
+	  FLAT_LIBS="$(call check_libs,SS)" FLAT_NETLISTS="$(CASES)/flat_timing/gates_block.v $(CASES)/flat_timing/gates_top.v" \
+	  FLAT_TOP_SPEF=$(CASES)/flat_timing/gates_top.spef FLAT_SDC=$(CASES)/flat_timing/gates.sdc \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/fail/flat_timing_scan.raw 2>&1
+	@grep -vE "^Warning 1212" $(CHECKS)/fail/flat_timing_scan.raw > $(CHECKS)/fail/flat_timing_scan.log
+	$(call expect_failure,$(CHECKS)/fail/flat_timing_scan.log,FAIL scan_en: scan_en is not held at 0 by case analysis)
+	$(call expect_failure,$(CHECKS)/fail/flat_timing_scan.log,FAIL scan_en: 1 of 1 pin in u_tile_b (root gate) not held at 0)
+	@! grep "^FAIL" $(CHECKS)/fail/flat_timing_scan.log | grep -v "^FAIL scan_en: " | grep -vF -- "$(GATE_CASE_FAULT)" \
+	  || { echo "CHECKS-FAIL: faults beside the planted ones"; exit 1; }
+
+# Constraints with a maximum delay that is not one period, which the bin's
+# copy cannot move without a decision.
+checks-fail-flat-timing-bin:
+	@mkdir -p $(CHECKS)/fail
+	@! scripts/sdc_at_period.py $(CASES)/flat_timing/bin.sdc $(CHECKS)/fail/bin.sdc --clock clk --period 938 \
+	  > $(CHECKS)/fail/flat_timing_bin.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/flat_timing_bin.log,line 3 bounds a path at 400$(comma) not one period of 833)
+
 checks-fail-reset-x:
 	@rm -rf $(CHECKS)/fail/reset_x && mkdir -p $(CHECKS)/fail/reset_x
 	@cp -r rtl $(CHECKS)/fail/reset_x/rtl
 	@patch -s -p1 -d $(CHECKS)/fail/reset_x < $(CASES)/reset_x/clear_flag_unreset.patch
 	$(call reset_files,$(CHECKS)/fail/reset_x/rtl,$(CHECKS)/fail/reset_x/files.f)
-	@! $(call checks_sim,$(CHECKS)/fail/reset_x/files.f,reset_x_tb,) > $(CHECKS)/fail/reset_x/run.log 2>&1
+	$(check_period)
+	@! $(call checks_sim,$(CHECKS)/fail/reset_x/files.f,reset_x_tb,+period_ns=$(CHECK_PERIOD_NS)) \
+	  > $(CHECKS)/fail/reset_x/run.log 2>&1
 	@grep -E "^(FIGURE|FAULT|RESET X)" $(CHECKS)/fail/reset_x/run.log > $(CHECKS)/fail/reset_x.log
 	$(call expect_failure,$(CHECKS)/fail/reset_x.log,FAULT stream_ready is unknown)
 	$(call expect_failure,$(CHECKS)/fail/reset_x.log,RESET X FAIL)
@@ -274,7 +352,9 @@ checks-fail-scan-shift:
 	$(call expect_failure,$(CHECKS)/fail/scan_shift.log,SCAN SHIFT FAIL)
 
 # Four toggle flops without a clock gate, as busy in the idle window as under
-# load.
+# load. Each flop clears from a port, since the timer drops the files'
+# activity on a register loop that no input feeds.
+POWER_CASE_FAULT := FAIL idle standard-cell power is 100.0% of full load$(comma) at most 15%
 checks-fail-power:
 	@mkdir -p $(CHECKS)/fail/power
 	@for window in full idle; do \
@@ -286,7 +366,9 @@ checks-fail-power:
 	  POWER_TOP_SPEF=$(CASES)/power/counter.spef POWER_SDC=$(CASES)/power/case.sdc \
 	  sta -no_splash -threads 1 -exit scripts/power_windows.tcl > $(CHECKS)/fail/power/power.log 2>&1
 	@grep -E "^(FIGURE|FAIL|NOTE|POWER) " $(CHECKS)/fail/power/power.log > $(CHECKS)/fail/power.log
-	$(call expect_failure,$(CHECKS)/fail/power.log,FAIL idle standard-cell power is 100.0% of full load$(comma) at most 15%)
+	$(call expect_failure,$(CHECKS)/fail/power.log,$(POWER_CASE_FAULT))
+	@! grep "^FAIL" $(CHECKS)/fail/power.log | grep -vF -- "$(POWER_CASE_FAULT)" \
+	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
 
 # An SRAM whose enable net the activity files do not carry, so its two pins
 # there get only propagated activity. The pins share stays above 95% and the
@@ -307,3 +389,15 @@ checks-fail-power-sram:
 	$(call expect_failure,$(CHECKS)/fail/power_sram.log,FAIL idle: 2 $(SRAM_CASE_FAULT)$(comma) u_sram/we_in first)
 	@! grep "^FAIL" $(CHECKS)/fail/power_sram.log | grep -vF -- "$(SRAM_CASE_FAULT)" \
 	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
+
+# A model that rounds a tie away from zero, in a copy.
+checks-fail-model-test:
+	@rm -rf $(CHECKS)/fail/model && mkdir -p $(CHECKS)/fail/model/model
+	@cp model/dpe_model_pkg.sv $(CHECKS)/fail/model/model/
+	@patch -s -p1 -d $(CHECKS)/fail/model < $(CASES)/model/tie_away_from_zero.patch
+	@printf '%s\n' $(CHECKS)/fail/model/model/dpe_model_pkg.sv tb/dpe_model_tb.sv > $(CHECKS)/fail/model/files.f
+	@! { $(call checks_sim,$(CHECKS)/fail/model/files.f,dpe_model_tb,) > $(CHECKS)/fail/model/run.log 2>&1 \
+	  && $(call model_test_passed,$(CHECKS)/fail/model/run.log); }
+	@grep -E "^(ERROR|model self-test|BENCH)" $(CHECKS)/fail/model/run.log > $(CHECKS)/fail/model.log
+	$(call expect_failure,$(CHECKS)/fail/model.log,ERROR tie stays even: got 413e80c1$(comma) want 413e80c0)
+	$(call expect_failure,$(CHECKS)/fail/model.log,BENCH FAIL)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import os
 import subprocess
 import sys
@@ -8,6 +9,7 @@ from pathlib import Path
 
 LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 CORNERS = {"ss": "SS", "ff": "FF"}
+DESIGN = Path(__file__).resolve().parent.parent / "design.json"
 
 # Layer RC of the platform's setRC.tcl, in kohm and fF per um
 LAYERS = {"M4": (2.03083e-02, 1.89434e-01), "M5": (1.93005e-02, 1.71593e-01)}
@@ -113,6 +115,14 @@ def build(folder):
     (folder / "paths.spef").write_text(spef.text())
 
 
+def clock_period_ps():
+    """clk's period in the design description."""
+    periods = [clock["period_ns"] for clock in json.loads(DESIGN.read_text())["clocks"] if clock["port"] == "clk"]
+    if len(periods) != 1:
+        sys.exit(f"{DESIGN}: {len(periods)} entries for clk, not one")
+    return round(1000 * periods[0])
+
+
 def time(folder, corner):
     """{route: (arrival at the tile pin, arrival at the capture register, required time)} in ps."""
     side = "max" if corner == "ss" else "min"
@@ -121,7 +131,7 @@ def time(folder, corner):
     script = [f"read_liberty {library}" for library in libraries]
     script += [
         f"read_verilog {folder / 'paths.v'}", "link_design paths", f"read_spef {folder / 'paths.spef'}",
-        "create_clock -name clk -period 938 [get_ports clk]",
+        f"create_clock -name clk -period {clock_period_ps()} [get_ports clk]",
         "set_timing_derate -early 0.95", "set_timing_derate -late 1.05",
         "set_input_transition 20 [all_inputs]",
     ]

@@ -8,6 +8,10 @@ set insertion_limit 590.0                        ;# ps, quad clock pin to any fl
 set skew_limit 100.0                             ;# ps, over every sink of the tiles and the spine
 set judge_insertion [expr {[info exists ::env(FLAT_INSERTION)] && $::env(FLAT_INSERTION)}]
 set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : ""}]
+set bin [expr {[info exists ::env(FLAT_BIN)] ? $::env(FLAT_BIN) : ""}]   ;# ps, another clk period for the same layout
+set run_label [expr {$bin eq "" ? "flat" : "flat_$bin"}]             ;# names the figures and reports
+set where [expr {$bin eq "" ? $corner : "$corner in the $bin ps bin"}]
+set verdict_head [expr {$bin eq "" ? "FLAT $corner" : "FLAT $bin $corner"}]
 set faults {}
 
 proc fault {text} {
@@ -22,14 +26,14 @@ proc figure {name value} {
 foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)] {
   if {![file exists $path]} {
     puts "FAIL missing file $path"
-    puts "FLAT $corner FAIL"
+    puts "$verdict_head FAIL"
     exit 1
   }
 }
 foreach {instance spef} $blocks {
   if {![file exists $spef]} {
     puts "FAIL missing file $spef"
-    puts "FLAT $corner FAIL"
+    puts "$verdict_head FAIL"
     exit 1
   }
 }
@@ -100,6 +104,16 @@ set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# A bin's constraints must hold its period, since its figures are named by it.
+set clock [get_clocks -quiet $clock_name]
+set period [expr {$clock eq "" ? "" : [get_property $clock period]}]
+if {$period eq ""} {
+  fault "constraints: no clock $clock_name in $::env(FLAT_SDC)"
+} elseif {$bin ne "" && abs($period - $bin) > 0.001} {
+  fault [format "constraints: %s has a period of %.1f ps in %s, not the bin's %s ps" $clock_name $period \
+    $::env(FLAT_SDC) $bin]
+}
+
 # REGIONS
 proc region_of {name} {
   foreach {instance spef} $::blocks {
@@ -143,7 +157,7 @@ foreach kind {max min} check {setup hold} {
   if {$overall eq ""} {
     fault "$check: no timed path"
   } elseif {$overall < 0} {
-    fault [format "%s: %.1f ps at %s" $check $overall $corner]
+    fault [format "%s: %.1f ps at %s" $check $overall $where]
   }
   foreach region $regions {
     if {![dict exists $endpoints $region]} {
@@ -156,13 +170,13 @@ foreach kind {max min} check {setup hold} {
       continue
     }
     dict set table $region $check $slack
-    figure flat_${check}_slack_ps_${corner}_$region $slack
+    figure ${run_label}_${check}_slack_ps_${corner}_$region $slack
     if {$slack < 0} {
-      fault [format "%s: %.1f ps into %s at %s" $check $slack $region $corner]
+      fault [format "%s: %.1f ps into %s at %s" $check $slack $region $where]
     }
   }
   if {$overall ne ""} {
-    figure flat_${check}_slack_ps_$corner $overall
+    figure ${run_label}_${check}_slack_ps_$corner $overall
     dict set table quad $check $overall
   }
 }
@@ -232,10 +246,11 @@ if {$report_dir ne ""} {
     lappend lines [format "%-34s %10s %10s" $label {*}$cells]
   }
 
-  set name [file join $report_dir flat_timing_$corner.rpt]
+  set name [file join $report_dir ${run_label}_timing_$corner.rpt]
   set file [open $name w]
-  puts $file "Flat timing of $top at $corner: every level's routed netlist with its own parasitics"
-  puts $file "Constraints: $::env(FLAT_SDC), clocks propagated"
+  puts $file "Flat timing of $top at $where: every level's routed netlist with its own parasitics"
+  puts $file "Constraints: $::env(FLAT_SDC), clocks propagated[expr {$period eq "" ? "" : \
+    [format ", %s at %.1f ps" $clock_name $period]}]"
   puts $file ""
   puts $file "Worst slack (ps) by endpoint region, any start; quad counts every endpoint, clock gate enables too"
   puts $file [format "%-34s %10s %10s" region setup hold]
@@ -257,9 +272,9 @@ if {$report_dir ne ""} {
 
 # CLOCK GATE ENABLES
 # Reported, not judged: the worst setup path into the enable of each class of
-# clock gate, and from scan_en into every region. A class without a gate, a
-# gate in no class or a section without a path fails the run, because the
-# names below then no longer match the design.
+# clock gate. A class without a gate, a gate in no class or a section without
+# a path fails the run, because the names below then no longer match the
+# design.
 set root_gate u_clock_control.u_root_gate.u_cell   ;# in every block instance
 set inserted_gate {clockgate$_*}                    ;# synthesis names its own gates so
 set spine_gate {*u_cell}                            ;# the clock_gate wrapper's cell
@@ -372,7 +387,7 @@ proc gate_behind {pin} {
 }
 
 # Classes by name
-gate_line "Clock gate enables at $corner, worst setup path of each class (reported, not judged)"
+gate_line "Clock gate enables at $where, worst setup path of each class (reported, not judged)"
 set classes {root inserted spine sram}
 set class_title [dict create root "root gates of the blocks ($root_gate)" \
   inserted "gates inserted by synthesis ($inserted_gate)" spine "gates of the spine's RTL ($spine_gate)" \
@@ -524,20 +539,27 @@ if {[llength $through]} {
 }
 
 # SCAN ENABLE
-# scan_en is timed in the functional mode like any input, to the flops' scan
-# enables and to the gates' test enables of each region.
-gate_line "scan_en at $corner in the functional mode, worst setup path into each region (reported, not judged)"
+# The functional mode holds scan_en at 0 by case analysis and the shift mode
+# holds it at 1, so neither mode times a path from it. Instead the case
+# analysis must be in force on the port and reach the scan enables of the
+# flops and the gates' test enables in every region. The fanout is traced
+# through the constant, which the default search stops at.
+gate_line "scan_en at $where: the functional mode holds it at 0 by case analysis (checked, not timed)"
 set scan_ends [dict create]
 if {[get_ports -quiet $scan_port] eq ""} {
   fault "scan_en: no port $scan_port in $top"
 } else {
+  set case_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $scan_port]]]
+  if {$case_value ne "0"} {
+    fault "scan_en: $scan_port is not held at 0 by case analysis (case value $case_value)"
+  }
   set clock_of [dict create]
   foreach clock [all_clocks] {
     foreach cell [all_registers -clock $clock -cells] {
       dict set clock_of [get_full_name $cell] [get_name $clock]
     }
   }
-  foreach pin [get_fanout -from [get_ports $scan_port] -flat -endpoints_only] {
+  foreach pin [get_fanout -from [get_ports $scan_port] -flat -endpoints_only -trace_arcs all] {
     set cell [$pin instance]
     if {$cell eq "NULL"} {
       continue
@@ -571,25 +593,24 @@ if {[get_ports -quiet $scan_port] eq ""} {
         continue
       }
       set pins [dict get $scan_ends "$region $kind"]
-      set worst ""
-      foreach path [find_timing_paths -path_delay max -from [get_ports $scan_port] -to $pins \
-        -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-          set worst $path
+      set free [lmap pin $pins {
+        if {[sta::pin_sim_logic_value $pin] eq "0"} {
+          continue
         }
+        get_full_name $pin
+      }]
+      if {[llength $free]} {
+        fault "scan_en: [llength $free] of [plural [llength $pins] pin] in $region ([string map {_ " "} $kind]) not\
+          held at 0, such as [lindex $free 0]"
       }
-      if {$worst eq ""} {
-        fault "scan_en: no timed path into $region $kind"
-        continue
-      }
-      gate_line "SCAN_EN $corner $region $kind [path_summary $worst] ([plural [llength $pins] pin])"
-      append gate_paths [path_text $worst "Worst $scan_port path into $region, [string map {_ " "} $kind]"]
+      gate_line "SCAN_EN $corner $region $kind held at 0: [expr {[llength $pins] - [llength $free]}] of\
+        [plural [llength $pins] pin]"
     }
   }
 }
 
 if {$report_dir ne ""} {
-  set file [open [file join $report_dir flat_timing_$corner.rpt] a]
+  set file [open [file join $report_dir ${run_label}_timing_$corner.rpt] a]
   puts $file "\n=== Clock gate enables and scan_en"
   puts $file [join $gate_lines "\n"]
   puts -nonewline $file $gate_paths
@@ -600,9 +621,11 @@ if {$report_dir ne ""} {
 # The rising edge's late arrival at every flop and SRAM clock pin of the core
 # clock, from the quad's clock pin. Clock gates are no sinks. Skew is the
 # spread of those arrivals over the whole quad, and the spread of the early
-# arrivals is shown beside it. Only a judged corner can fail on them.
-if {!$judge_insertion && $report_dir eq ""} {
-  puts "FLAT $corner [expr {[llength $faults] ? "FAIL" : "PASS"}]"
+# arrivals is shown beside it. Only a judged corner can fail on them. A bin
+# leaves them to the run at the design's own period, since the tree is the
+# same.
+if {$bin ne "" || (!$judge_insertion && $report_dir eq "")} {
+  puts "$verdict_head [expr {[llength $faults] ? "FAIL" : "PASS"}]"
   exit [expr {[llength $faults] ? 1 : 0}]
 }
 
@@ -728,5 +751,5 @@ if {$report_dir ne ""} {
   puts "REPORT $name"
 }
 
-puts "FLAT $corner [expr {[llength $faults] ? "FAIL" : "PASS"}]"
+puts "$verdict_head [expr {[llength $faults] ? "FAIL" : "PASS"}]"
 exit [expr {[llength $faults] ? 1 : 0}]

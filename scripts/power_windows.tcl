@@ -111,7 +111,10 @@ proc power_groups {} {
 
 # The share counts the activity that power is computed with, pin by pin. The
 # engine's own annotation report counts what the file set, and with the kit's
-# SRAM views it missed every read data net.
+# SRAM views it missed every read data net. The engine also applies a file's
+# activity only where its search from the inputs reaches, so a register loop
+# that no input feeds (a toggle flop without a reset) keeps none and counts
+# as missing.
 proc annotated_pins {} {
   set annotated 0
   set missing {}
@@ -238,7 +241,8 @@ foreach {name vcd} $windows {
     set share [expr {100.0 * $annotated / ($annotated + [llength $missing])}]
     puts [format "FIGURE power_annotated_pct_%s %.1f" $name $share]
     if {$share < $least_annotated} {
-      fault [format "%s: %.1f%% of pins have simulated activity, at least %.0f%% needed" $name $share $least_annotated]
+      fault [format "%s: %.1f%% of pins have simulated activity, at least %.0f%% needed, %s first" $name $share \
+        $least_annotated [lindex $missing 0]]
     }
   }
   if {[llength $silent_macro_pins]} {

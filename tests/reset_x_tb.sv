@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_NS = 0.938;
   localparam real RING_NS = 10.0;
   localparam int  RESET_RING_CYCLES = 16;  // both resets held low, with every other input unknown
   localparam int  ACT_CLK = 8;             // clk edges after rst_n falls by which the reset has reached every node
@@ -11,10 +10,25 @@ module reset_x_tb;
   localparam int  REPORT_LIMIT = 10;
 
   // CLOCKS
+  // clk runs at +period_ns. The simulator rounds every delay to 1 ps, so the
+  // high phase takes the whole picoseconds below half the period and the low
+  // phase the rest (416 and 417 ps at 0.833 ns), which keeps the period exact.
+  real  clk_ns;
+  real  clk_high_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  always #(CLK_NS / 2) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_ns)) begin
+      $fatal(1, "give +period_ns");
+    end
+    clk_high_ns = $floor(clk_ns * 500.0 + 0.001) / 1000.0;
+    forever begin
+      #(clk_ns - clk_high_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
   always #(RING_NS / 2) ring_clk = ~ring_clk;
 
   // DESIGN
@@ -118,7 +132,7 @@ module reset_x_tb;
   initial begin
     repeat (RESET_RING_CYCLES) @(posedge ring_clk);
     @(posedge clk);
-    #(CLK_NS / 4);
+    #(clk_ns / 4);
     stream_valid = 1'b0;
     load_valid = 1'b0;
     load_first = 1'b0;
