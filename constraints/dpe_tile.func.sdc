@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 # The layout flow sets FLOW_SCAN_FREE and leaves scan_en free, so that hold is still repaired on the chains' shift
 # paths.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
-  # Static at 0 in operation. It changes only in the shift mode, whose constraints time it.
+  # Static at 0 in operation. It rises only for scan, whose shift mode holds it at 1.
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Its setup belongs to the shift mode, as above.

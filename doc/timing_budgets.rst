@@ -23,7 +23,7 @@ tile holds SRAMs, so only its constraints carry the SRAM derate.
      - ``func``
      - ``shift``
    * - ``clk`` period
-     - 938 ps
+     - 833 ps
      - 10 ns
    * - ``ring_clk`` period
      - 10 ns
@@ -38,14 +38,25 @@ tile holds SRAMs, so only its constraints carry the SRAM derate.
      - 10% early and late
      - 10% early and late
    * - ``scan_en``
-     - free, timed as a ``clk`` input
+     - held at 0
      - held at 1
 
 The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical view only,
 so they take the 10% derate at every corner, and every figure that passes
-through them is an estimate. ``scan_en`` is left free in the functional mode,
-so that the flow repairs hold on the shift paths, and the shift mode holds it
-high, which also opens every clock gate through its test enable.
+through them is an estimate. ``scan_en`` is static in operation, so the
+functional mode holds it at 0 by case analysis, and the shift mode holds it
+at 1, which also opens every clock gate through its test enable. Its edges
+are therefore timed in neither mode. Timing them in the shift mode was
+tried: the shift budget of 4 ns (3 ns at the quad) on every port, with the
+one-core-cycle bound on paths from ``clk`` to ``ring_clk``, cannot hold its
+path into the ring chain's registers, and a longer bound or a false path
+there breaks sign-off's limit on ``set_max_delay`` or its check that every
+path between the clocks keeps a bound. ``scan_en`` must therefore settle
+with the clocks at the shift rate before the first shift or capture edge. The layout
+flow and synthesis read the functional constraints with ``FLOW_SCAN_FREE``
+set, which leaves ``scan_en`` free with no setup check from it, so that hold
+is still repaired on the chains' shift paths and the tile's timing views keep
+their scan arcs.
 
 Reference arrival
 -----------------
@@ -55,7 +66,7 @@ own registers, not from the clock pin. The SDCs take it from
 ``at_mean_arrival``, which names the register nearest the mean as the
 reference pin once the tree is built, and which gives the ideal clock before
 that. Sign-off holds every register on a port path within 5% of the period
-(47 ps for ``clk``) of that mean.
+(42 ps for ``clk``) of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +266,40 @@ Inputs on ``clk`` (setup at SS):
 * The tile needs the pin buffer and wire (36 ps), the register's setup
   (29 ps), one gate ahead of some port registers (40 ps, such as the OR of the
   gate enable), 30 ps for its port register to lie ahead of its mean, and the
-  28 ps of uncertainty. That is 163 ps, so the input delay may reach 775 ps.
-* We set the input delay to 550 ps. The spine keeps 180 ps on ``wake`` and
-  ``ld_*`` and 264 ps on ``col_*``, and the tile keeps 225 ps.
+  28 ps of uncertainty. That is 163 ps, so at 833 ps the input delay may
+  reach 670 ps.
+* We keep the input delay at 550 ps, as at 938 ps. The spine's share does
+  not depend on the period, so it keeps 180 ps on ``wake`` and ``ld_*`` and
+  264 ps on ``col_*``. The tile keeps 120 ps, against 225 ps at 938 ps.
 
 Outputs on ``clk`` (setup at SS):
 
 * The tile needs its register and port buffer (116 ps), 30 ps of offset from
-  its mean and the uncertainty, so the output delay may reach 764 ps.
+  its mean and the uncertainty, 174 ps, so at 833 ps the output delay may
+  reach 659 ps.
 * The spine needs the route from the tile pin (233 ps to the south bar, which
   ``ld_pending`` takes straight into ``stream_ready`` and the grant
   register), the capture register's setup (37 ps), the uncertainty, 30 ps of
   skew and about 60 ps of logic where the four tiles' status bits are
   combined. That is 388 ps. The sums need 208 ps.
-* We set the output delay to 500 ps. The spine keeps 112 ps on the status
-  bits and 292 ps on the sums, and the tile keeps 264 ps.
+* We keep the output delay at 500 ps. The spine keeps 112 ps on the status
+  bits and 292 ps on the sums, and the tile keeps 159 ps, against 264 ps at
+  938 ps.
+
+Clock-gate enables inside the tile (setup at SS):
+
+* The root gate takes its enable from the ungated gate register beside it,
+  so that path is a register-to-gate path of one cycle.
+* The gates that synthesis inserted take their enables from the tile's own
+  registers, except the gate of the column input register, whose enable is
+  ``col_valid`` straight from its pin. That enable has the cycle less the
+  550 ps input delay, less the gate's lead on the registers' mean arrival,
+  its setup and the uncertainty. At 938 ps the flat run gave it +323.4 ps,
+  so at 833 ps it keeps about +218 ps and needs no register of its own.
+
+The 2.0 layouts are also timed flat at 938 ps with the same budgets in
+picoseconds, which moves every setup slack that does not cross a port by the
+105 ps between the periods and leaves the ports' shares as they are.
 
 Hold between spine and tile registers (FF):
 
@@ -360,7 +390,7 @@ the data of their chain's clock, bit 7 on ``ring_clk``.
      - 6.0, -0.020
    * - ``tile_id``
      - none
-     - bound of 0.938, no hold check
+     - bound of 0.833, no hold check
      -
    * - every port, ``shift`` mode
      - both
@@ -380,19 +410,33 @@ Quad budgets
 The stream, load and result budgets come from the limits: 375 ps in and out
 on ``stream_*``, 515 ps on ``load_*``, 420 ps out on ``result_*``, with
 ``-min`` of 0 and ``BUFx2_ASAP7_75t_L`` and 4 fF at the pins. The operand
-buffer, the load capture and the result registers stand near their pins, so
-these leave the spine 395 ps or more of the cycle.
+buffer, the load capture and the result registers stand near their pins.
+The fabric outside does not get faster with the clock, so at 833 ps the
+budgets leave the quad 458 ps of the cycle on ``stream_*``, 318 ps on
+``load_*`` and 413 ps on ``result_*``.
+
+The 318 ps of the load port must hold the pin buffer, the framing logic and
+the setup of the south bar's registers, which stand near the spine's mean
+arrival. No clock-gate enable is taken from these pins. The load capture
+gate sits ahead of its registers in the tree, so an enable decoded from
+``load_valid`` and ``load_first`` had only 318 ps less that lead (about
+-90 ps at 833 ps). The gate now opens on the registered ``load_ready``, and
+the capture register takes a word in every cycle while the port is ready.
+Only ``capture_valid``, an ungated register, marks a beat of a record.
 
 The other ports take these budgets:
 
 * ``ring_in_*`` and ``ring_out_*`` take 6 ns each, as a tile's ring ports
   do, which leaves 2 ns for the route between neighbouring quads.
-* ``scan_en`` and the ``clk`` scan bits take 150 ps in the functional mode.
+* ``scan_en`` is held at 0 in the functional mode, and keeps the 150 ps
+  budget of the ``clk`` scan bits for the flow, which leaves it free.
+* The ``clk`` scan bits take 150 ps in the functional mode.
   The longest route from the south pins to a tile pin is that of ``wake``
   with a port buffer, about 370 ps, and 150 + 370 ps is within the tile's
   550 ps. On the way out a tile has its chain's last bit at its pin by
-  410 ps after the mean, and the route to the north pins takes about 260 ps,
-  so 150 ps outside leaves 90 ps.
+  333 ps after the mean (the cycle less its 500 ps output delay), and the
+  route to the north pins takes about 260 ps, so 150 ps outside and the
+  uncertainty leave 62 ps at 833 ps.
 * The ``ring_clk`` scan bits (7, 15, 23, 31 and 39) take 3 ns.
 * In the shift mode every port takes 3 ns, against the tile's 4 ns.
 * ``rst_n`` and ``ring_rst_n`` are asynchronous. Each enters only its
@@ -434,11 +478,11 @@ The other ports take these budgets:
      - 6.0, 0
    * - ``rst_n``
      - ``clk``
-     - 0, with a bound of 0.938 and no hold check
+     - 0, with a bound of 0.833 and no hold check
      -
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 0, with a bound of 0.938 and no hold check
+     - 0, with a bound of 0.833 and no hold check
      -
    * - every port, ``shift`` mode
      - both
@@ -457,22 +501,28 @@ on setup.
    * - Exception
      - Levels
      - Reason
-   * - ``set_max_delay 938 -ignore_clock_latency`` between ``clk`` and
+   * - ``set_max_delay 833 -ignore_clock_latency`` between ``clk`` and
        ``ring_clk``, both ways, with ``set_false_path -hold``
      - both
      - The ring handshakes pass two-flop synchronizers and their data is held
        until the far side has taken it. One core cycle keeps the data settled
        ahead of the synchronized request that reads it.
-   * - ``set_max_delay 938 -ignore_clock_latency`` from ``rst_n`` and
+   * - ``set_max_delay 833 -ignore_clock_latency`` from ``rst_n`` and
        ``ring_rst_n``, with ``set_false_path -hold``
      - quad
      - Asynchronous resets that enter only their synchronizers. Each has an
        input delay of 0 on its synchronizer's clock, so that the first stage
        is a timed endpoint that the bound applies to.
-   * - ``set_max_delay 938 -ignore_clock_latency`` from ``tile_id``, with
+   * - ``set_max_delay 833 -ignore_clock_latency`` from ``tile_id``, with
        ``set_false_path -hold``
      - tile
      - A strap tied in the spine that feeds registers of both clocks.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - both, ``func``
+     - Static in operation. It rises only for scan, and the shift mode
+       holds it at 1. The layout flow leaves it free instead, with
+       ``set_false_path -setup`` from it, so that hold is repaired on the
+       shift paths.
    * - ``set_case_analysis 1`` on ``scan_en``
      - both, ``shift``
      - The chains shift with the enable high.
