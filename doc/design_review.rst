@@ -426,7 +426,17 @@ Review of the 1,200 MHz grade plan
 The plan for release 2.0, the same quad at 1,200 MHz (833 ps), with release
 1.2 ahead of it at 938 ps, was reviewed from the requirements and the plan,
 with the design's documents and bench read to work the cases. Figures in the
-cases are those of releases 1.0 and 1.1.
+cases are those of releases 1.0 and 1.1. The fix column ends with the
+outcome in release 2.0, from the grade's runs (run record, Closing the
+1,200 MHz grade):
+
+* grade-a: every constraint and both design files at 833 ps, with release
+  1.2's RTL and flow, the tile to placement.
+* gate-a: ``scan_en`` held at 0 in the functional mode, the load capture
+  gate still enabled from the load pins, both levels. The quad stopped at
+  global route.
+* grade-b: ``scan_en`` held at 0 and the load capture gate opened by
+  ``load_ready``, both levels to GDS and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +464,12 @@ cases are those of releases 1.0 and 1.1.
        at the abort, the release lay about 42 ns in the past, not 3 ns,
        since the ring reset sweep had run the edge count further. The
        bench and model are locked only after they pass at both periods.
+       In release 2.0 sign-off's bench check passed 16 of 16 items at
+       833 ps on the sources of grade-b.
      - every run of the bench and of both probe benches at
-       ``+period_ns=0.833`` and ``0.938``, which release 1.2 records
-       (``runs/bench_period.rst``), and sign-off's bench check at 833 ps in
-       release 2.0
+       ``+period_ns=0.833`` and ``0.938``, which release 1.2 records (run
+       record, Bench at 0.833 ns and 0.938 ns), and sign-off's bench check
+       at 833 ps in release 2.0
    * - G2
      - The tile's floorplan sized its width from the synthesized area at 53%
        and rounded up to a site. Release 1.1's 127.116 um leaves about
@@ -468,7 +480,10 @@ cases are those of releases 1.0 and 1.1.
      - Both outlines are fixed at release 1.1's dimensions in the floorplan
        setup (tile core 127.116 x 126.36 um, quad die 290.25 x 285.66 um),
        the quad's floorplan stops if its parts do not fill the die, and the
-       tile's utilization is measured at the floorplan against 53%.
+       tile's utilization is measured at the floorplan against 53%. In
+       grade-b the tile was synthesized and laid out at 833 ps in that
+       outline, and its sign-off passed every check but the record, whose
+       figures were still release 1.2's.
      - sign-off's die-area goals, the utilization check at the floorplan
        and the floorplan check in CI, in releases 1.2 and 2.0
    * - G3
@@ -481,14 +496,25 @@ cases are those of releases 1.0 and 1.1.
        gate on ``col_valid``), which has only the gate's early clock less
        the tile's input budget.
      - moderate
-     - The grade starts from release 1.1's figures and then release 1.2's.
-       In release 1.2 the flat timing script prints the worst enable path
-       of each class of clock gate and the ``scan_en`` paths at 938 ps,
-       with the constraints unchanged. In release 2.0 an enable that comes
-       from an input pin is taken from a register.
+     - The grade starts from release 1.2's figures, +13.2 ps in the quad
+       and +14.5 ps flat, about -92 and -90 ps at 833 ps. Release 1.2's flat
+       timing script prints the worst enable path of each class of clock
+       gate, and the worst was not ``col_valid`` but the spine's load
+       capture gate, enabled from ``load_first`` and ``load_valid`` at the
+       load port's 515 ps budget. With that enable the path kept +16.2 ps
+       after the clock tree at 833 ps (gate-a), but only because hold repair
+       had left it alone. Release 2.0 opens the gate on the registered
+       ``load_ready``, so no gate enable comes from a pin of the quad, and
+       the routed quad had +6.2 ps in the flow and +7.3 ps in sign-off
+       (grade-b). The root gates take their enables from the ungated
+       register beside each gate. The ``col_valid`` enables keep the cycle
+       less the 550 ps budget and the gate's lead, about +218 ps by release
+       1.2's flat figure, so they stay on the pin. The flat report of
+       release 2.0 gives each class.
      - the flat timing report's worst gate-enable paths, which release 1.2
-       records at 938 ps (``runs/gate_enables.rst``), and at 833 ps in
-       release 2.0
+       records at 938 ps (run record, Clock gate enables and scan_en in the
+       flat timing at 938 ps) and release 2.0's flat report gives at
+       833 ps, and the quad's sign-off timing
    * - G4
      - ``scan_en`` is timed in the functional mode. In release 1.0's flat
        timing its path into ``u_tile_nw`` had +47.6 ps at 938 ps, about
@@ -496,9 +522,20 @@ cases are those of releases 1.0 and 1.1.
        +37.0 ps at a 550 ps input budget, about -68 ps at 833 ps. No step of
        the plan touched these paths.
      - moderate
-     - Reported in release 1.2 (G3's report). For release 2.0 the
-       functional mode is to hold ``scan_en`` at 0 by case analysis,
-       because it is static in operation, and the shift mode times it.
-     - the flat timing report's ``scan_en`` paths, which release 1.2
-       records (``runs/gate_enables.rst``), and sign-off's timing in both
-       modes in release 2.0
+     - The functional mode holds ``scan_en`` at 0 by case analysis, because
+       it is static in operation. Timed as an input at 833 ps it took the
+       placed tile to -59.9 ps, every failing end a scan enable (grade-a),
+       and with the case analysis the placed tile had +33.2 ps (grade-b).
+       Timing it in the shift mode was tried and dropped. The shift mode's
+       budget of 4 ns (3 ns at the quad) on every port cannot meet the
+       one-core-cycle bound on the paths from ``clk`` into the ring chain's
+       registers. A false path there failed sign-off's check that every
+       path between the clocks keeps a bound, and a longer bound breaks the
+       0.833 ns limit on ``set_max_delay``. The shift mode keeps ``scan_en``
+       at 1, so its edges are timed in neither mode. The layout flow leaves
+       it free, with no setup check from it, so that hold is still repaired
+       on the shift paths.
+     - sign-off's timing in both modes (the tile's passed in grade-b), and
+       the flat timing check, which fails unless the case analysis holds
+       ``scan_en`` at 0 in every region. Its edges stay uncovered (test
+       plan, not covered).

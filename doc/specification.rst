@@ -2,7 +2,7 @@ Tupiza-DPE specification
 ========================
 
 Tupiza-DPE is a quad of four sparse dot-product tiles around a vertical spine,
-in ASAP7 at 1,066 MHz (938 ps). A stationary matrix is pruned and packed into
+in ASAP7 at 1,200 MHz (833 ps). A stationary matrix is pruned and packed into
 folds. A fold is 16 nonzero weights on 16 lanes, with each lane's source row
 and the output columns that the lanes feed. Each tile holds up to 256 folds in
 SRAM. Every cycle one streaming column of 16 elements enters at the south edge
@@ -11,7 +11,7 @@ tile returns up to four segment sums a cycle. The spine normalizes them to
 FP32, rounding to nearest even or toward zero, and merges them onto a 640-bit
 result port at the north edge. That is 64 nonzero MACs a cycle for the quad.
 
-The clock is the LPDDR5X-8533 controller clock (data rate over eight), so
+The clock is the LPDDR5X-9600 controller clock (data rate over eight), so
 weight loads cross no clock domain. The register ring runs on its own 100 MHz
 clock.
 
@@ -35,7 +35,7 @@ Levels and names
    * - Tile number ``t`` (``tile_id``)
      - SW 0, SE 1, NW 2, NE 3
    * - Clocks
-     - ``clk`` (core, 938 ps), ``ring_clk`` (10 ns, asynchronous to ``clk``)
+     - ``clk`` (core, 833 ps), ``ring_clk`` (10 ns, asynchronous to ``clk``)
    * - Modes
      - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
    * - Lanes per tile
@@ -583,7 +583,8 @@ layout as in releases 1.0 and 1.1) the gate's clock pin sees the edge
 of the period less 28 ps of uncertainty. The path is not among the five
 worst ``clk`` endpoints of that routed tile, the fifth of which has 41.5 ps
 of slack. The gate's test enable, timed from ``scan_en``, is the fourth, with
-37.0 ps. Flat over both levels (release-1.2, the hand-off's flat timing
+37.0 ps. Release 2.0 no longer times that path in the functional mode
+(scan, below). Flat over both levels (release-1.2, the hand-off's flat timing
 report at SS) the root gates' enables keep +508.1 ps.
 
 ``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
@@ -629,14 +630,28 @@ open during reset. Bit 0 of the quad node's CONTROL register holds them open.
 Every gate is an ICG cell whose test enable is ``scan_en``, so in ``shift``
 mode every gate passes the clock.
 
-The load steer's capture gate (``u_load_steer.u_capture_gate``) takes its
-enable straight from the load port's pins, with no register between, so the
-path has the period less the port's 515 ps budget, counted against the gate's
-early clock. In release 1.2 the path from ``load_first`` is the quad's worst
-setup path, with +14.5 ps at SS flat (release-1.2, the hand-off's flat timing
-report) and +13.2 ps in the quad's own sign-off (release-1.2). Less the
-105 ps that 833 ps takes, it would miss by about 90 ps, so release 2.0 must
-take that enable from a register (``runs/gate_enables.rst``).
+The load steer's capture gate (``u_load_steer.u_capture_gate``) is the
+exception. It opens on ``load_ready | hold | rst_south``, where ``load_ready``
+is the port's own register, so the capture register takes the word on the load
+pins in every cycle in which the port is ready, idle cycles included. Only
+``capture_valid``, an ungated register, marks a beat of a record, so a word
+taken outside one is never steered. No clock gate of the quad takes its enable
+from a pin.
+
+Up to release 1.2 the gate opened on ``record_beat``, which is decoded from
+``load_valid``, ``load_first`` and the framing register with no register
+between the pins and the gate. That path had the period less the port's
+515 ps budget, counted against the gate's early clock. In release 1.2 the
+path from ``load_first`` was the quad's worst setup path, with +14.5 ps at
+SS flat (release-1.2, the hand-off's flat timing report) and +13.2 ps in the
+quad's own sign-off (release-1.2), about -90 ps at 833 ps. Synthesized at
+833 ps with the enable still on the pins (run gate-a), the path took SLVT
+cells and no hold buffer and kept +16.2 ps after the clock tree, but only
+because hold repair had left it alone, which it had not done in release 1.2.
+With the enable on ``load_ready`` (run grade-b) the quad's worst setup paths
+are the load port's paths into the south bar's registers, the worst of them
+``load_last`` into ``u_load_steer.in_record`` with +7.3 ps at SS in
+sign-off.
 
 Core reset
 ~~~~~~~~~~
@@ -801,6 +816,25 @@ the four ``first_truncate[t]`` registers of the rounding mode, which are
 stitched in placement order like every other flop. The project's scan chain
 check traced the same chains through the routed netlists of release-1.2,
 25,325 flops in the quad's 40 chains and none outside them.
+
+``scan_en`` is static in operation. The functional mode's constraints hold it
+at 0 by case analysis and the shift mode's hold it at 1, which also opens
+every clock gate through its test enable. Its edges are therefore timed in
+neither mode, and it must settle, with the clocks at the shift rate, before
+the first shift or capture edge. The layout flow and synthesis leave it free
+in the functional constraints, with no setup check from it, so that hold is
+still repaired on the chains' shift paths. The project's flat timing check
+fails unless the case analysis holds the port at 0 and reaches the scan
+enables and the gates' test enables of every region.
+
+Timed as an ordinary input at 833 ps, ``scan_en`` set the tile's worst paths.
+Every failing end of the placed tile was a scan enable, the worst at -59.9 ps
+(run grade-a). With the case analysis the placed tile had +33.2 ps (run
+grade-b). Timing it in the shift mode was tried and dropped. The shift mode's
+port budget of 4 ns (3 ns at the quad) cannot meet the one-core-cycle bound on
+the paths from ``clk`` into the ring chain's registers, and neither a false
+path nor a longer bound there passes sign-off (the grade's run record, Closing
+the 1,200 MHz grade).
 
 Cell counts
 -----------
@@ -1138,3 +1172,11 @@ RTL. The function is release 1.1's, and only ``quad_normalize``,
 ring node drives CONTROL bit 1 out as ``toward_zero``, which the tiles leave
 open, so the tile's logic is as before. Each release rebuilds from its tag
 (integration notes, releases).
+
+Release 2.0 is the same quad at 833 ps. Its function, ports, pins, latency
+and outlines are release 1.2's. The RTL differs only in the enable of the
+load capture gate (spine gates, above), and the functional constraints hold
+``scan_en`` at 0 (scan, above). The flat timing check times the routed
+layouts of both levels at 833 ps and again at 938 ps, with the port budgets
+kept in picoseconds, so that the same layouts can also be stated for the
+1,066 MHz slot.

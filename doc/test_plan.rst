@@ -22,7 +22,7 @@ Bench structure
 
 Each clock is made by the process that drives and samples its ports. Inputs
 change a quarter period after the rising edge and outputs are sampled a
-quarter period after the falling edge. ``clk`` runs at ``+period_ns`` (0.938
+quarter period after the falling edge. ``clk`` runs at ``+period_ns`` (0.833
 ns in the design file) and ``ring_clk`` at 10 ns, with its first edge at 3.3
 ns. The run is chosen by ``+test=NAME`` and the random run takes
 ``+seed=N``. Random numbers come from the bench's own generator, so a run
@@ -302,9 +302,8 @@ Every run of the bench and of both probe benches passes at both periods.
        read twice alike.
      - R2, R8, R9
 
-S6, R10, R11d and R11e are timing and
-floorplan matters, covered outside the bench as ``doc/design_review.rst``
-says.
+S6, R10, R11d and R11e are timing and floorplan matters, covered outside
+the bench as the design review says.
 
 Rounding modes and saturation
 -----------------------------
@@ -460,6 +459,18 @@ model and typed in. Where the specification says that the
 carry out of the rounding raises ``b``, the model applies the carry before the
 flush test, so a sum just below the smallest normal number rounds up to it.
 
+``make model-test`` runs that bench with the model in the four-state
+simulator, and CI runs the same target as its ``model_test`` step, so a
+change of the model that breaks a hand-worked case fails CI. The bench
+prints an ``ERROR`` line for each wrong case and ends with ``BENCH PASS`` or
+``BENCH FAIL``, but leaves the simulator's exit status alone. The target
+therefore passes only when the simulator exits cleanly, the last ``BENCH``
+line is ``BENCH PASS`` and no ``ERROR`` line was printed. Its planted case,
+``make checks-fail-model-test``, applies
+``tests/cases/model/tie_away_from_zero.patch`` to a copy of the model, which
+then rounds a BF16 tie away from zero, and must see the run fail with
+``ERROR tie stays even: got 413e80c1, want 413e80c0`` and ``BENCH FAIL``.
+
 Running
 -------
 
@@ -467,7 +478,7 @@ From the project's root::
 
     verilator --binary --timing -Wno-fatal --top-module dpe_quad_tb \
         -f tb/bench.f -o dpe_quad_tb --Mdir build/bench/obj
-    build/bench/obj/dpe_quad_tb +test=formats +period_ns=0.938
+    build/bench/obj/dpe_quad_tb +test=formats +period_ns=0.833
 
 ``tb/bench.f`` lists the RTL, the SRAM models, the kit's clock gate cell
 model (from ``$FLOW_HOME``), the model and the bench. The same list runs in
@@ -478,6 +489,74 @@ In sign-off it is an extra bench of the quad's configuration, so it counts
 for coverage and mutants but is not run on the netlists. The tile's probe
 bench adds ``tb/dpe_tile_probe_tb.sv`` after it, with ``--top-module
 dpe_tile_probe_tb``.
+
+Own checks
+----------
+
+Sign-off runs the bench on the RTL and on the netlists, coverage and
+mutants. The project's own checks cover what it does not. ``make checks``
+runs them on the built layouts. ``make signoff`` runs the flat timing and
+power checks with the hand-off and the others after the sign-off command.
+Each has a planted bad input under ``tests/cases``, and
+``make checks-fail`` passes only when every check fails on its input for
+the planted reason. The reset and power simulations take ``clk``'s period
+from the design file, 0.833 ns in release 2.0, as sign-off's bench run
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Target
+     - What it runs
+     - Planted case
+   * - ``check-reset-x``
+     - The RTL of the design file in the four-state simulator, with every
+       other input unknown while both resets are low. No control output may
+       be unknown after reset, and ``result_data`` must read zero while
+       ``result_valid`` is low.
+     - A tile whose clear flag loses its reset value, which leaves
+       ``stream_ready`` unknown.
+   * - ``check-scan-shift``
+     - The chains traced in the routed netlists of both levels, then
+       shifted through in simulation.
+     - A chain that mixes the clocks and one of 1,001 flops.
+   * - ``check-power``
+     - The ``workload`` run on the routed netlists of both levels, then its
+       full-load and idle windows again with their nets dumped, and the
+       power of each window at the typical corner.
+     - Four toggle flops without a clock gate, as busy in the idle window
+       as under load, which must fail the idle limit and nothing else, and
+       an SRAM whose enable net the activity files do not carry.
+   * - ``check-flat-timing``
+     - Both routed netlists with each level's parasitics, timed flat at SS
+       and FF with the functional constraints at 833 ps. Insertion and skew
+       are judged at SS.
+     - A top with a long trunk to one block, a top without a gate inserted
+       by synthesis, and the same top with ``scan_en`` left free.
+   * - ``check-flat-timing-938``
+     - The same netlists at SS and FF with a generated copy of the
+       functional constraints, whose ``clk`` period and one-period bounds
+       move to 938 ps while the port budgets stay in picoseconds. Setup and
+       hold are judged, and insertion and skew are left to the run at
+       833 ps, since the tree is the same.
+     - Constraints with a maximum delay that is not one period, which the
+       copy refuses to move.
+   * - ``model-test``
+     - The model's own bench (reference model, above).
+     - A model that rounds a tie away from zero.
+
+The power check's counter case used to fail for a second reason. The timer
+applies the activity files only where its search from the inputs reaches,
+so a toggle flop whose output feeds back to its own input with no input on
+the loop kept no activity, and its pins counted as missing from the share of
+annotated pins. Each of the four flops now clears from a port (``rst_n``
+through an AND gate), and ``checks-fail-power`` fails unless the idle limit
+is the only fault reported.
+
+Both flat runs also check that the case analysis holds ``scan_en`` at 0 and
+reaches the scan enables and the gates' test enables of every region,
+because the functional mode no longer times any path from it.
 
 Where the specification is silent
 ---------------------------------
@@ -521,13 +600,27 @@ Not covered
   loader writes zero weights to every lane outside a segment (the probe
   bench checks those zeros in the SRAMs). A fault in the adder tree's lane
   mask survives every run for that reason.
-* Scan. ``scan_en`` is held low.
+* Scan in the bench, which holds ``scan_en`` low. The scan shift check
+  shifts through every chain of the routed netlists (own checks, above).
+* Timing of ``scan_en``'s edges. The functional mode holds it at 0 by case
+  analysis and the shift mode at 1, so neither mode times a path from it
+  (own checks, above).
 * A CONTROL write whose data beat is taken on a ``ring_clk`` edge that
   meets a ``clk`` edge. The bench widens the window for it, but no run has
   met one, so that branch is unexercised.
-* At 0.833 ns only the two-state runs of the bench and both probe benches
-  have been run. The gate-level runs, the four-state simulator and the
-  coverage check have not been run at that period.
+* At 0.833 ns the netlist runs from random starts, coverage and mutants
+  belong to release 2.0's sign-off, which passes the design file's period to
+  every run, and the four-state reset simulation is among the own checks
+  that follow it. Two cases stay uncovered at that period. One is the
+  rounding mode's window at the pins (above). The other is a sweep of ring
+  writes across the whole ``clk`` cycle. A ring cycle is now 12 core cycles
+  and 4 ps, so the phase at which ring traffic meets the synchronizers moves
+  only 4 ps a ring cycle, and writes a few ring cycles apart meet them at
+  nearly the same phase. No run steps a write across the cycle. The phases
+  that were run are those of the ``ring`` run's ten CONTROL writes (3 ps to
+  832 ps ahead of edge 1) and its held-value writes at three phases, and the
+  ``reset_limits`` run's sixteen ring resets (released 30 ps to 831 ps after
+  a ``clk`` edge).
 
 Equivalence points on random cycles
 -----------------------------------
