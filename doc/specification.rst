@@ -635,8 +635,13 @@ exception. It opens on ``load_ready | hold | rst_south``, where ``load_ready``
 is the port's own register, so the capture register takes the word on the load
 pins in every cycle in which the port is ready, idle cycles included. Only
 ``capture_valid``, an ungated register, marks a beat of a record, so a word
-taken outside one is never steered. No clock gate of the quad takes its enable
-from a pin.
+taken outside one is never steered.
+
+The stream buffer's operand gate (``u_stream_buffer.u_data_gate``) is the one
+gate of the spine still opened from a pin. Its enable is ``accept``, which is
+``stream_valid`` with the registered ``stream_ready``, and the path has the
+period less the stream port's 375 ps budget. Flat over both levels at 833 ps
+it keeps +124.2 ps at SS (run record-2.0, the hand-off's flat timing report).
 
 Up to release 1.2 the gate opened on ``record_beat``, which is decoded from
 ``load_valid``, ``load_first`` and the framing register with no register

@@ -530,3 +530,43 @@ flow are beside this file.
      - not run
      - not read
      - release.rst
+   * - grade-a
+     - tile
+     - placement at 833 ps (cb629f7), release 1.2's RTL and flow: every failing end a scan enable from ``scan_en``; synthesis estimate +3 ps, 26,253 cells
+     - -59.9
+     - -79,600
+     - not run
+     - not run
+     - not run
+     - not read
+     - grade_833.rst
+   * - gate-a
+     - tile and quad
+     - ``scan_en`` held at 0, capture gate still enabled from the load pins (f713cc8): quad placed -24.6 (``result_data[48]``), +9.1 after the tree, +11.5 at global route with overflow 1, stopped
+     - +11.5 (quad, global route)
+     - not read
+     - not run
+     - 1
+     - not run
+     - not read
+     - grade_833.rst
+   * - grade-b
+     - tile and quad
+     - to GDS and sign-off without --record (f05d0e4): capture gate from ``load_ready``; tile placed +33.2, quad placed +17.0; sign-off setup +35.3 (tile), +7.3 (quad), every check passing but the record
+     - +31.3 (tile), +6.2 (quad), flow
+     - 0
+     - +15.0 (tile), +17.2 (quad), FF, flow
+     - 0
+     - 0
+     - not read
+     - grade_833.rst
+   * - ci-2.0-a
+     - CI
+     - clean clone of 346d4b7, empty HOME: .ci/run, 9 checks pass (the model test among them) in 10 min 22 s beside the record run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst
