@@ -11,7 +11,7 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # Static at 0 in operation. It rises only for scan, whose shift mode holds it at 1.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Its setup belongs to the shift mode, as above.
+  # Operation holds it at 0 and the shift mode at 1, so no setup check starts at it.
   set_false_path -setup -from [get_ports scan_en]
 }
 
