@@ -3,7 +3,7 @@ Integration notes
 
 ``dpe_quad`` is a hard block of 290.25 x 285.66 um in ASAP7 with one supply
 pair (VDD, VSS) and 1,095 signal pins, 389 on its south edge and 706 on its
-north edge. It runs on ``clk`` at 938 ps and on ``ring_clk`` at 100 MHz,
+north edge. It runs on ``clk`` at 833 ps and on ``ring_clk`` at 100 MHz,
 asynchronous to ``clk``. The accelerator carries 64 of them. The ports and
 their cycle rules are in the interface specification (``interface.rst``), and
 the floorplan, clocking and power grid in the specification
@@ -12,35 +12,61 @@ the floorplan, clocking and power grid in the specification
 Releases
 --------
 
-* Release 1.0 is the commit tagged ``release-1.0`` (6cd26af).
-* Release 1.1 is the commit tagged ``release-1.1`` (20227ac). It adds round
-  toward zero to the spine's FP32 normalization, selected by CONTROL bit 1
-  of the quad node, as a functional ECO on release 1.0's routed quad.
+Tags are not carried with the history, so each release is named by its
+commit.
+
+* Release 1.0 is commit 6cd26af.
+* Release 1.1 is commit 20227ac. It adds round toward zero to the spine's
+  FP32 normalization, selected by CONTROL bit 1 of the quad node, as a
+  functional ECO on release 1.0's routed quad.
 * Release 1.2 has release 1.1's function built from the RTL, with both
   outlines fixed at release 1.1's dimensions. Both levels are built from
-  the RTL at 938 ps.
+  the RTL at 938 ps. Its figures come from commit 75a0ef9.
+* Release 2.0 is release 1.2 at 833 ps (1,200 MHz). Its figures come from
+  commit 0e3277d.
 
 A release is rebuilt with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
-from a clean checkout of its tag. Release 1.1's build makes release 1.0's
-quad first and then applies the ECO to it.
+from a clean checkout of its commit. Release 1.1's build makes release 1.0's
+quad first and then applies the ECO to it. The sign-off command's lock check
+compares every build with the locked files of the current grade (the 833 ps
+limits, and for releases 1.0 and 1.1 the testbench), so the lock check of an
+earlier release now fails, while its other checks use that commit's limits.
 
-At the boundary release 1.2 is release 1.1. The cell name ``dpe_quad``, the
-outline, the ports and their pin positions, the port budgets and the
-rounding mode are the same. Its layouts are new builds of both levels, so
-its netlists, parasitics, timing views and clock latency are its own and
-replace release 1.1's. The outline is now fixed in the floorplan setup as
-the quad's slot in the chip, so a new netlist no longer moves it
-(specification, floorplan).
+At the boundary release 2.0 is release 1.2 on a faster clock. The cell name
+``dpe_quad``, the outline, the ports and their pin positions, the port
+budgets in picoseconds and the rounding mode are the same. Its layouts are
+new builds of both levels at 833 ps, so its netlists, parasitics, timing
+views and clock latency are its own and replace release 1.2's. A chip that
+was balanced to release 1.2's views must change the following:
 
-Figures below name the run that gave them. Run release-1.2 is ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit 75a0ef9, and
+* the clock period of ``clk`` at the quad, 833 ps;
+* the latency that its tree balances at the quad's ``clk`` pin, 18.5 ps
+  more at SS than release 1.2's by sign-off's mean (table below), and the
+  same change at TT and FF;
+* the views, netlists and SPEF of both levels, taken from the release 2.0
+  hand-off as a set;
+* the quad's share of each port cycle, which is now 458 ps (stream), 318 ps
+  (load) and 413 ps (result), since the budgets outside stay at 375, 515
+  and 420 ps;
+* ``scan_en``, which the quad's functional constraints hold at 0, so that its
+  views carry no setup check from it. The chip keeps it low and settled in
+  functional operation and times it in its own test modes.
+
+Release 2.0's layouts meet 938 ps with the same budgets in picoseconds as
+well (port budgets, the 938 ps bin), so they serve the 1,066 MHz slot too.
+
+Figures below name the run that gave them. Run release-2.0 is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit 0e3277d, and
 its parts are named as follows:
 
-* release-1.2 hand-off, the reports of the hand-off set and the flow's
+* release-2.0 hand-off, the reports of the hand-off set and the flow's
   reports, timed with the flow's extraction, which is the SPEF that the
   hand-off carries.
-* release-1.2 sign-off, the ``signoff run`` of each level, timed with
+* release-2.0 sign-off, the ``signoff run`` of each level, timed with
   sign-off's own extraction.
+
+Run release-1.2 is the same command in a clean clone of commit 75a0ef9, with
+its parts named in the same way.
 
 Figures of earlier builds are kept where a comparison needs them, under the
 same names: release-1 is ``make signoff`` in a clean clone of commit 0609103
@@ -135,47 +161,63 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
-     - release-1.2 sign-off, mean arrival at the quad's registers
+     - release-2.0 sign-off, mean arrival at the quad's port registers
+     - 345.7
+     - 271.6
+     - 232.2
+   * - ``clk``
+     - release-2.0 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 317.3, 367.6
+     - 249.2, 287.8
+     - 213.1, 245.5
+   * - ``clk``
+     - release-1.2 sign-off, as above
      - 327.2
      - 256.2
      - 218.2
-   * - ``clk``
-     - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
-       and late
-     - 301.0, 348.8
-     - 236.0, 272.4
-     - 201.2, 231.5
    * - ``ring_clk``
-     - release-1.2 sign-off, mean arrival at the quad's registers
+     - release-2.0 sign-off, mean arrival at the quad's port registers
+     - 229.9
+     - 181.9
+     - 156.0
+   * - ``ring_clk``
+     - release-2.0 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 210.5, 240.5
+     - 166.0, 189.3
+     - 142.1, 161.7
+   * - ``ring_clk``
+     - release-1.2 sign-off, as above
      - 182.8
      - 146.2
      - 127.1
-   * - ``ring_clk``
-     - release-1.2 hand-off, reference pin of the plain ``func`` SDC, early
-       and late
-     - 163.6, 187.4
-     - 129.9, 148.5
-     - 112.5, 128.5
 
 Early and late include the 5% derates, and the mean of sign-off is taken
-midway between them. The two sources differ by 2 to 7 ps, because sign-off
-extracts the wires itself. Release-1.2's insertion reports give the spine's
-sinks a mean of 301.1 ps (early) and 348.8 ps (late) at SS, and 201.2 and
-231.4 ps at FF, in line with the reference pin. ``clk`` enters at the middle
-of the south edge (x = 145.1 um) and ``ring_clk`` on the same edge at
-x = 202.3 um.
+midway between them. The two sources differ by a few picoseconds, because
+sign-off extracts the wires itself. Release-2.0's insertion reports give the
+spine's sinks a mean of 317.5 ps (early) and 367.6 ps (late) at SS, in line
+with the reference pin. ``clk`` enters at the middle of the south edge
+(x = 145.1 um) and ``ring_clk`` on the same edge at x = 202.3 um.
 
-The rebuilt spine's tree reaches its registers about 20 ps later than
-release 1.0's and 1.1's, whose reference pin of ``clk`` arrived at 281.5 and
-328.4 ps at SS (release-1 hand-off). A chip tree balanced for release 1.1
-must be balanced again for release 1.2.
+``clk`` reaches the quad's port registers 18.5 ps later at SS than in release
+1.2 (sign-off means), and ``ring_clk`` 47.1 ps later. The quad's balance step
+ended with the tiles' latest register 3.7 ps after the spine's at SS (12.3 ps
+at FF), within its aim of 8 ps. A chip tree balanced for release 1.2 must be
+balanced again for release 2.0. Release 1.2's tree was itself about 20 ps
+later than those of releases 1.0 and 1.1.
 
-Inside the quad (release-1.2 hand-off, insertion reports, flat over both
+Inside the quad (release-2.0 hand-off, insertion reports, flat over both
 levels, late arrivals with the derates), every flop and SRAM clock pin of
-``clk`` is reached between 311.3 and 358.2 ps at SS and between 210.8 and
-246.2 ps at FF, against the limit of 590 ps. The skew over the tiles and the
-spine is 46.9 ps at SS and 35.4 ps at FF, against 100 ps. The insertion report
-lists each tile, the spine and the 20 SRAM clock pins.
+``clk`` is reached between 311.7 and 393.8 ps at SS and between 220.8 and
+276.9 ps at FF, against the limit of 590 ps. The skew over the tiles and the
+spine is 82.0 ps at SS and 56.1 ps at FF, against 100 ps (release 1.2: 358.2
+ps at most and 46.9 ps of skew at SS). The earliest sinks are each tile's
+fourth value SRAM (311.7 to 312.5 ps) and the latest are flops of the tiles'
+multipliers, which the tile's own tree reaches 50.8 ps after its mean at SS
+(``g_lane[13].u_multiplier.low5[2]``, 263.1 ps against 212.3 ps in the
+tile's final clock report). The insertion report lists each tile, the spine
+and the 20 SRAM clock pins.
 
 ``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
 ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
@@ -191,19 +233,67 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-Release 1.2's quad signs off with these budgets (release-1.2 sign-off, setup
-+13.2 ps at SS, hold +14.5 ps at FF). Its worst setup path is no port register
-and no gate of an ECO. It is the enable of the spine's load capture gate
-(``u_load_steer.u_capture_gate``), which is decided from the load port's pins
-without a register, ``load_first`` on the worst path. The path has what the
-515 ps input budget leaves of the period, counted against the gate's early
-clock (specification, spine gates). Flat over both levels with the flow's
-parasitics (release-1.2 hand-off), the worst setup slack is +14.5 ps at SS, on
-the same path, and the worst hold slack +14.3 ps at FF, at a port register of
-the spine (``stream_data[117]`` into the operand buffer). On paths that enter
-a tile or the spine from outside it, the least margins are +96.7 ps of setup
-at SS (from the ``scan_en`` port into the ring registers of NW) and +38.0 ps
-of hold at FF (from SE's sums into the spine).
+Release 2.0's quad signs off with these budgets at 833 ps (release-2.0
+sign-off, setup +7.3 ps at SS, hold +15.5 ps at FF). The worst setup path is
+a load port register, ``load_last`` into ``u_load_steer.in_record``, which
+has the 318 ps that the load budget leaves of the period. No clock gate of
+the spine takes its enable from the load pins any more (specification, spine
+gates). The margin at each port group, flat over both levels with the flow's
+parasitics (release-2.0 hand-off, the flat timing's SS and FF runs), is:
+
+.. list-table:: Port margins at 833 ps, flat (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Worst setup end
+     - Hold at FF
+     - Worst hold end
+   * - ``stream_*`` in
+     - +124.2
+     - ``u_stream_buffer.u_data_gate`` enable, from ``stream_valid``
+     - +19.0
+     - ``u_stream_buffer.op_data[245]``
+   * - ``load_*`` in
+     - +11.0
+     - ``u_load_steer.in_record``, from ``load_last``
+     - +19.0
+     - ``u_load_steer.capture_data[22]``
+   * - ``stream_ready``, ``load_ready`` out
+     - +131.0
+     - ``load_ready``
+     - +56.5
+     - ``load_ready``
+   * - ``result_*`` out
+     - +81.5
+     - ``result_valid``
+     - +46.2
+     - ``result_data[484]``
+
+Sign-off's own extraction reads the input hold margins 3 to 4 ps lower:
++15.6 ps on ``stream_data[245]`` and +16.0 ps on ``load_data[22]`` at FF
+(release-2.0 sign-off). These rest on the budgets' minimum input delay of 0.
+The chip must therefore keep every ``stream_*`` and ``load_*`` input stable
+at the quad's pin until the edge has reached the quad's reference register,
+which at FF is the early latency of the table above (213.1 ps at the plain
+SDC's reference pin, 216.4 ps at sign-off's). Data that the chip's next
+edge launches must not reach the pin sooner than that. ``scan_in`` takes the same minimum, and its
+first flops keep +15.5 ps at FF.
+
+Flat over both levels (release-2.0 hand-off), the worst setup slack is
++11.0 ps at SS, on the path above, and the worst hold slack +15.0 ps at FF,
+inside the tiles (a multiplier's exponent register). On paths that enter a
+tile or the spine from outside it, the least margins are +111.3 ps of setup
+at SS (into NW) and +38.1 ps of hold at FF (into the spine). The flat timing
+of the same layouts at 938 ps, with the budgets kept in picoseconds, gives
++116.0 ps of setup at SS and +15.0 ps of hold at FF (release-2.0 hand-off,
+the 938 ps bin), so release 2.0 serves the 1,066 MHz slot as well.
+
+Release 1.2's quad signed off with the same budgets at 938 ps at +13.2 ps of
+setup at SS and +14.5 ps of hold at FF (release-1.2 sign-off). Its worst
+setup path was the enable of the load capture gate, decided from
+``load_first`` without a register, and its worst flat hold path a stream
+port register, +14.3 ps at FF.
 
 Release 1.0's quad signed off with the same budgets at +47.9 ps of setup at
 SS and +16.6 ps of hold at FF (release-1 sign-off), and release 1.1's at
@@ -285,9 +375,10 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
      - ``ring_clk``
      - 45
 
-The lengths are those of the flow's scan chain reports in release-1.2, and
-the project's scan shift check in that run shifted every chain through with
-no mismatch. The reset and crossing synchronizers stay out of the chains.
+The lengths are those of the flow's scan chain reports in release-2.0, the
+same as in release 1.2, and the project's scan chain check in that run traced
+25,325 flops in the 40 chains, none outside them, and shifted every chain
+through with no mismatch. The reset and crossing synchronizers stay out of the chains.
 
 Pins and layers
 ---------------
@@ -325,13 +416,14 @@ offsets in y.
 
 Static drop inside the quad is limited to 3% a rail (21 mV at 0.70 V): 1% in
 each tile and 2% from the bumps to the tiles' pins and the spine's cells.
-Sign-off's drop check gave 0.41% (VDD) and 0.42% (VSS) in the tile, and 1.33%
-(VDD) and 1.08% (VSS) in the quad with the bump pattern below (release-1.2
-sign-off), so the two levels together drop at most 1.74% (VDD). Release 1.0's
-quad dropped 1.38% (VDD) and 1.11% (VSS) on the same grid (release-1
-sign-off). The timing takes the corner voltage at every cell and no drop, so
-the quad's 3% is its own budget, and whatever the chip's grid drops up to the
-bumps comes on top and is the chip's budget.
+Sign-off's drop check gave 0.50% (VDD) and 0.46% (VSS) in the tile, and 1.55%
+(VDD) and 1.27% (VSS) in the quad with the bump pattern below (release-2.0
+sign-off), so the two levels together drop at most 2.05% (VDD). At 938 ps
+release 1.2 dropped 0.41% and 0.42% in the tile and 1.33% and 1.08% in the
+quad (release-1.2 sign-off), and the rise follows the clock. The timing takes
+the corner voltage at every cell and no drop, so the quad's 3% is its own
+budget, and whatever the chip's grid drops up to the bumps comes on top and is
+the chip's budget.
 
 Bumps
 -----
@@ -356,8 +448,8 @@ read again.
 Power to expect
 ---------------
 
-From release-1.2's hand-off report, on the routed netlists of both levels at
-TT (0.70 V, 25 C) and 1,066 MHz, with the activity of the testbench's
+From release-2.0's hand-off report, on the routed netlists of both levels at
+TT (0.70 V, 25 C) and 1,200 MHz, with the activity of the testbench's
 workload:
 
 .. list-table::
@@ -366,37 +458,40 @@ workload:
    * - Window
      - Standard cells
      - SRAMs
-   * - Full load, 597 to 3,411 ns of the workload
-     - 97.4 mW (18.4 to 21.2 mW a tile, 18.2 mW in the spine)
-     - 60.9 mW (15.2 mW a tile)
-   * - Idle (stream valid low, weights resident), 3,454 to 4,392 ns
-     - 1.39 mW, 1.4% of full load
+   * - Full load, 539 to 3,037 ns of the workload
+     - 112.8 mW (21.2 to 24.8 mW a tile, 20.7 mW in the spine)
+     - 68.3 mW (17.1 mW a tile)
+   * - Idle (stream valid low, weights resident), 3,076 to 3,909 ns
+     - 1.65 mW, 1.5% of full load
      - 2.58 mW
 
 The SRAM column is the power of the kit's SRAM view, with the switching power
-of the read data nets (0.26 mW a tile) counted. Release 1.0's build gave
-97.3 mW of standard cells at full load and 1.5% in idle (run sram-power-1,
-``runs/sram_power.rst``).
+of the read data nets (0.30 mW a tile) counted. Release 1.2 gave 97.4 mW of
+standard cells at full load and 1.4% in idle at 1,066 MHz (release-1.2
+hand-off). Since release 2.0 the load capture register is clocked in every
+cycle in which the load port is ready, idle ones included (specification,
+spine gates); the idle share rose by 0.1 point.
 
-We plan each tile's SRAMs at 23.3 mW at full load. That is the
-specification's estimate of 4 mW for each 256x64 and 7 mW for the 256x128
-(23.0 mW), plus the 0.26 mW of the read data nets. In idle the SRAM clocks are
-gated and the SRAMs draw only leakage (0.64 mW a tile by the view). A quad
-then takes about 190 mW at full load (97.4 mW of standard cells and 93 mW of
-SRAMs), or about 12.2 W for the 64 quads of the accelerator.
+We plan each tile's SRAMs at 26.2 mW at full load. That is the
+specification's estimate at 1,200 MHz of 4.5 mW for each 256x64 and 7.9 mW
+for the 256x128 (25.9 mW), plus the 0.30 mW of the read data nets. In idle
+the SRAM clocks are gated and the SRAMs draw only leakage (0.64 mW a tile by
+the view). A quad then takes about 218 mW at full load (112.8 mW of standard
+cells and 105 mW of SRAMs), or about 13.9 W for the 64 quads of the
+accelerator.
 
-* The view's 2.87 mW a macro is a placeholder and not a figure of these
+* The view's 3.4 mW a macro is a placeholder and not a figure of these
   macros. The kit gives every fakeram the same clock energy (1.345 pJ per
   clock edge) and the same leakage whatever its size, and its 256x128 draws
   no more than a 256x64. The specification's estimate is the larger for
   every macro.
-* Sign-off's figure (38.2 mW of SRAMs a tile, 255.0 mW for the whole quad,
-  release-1.2 sign-off) is the view's power plus the specification's estimate
-  for each macro, because the sign-off command adds the estimate on top of
-  what the view states. It counts each macro twice. The estimate stands in the
-  locked limits and the rule is the command's, so the project cannot change
-  that figure. The static drop above was signed off at it and keeps its margin
-  at the planning figure.
+* Sign-off's figure (67.55 mW a tile, 290.4 mW for the whole quad,
+  release-2.0 sign-off) is the view's power plus the specification's
+  estimate for each macro, because the sign-off command adds the estimate on
+  top of what the view states. It counts each macro twice. The estimate
+  stands in the locked limits and the rule is the command's, so the project
+  cannot change that figure. The static drop above was signed off at it and
+  keeps its margin at the planning figure.
 
 ``reports/power.rpt`` splits each window by level (each tile and the spine)
 and by group (sequential, combinational, clock, SRAM). With the stream idle

@@ -78,25 +78,26 @@ that. Sign-off holds every register on a port path within 5% of the period
    * - ``dpe_tile``
      - mean arrival at the tile's registers
      - about 200 ps from the tile's ``clk`` pin
-     - 199.2 ps
+     - 212.3 ps
    * - ``dpe_quad``
      - mean arrival at the spine's registers
      - about 350 ps from the quad's ``clk`` pin
-     - 321 to 332 ps by clock gate, about 325 ps over all
+     - 340 to 349 ps by clock gate, 345.7 ps over the port registers
 
-The built figures are the flow's clock reports on the routed layouts. The
-sign-off's own figures replace them once it has run on both levels.
+The built figures are those of run release-2.0: the flow's final clock
+reports of the routed layouts, and for the quad's port registers the mean of
+sign-off's clock check.
 
 Because the budgets leave the insertion delay out, the clock pin of a level
 must receive its clock early by that level's own mean insertion:
 
 * Chip integration must give the quad's ``clk`` pin an early clock by the
-  quad's mean insertion at each corner, about 325 ps at SS as built. The
+  quad's mean insertion at each corner, about 346 ps at SS as built. The
   figure of record is sign-off's ``clock_latency_ns`` and
   ``clock_arrival_clk_func_CORNER_ns``. The chip's tree is balanced to the
   quad's registers, not to its clock pin. The same holds for ``ring_clk``.
-* Inside the quad, each tile's ``clk`` pin is reached about 124 ps after the
-  quad pin (115.5 to 132.7 ps at SS), and the tile's registers, about 199 ps
+* Inside the quad, each tile's ``clk`` pin is reached about 126 ps after the
+  quad pin (117.3 to 135.0 ps at SS), and the tile's registers, about 212 ps
   further on, land near the spine's mean arrival. A tile budget is then a
   time after the same edge as the spine registers that launch or capture it.
 
@@ -295,7 +296,10 @@ Clock-gate enables inside the tile (setup at SS):
   ``col_valid`` straight from its pin. That enable has the cycle less the
   550 ps input delay, less the gate's lead on the registers' mean arrival,
   its setup and the uncertainty. At 938 ps the flat run gave it +323.4 ps,
-  so at 833 ps it keeps about +218 ps and needs no register of its own.
+  and at 833 ps the flat run of release 2.0 gives +171.3 ps (the hand-off's
+  flat timing report, enables of class tile_input), so it needs no register
+  of its own. That is 47 ps less than the +218 ps that the 938 ps figure
+  gave less the 105 ps between the periods, for reasons not read further.
 
 The 2.0 layouts are also timed flat at 938 ps with the same budgets in
 picoseconds, which moves every setup slack that does not cross a port by the
@@ -323,8 +327,8 @@ and the latest of the tiles together at SS, but within each level the
 registers spread over tens of picoseconds, so hold is repaired on many paths
 between spine and tile. The repair mends only ends that miss its margin, 17
 ps in the quad and 15 ps in the tile (runs/quad_hold.rst), and hold buffers
-take 5.90% of the quad's standard-cell area and 2.45% of the tile's. Figures
-of the release build (runs/release.rst):
+take 5.73% of the quad's standard-cell area and 2.58% of the tile's. Figures
+of the release 2.0 build at 833 ps (run release-2.0):
 
 .. list-table::
    :header-rows: 1
@@ -334,22 +338,27 @@ of the release build (runs/release.rst):
      - Hold, FF
      - Source
    * - ``dpe_tile`` alone
-     - +36.1 ps
-     - +14.2 ps
+     - +35.3 ps
+     - +14.4 ps
      - sign-off
    * - ``dpe_quad`` with the tile's timing views
-     - +47.9 ps
-     - +16.6 ps
+     - +7.3 ps
+     - +15.5 ps
      - sign-off
    * - both levels flat
-     - +33.5 ps
+     - +11.0 ps
      - +15.0 ps
      - flat timing script
+   * - both levels flat, clk at 938 ps
+     - +116.0 ps
+     - +15.0 ps
+     - flat timing script, 938 ps bin
 
 The paths between spine and tiles hold more. In the flat run the least
-slack across that boundary is +47.6 ps of setup at SS (into ``u_tile_nw``)
-and +37.8 ps of hold at FF (into the spine). The flat run's worst setup,
-+33.5 ps, is at a clock-gate enable.
+slack across that boundary is +111.3 ps of setup at SS (into ``u_tile_nw``)
+and +38.1 ps of hold at FF (into the spine). The flat run's worst setup,
++11.0 ps, is a load port register (``load_last`` into
+``u_load_steer.in_record``).
 
 ``ring_clk`` ports run at 10 ns. A ring hop from one node's exit register to
 the next node's entry register crosses at most about 300 um, or about 0.4 ns

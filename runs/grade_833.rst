@@ -180,3 +180,38 @@ None of these was needed to close, and no path called for them:
 * Clock (lever 7). The quad's balance step ended with the tiles' latest
   register 3.7 ps after the spine's at SS (12.3 ps at FF), within its aim
   of 8 ps, against release 1.2's 9.9 ps.
+
+Record run
+----------
+
+Run record-2.0 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the
+sources of 64dcd2d, from an empty build folder. Its sign-off figures were
+grade-b's (setup +35.3 ps and +7.3 ps, hold +14.4 ps and +15.5 ps), and it
+wrote the 833 ps figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpe_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed but one. The quad's scan chain check lost chain 24:
+
+.. code-block:: text
+
+   FAIL chain 24 stops at net scan_in[24]
+   FAIL 771 scan flops lie in no chain
+   SCAN CHAINS FAIL
+
+The shift simulation of the same chain passed. In the routed netlist
+``scan_in[24]`` reaches tile NW's first scan input through nine buffers that
+repair put in (``load_slew6028``, ``rebuffer2259`` and seven more), and the
+check followed at most eight. The bound now serves only to stop a buffer
+loop (d9b8224). On the same layouts the check then traced 25,325 flops in
+the 40 chains, none outside them, and still failed on its bad input.
+
+The flat run of the record gave +11.0 ps of setup at SS (``load_last`` into
+``u_load_steer.in_record``) and +15.0 ps of hold at FF, and +116.0 ps and
++15.0 ps in the 938 ps bin. The clock gate enables kept, at SS: the tiles'
+root gates +452.6 ps, the gates that synthesis inserted +144.8 ps, the
+``col_valid`` gates +171.3 ps, and the spine's gates +124.2 ps, the worst of
+them the stream buffer's operand gate from ``stream_valid``.
