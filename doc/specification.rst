@@ -404,19 +404,21 @@ as edges after the one that accepts a column, that is 14.
 
 The places in the table are the stages' names. The flow gives the spine's
 registers no region, and the placer puts them where their wires are shortest.
-In release 1.2's routed quad (run release-1.2, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` in a clean clone of commit 75a0ef9) the operand
+In release 2.0's routed quad (run release-2.0, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 0e3277d) the operand
 buffer, the load capture and the centre stage (broadcast and load steer
 registers) stand together in the south bar and the lowest 30 um of the
-spine, all but 9 of their 697 flops. The sum capture, the normalizer and the
+spine, all but 6 of their 697 flops. The sum capture, the normalizer and the
 result register are spread over the spine's north half, the channel and the
-north bar (from about y = 89 um to the north edge), with 395 of the 657
-result flops in the north bar. Release 1.0's quad (run release-1, from
-commit 0609103) was placed the same way, with 402 in the north bar. The
-longest wires are therefore the column bus from the south end of the spine
-to the north tiles' column pins (about 220 um north and up to 35 um across)
-and the result bits that cross the north bar to their pins. None of these
-stages holds more than a little logic besides its wire.
+north bar (from about y = 90 um to the north edge), with 400 of the 657
+result flops in the north bar. The quads of release 1.0 (run release-1, from
+commit 0609103) and release 1.2 (run release-1.2, the same command in a
+clean clone of commit 75a0ef9) were placed the same way, with 402 and 395
+result flops in the north bar. The longest wires are therefore the column
+bus from the south end of the spine to the north tiles' column pins (about
+220 um north and up to 35 um across) and the result bits that cross the
+north bar to their pins. None of these stages holds more than a little logic
+besides its wire.
 
 Normalization stages
 ~~~~~~~~~~~~~~~~~~~~
@@ -466,19 +468,21 @@ and spacing, and it feeds the four tile clock pins (the middle of each tile's
 spine-facing edge) and nothing else. The spine's registers hang on a tree of
 their own, which the tree builder makes below a second root buffer beside the
 pin. The tree builder also buffers the ``clk`` net ahead of both roots. In
-release 1.2's build one buffer drives both, and five more stand before the
+release 2.0's build one buffer drives both, and five more stand before the
 spine's root. A balance step then puts ``BUFx4`` delay buffers in front of the
 root of the earlier side until the latest register of the spine and the latest
 of the tiles are within 8 ps at SS. It takes the tiles' latest register as the
 arrival at the tile's clock pin plus the latest clock tree path in the tile's
 timing view. A buffer that leaves a larger gap than before is taken out again,
 and the step stops there. The step runs after the tree and again on the
-extracted wires in the ECO stage. In release 1.2's build (run release-1.2) it
-put one buffer in front of the spine's root after the tree, where the tiles'
-latest register came 18.4 ps after the spine's, and one more on the extracted
-wires, where the gap was 11.9 ps. That left the spine's latest register 9.9 ps
-after the tiles' at SS, because a buffer in front of the trunk's root would
-have left a larger gap, and the tiles' latest 0.7 ps after the spine's at FF.
+extracted wires in the ECO stage. In release 2.0's build (run release-2.0,
+the clock and ECO stage logs of the quad) it put one buffer in front of the
+spine's root after the tree, where the tiles' latest register came 29.3 ps
+after the spine's, and one more on the extracted wires, where the gap was
+25.7 ps. That left the tiles' latest register 3.7 ps after the spine's at SS,
+within the aim, and 12.3 ps after it at FF. Release 1.2's build ended with
+the spine's latest register 9.9 ps after the tiles' at SS (run release-1.2),
+because a buffer in front of the trunk's root would have left a larger gap.
 In release 1.0's build the step added one buffer in all and left 4.1 ps at SS.
 
 Inside the tile the root gate stands beside the clock pin in the middle of
@@ -490,12 +494,11 @@ pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
 on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
 registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
 
-Arrivals at SS follow, planned and as built in release 1.2's build (run
-release-1.2). The built figures of each level are the flow's clock reports
+Arrivals at SS follow, planned and as built in release 2.0's build (run
+release-2.0). The built figures of each level are the flow's clock reports
 on its routed layout (earliest, mean and latest, with the 5% derates). The
 flat figures come from the insertion report of the same run's hand-off,
-which times both routed netlists with each level's parasitics. The tile's
-layout is release 1.1's and 1.0's, and so are its own figures.
+which times both routed netlists with each level's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -505,37 +508,37 @@ layout is release 1.1's and 1.0's, and so are its own figures.
      - Built
    * - Tile clock pin (the root gate's clock pin), from the quad pin
      - about 150 ps
-     - 116.8, 125.6, 134.5 ps
+     - 117.3, 126.2, 135.0 ps
    * - Tile registers behind the root gate, from the tile pin
      - about 200 ps
-     - 168.6, 196.1, 227.9 ps
+     - 168.1, 212.3, 263.1 ps
    * - Ungated tile registers, on their own branch, from the tile pin
      - balanced to the registers
-     - 179.5, 194.2, 208.6 ps
+     - 177.6, 196.0, 212.3 ps
    * - SRAM clock pins, from the tile pin
      - about 25 ps ahead of the registers
-     - 155.1, 171.6, 191.8 ps (24.5 ps ahead at the mean)
+     - 154.7, 189.2, 222.2 ps (23.1 ps ahead at the mean)
    * - Spine registers, from the quad pin
      - balanced to the tile registers, about 350 ps
-     - 295.9 to 357.4 ps, means 321.7 to 329.7 ps by clock gate
+     - 311.8 to 377.8 ps, means 340.2 to 348.8 ps by clock gate
    * - Every ``clk`` sink of the quad, flat, early arrivals
      - within 100 ps, each under 590 ps
-     - 269.0 to 310.9 ps, skew 41.8 ps
+     - 269.1 to 336.6 ps, skew 67.5 ps
    * - Every ``clk`` sink of the quad, flat, late arrivals
      - within 100 ps, each under 590 ps
-     - 311.3 to 358.2 ps, skew 46.9 ps
+     - 311.7 to 393.8 ps, skew 82.0 ps
    * - SRAM clock pins, flat, late arrivals
      - about 25 ps ahead of the registers
-     - 311.3 to 322.1 ps
+     - 311.7 to 352.8 ps
 
-The latest sink arrives 231.8 ps inside the 590 ps limit. Only the root
+The latest sink arrives 196.2 ps inside the 590 ps limit. Only the root
 gate's clock pin sits ahead of the window that holds every sink, because the
 gate must see the edge before it passes it on. The kit gives the SRAMs a
 typical timing view only, so every SRAM figure is an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
 spine, must lie within 100 ps of each other. The plan shared that window as
-follows, with the figures of release 1.2's build (run release-1.2):
+follows, with the figures of release 2.0's build (run release-2.0):
 
 .. list-table::
    :header-rows: 1
@@ -545,25 +548,29 @@ follows, with the figures of release 1.2's build (run release-1.2):
      - Built, SS
    * - Registers within one tile's tree
      - 25 ps
-     - 59.3 ps, earliest to latest with the derates
+     - 95.0 ps, earliest to latest with the derates (59.3 ps in release 1.2)
    * - Between the four tiles (trunk taps, mirrored copies)
      - 15 ps
      - 17.7 ps between the tiles' clock pins
    * - Spine registers against tile registers
      - 20 ps
-     - latest registers 9.9 ps apart after the balance
+     - latest registers 3.7 ps apart after the balance
    * - SRAM clock pins ahead of their tile's registers
      - 25 ps
-     - 24.5 ps at the mean
+     - 23.1 ps at the mean
    * - Margin for corners and derates
      - 15 ps
      - taken up by the derates above
 
-The tile's tree takes more than its share, but the whole quad stays inside
-the window. Its insertion report gives a skew of 46.9 ps on late arrivals and
-41.8 ps on early ones, and 89.2 ps from the earliest early arrival to the
-latest late one, so the quad meets the 100 ps limit by either reading.
-Release 1.0's quad had 46.7, 33.1 and 88.9 ps (run release-1).
+The tile's tree takes far more than its share. Its latest registers are
+multiplier flops (``g_lane[13].u_multiplier.low5[2]`` at 263.1 ps in the
+tile's final clock report). The quad's insertion report gives a skew of
+82.0 ps on late arrivals, which the flat timing check holds to the 100 ps
+limit, and 67.5 ps on early ones. From the earliest early arrival to the
+latest late one the spread is 124.7 ps. The quad therefore no longer meets
+the limit by that stricter reading, which release 1.2's quad met with 89.2 ps
+(46.9 and 41.8 ps of skew, run release-1.2). Release 1.0's quad had 46.7,
+33.1 and 88.9 ps (run release-1).
 
 The SRAM offset is set for hold, because each ``fakeram`` input needs 50 ps of
 hold at every corner. Clocking the SRAM 25 ps early gives the T1 registers
@@ -575,27 +582,29 @@ rest.
 
 The root gate's enable is launched by ``gate_en`` on the ungated branch and
 must reach the gate before its next edge. The path is timed from the early
-clock at the gate, so we keep ``gate_en`` beside the gate (about 10 um away
-in the routed tile). In release 1.2's tile (run release-1.2, the same
-layout as in releases 1.0 and 1.1) the gate's clock pin sees the edge
-19.5 ps after the tile's clock pin and ``gate_en`` is launched up to
-204.8 ps after it, which leaves the enable's single OR and its wire the rest
-of the period less 28 ps of uncertainty. The path is not among the five
-worst ``clk`` endpoints of that routed tile, the fifth of which has 41.5 ps
-of slack. The gate's test enable, timed from ``scan_en``, is the fourth, with
-37.0 ps. Release 2.0 no longer times that path in the functional mode
-(scan, below). Flat over both levels (release-1.2, the hand-off's flat timing
-report at SS) the root gates' enables keep +508.1 ps.
+clock at the gate, so we keep ``gate_en`` beside the gate (about 5 um away
+in the routed tile). In release 2.0's tile (run release-2.0, the tile's
+final clock report) the gate's clock pin sees the edge 19.7 ps after the
+tile's clock pin and ``gate_en`` is launched up to 201.7 ps after it, which
+leaves the enable's single OR and its wire the rest of the period less 28 ps
+of uncertainty. The path is not among the five worst ``clk`` endpoints of
+that routed tile, the fifth of which has 39.0 ps of slack. In release 1.2
+the gate's test enable, timed from ``scan_en``, was the fourth of them, with
+37.0 ps (run release-1.2). Release 2.0 no longer times that path in the
+functional mode (scan, below). Flat over both levels (release-2.0, the
+hand-off's flat timing report at SS) the root gates' enables keep +452.6 ps.
 
 ``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
 gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
 stands with the ring pins near the north end of its pin edge. The 590 ps
 limit does not apply to it. Its paths have 10 ns, and the hops between ring
 nodes (36 um across the spine to about 135 um from SE to NE) hold with few
-buffers. In release 1.2's build (run release-1.2, the flow's clock
-reports) at SS the tile's ``ring_clk`` registers arrive 45.4 to 55.5 ps after
-its pin, the tiles' ``ring_clk`` pins 123.8 to 146.8 ps after the quad's, and
-the spine's ring registers 162.1 to 188.1 ps after it.
+buffers. In release 2.0's build (run release-2.0, the flow's clock
+reports) at SS the tile's ``ring_clk`` registers arrive 27.3 to 35.2 ps after
+its pin, the tiles' ``ring_clk`` pins 94.0 to 205.6 ps after the quad's, and
+the spine's ring registers 207.3 to 241.2 ps after it. In release 1.2 (run
+release-1.2) the tiles' pins arrived at 123.8 to 146.8 ps and the spine's
+ring registers at 162.1 to 188.1 ps.
 
 Tile clock gate
 ~~~~~~~~~~~~~~~
@@ -641,7 +650,7 @@ The stream buffer's operand gate (``u_stream_buffer.u_data_gate``) is the one
 gate of the spine still opened from a pin. Its enable is ``accept``, which is
 ``stream_valid`` with the registered ``stream_ready``, and the path has the
 period less the stream port's 375 ps budget. Flat over both levels at 833 ps
-it keeps +124.2 ps at SS (run record-2.0, the hand-off's flat timing report).
+it keeps +124.2 ps at SS (run release-2.0, the hand-off's flat timing report).
 
 Up to release 1.2 the gate opened on ``record_beat``, which is decoded from
 ``load_valid``, ``load_first`` and the framing register with no register
@@ -793,7 +802,7 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. In release 1.2's build (run release-1.2) the stitched chains
+placement. In release 2.0's build (run release-2.0) the stitched chains
 hold, by the flow's scan chain and scan swap reports of each level:
 
 .. list-table::
@@ -815,12 +824,12 @@ hold, by the flow's scan chain and scan swap reports of each level:
 
 That is 5,442 scan flops in a tile and 3,557 in the spine, and 166 clock
 gates in a tile and 8 in the spine, each with its test enable on
-``scan_en``. The tile's chains are those of releases 1.0 and 1.1. The
-spine's ``clk`` chains hold four flops more than in release 1.0 (3,498),
-the four ``first_truncate[t]`` registers of the rounding mode, which are
-stitched in placement order like every other flop. The project's scan chain
-check traced the same chains through the routed netlists of release-1.2,
-25,325 flops in the quad's 40 chains and none outside them.
+``scan_en``. These counts are the same as in release 1.2. The spine's
+``clk`` chains hold four flops more than in release 1.0 (3,498), the four
+``first_truncate[t]`` registers of the rounding mode, which are stitched in
+placement order like every other flop. The project's scan chain check traced
+the same chains through the routed netlists of release-2.0, 25,325 flops in
+the quad's 40 chains (45 to 771 flops a chain) and none outside them.
 
 ``scan_en`` is static in operation. The functional mode's constraints hold it
 at 0 by case analysis and the shift mode's hold it at 1, which also opens
@@ -848,10 +857,11 @@ Synthesis asks for a clock gate outright on every register enable of 32 bits
 or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
-and count neither tap nor fill cells. All figures are those of release 1.2's
-build (run release-1.2): synthesized counts from sign-off's size check,
-routed counts and SLVT shares from ``scripts/check_slvt``. The tile's are
-those of releases 1.0 and 1.1 as well.
+and count neither tap nor fill cells. All figures are those of release 2.0's
+build (run release-2.0): synthesized counts from sign-off's size check,
+routed counts and SLVT shares from ``scripts/check_slvt``. The whole quad's
+synthesized count is sign-off's count over all levels, which leaves buffers
+and tie cells aside.
 
 .. list-table::
    :header-rows: 1
@@ -861,21 +871,24 @@ those of releases 1.0 and 1.1 as well.
      - Routed
      - SLVT share, routed
    * - ``dpe_tile``
-     - 25,963 cells, 5,448 registers, 166 clock gates
-     - 31,570 cells
-     - 7.3%
+     - 26,090 cells, 5,448 registers, 166 clock gates
+     - 30,152 cells
+     - 9.0%
    * - Spine (``dpe_quad`` without its tiles)
-     - 14,927 cells, 3,567 registers, 8 clock gates
-     - 23,661 cells
-     - 6.4%
+     - 14,643 cells, 3,567 registers, 8 clock gates
+     - 23,254 cells
+     - 8.1%
    * - Whole quad, four tiles and the spine
-     - 118,729 cells
-     - 149,941 cells
-     - 7.2%, against at most 35%
+     - 118,953 cells
+     - 143,862 cells
+     - 8.8%, against at most 35%
 
-The rounding mode adds four registers and the logic of round toward zero to
-the spine. Release 1.0's spine had 14,555 cells and 3,563 registers as
-synthesized, 23,216 cells routed and 5.4% SLVT (run release-1).
+Synthesis and repair at 833 ps chose more SLVT cells than at 938 ps, where
+release 1.2 had 7.3% in the tile, 6.4% in the spine and 7.2% in the quad
+(run release-1.2). The rounding mode adds four registers and the logic of
+round toward zero to the spine. Release 1.0's spine had 14,555 cells and
+3,563 registers as synthesized, 23,216 cells routed and 5.4% SLVT (run
+release-1).
 
 Floorplan
 ---------
@@ -930,10 +943,10 @@ run gate32-a (run table), and rounded up to the 0.054 um site:
   the width is 16,058 / 126.36 = 127.08 um, or 127.116 um on the site grid.
 
 The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
-the plan). In release 1.2's build (run release-1.2) the project's
-utilization check gives 52.9% at the floorplan over the fixed core (macros
-26.2%, cells, scan growth and taps 26.6%), as in the builds of releases 1.0
-and 1.1, and repair, clock and hold buffers take the routed tile to 56.2%.
+the plan). In release 2.0's build (run release-2.0) the project's
+utilization check gives 53.0% at the floorplan over the fixed core of
+16,062.4 um² (macros 4,213.4 um², cells, scan growth and taps 4,295.4 um²),
+and repair, clock and hold buffers take the routed tile to 55.7%.
 
 Up to release 1.1 the floorplan sized the width again from each synthesized
 netlist. At 127.116 um that leaves about 2 um² of cell area before the width
@@ -1151,11 +1164,12 @@ part of the path made ideal put two thirds of that in the M8 and M9 mesh
 between the bumps and most of the rest in the M7 straps over the tiles. The
 denser grid above dropped 1.27% and 1.19% in sign-off with a first bump
 pattern of 16 um pads, 36 a rail, whose VDD and VSS pads stood only 3 um
-apart. On the pattern above, which keeps the bump rule, it drops 1.33%
-(VDD) and 1.08% (VSS) in release 1.2's sign-off (run release-1.2), with the
-worst points at the spine's north end and in the north bar. Release 1.0's
-quad dropped 1.38% and 1.11% on the same grid and bumps
-(``runs/quad_bumps.rst``).
+apart. On the pattern above, which keeps the bump rule, it drops 1.55%
+(VDD) and 1.27% (VSS) in release 2.0's sign-off (run release-2.0), with both
+worst points in the north bar, the VDD one at the spine's north end. The
+drop rises with the clock. At 938 ps release 1.2's quad dropped 1.33% and
+1.08% (run release-1.2) and release 1.0's 1.38% and 1.11% on the same grid
+and bumps (``runs/quad_bumps.rst``).
 
 RTL freeze
 ----------
