@@ -504,13 +504,14 @@ outcome in release 2.0, from the grade's runs (run record, Closing the
        load port's 515 ps budget. With that enable the path kept +16.2 ps
        after the clock tree at 833 ps (gate-a), but only because hold repair
        had left it alone. Release 2.0 opens the gate on the registered
-       ``load_ready``, so no gate enable comes from a pin of the quad, and
-       the routed quad had +6.2 ps in the flow and +7.3 ps in sign-off
-       (grade-b). The root gates take their enables from the ungated
-       register beside each gate. The ``col_valid`` enables keep the cycle
-       less the 550 ps budget and the gate's lead, about +218 ps by release
-       1.2's flat figure, so they stay on the pin. The flat report of
-       release 2.0 gives each class.
+       ``load_ready``, and the routed quad had +6.2 ps in the flow and
+       +7.3 ps in sign-off (grade-b). The root gates take their enables
+       from the ungated register beside each gate. Release 2.0's flat
+       report (run release-2.0) gives each class at SS: root gates
+       +452.6 ps, inserted gates +144.8 ps, the ``col_valid`` gates
+       +171.3 ps and the spine's gates +124.2 ps, the worst of them the
+       stream buffer's operand gate, still opened from ``stream_valid``.
+       No enable failed, so none other was moved to a register.
      - the flat timing report's worst gate-enable paths, which release 1.2
        records at 938 ps (run record, Clock gate enables and scan_en in the
        flat timing at 938 ps) and release 2.0's flat report gives at
