@@ -608,10 +608,10 @@ Not covered
 * A CONTROL write whose data beat is taken on a ``ring_clk`` edge that
   meets a ``clk`` edge. The bench widens the window for it, but no run has
   met one, so that branch is unexercised.
-* At 0.833 ns the netlist runs from random starts, coverage and mutants
-  belong to release 2.0's sign-off, which passes the design file's period to
-  every run, and the four-state reset simulation is among the own checks
-  that follow it. Two cases stay uncovered at that period. One is the
+* At 0.833 ns release 2.0's sign-off (run release-2.0) ran the bench on the
+  RTL and on the routed netlists, coverage and mutants, with the design
+  file's period, and the four-state reset simulation passed among the own
+  checks that follow it. Two cases stay uncovered at that period. One is the
   rounding mode's window at the pins (above). The other is a sweep of ring
   writes across the whole ``clk`` cycle. A ring cycle is now 12 core cycles
   and 4 ps, so the phase at which ring traffic meets the synchronizers moves
@@ -644,7 +644,9 @@ to its first enabled edge, so only a proof over reachable states can match
 them. Why ``partial_carry8[3][27]``, the top bit of the last segment's carry
 row, stays open is not known; no constant in the RTL explains it. The
 tile's own runs and the 20,000 random cycles give no difference at any of
-the seven. The quad's RTL check in the same build is a full proof.
+the seven. The quad's RTL check in the same build is a full proof. The 833 ps
+netlists of release 2.0 (run release-2.0) leave the same seven points open in
+the tile, and the quad's check is again a full proof.
 
 Mutant survivors
 ----------------

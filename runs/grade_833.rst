@@ -181,6 +181,51 @@ None of these was needed to close, and no path called for them:
   register 3.7 ps after the spine's at SS (12.3 ps at FF), within its aim
   of 8 ps, against release 1.2's 9.9 ps.
 
+Levers at a glance
+------------------
+
+"Before" is release 1.2 (run release-1.2, at 938 ps, or its figure less the
+105 ps between the periods where marked), and "after" is release 2.0's
+build at 833 ps (runs grade-b and record-2.0, whose figures are the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Figure
+     - Before
+     - After
+   * - 1, synthesis and layout at 833 ps
+     - worst setup, tile placed at SS
+     - about -69 ps (release 1.2's +36.1 less 105)
+     - -59.9 ps (grade-a), every failing end a scan enable
+   * - 2, load capture gate
+     - quad's worst setup at SS, sign-off
+     - +13.2 ps at 938 ps on the gate's enable from ``load_first``, about
+       -92 ps at 833 ps
+     - +7.3 ps, on ``load_last`` into ``in_record``; the gate opens on
+       ``load_ready``
+   * - 3, gate enables
+     - flat setup at SS: inserted gates, ``col_valid`` gates
+     - +168.3 ps, +323.4 ps at 938 ps
+     - +144.8 ps, +171.3 ps; none moved
+   * - 4, ``scan_en``
+     - tile setup at SS, placed and signed off
+     - -59.9 ps placed (grade-a)
+     - +33.2 ps placed, +35.3 ps in sign-off
+   * - 5, SLVT
+     - share of cells, routed: tile, spine; idle over full load
+     - 7.3%, 6.4%; 1.4%
+     - 9.0%, 8.1%; 1.5%, with no cell swapped by hand
+   * - 6, RTL
+     - nearest unit at SS, routed tile
+     - adder tree, 0 ps spare at synthesis at 938 ps
+     - adder tree +31.3 ps; no RTL change but lever 2
+   * - 7, clock
+     - tiles' latest register after the spine's, SS; insertion; skew
+     - 9.9 ps; 358.2 ps; 46.9 ps
+     - 3.7 ps (12.3 ps at FF); 393.8 ps; 82.0 ps
+
 Record run
 ----------
 
