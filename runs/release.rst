@@ -1,6 +1,165 @@
 Release build
 =============
 
+Release 2.0
+-----------
+
+Run release-2.0 was ``make signoff`` in a fresh clone of commit 0e3277d with
+an empty build folder, on 8 threads, in one go:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+   exit 0 after 2895 s
+
+It synthesized both levels from the RTL at 833 ps, laid them out in the
+fixed outlines, made the hand-off set of both levels (33 files in the
+manifest) with the flat timing at 833 ps and 938 ps and the power check,
+ran the sign-off command on each level and then the other own checks. Its
+DEFs are the same, byte for byte, as those of run record-2.0, whose figures
+the release's record check compared with ``runs/signoff.csv`` (21 of 21
+items on each level).
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first try of this run (release-2.0-a) stood in a clone outside the
+folder that holds the locked files, so its lock check found nothing to
+compare and read N/A. The tile passed every other check with the same
+figures, and the run was stopped in the quad's sign-off and made again from
+a clone beside the working tree.
+
+Sign-off's worst setup path of each level, at SS:
+
+.. code-block:: text
+
+   dpe_tile  setup/func/SS  0.035349 ns, u_adder_tree.emax6[0]$_DFFE_PP_/QN to u_adder_tree.term7[141]$_DFFE_PP_/D
+   dpe_quad  setup/func/SS  0.007328 ns, load_last to u_load_steer.in_record$_DFFE_PP_/D
+
+   Startpoint: load_last (input port clocked by clk)
+   Endpoint: u_load_steer.in_record$_DFFE_PP_
+                             0.5150    0.8864 v input external delay
+     1    0.5441    0.0259    0.0772    0.9709 v hold5249/Y (HB3xp67_ASAP7_75t_R)
+     1    0.5649    0.0150    0.0448    1.0157 v hold9019/Y (BUFx4_ASAP7_75t_R)
+                    0.0152    0.0000    1.0898 ^ u_load_steer.in_record$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                        0.0073   slack (MET)
+
+Mutants at the release, by the main bench alone:
+
+.. code-block:: text
+
+   dpe_tile  93.333 % (at least 85), 28 of 30 caught; control 95 % (at least 70), 19 of 20
+     survivor 13 (all): rtl/tile_multiplier.sv:57: g_lane[8].u_multiplier.p_live stuck at 1
+     survivor 29 (all): rtl/tile_loader.sv:273: 'offset < (FILL_BITS+1)'(taken)' stuck at 1, in the logic of u_loader.lane_hit
+     survivor 98 (control): rtl/tile_clock_control.sv:44: u_clock_control.gate_en stuck at 1
+   dpe_quad  96.667 % (at least 85), 29 of 30 caught; control 95 % (at least 70), 19 of 20
+     survivor 6 (all): rtl/tile_ring_node.sv:91: '~core_reset_seen' stuck at 1, in the logic of u_tile_sw.u_ring_node.accept
+     survivor 92 (control): rtl/tile_loader.sv:273: u_tile_se.u_loader.lane_hit[5] stuck at 1
+
+The survivors are those argued in the test plan (mutant survivors): the
+probe benches kill the ``p_live``, lane-hit and gate-enable mutants outside a
+release, and ``~core_reset_seen`` is the known survivor of release 1.2.
+
+.. list-table:: Release 2.0 at 833 ps against release 1.2 at 938 ps
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.2, run release-1.2
+     - Release 2.0, run release-2.0
+   * - Cells, synthesized
+     - tile; spine; all levels
+     - 25,963; 14,927; 118,729
+     - 26,090; 14,643; 118,953
+   * - Standard-cell area, routed
+     - tile; spine
+     - 4,766.8 um2; 3,030.6 um2
+     - 4,681.9 um2; 2,988.4 um2
+   * - Setup at SS (sign-off)
+     - tile; quad
+     - +36.1 ps; +13.2 ps
+     - +35.3 ps; +7.3 ps
+   * - Hold at FF (sign-off)
+     - tile; quad
+     - +14.2 ps; +14.5 ps
+     - +14.4 ps; +15.5 ps
+   * - Flat setup at SS, every endpoint
+     - both levels
+     - +14.5 ps
+     - +11.0 ps (spine registers +11.0, tiles +32.2)
+   * - Flat hold at FF
+     - both levels
+     - +14.3 ps
+     - +15.0 ps
+   * - Flat setup and hold at 938 ps
+     - both levels
+     - (as above)
+     - +116.0 ps, +15.0 ps
+   * - Insertion (max) and skew at SS
+     - flat
+     - 358.2 ps, 46.9 ps
+     - 393.8 ps, 82.0 ps
+   * - Hold buffers, share of cell area
+     - tile; spine
+     - 2.45%; 5.83%
+     - 2.58%; 5.73%
+   * - SLVT share of cells
+     - tile; spine; all levels
+     - 7.3%; 6.4%; 7.2%
+     - 9.0%; 8.1%; 8.8%
+   * - Power (sign-off, quad with its tiles)
+     - quad
+     - 255.0 mW
+     - 290.4 mW
+   * - Power (own check): cells, SRAMs; idle over full load
+     - quad
+     - 97.4 mW, 60.9 mW; 1.4%
+     - 112.8 mW, 68.3 mW; 1.5%
+   * - Static drop, VDD and VSS
+     - tile; quad
+     - 0.41%, 0.42%; 1.33%, 1.08%
+     - 0.50%, 0.46%; 1.55%, 1.27%
+   * - Mutants, all and control, main bench
+     - tile; quad
+     - 93.3%, 95.0%; 96.7%, 95.0%
+     - 93.3%, 95.0%; 96.7%, 95.0%
+
+Own checks of run release-2.0: flat timing at SS and FF, at 833 ps and in
+the 938 ps bin, passed; power with 100% of pins annotated in both windows;
+SLVT, hold buffers, utilization (53.0% at the floorplan, 55.7% routed),
+the four-state reset run at 0.833 ns (no unknown sample, ready after 262
+cycles), the scan chain check and shift of both levels (25,325 flops in 40
+chains in the quad, no mismatch) and the model's own test (284 checks).
+
+Sign-off's RTL check of the tile again leaves 7 of 16,966 compare points on
+20,000 random cycles, the same points as in release 1.2; the quad's is a
+full proof.
+
+CI time of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI now also runs the model's own test. ``.ci/run`` ran in a fresh clone
+beside the working tree, with an empty ``HOME`` and no other variables, on a
+machine otherwise idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+   * - ci-2.0-a
+     - 346d4b7, clone outside the lock's folder
+     - 9 passed, with sign-off's lock check N/A
+     - 10 min 22 s, beside the record run
+   * - ci-2.0-b
+     - 670f98f
+     - 9 passed, lock checks passing
+     - 12 min 45 s
+
 Release 1.2
 -----------
 

@@ -562,7 +562,47 @@ flow are beside this file.
      - grade_833.rst
    * - ci-2.0-a
      - CI
-     - clean clone of 346d4b7, empty HOME: .ci/run, 9 checks pass (the model test among them) in 10 min 22 s beside the record run
+     - clean clone of 346d4b7 outside the lock's folder, empty HOME: .ci/run, 9 checks pass (the model test among them) in 10 min 22 s beside the record run, but sign-off's lock check read N/A there
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst
+   * - record-2.0
+     - tile and quad
+     - make signoff --record on the sources of 64dcd2d: SIGNOFF PASS for both levels, figures into signoff.csv; own checks pass but the quad's scan chain check, which stopped at nine buffers (fixed in d9b8224, then passing on the same layouts); flat +11.0 / +15.0 ps, 938 ps bin +116.0 / +15.0 ps
+     - +35.3 (tile), +7.3 (quad)
+     - 0
+     - +14.4 (tile), +15.5 (quad), FF
+     - 0
+     - 0
+     - 4,682 (tile), 2,988 (spine)
+     - grade_833.rst
+   * - release-2.0-a
+     - tile and quad
+     - make signoff --release in a clone of 0e3277d outside the lock's folder: lock N/A, tile otherwise passing with the record's figures; stopped in the quad's sign-off and run again
+     - +35.3 (tile)
+     - 0
+     - +14.4 (tile), FF
+     - 0
+     - 0
+     - 4,682 (tile)
+     - release.rst
+   * - release-2.0
+     - tile and quad
+     - make signoff --release in a clean clone of 0e3277d beside the working tree (48 min): SIGNOFF PASS for dpe_tile and dpe_quad at 833 ps, own checks pass; flat +11.0 / +15.0 ps, 938 ps bin +116.0 / +15.0 ps, insertion 393.8 ps, skew 82.0 ps
+     - +35.3 (tile), +7.3 (quad)
+     - 0
+     - +14.4 (tile), +15.5 (quad), FF
+     - 0
+     - 0
+     - 4,682 (tile), 2,988 (spine)
+     - release.rst
+   * - ci-2.0-b
+     - CI
+     - clean clone of 670f98f beside the working tree, empty HOME: .ci/run, 9 checks pass with the lock checks passing, in 12 min 45 s on an idle machine
      - not run
      - not run
      - not run
