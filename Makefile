@@ -78,9 +78,11 @@ TILE_ENV := LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIBS) $(SRAM
 TILE_CORNERS := $(TILE_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(SRAM_LIBS)"
 SCAN_OUTPUTS := scan_out
 
-# Synthesis reads the functional constraints as the layout flow does, with
-# scan_en free.
+# Synthesis reads the functional constraints with scan_en free and, ahead of
+# the scan swap, without the shift mode's bound that the layout flow builds
+# the scan enable tree to.
 $(TILE)/1_synth.v $(QUAD)/1_synth.v: export FLOW_SCAN_FREE := 1
+$(TILE)/1_synth.v $(QUAD)/1_synth.v: export FLOW_SYNTHESIS := 1
 
 $(eval $(call stamp,tile-synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
 $(TILE)/1_synth.v: $(STAMPS)/tile-synth

@@ -6,13 +6,21 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # SCAN ENABLE
 # The layout flow sets FLOW_SCAN_FREE and leaves scan_en free, so that hold is still repaired on the chains' shift
-# paths.
+# paths and the tree is built to the shift mode's bound.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
-  # Static at 0 in operation. It rises only for scan, whose shift mode holds it at 1.
+  # Static at 0 in operation. It rises only for scan, and the shift mode times it.
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Operation holds it at 0 and the shift mode at 1, so no setup check starts at it.
+} elseif {[info exists ::env(FLOW_SYNTHESIS)]} {
+  # Ahead of the scan swap scan_en reaches only the spine's gates and the tiles' pins, and the layout builds its
+  # tree, so synthesis takes no setup check from it.
   set_false_path -setup -from [get_ports scan_en]
+} else {
+  # The shift mode's bound: one core cycle from the pin at zero delay, of which the route to the tile pins keeps the
+  # spine's part. The tester changes scan_en only while the shift clocks are stopped, so hold is not checked from it.
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_max_delay 833 -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 373 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_tile_*/scan_en}]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # DERATES
@@ -52,7 +60,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN PORTS
 set scan_ring_bits {7 15 23 31 39}
-set scan_core_in [get_ports scan_en]
+set scan_core_in [expr {[info exists ::env(FLOW_SCAN_FREE)] && ![info exists ::env(FLOW_SYNTHESIS)] ? {} : [get_ports scan_en]}]
 set scan_core_out {}
 set scan_ring_in {}
 set scan_ring_out {}

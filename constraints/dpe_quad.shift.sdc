@@ -4,10 +4,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# SCAN SHIFT
-# The chains shift with scan_en held high, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -64,6 +60,16 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# SCAN ENABLE
+# The tester changes scan_en only while the shift clocks are stopped (integration notes, scan), and the scan
+# shift simulation asserts that rule. It is timed as the resets are: zero delay at the pin on clk, and one core cycle
+# from the pin to every scan enable and clock-gate test enable of both clocks, with no hold check. The route to the
+# tile pins keeps the spine's part of that cycle, and the tile's own constraints hold the rest.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 833 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay 373 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_tile_*/scan_en}]
+set_false_path -hold -from [get_ports scan_en]
 
 # RING TO CORE CROSSINGS
 # No chain crosses between the clocks, and the ring handshakes keep the bound of the functional mode: one core

@@ -6,13 +6,25 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # SCAN ENABLE
 # The layout flow sets FLOW_SCAN_FREE and leaves scan_en free, so that hold is still repaired on the chains' shift
-# paths.
+# paths and the tree is built to the shift mode's bound.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
-  # Static at 0 in operation. It rises only for scan, whose shift mode holds it at 1.
+  # Static at 0 in operation. It rises only for scan, and the shift mode times it.
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Operation holds it at 0 and the shift mode at 1, so no setup check starts at it.
+} elseif {[info exists ::env(FLOW_SYNTHESIS)]} {
+  # Ahead of the scan swap scan_en reaches only the root gate's test enable, and the layout builds its tree, so
+  # synthesis takes no setup check from it.
   set_false_path -setup -from [get_ports scan_en]
+} elseif {![info exists ::env(TILE_VIEWS)]} {
+  # The shift mode's bound: the tile's share of one core cycle from the pin, at zero delay there. The tester changes
+  # scan_en only while the shift clocks are stopped, so hold is not checked from it.
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_max_delay 460 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+} else {
+  # The timing views leave scan_en without arcs. A view's setup arc counts from the tile's clock pin, which the
+  # quad's bound, free of clock latency, cannot use, so the quad bounds the route to the tile pin instead.
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # DERATES
@@ -36,7 +48,10 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # COLUMN, LOAD BEATS, CORE RESET AND SCAN FROM THE SPINE
-set core_inputs [get_ports {wake col_valid col_bubble col_fold[*] col_data[*] ld_valid ld_first ld_last ld_data[*] rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {wake col_valid col_bubble col_fold[*] col_data[*] ld_valid ld_first ld_last ld_data[*] rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+if {![info exists ::env(FLOW_SCAN_FREE)] || [info exists ::env(FLOW_SYNTHESIS)]} {
+  lappend core_inputs [get_ports scan_en]
+}
 set_input_delay {*}$core -max 550 $core_inputs
 set_input_delay {*}$core -min 10 $core_inputs
 

@@ -4,10 +4,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# SCAN SHIFT
-# The chains shift with scan_en held high, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -43,6 +39,15 @@ set_input_delay {*}$ring -min 10 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min -20 $ring_outputs
+
+# SCAN ENABLE
+# The tester changes scan_en only while the shift clocks are stopped (integration notes, scan), and the scan
+# shift simulation asserts that rule. It is timed as the quad's resets are: zero delay at the pin on clk, and the
+# tile's share of one core cycle (timing budgets, scan enable) from the pin to every scan enable and clock-gate test
+# enable of both clocks, with no hold check.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 460 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # NODE ADDRESS
 # tile_id is tied in the spine and never changes, but it feeds registers of both clocks. It takes one core cycle as a

@@ -39,24 +39,13 @@ tile holds SRAMs, so only its constraints carry the SRAM derate.
      - 10% early and late
    * - ``scan_en``
      - held at 0
-     - held at 1
+     - bound of 833 ps from the quad pin
 
 The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical view only,
 so they take the 10% derate at every corner, and every figure that passes
 through them is an estimate. ``scan_en`` is static in operation, so the
-functional mode holds it at 0 by case analysis, and the shift mode holds it
-at 1, which also opens every clock gate through its test enable. Its edges
-are therefore timed in neither mode. Timing them in the shift mode was
-tried: the shift budget of 4 ns (3 ns at the quad) on every port, with the
-one-core-cycle bound on paths from ``clk`` to ``ring_clk``, cannot hold its
-path into the ring chain's registers, and a longer bound or a false path
-there breaks sign-off's limit on ``set_max_delay`` or its check that every
-path between the clocks keeps a bound. ``scan_en`` must therefore settle
-with the clocks at the shift rate before the first shift or capture edge. The layout
-flow and synthesis read the functional constraints with ``FLOW_SCAN_FREE``
-set, which leaves ``scan_en`` free with no setup check from it, so that hold
-is still repaired on the chains' shift paths and the tile's timing views keep
-their scan arcs.
+functional mode holds it at 0 by case analysis. The shift mode times it with
+a bound from the pin, derived below under "Scan enable".
 
 Reference arrival
 -----------------
@@ -380,9 +369,14 @@ the data of their chain's clock, bit 7 on ``ring_clk``.
      - Output ``-max``, ``-min``
    * - ``wake``, ``col_valid``, ``col_bubble``, ``col_fold``, ``col_data``,
        ``ld_valid``, ``ld_first``, ``ld_last``, ``ld_data``, ``rst_n``,
-       ``scan_en``, ``scan_in[6:0]``
+       ``scan_in[6:0]``
      - ``clk``
      - 0.550, 0.010
+     -
+   * - ``scan_en``
+     - ``clk``
+     - held at 0 (``func``); 0, with a bound of 0.460 and no hold check
+       (``shift``)
      -
    * - ``col_ready``, ``ld_ready``, ``ld_pending``, ``ld_busy``, ``sum_*``,
        ``scan_out[6:0]``
@@ -437,8 +431,8 @@ The other ports take these budgets:
 
 * ``ring_in_*`` and ``ring_out_*`` take 6 ns each, as a tile's ring ports
   do, which leaves 2 ns for the route between neighbouring quads.
-* ``scan_en`` is held at 0 in the functional mode, and keeps the 150 ps
-  budget of the ``clk`` scan bits for the flow, which leaves it free.
+* ``scan_en`` is held at 0 in the functional mode. The shift mode bounds it
+  from the pin (below, "Scan enable").
 * The ``clk`` scan bits take 150 ps in the functional mode.
   The longest route from the south pins to a tile pin is that of ``wake``
   with a port buffer, about 370 ps, and 150 + 370 ps is within the tile's
@@ -473,10 +467,15 @@ The other ports take these budgets:
      - ``clk``
      -
      - 0.420, 0
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (``clk`` bits)
+   * - ``scan_in``, ``scan_out`` (``clk`` bits)
      - ``clk``
      - 0.150, 0
      - 0.150, 0
+   * - ``scan_en``
+     - ``clk``
+     - held at 0 (``func``); 0, with a bound of 0.833, 0.373 to the tile pins,
+       and no hold check (``shift``)
+     -
    * - ``scan_in``, ``scan_out`` bits 7, 15, 23, 31, 39
      - ``ring_clk``
      - 3.0, 0
@@ -497,6 +496,108 @@ The other ports take these budgets:
      - both
      - 3.0, 0
      - 3.0, 0
+
+Scan enable
+-----------
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+every clock gate, 5,448 flops and 166 gates in each tile and 3,563 flops and
+8 gates in the spine. The tester changes it only while the shift clocks are
+stopped (integration notes, scan), and the scan shift simulation asserts
+that rule, so it needs neither a hold check nor a budget against a clock
+edge. The shift mode times it as the quad's resets are timed: an input delay
+of 0 at the quad pin on ``clk``, and a bound of one core cycle (833 ps, the
+limits' longest ``set_max_delay``) with ``-ignore_clock_latency`` from the
+pin to every scan enable and clock-gate test enable of both clocks. With its
+case analysis gone, the shift mode also times the functional paths at 10 ns,
+and its scan muxes are live.
+
+Each level is signed off alone, so we split the bound at the tile's
+``scan_en`` pin, with one tile share for all four placements. The spine's
+part runs from the quad pin to each tile pin.
+
+In release 2.0 neither level had a target for this tree, because the
+layout flow put a setup false path on ``scan_en``, and repair buffered the
+net for slew and fanout alone, in long strings of buffers. Measured on its
+routed layouts at SS with the shift constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, release 2.0, SS
+     - Delay
+   * - Quad pin to ``u_tile_sw``, ``u_tile_se``, ``u_tile_nw`` pin
+     - 705.7, 746.1, 818.4 ps
+   * - Quad pin to ``u_tile_ne`` pin
+     - 1,251.4 ps
+   * - Quad pin to the latest spine flop (``captured_format[3]``)
+     - 1,749.9 ps
+   * - Tile pin to the latest tile flop (``u_loader.staged_weights[1]``)
+     - 1,313.9 ps
+   * - Tile pin to the root gate's test enable
+     - 453.5 ps
+
+These figures cannot set the split, since the route to the north-east tile
+alone takes more than the cycle. We take the spine's part from the route
+instead, as for the other tile inputs. The longest route from the south pins
+to a tile pin is about 340 ps at SS by the route estimates, counted from a
+launch register whose clock-to-output delay the pin's driver replaces, so
+about 330 ps. We add 43 ps (13%) for the branches that the same tree drives
+into the spine's own flops and gates, which gives 373 ps to the tile pins.
+The tile keeps the rest, 460 ps from its pin to its flops and gates, setup
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bound from the pin
+     - Constraint
+   * - ``dpe_quad``
+     - 833 ps to the spine's flops and gates, 373 ps to each tile's
+       ``scan_en`` pin
+     - shift SDC of the quad
+   * - ``dpe_tile``
+     - 460 ps to the tile's flops and gates, from 0 at its pin
+     - shift SDC of the tile
+   * - both levels flat
+     - 833 ps
+     - flat timing script
+
+A trial build with these bounds on release 2.0's netlists built both trees
+to them. Slack at SS in the shift mode, and flat across both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Release 2.0 layouts
+     - Trial build
+   * - Quad pin to the tile pins, 373 ps
+     - 1,251.4 ps of route (about -878 ps)
+     - +105.5 ps (``u_tile_se``, 265.9 ps of route)
+   * - Quad pin to the spine's flops and gates, 833 ps
+     - -942.3 ps
+     - +142.1 ps
+   * - Tile pin to the tile's flops and gates, 460 ps
+     - -919.4 ps
+     - +105.0 ps
+   * - Flat, quad pin to every flop and gate, 833 ps
+     - -1,807.7 ps (``u_tile_ne``)
+     - +139.8 ps (spine), +205.8 ps (worst tile)
+
+The spine's route to the four tile pins took 215.9 to 265.9 ps, so the 373 ps
+keep about 100 ps in hand, and the tile's tree reached its latest flop
+280 ps after its pin.
+
+The tile's timing views carry no arc for ``scan_en``. A view's setup arc
+counts from the tile's clock pin, and with the clock latency left out the
+quad would read it about one tile insertion (212 ps) short. The quad's
+bound to the tile pins takes its place. The layout flow's variant of the
+functional constraints (``FLOW_SCAN_FREE``) carries the same bounds and no
+hold check from ``scan_en``, so that both trees are built to them. In that
+variant the tile gives ``scan_en`` the input delay of 0 that its bound
+assumes, not the 550 ps of the other spine inputs.
 
 Exceptions
 ----------
@@ -529,12 +630,17 @@ on setup.
    * - ``set_case_analysis 0`` on ``scan_en``
      - both, ``func``
      - Static in operation. It rises only for scan, and the shift mode
-       holds it at 1. The layout flow leaves it free instead, with
-       ``set_false_path -setup`` from it, so that hold is repaired on the
-       shift paths.
-   * - ``set_case_analysis 1`` on ``scan_en``
+       times it. The layout flow leaves it free instead, with the shift
+       mode's bound, so that hold is repaired on the shift paths and the
+       tree is built to the bound.
+   * - ``set_max_delay -ignore_clock_latency`` from ``scan_en`` (833 ps in
+       the quad, 373 ps of it to the tile pins, 460 ps in the tile), with
+       ``set_false_path -hold``
      - both, ``shift``
-     - The chains shift with the enable high.
+     - The tester changes ``scan_en`` only while the shift clocks are
+       stopped, which the scan shift simulation asserts. It has an input
+       delay of 0 on ``clk``, so that its loads are timed endpoints that the
+       bound applies to.
    * - 10% derate on the SRAM cells
      - tile
      - Typical view only.

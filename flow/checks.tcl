@@ -268,7 +268,7 @@ proc enable_source {net} {
       return "no driver on [$net getName]"
     }
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return "$master [$driver getName]"

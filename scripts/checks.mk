@@ -124,11 +124,13 @@ check-flat-timing-ff:
 # 938 ps and keeps every port budget in picoseconds, since the fabric around
 # the quad keeps its speed in either bin.
 FLAT_BIN_PS := 938
+# The spine's part of the scan_en bound, a budget that stays in picoseconds.
+SCAN_EN_SPINE_PS := 373
 FLAT_BIN_SDC := $(CHECKS)/flat_timing_$(FLAT_BIN_PS)/dpe_quad.func.$(FLAT_BIN_PS).sdc
 
 $(FLAT_BIN_SDC): constraints/dpe_quad.func.sdc scripts/sdc_at_period.py
 	@mkdir -p $(dir $@)
-	scripts/sdc_at_period.py $< $@ --clock clk --period $(FLAT_BIN_PS)
+	scripts/sdc_at_period.py $< $@ --clock clk --period $(FLAT_BIN_PS) --budget $(SCAN_EN_SPINE_PS)
 
 check-flat-timing-938: check-flat-timing-938-ss check-flat-timing-938-ff
 
@@ -350,6 +352,45 @@ checks-fail-scan-shift:
 	@grep -E "^(chain|FIGURE|SCAN SHIFT)" $(CHECKS)/fail/scan/sim.log > $(CHECKS)/fail/scan_shift.log
 	$(call expect_failure,$(CHECKS)/fail/scan_shift.log,chain 0: 3 flops$(comma) 529 mismatches)
 	$(call expect_failure,$(CHECKS)/fail/scan_shift.log,SCAN SHIFT FAIL)
+
+# Chain 0 leaves the request synchronizer's first stage for another register.
+# The case also holds a reset synchronizer and spare cells, which must be
+# listed as left out, and its chains shift cleanly.
+checks-fail-scan-order:
+	@mkdir -p $(CHECKS)/fail/scan_order
+	@! scripts/check_scan_chains order_case $(CASES)/scan_order/order_case.v --chains 2 --ring-bits 1 \
+	  --out $(CHECKS)/fail/scan_order > $(CHECKS)/fail/scan_order.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/scan_order.log,FAIL chain 0 leaves the synchronizer stage u_ring_node.u_request_sync.first)
+	$(call expect_failure,$(CHECKS)/fail/scan_order.log,for u_ring_node.acknowledge)
+	$(call expect_failure,$(CHECKS)/fail/scan_order.log,left out in order_case: 3 spare cells by the prefix spare_)
+	$(call expect_failure,$(CHECKS)/fail/scan_order.log,left out in order_case: u_reset.u_core_sync.stage[1])
+	@! grep "^FAIL" $(CHECKS)/fail/scan_order.log | grep -v "^FAIL chain 0 leaves the synchronizer stage " \
+	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
+	@$(call checks_sim,$(CHECKS)/fail/scan_order/files.f,scan_shift_tb,) > $(CHECKS)/fail/scan_order/sim.log 2>&1
+	@grep -qx "SCAN SHIFT PASS" $(CHECKS)/fail/scan_order/sim.log \
+	  || { echo "CHECKS-FAIL: the order case does not shift cleanly"; exit 1; }
+
+# The same bench with scan_en pulsed while a clock is high.
+checks-fail-scan-enable: checks-fail-scan-order
+	@! $(call checks_sim,$(CHECKS)/fail/scan_order/files.f,scan_shift_tb,+scan_en_while_clocking) \
+	  > $(CHECKS)/fail/scan_order/enable.log 2>&1
+	@grep -E "^(chain|FIGURE|SCAN SHIFT|ERROR)" $(CHECKS)/fail/scan_order/enable.log > $(CHECKS)/fail/scan_enable.log
+	$(call expect_failure,$(CHECKS)/fail/scan_enable.log,after a shift clock moved)
+	$(call expect_failure,$(CHECKS)/fail/scan_enable.log,FIGURE scan_shift_mismatches 0)
+	$(call expect_failure,$(CHECKS)/fail/scan_enable.log,SCAN SHIFT FAIL)
+
+# The gate case with the setup false path that the layout flow once put on
+# scan_en, which leaves the flat script's scan_en bound with no path.
+checks-fail-scan-bound:
+	@mkdir -p $(CHECKS)/fail
+	@! FLOW_SCAN_FREE=1 FLAT_TOP=gate_quad_case FLAT_CORNER=SS FLAT_CLOCK=clk FLAT_MACROS="fakeram_*" FLAT_INSERTION=0 \
+	  FLAT_BLOCKS="u_tile_a $(CASES)/flat_timing/gates_block.spef u_tile_b $(CASES)/flat_timing/gates_block.spef" \
+	  FLAT_LIBS="$(call check_libs,SS)" FLAT_NETLISTS="$(CASES)/flat_timing/gates_block.v $(CASES)/flat_timing/gates_top.v" \
+	  FLAT_TOP_SPEF=$(CASES)/flat_timing/gates_top.spef FLAT_SDC=$(CASES)/flat_timing/gates.sdc \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/fail/scan_bound.raw 2>&1
+	@grep -E "^(FAIL scan_en|SCAN_EN_BOUND|FLAT)" $(CHECKS)/fail/scan_bound.raw > $(CHECKS)/fail/scan_bound.log
+	$(call expect_failure,$(CHECKS)/fail/scan_bound.log,FAIL scan_en: no path of the bound into the gates in u_tile_a)
+	$(call expect_failure,$(CHECKS)/fail/scan_bound.log,FAIL scan_en: no path of the bound into the clk flops in spine)
 
 # Four toggle flops without a clock gate, as busy in the idle window as under
 # load. Each flop clears from a port, since the timer drops the files'

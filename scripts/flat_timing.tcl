@@ -539,12 +539,11 @@ if {[llength $through]} {
 }
 
 # SCAN ENABLE
-# The functional mode holds scan_en at 0 by case analysis and the shift mode
-# holds it at 1, so neither mode times a path from it. Instead the case
-# analysis must be in force on the port and reach the scan enables of the
-# flops and the gates' test enables in every region. The fanout is traced
-# through the constant, which the default search stops at.
-gate_line "scan_en at $where: the functional mode holds it at 0 by case analysis (checked, not timed)"
+# The functional mode holds scan_en at 0 by case analysis, so it times no
+# path from it. The case analysis must be in force on the port and reach the
+# scan enables of the flops and the gates' test enables in every region. The
+# fanout is traced through the constant, which the default search stops at.
+gate_line "scan_en at $where: the functional mode holds it at 0 by case analysis (checked here, timed below)"
 set scan_ends [dict create]
 if {[get_ports -quiet $scan_port] eq ""} {
   fault "scan_en: no port $scan_port in $top"
@@ -606,6 +605,65 @@ if {[get_ports -quiet $scan_port] eq ""} {
       gate_line "SCAN_EN $corner $region $kind held at 0: [expr {[llength $pins] - [llength $free]}] of\
         [plural [llength $pins] pin]"
     }
+  }
+}
+
+# SCAN ENABLE BOUND
+# The shift mode times scan_en with one core cycle from the quad pin, clock
+# latency left out, to every scan enable and clock-gate test enable of both
+# clocks, and no hold check. Across both levels that bound is judged here
+# with the functional constraints less their case analysis on scan_en. Every
+# region must have timed paths into the flops of each clock and its gates.
+set scan_bound 833.0                               ;# ps, the limits' longest set_max_delay
+if {[get_ports -quiet $scan_port] ne ""} {
+  set port [get_ports $scan_port]
+  unset_case_analysis $port
+  unset_input_delay $port
+  set_input_delay 0 -clock [get_clocks $clock_name] $port
+  set_max_delay $scan_bound -ignore_clock_latency -from $port
+  set_false_path -hold -from $port
+
+  set bound_ends [dict create]
+  dict for {key pins} $scan_ends {
+    lassign $key region kind
+    if {$kind in {root_gate other_gates}} {
+      set kind gates
+    }
+    if {$kind ne "other_pins"} {
+      dict lappend bound_ends "$region $kind" {*}$pins
+    }
+  }
+  set kinds [list gates {*}[lmap clock [all_clocks] {string cat [get_name $clock] _flops}]]
+  gate_line [format "scan_en bound at %s: %.0f ps from the pin, clock latency left out, worst setup path of each class" \
+    $where $scan_bound]
+  set bound_worst ""
+  foreach region $regions {
+    foreach kind $kinds {
+      set title "[string map {_ " "} $kind] in $region"
+      if {![dict exists $bound_ends "$region $kind"]} {
+        fault "scan_en: the bound reaches no $title"
+        continue
+      }
+      set pins [dict get $bound_ends "$region $kind"]
+      set paths [find_timing_paths -path_delay max -from $port -to $pins -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        fault "scan_en: no path of the bound into the $title"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      gate_line "SCAN_EN_BOUND $corner $region $kind [path_summary $path] ([plural [llength $pins] pin])"
+      append gate_paths [path_text $path "Worst path of the scan_en bound, $title"]
+      if {$slack < 0} {
+        fault [format "scan_en: %.1f ps on the bound into the %s at %s" $slack $title $where]
+      }
+      if {$bound_worst eq "" || $slack < $bound_worst} {
+        set bound_worst $slack
+      }
+    }
+  }
+  if {$bound_worst ne ""} {
+    figure ${run_label}_scan_en_slack_ps_$corner $bound_worst
   }
 }
 

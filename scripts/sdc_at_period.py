@@ -19,6 +19,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period", required=True, help="the new period, in the constraints' time unit")
+    parser.add_argument("--budget", action="append", default=[],
+                        help="a set_max_delay value that is a budget and stays as it is (repeatable)")
     args = parser.parse_args()
 
     try:
@@ -43,6 +45,7 @@ def main():
     # be guessed.
     bound = re.compile(rf"^(\s*set_max_delay\s+)({NUMBER})(\s.*)$")
     bounds = 0
+    kept = 0
     faults = []
     for number, line in enumerate(lines):
         if not line.lstrip().startswith("set_max_delay"):
@@ -50,6 +53,8 @@ def main():
         match = bound.match(line)
         if not match:
             faults.append(f"line {number + 1} sets a maximum delay that is not read: {line.strip()}")
+        elif any(same(match[2], budget) for budget in args.budget):
+            kept += 1
         elif not same(match[2], old):
             faults.append(f"line {number + 1} bounds a path at {match[2]}, not one period of {old}")
         else:
@@ -72,7 +77,8 @@ def main():
 
     text = [f"# {args.sdc} with {args.clock} and its one-period bounds at {args.period} instead of {old}"] + lines
     Path(args.out).write_text("\n".join(text) + "\n")
-    print(f"{args.out}: {args.clock} at {args.period} instead of {old}, with {bounds} one-period set_max_delay bounds")
+    print(f"{args.out}: {args.clock} at {args.period} instead of {old}, with {bounds} one-period set_max_delay bounds"
+          f" and {kept} budgets kept")
     return 0
 
 

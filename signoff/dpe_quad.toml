@@ -99,7 +99,7 @@ load_ff = 4.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "outside pins, each synchronized once in the spine and sent on as a synchronous reset"
 
 [[crossing]]
@@ -118,6 +118,12 @@ scheme = "qualified"
 from = ["u_ring_node.u_node.control", "u_ring_node.u_node.scratch"]
 to = ["u_ring_node.u_node.control_copy", "u_ring_node.u_node.scratch_copy"]
 reason = "core registers that change only with the acknowledge, copied on the ring side while the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester changes scan_en only while the shift clocks are stopped (integration notes, scan), which the scan shift simulation asserts"
 
 # SCAN
 [[inserted]]

@@ -102,6 +102,12 @@ scheme = "static"
 from = ["tile_id"]
 reason = "the node address is tied in the spine and never changes"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester changes scan_en only while the shift clocks are stopped (integration notes, scan), which the scan shift simulation asserts"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
