@@ -28,7 +28,18 @@ proc iterm_of {inst pin} {
   return $iterm
 }
 
+# Spare cells join no chain. Their scan inputs and enables are tied low, and
+# they wait for a metal-only fix.
+set spare_prefix spare_
+
+proc spare_cell {name} {
+  string match $::spare_prefix* $name
+}
+
 proc excluded_flop {name} {
+  if {[spare_cell $name]} {
+    return 1
+  }
   foreach pattern $::scan_exclude {
     if {[string match $pattern $name]} {
       return 1
@@ -97,6 +108,9 @@ proc scan_swap {} {
   # Clock gates pass the clock while shifting.
   set gates 0
   foreach inst [$block getInsts] {
+    if {[spare_cell [$inst getName]]} {
+      continue
+    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set iterm [iterm_of $inst SE]
       if {[$iterm getNet] ne $enable} {
@@ -126,6 +140,9 @@ proc scan_flops_of {clock} {
   set block [ord::get_db_block]
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
+    if {[spare_cell [$inst getName]]} {
+      continue
+    }
     if {[$inst findITerm SI] ne "NULL"} {
       lappend found $inst
     }
@@ -183,6 +200,58 @@ proc compare_x_falling {a b} {
   expr {[lindex [centre $b] 0] - [lindex [centre $a] 0]}
 }
 
+# SYNCHRONIZERS
+# The two stages of a sync_2ff stay together in their chain, first stage then
+# second. With scan_en live in the shift mode, a first stage that fed any
+# other register through its scan mux would break the rule that a first stage
+# drives only its second.
+proc sync_second_stage {inst} {
+  if {![regexp {^(.*)\.first((?:\\?\[\d+\\?\])?)\$} [$inst getName] -> base bit]} {
+    return ""
+  }
+  foreach candidate [[ord::get_db_block] getInsts] {
+    set name [$candidate getName]
+    if {[string first "$base.q$bit\$" $name] == 0} {
+      return $candidate
+    }
+  }
+  error "scan: no second stage for the synchronizer stage [$inst getName]"
+}
+
+proc pair_synchronizers {flops count} {
+  set seconds [dict create]
+  foreach flop $flops {
+    set second [sync_second_stage $flop]
+    if {$second ne ""} {
+      if {$second ni $flops} {
+        error "scan: [$second getName] is not on the clock of [$flop getName]"
+      }
+      dict set seconds $flop $second
+    }
+  }
+  set placed [lmap flop $flops {
+    if {$flop in [dict values $seconds]} {
+      continue
+    }
+    set flop
+  }]
+  set chains {}
+  foreach chain [chain_order $placed $count] {
+    set paired {}
+    foreach flop $chain {
+      lappend paired $flop
+      if {[dict exists $seconds $flop]} {
+        lappend paired [dict get $seconds $flop]
+      }
+    }
+    if {[llength $paired] > $::scan_max_length} {
+      error "scan: a chain of [llength $paired] flops, more than $::scan_max_length"
+    }
+    lappend chains $paired
+  }
+  return [list $chains [dict size $seconds]]
+}
+
 proc detach_port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
@@ -228,7 +297,9 @@ proc scan_stitch {} {
     if {[llength $flops] > $count * $::scan_max_length} {
       error "scan: [llength $flops] flops on $clock need more than $count chains"
     }
-    foreach chain [chain_order $flops $count] {
+    lassign [pair_synchronizers $flops $count] chains pairs
+    puts "scan: $pairs synchronizers on $clock kept in stage order"
+    foreach chain $chains {
       set scan_in [format $::scan_in_port $index]
       set scan_out [format $::scan_out_port $index]
       set previous [port_net $scan_in]

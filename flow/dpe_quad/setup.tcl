@@ -99,7 +99,7 @@ set scan_out_port {scan_out[%d]}
 set scan_chains {clk 7 ring_clk 1}
 set scan_max_length 1000
 set scan_direction north                    ;# inputs south, outputs north
-set scan_exclude {*_sync.*}
+set scan_exclude {u_reset.u_core_sync.* u_reset.u_ring_sync.*}   ;# reset synchronizers
 
 # PLACEMENT
 # The spine's cells fill about an eighth of the rows, so the density bounds

@@ -55,7 +55,7 @@ set scan_out_port {scan_out[%d]}
 set scan_chains {clk 7 ring_clk 1}
 set scan_max_length 1000
 set scan_direction east                     ;# ports on the east edge
-set scan_exclude {*_sync.*}
+set scan_exclude {}                      ;# every synchronizer stage is scanned
 
 # ROUTING
 set signal_layers M2-M6
