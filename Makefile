@@ -91,7 +91,7 @@ $(TILE)/1_synth.v: $(STAMPS)/tile-synth
 	@cp $(TILE)/synth/dpe_tile.v $@
 
 $(eval $(call stamp,tile-floorplan,$(TILE)/1_synth.v $(TILE_FLOW) flow/floorplan.tcl flow/scan.tcl \
-  flow/pins.tcl flow/dpe_tile/floorplan.tcl,$(DONT_USE_CELLS)))
+  flow/pins.tcl flow/spares.tcl flow/dpe_tile/floorplan.tcl,$(DONT_USE_CELLS)))
 $(TILE)/2_floorplan.odb: $(STAMPS)/tile-floorplan
 	$(call pnr,dpe_tile,flow/floorplan.tcl,2_floorplan,$(TILE_ENV) NETLIST=$(TILE)/1_synth.v)
 
@@ -206,7 +206,7 @@ $(QUAD)/1_synth.v: $(STAMPS)/quad-synth
 	@cp $(QUAD)/synth/dpe_quad.v $@
 
 $(eval $(call stamp,quad-floorplan,$(QUAD)/1_synth.v $(TILE)/dpe_tile.lef $(QUAD_FLOW) flow/floorplan.tcl \
-  flow/scan.tcl flow/pins.tcl flow/dpe_quad/floorplan.tcl,$(DONT_USE_CELLS)))
+  flow/scan.tcl flow/pins.tcl flow/spares.tcl flow/dpe_quad/floorplan.tcl,$(DONT_USE_CELLS)))
 $(QUAD)/2_floorplan.odb: $(STAMPS)/quad-floorplan
 	$(call pnr,dpe_quad,flow/floorplan.tcl,2_floorplan,$(QUAD_ENV) NETLIST=$(QUAD)/1_synth.v)
 

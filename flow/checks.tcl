@@ -141,6 +141,8 @@ proc report_floorplan {file} {
   set cells 0.0
   set macros 0.0
   set taps 0.0
+  set spares 0.0
+  set spare_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -148,6 +150,9 @@ proc report_floorplan {file} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
       set taps [expr {$taps + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + $area}]
+      incr spare_count
     } else {
       set cells [expr {$cells + $area}]
     }
@@ -156,9 +161,10 @@ proc report_floorplan {file} {
   puts $out [format "die        %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
   puts $out [format "core       %.3f x %.3f um at (%.3f %.3f)" [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]]]
   puts $out [format "cells      %.1f um2" $cells]
+  puts $out [format "spares     %.1f um2 in %d cells" $spares $spare_count]
   puts $out [format "taps       %.1f um2" $taps]
   puts $out [format "macros     %.1f um2" $macros]
-  puts $out [format "utilization %.1f %%" [expr {100 * ($cells + $taps + $macros) / $core_area}]]
+  puts $out [format "utilization %.1f %%" [expr {100 * ($cells + $spares + $taps + $macros) / $core_area}]]
   close $out
   puts [read [open $file]]
 }

@@ -12,6 +12,9 @@ source [file join $block_dir floorplan.tcl]
 # SCAN FLOPS
 scan_swap
 
+# SPARE CELLS
+source [file join $::env(FLOW_DIR) spares.tcl]
+
 # CHECKS
 report_design_area
 report_floorplan [file join $reports_dir floorplan.txt]

@@ -153,3 +153,21 @@ set fill_cells {}
 foreach flavour {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# SPARE CELLS
+# Clusters cover the spine column, the west half of the channel and the parts
+# of both bars that hold logic. The result registers spread along the whole
+# north bar with the result pins, the south bar's registers lie near the
+# spine between the stream and load pins (x 67 to 223 um), and the channel
+# holds 90 to 140 registers of the normalizer and the result merge west of
+# the spine. A cluster's half diagonal stays 2 um inside the floorplan check's
+# 40 um. The registers take clk ahead of the tree, which the clock script
+# hangs on the spine's own ungated tree.
+set spare_areas {
+  {127.116 9.99 163.134 270.81}
+  {70.0 0.0 220.0 9.99}
+  {0.0 270.81 290.25 285.66}
+  {0.0 136.35 127.116 144.45}
+}
+set spare_reach 38
+set spare_clock clk

@@ -109,3 +109,13 @@ set fill_cells {}
 foreach flavour {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# SPARE CELLS
+# The area is the core, which its rows cut to the span between the SRAM
+# columns and the pin band. A cluster's half diagonal stays 2 um inside the
+# floorplan check's 25 um, for the spread of the cluster's own cells. The
+# registers take the clock behind the root gate, so they stop with the tile
+# when it is idle.
+set spare_areas {{0.0 0.0 127.116 126.36}}
+set spare_reach 23
+set spare_clock [list $root_gate GCLK]

@@ -160,7 +160,7 @@ ROW ROW_152 asap7sc7p5t 0 41040 N DO 834 BY 1 STEP 54 0 ;
 ROW ROW_153 asap7sc7p5t 0 41310 FS DO 834 BY 1 STEP 54 0 ;
 ROW ROW_154 asap7sc7p5t 0 41580 N DO 834 BY 1 STEP 54 0 ;
 ROW ROW_155 asap7sc7p5t 0 41850 FS DO 834 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_value_sram fakeram_256x64 + FIXED ( 0 0 ) N ;
     - u_chain0.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 20520 2700 ) N ;
     - u_chain1.stage0 SDFHx1_ASAP7_75t_R + PLACED ( 20520 5400 ) N ;
@@ -173,6 +173,7 @@ COMPONENTS 12 ;
     - u_chain0.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 23760 2700 ) N ;
     - u_clock_buffer BUFx4_ASAP7_75t_R + PLACED ( 25920 27000 ) N ;
     - u_ring_buffer BUFx4_ASAP7_75t_R + PLACED ( 25920 29700 ) N ;
+    - spare_0_register_0 SDFHx1_ASAP7_75t_R + PLACED ( 41040 40500 ) N ;
 END COMPONENTS
 PINS 20 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -218,7 +219,7 @@ PINS 20 ;
 END PINS
 NETS 23 ;
     - clk ( PIN clk ) ( u_clock_buffer A ) + USE SIGNAL ;
-    - clk_tree ( u_clock_buffer Y ) ( u_chain0.stage0 CLK ) ( u_chain1.stage0 CLK ) ( u_chain2.stage0 CLK ) ( u_chain3.stage0 CLK ) ( u_chain4.stage0 CLK ) ( u_chain5.stage0 CLK ) ( u_chain6.stage0 CLK )
+    - clk_tree ( u_clock_buffer Y ) ( u_chain0.stage0 CLK ) ( u_chain1.stage0 CLK ) ( u_chain2.stage0 CLK ) ( u_chain3.stage0 CLK ) ( u_chain4.stage0 CLK ) ( u_chain5.stage0 CLK ) ( u_chain6.stage0 CLK ) ( spare_0_register_0 CLK )
       + ROUTED M7 ( 30000 1000 ) ( 31000 1000 ) + USE SIGNAL ;
     - ring_clk ( PIN ring_clk ) ( u_ring_buffer A ) + USE SIGNAL ;
     - ring_tree ( u_ring_buffer Y ) ( u_chain0.stage1 CLK ) ( u_chain7.stage0 CLK ) + USE SIGNAL ;
