@@ -364,6 +364,8 @@ handoff: tile quad quad-abstract $(PLAIN_SDCS) $(PLAIN_COMPARES)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,dpe_tile,$(TILE))
 	$(call handoff_level,dpe_quad,$(QUAD))
+	$(call handoff_spares,dpe_tile,$(TILE))
+	$(call handoff_spares,dpe_quad,$(QUAD))
 	@mkdir -p $(HANDOFF)/reports
 	@for compare in $(PLAIN_COMPARES); do cp $$compare $(HANDOFF)/reports/sdc_$$(basename $$compare); done
 	$(MAKE) --no-print-directory -j 5 check-flat-timing check-flat-timing-938 check-power CHECK_REPORTS=$(HANDOFF)/reports
@@ -389,6 +391,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 layout: tile quad
 signoff: layout handoff
+	$(MAKE) check-base-digest
 	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(CHECKS_BESIDE_HANDOFF)

@@ -3,6 +3,7 @@
 # runs them all, and make checks-fail shows each one failing on its bad input
 # under tests/cases.
 include tools/checks_sim.mk
+include scripts/spares.mk
 
 comma := ,
 
@@ -246,10 +247,13 @@ model-test:
 # EACH CHECK ON ITS BAD INPUT
 .PHONY: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
   checks-fail-flat-timing-gates checks-fail-flat-timing-scan checks-fail-flat-timing-bin checks-fail-reset-x \
-  checks-fail-scan-shift checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test
+  checks-fail-scan-shift checks-fail-scan-order checks-fail-scan-enable checks-fail-scan-bound \
+  checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test
 checks-fail: checks-fail-slvt checks-fail-hold-buffers checks-fail-utilization checks-fail-flat-timing \
   checks-fail-flat-timing-gates checks-fail-flat-timing-scan checks-fail-flat-timing-bin checks-fail-reset-x \
-  checks-fail-scan-shift checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test
+  checks-fail-scan-shift checks-fail-scan-order checks-fail-scan-enable checks-fail-scan-bound \
+  checks-fail-power checks-fail-power-sram checks-fail-bumps checks-fail-model-test \
+  checks-fail-spare-map checks-fail-base-digest
 	@echo "CHECKS-FAIL PASS: every check failed on its bad input, for the planted reasons"
 
 checks-fail-slvt:
