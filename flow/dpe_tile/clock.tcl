@@ -54,6 +54,12 @@ foreach clock_port {clk ring_clk} {
 # columns, level with its clock pin. The buffer taps the nearest net of the
 # gated tree, ahead of the inferred gates, whose driver switches early enough
 # for the SRAM to see its edge sram_lead before the registers' mean arrival.
+#
+# A net with more than sram_tap_share of the registers behind it is no tap.
+# The wire out to a buffer by the macros hangs a spur of up to 100 um on a
+# tree that is already balanced. On the tree's top net the router then
+# reached two branches along the spur, 23 ps late, and that SRAM became the
+# earliest sink, 50 ps ahead of the registers.
 proc arrival {pin} {
   get_property $pin arrival_max_rise
 }
@@ -71,8 +77,31 @@ proc mean_register_arrival {clock} {
   expr {$total / $count}
 }
 
+# Registers behind a net, through buffers, inverters and gates.
+proc registers_behind {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[regexp {^(BUF|INV|HB)} $name] || ([string match ICG* $name] && $pin eq "CLK")} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr count [registers_behind [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && $pin eq "CLK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc tree_taps {net} {
   set taps {}
+  set limit [expr {$::sram_tap_share * [registers_behind $net]}]
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -82,9 +111,12 @@ proc tree_taps {net} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
+      lappend pending $output
+      if {[registers_behind $output] > $limit} {
+        continue
+      }
       set time [arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
       lappend taps [list $output $inst $time]
-      lappend pending $output
     }
   }
   return $taps

@@ -87,6 +87,7 @@ set sram_clock_pin clk
 set sram_lead 25                            ;# ps, SRAM clock pins ahead of the registers
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_buffer_delay 30                    ;# ps, buffer and wire from the tap to the pin
+set sram_tap_share 0.25                     ;# largest share of the registers behind an SRAM tap
 
 # REPAIR AFTER THE TREE
 # Hold is repaired at both corners with a margin for the spread between the
