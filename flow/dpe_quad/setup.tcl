@@ -89,8 +89,9 @@ set clock_layers M4-M7
 # where the supply vias of an M5 strap pair take tracks, kept one track of
 # overflow at 0.15, and M2 at the same corner, where the spine's wires turn
 # east into the north bar, one track at 0.25 once the broadcast stage stood
-# at the centre.
-set layer_adjustment {0.25 M2 0.20 M3 0.15 M4 0.10 M5 0.15 M6 0.15}
+# at the centre. With the spare cells in, the same corner kept a track of
+# overflow on M5 and M6 at 0.15, and on M2 at 0.20.
+set layer_adjustment {0.25 M2 0.15 M3 0.15 M4 0.10 M5 0.10 M6 0.10}
 
 # SCAN
 set scan_enable scan_en
@@ -110,7 +111,10 @@ set scan_exclude {u_reset.u_core_sync.* u_reset.u_ring_sync.*}   ;# reset synchr
 # its lower edge together, and there two M7 tracks overflowed in one netlist
 # (runs/quad_hold.rst). The column paths meet setup by 140 ps without it.
 set place_density 0.60
-set setup_margin 0
+
+# Repair aims 20 ps past zero. With no margin the load port's paths into the
+# south bar came out anywhere from +1.5 to +7.3 ps from one netlist to the next.
+set setup_margin 20
 
 # CLOCK TREE
 # clk climbs the spine on a trunk of strong buffers: a root by the pin, a
