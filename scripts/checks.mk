@@ -51,11 +51,11 @@ endef
 
 .PHONY: checks checks-fail check-slvt check-hold-buffers check-utilization check-flat-timing \
   check-flat-timing-ss check-flat-timing-ff check-flat-timing-938 check-flat-timing-938-ss check-flat-timing-938-ff \
-  check-reset-x check-scan-shift check-scan-shift-tile check-scan-shift-quad check-power model-test
+  check-floorplan check-reset-x check-scan-shift check-scan-shift-tile check-scan-shift-quad check-power model-test
 
 # The hand-off runs the flat timing and power checks into its own folder, so
 # make signoff runs only the others after it.
-CHECKS_BESIDE_HANDOFF := check-slvt check-hold-buffers check-utilization check-reset-x check-scan-shift model-test
+CHECKS_BESIDE_HANDOFF := check-slvt check-hold-buffers check-utilization check-floorplan check-reset-x check-scan-shift model-test
 checks: $(CHECKS_BESIDE_HANDOFF) check-flat-timing check-flat-timing-938 check-power
 
 # THRESHOLDS, HOLD BUFFERS AND UTILIZATION
@@ -68,6 +68,13 @@ check-hold-buffers:
 check-utilization:
 	scripts/check_utilization --floorplan $(CHECK_TILE)/2_floorplan.def
 	scripts/check_utilization $(CHECK_TILE)/6_final.def
+
+# FLOORPLAN
+# The placed layouts against the floorplan and scan targets, as in CI, with
+# the longest distance from a register to a spare register.
+check-floorplan:
+	scripts/check_floorplan tile $(CHECK_TILE)/3_3_place.def flow/dpe_tile/setup.tcl
+	scripts/check_floorplan quad $(CHECK_QUAD)/3_3_place.def flow/dpe_quad/setup.tcl
 
 # FLAT TIMING
 # The routed netlists and parasitics of both levels, linked flat. FLAT_SOURCE
