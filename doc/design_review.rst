@@ -6,7 +6,10 @@ requirements and the plan alone, and each finding below comes with a failing
 case. A second review of the plan gave S1 to S6, and a read of the first
 signed-off build gave C1 to C8. The round-toward-zero ECO of release 1.1 had
 its plan reviewed the same way, which gave E1 to E7, and the plan for
-release 1.2 and the 1,200 MHz grade gave G1 to G4. Each row gives the fix
+release 1.2 and the 1,200 MHz grade gave G1 to G4. The plan for release 2.1
+(spare cells and ``scan_en`` timed in the shift mode) gave its own S1 to S5,
+kept in the last table apart from the second review's rows of the same
+names. Each row gives the fix
 that was taken, or what stays open, and the specification carries the
 fixes.
 
@@ -540,3 +543,98 @@ outcome in release 2.0, from the grade's runs (run record, Closing the
        the flat timing check, which fails unless the case analysis holds
        ``scan_en`` at 0 in every region. Its edges stay uncovered (test
        plan, not covered).
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan for release 2.1, release 2.0 with spare cells in both levels for
+metal-only fixes and with ``scan_en`` timed in the shift mode, was reviewed
+from the requirements, the plan and the sign-off command's documentation.
+The runs named in the last column are those of the release's run record
+(run record, Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The crossing check searches each mode with its case analysis. With
+       no case analysis on ``scan_en`` in the shift mode the scan muxes are
+       live, so a synchronizer stitched in the order second stage, first
+       stage, other register has its first stage feeding both its second
+       stage and that register, and the rule that a first stage feeds only
+       the next stage fails.
+     - serious
+     - Release 2.0 kept every synchronizer out of the chains. Release 2.1
+       scans the ring and core synchronizers and keeps only the two reset
+       synchronizers out. The stitch places each first stage directly
+       ahead of its own second stage, and the scan chain check fails a
+       chain that leaves a first stage for any other register. In the
+       shift mode sign-off now searches the crossings, and the quad's
+       reset entry covers that mode.
+     - the scan chain check on both routed levels and
+       ``checks-fail-scan-order``, and sign-off's crossing check in both
+       modes (runs scan-b and release-2.1)
+   * - S2
+     - Every tile register but those by the clock control lies behind the
+       tile's root gate. A spare register on an ungated leaf would need a
+       long leaf near the slew limit or a second ungated tree that runs
+       while the tile is idle, and a spare clock gate clocked at sink
+       arrival would make any clock it gates one gate late.
+     - serious
+     - Each spare register is a sink of the net that clocks the logic
+       around it, connected at the floorplan before the tree is built:
+       the root gate's gated clock in the tile and ``clk`` in the spine,
+       which the clock script hangs on the spine's own ungated tree. A
+       cluster holds no clock gate, so a new enable goes into the data
+       path.
+     - the insertion, skew and idle power checks with the spares in (run
+       release-2.1)
+   * - S3
+     - No GDS is committed, so make rebuilds a fix's start. After a tool
+       update or a step that does not repeat exactly, a cell can land a
+       site away, the frozen check passes because both sides are the
+       rebuild, and the new metal misses the cells of the made masks.
+     - serious
+     - The release commits a digest of each level's base layers, written
+       from the routed layout by the project's own script: a hash of each
+       row's cells (master, place and orientation, fill and taps too), of
+       each macro or block, and of each GDS layer below M1. ``make
+       signoff`` compares the rebuilt layout with it before sign-off, and a
+       metal-only fix starts with the same compare.
+     - ``make check-base-digest`` in the release run, and
+       ``checks-fail-base-digest``, which fails on a start with one cell
+       moved by a site
+   * - S4
+     - The lanes and crossbar run the tile's full 126 um height, and twelve
+       clusters fixed by unit at the floorplan leave the strip's ends about
+       31 um from any cluster. With the SRAM columns taking about 50 um of
+       the width, twelve clusters cover about 750 um² each, whose corners
+       are already 19 um out before the units, which have no fences, are
+       placed.
+     - moderate
+     - The clusters stand on a grid over the tile's standard-cell area
+       whose pitch follows from a reach (each grid cell's half diagonal at
+       most 23 um, 2 um inside the check's 25 um), independent of where the
+       units land: 12 clusters of 24, 288 cells. The floorplan check
+       reports the longest distance from a register to the nearest spare
+       register and fails above 25 um.
+     - the floorplan check on the placed tile in CI and in the release
+       run, and its case 43 um out
+   * - S5
+     - The capture stage and both normalize stages lie in the spine
+       column, about half the spine's cells, but got two clusters, one of
+       them by a ring node with no logic. Logic midway along the 130 um
+       north of the centre was about 65 um from any cluster.
+     - moderate
+     - The spine's grid covers the spine column, the west half of the
+       channel (which holds normalizer and result-merge registers) and the
+       parts of both bars that hold logic, at a reach of 38 um, 2 um inside
+       the check's 40 um: 12 clusters, 288 cells, two more than the plan's
+       ten because the result registers spread along the whole north bar.
+     - the floorplan check on the placed quad in CI and in the release run
