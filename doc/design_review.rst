@@ -578,8 +578,10 @@ The runs named in the last column are those of the release's run record
        shift mode sign-off now searches the crossings, and the quad's
        reset entry covers that mode.
      - the scan chain check on both routed levels and
-       ``checks-fail-scan-order``, and sign-off's crossing check in both
-       modes (runs scan-b and release-2.1)
+       ``checks-fail-scan-order`` (runs scan-b and release-2.1). Sign-off's
+       crossing check passes in both modes but holds ``scan_en`` at 0 in
+       every mode, so it never searches a scan-mux path, and the rule
+       rests on the scan chain check alone (test plan, not covered).
    * - S2
      - Every tile register but those by the clock control lies behind the
        tile's root gate. A spare register on an ungated leaf would need a

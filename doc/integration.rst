@@ -24,6 +24,9 @@ commit.
   the RTL at 938 ps. Its figures come from commit 75a0ef9.
 * Release 2.0 is release 1.2 at 833 ps (1,200 MHz). Its figures come from
   commit 0e3277d.
+* Release 2.1 is release 2.0 with spare cells in both levels for metal-only
+  fixes, and with ``scan_en`` timed in the shift mode. Its figures come
+  from commit ebc05b3.
 
 A release is rebuilt with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 from a clean checkout of its commit. Release 1.1's build makes release 1.0's
@@ -55,18 +58,40 @@ was balanced to release 1.2's views must change the following:
 Release 2.0's layouts meet 938 ps with the same budgets in picoseconds as
 well (port budgets, the 938 ps bin), so they serve the 1,066 MHz slot too.
 
-Figures below name the run that gave them. Run release-2.0 is ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit 0e3277d, and
-its parts are named as follows:
+At the boundary release 2.1 is release 2.0. The RTL, the cell name, the
+outline, the ports and their pin positions, the port budgets, the 833 ps
+clock and the 14-edge latency are the same. Its layouts are new builds of
+both levels with the spare cells in, a tile clock tree that keeps the SRAM
+clock buffers off its top nets (specification, clock tree) and a
+``scan_en`` tree built to the shift mode's bound, so its netlists,
+parasitics, timing views and clock latency are its own. A chip that was
+balanced to release 2.0's views must change the following:
 
-* release-2.0 hand-off, the reports of the hand-off set and the flow's
+* the latency that its tree balances at the quad's ``clk`` pin, 21.7 ps
+  less at SS than release 2.0's by sign-off's mean (table below), 17.6 ps
+  less at TT and 15.4 ps less at FF;
+* the views, netlists and SPEF of both levels, taken from the release 2.1
+  hand-off as a set, with the spare maps and base-layer digests that go
+  with them;
+* its test mode, in which ``scan_en`` now has a bound of 833 ps from the
+  quad pin at an input delay of 0, and must keep the tester's rule (scan,
+  below).
+
+Figures below name the run that gave them. Run record-2.1 is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` on commit ebc05b3, and its parts are named
+as follows:
+
+* record-2.1 hand-off, the reports of the hand-off set and the flow's
   reports, timed with the flow's extraction, which is the SPEF that the
   hand-off carries.
-* release-2.0 sign-off, the ``signoff run`` of each level, timed with
+* record-2.1 sign-off, the ``signoff run`` of each level, timed with
   sign-off's own extraction.
 
-Run release-1.2 is the same command in a clean clone of commit 75a0ef9, with
-its parts named in the same way.
+Run release-2.0 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 0e3277d, and run release-1.2 the same command in a
+clean clone of commit 75a0ef9, with their parts named in the same way. Run
+scan-a timed release 2.0's layouts with release 2.1's shift constraints
+(run record, release 2.1).
 
 Figures of earlier builds are kept where a comparison needs them, under the
 same names: release-1 is ``make signoff`` in a clean clone of commit 0609103
@@ -115,11 +140,32 @@ SHA-256 of every file), written last.
    * - ``LEVEL.func.plain.sdc``, ``LEVEL.shift.plain.sdc``
      - The same constraints in plain SDC, for any timer. Written by
        ``scripts/plain_sdc.tcl``, which says so in the first line.
+   * - ``LEVEL.spares.csv``
+     - The spare cell map, one row a spare cell: name, cluster, kind,
+       master, lower left corner in um, orientation and, for a spare
+       register, the clock net that its clock pin sits on. Written from the
+       routed DEF by ``scripts/spare_map``, which fails on a level without
+       spares and on a spare register whose clock pin is open or on a net
+       that is not a clock.
+   * - ``LEVEL.base_layers``
+     - The digest of the level's base layers, written from the routed DEF
+       and GDS by ``scripts/base_digest``: a hash of each row of cells
+       (name, master, place and orientation of every cell, fill and taps
+       included), a line for each cell off the rows (SRAMs, and tiles in the
+       quad), and a hash of each GDS layer below M1 with the threshold and
+       implant layers.
 
 ``reports/`` holds the flat timing at SS and FF, the clock insertion at SS
 and FF, the idle and full-load power, and the comparison of the plain with
 the committed SDC for each level and mode. What each holds is listed in
 ``runs/handoff.rst``.
+
+The release also commits the digests of its routed levels as
+``signoff/dpe_tile.base_layers`` and ``signoff/dpe_quad.base_layers``. They
+are the reference for every later metal-only fix (metal-only fixes, below),
+and ``make signoff`` compares the rebuilt layouts with them before anything
+else. The digest in the hand-off folder is written from the same layout and
+is written in the same way from the layout that the hand-off carries.
 
 Plain constraints
 ~~~~~~~~~~~~~~~~~
@@ -161,63 +207,113 @@ clock tree path of each clock pin.
      - TT
      - FF
    * - ``clk``
-     - release-2.0 sign-off, mean arrival at the quad's port registers
+     - record-2.1 sign-off, mean arrival at the quad's port registers
+     - 324.0
+     - 254.0
+     - 216.8
+   * - ``clk``
+     - record-2.1 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 296.0, 343.7
+     - 232.0, 268.9
+     - 197.9, 229.1
+   * - ``clk``
+     - release-2.0 sign-off, as above
      - 345.7
      - 271.6
      - 232.2
    * - ``clk``
-     - release-2.0 hand-off, reference pin of the plain ``func`` SDC, early
-       and late
+     - release-2.0 hand-off, as above
      - 317.3, 367.6
      - 249.2, 287.8
      - 213.1, 245.5
-   * - ``clk``
-     - release-1.2 sign-off, as above
-     - 327.2
-     - 256.2
-     - 218.2
    * - ``ring_clk``
-     - release-2.0 sign-off, mean arrival at the quad's port registers
+     - record-2.1 sign-off, mean arrival at the quad's port registers
+     - 230.2
+     - 183.0
+     - 157.9
+   * - ``ring_clk``
+     - record-2.1 hand-off, reference pin of the plain ``func`` SDC, early
+       and late
+     - 209.3, 239.9
+     - 165.8, 189.6
+     - 142.8, 163.0
+   * - ``ring_clk``
+     - release-2.0 sign-off, as above
      - 229.9
      - 181.9
      - 156.0
    * - ``ring_clk``
-     - release-2.0 hand-off, reference pin of the plain ``func`` SDC, early
-       and late
+     - release-2.0 hand-off, as above
      - 210.5, 240.5
      - 166.0, 189.3
      - 142.1, 161.7
-   * - ``ring_clk``
-     - release-1.2 sign-off, as above
-     - 182.8
-     - 146.2
-     - 127.1
 
 Early and late include the 5% derates, and the mean of sign-off is taken
 midway between them. The two sources differ by a few picoseconds, because
-sign-off extracts the wires itself. Release-2.0's insertion reports give the
-spine's sinks a mean of 317.5 ps (early) and 367.6 ps (late) at SS, in line
+sign-off extracts the wires itself. Record-2.1's insertion reports give the
+spine's sinks a mean of 296.0 ps (early) and 344.0 ps (late) at SS, in line
 with the reference pin. ``clk`` enters at the middle of the south edge
 (x = 145.1 um) and ``ring_clk`` on the same edge at x = 202.3 um.
 
-``clk`` reaches the quad's port registers 18.5 ps later at SS than in release
-1.2 (sign-off means), and ``ring_clk`` 47.1 ps later. The quad's balance step
-ended with the tiles' latest register 3.7 ps after the spine's at SS (12.3 ps
-at FF), within its aim of 8 ps. A chip tree balanced for release 1.2 must be
-balanced again for release 2.0. Release 1.2's tree was itself about 20 ps
-later than those of releases 1.0 and 1.1.
+``clk`` reaches the quad's port registers 21.7 ps earlier at SS than in
+release 2.0 (sign-off means), 17.6 ps earlier at TT and 15.4 ps earlier at
+FF. ``ring_clk`` moved by 2 ps at most. A chip tree balanced for release 2.0
+must be balanced again for release 2.1. Release 1.2's sign-off means were
+327.2 ps (``clk``) and 182.8 ps (``ring_clk``) at SS.
 
-Inside the quad (release-2.0 hand-off, insertion reports, flat over both
+The tile's own latency moved as well. It matters to a tool that times a tile
+alone from its views, and the quad's views already contain it:
+
+.. list-table:: Latency at the tile's ``clk`` pin (ps)
+   :header-rows: 1
+
+   * - Source
+     - SS
+     - TT
+     - FF
+   * - record-2.1 sign-off, mean arrival at the tile's port registers
+     - 193.7
+     - 147.4
+     - 123.1
+   * - record-2.1 hand-off, reference pin of the tile's plain ``func`` SDC,
+       early and late
+     - 175.6, 212.7
+     - 134.1, 161.2
+     - 112.2, 134.1
+   * - release-2.0 sign-off, as above
+     - 212.0
+     - 166.1
+     - 142.9
+   * - release-2.0 hand-off, as above
+     - 191.7, 233.1
+     - 150.4, 181.3
+     - 129.6, 155.2
+
+At the tile's ``ring_clk`` pin sign-off's mean rose from 31.1 to 43.2 ps at
+SS, and from 19.9 to 27.6 ps at FF. With a 10 ns cycle that costs the ring
+ports nothing.
+
+Inside the quad (record-2.1 hand-off, insertion reports, flat over both
 levels, late arrivals with the derates), every flop and SRAM clock pin of
-``clk`` is reached between 311.7 and 393.8 ps at SS and between 220.8 and
-276.9 ps at FF, against the limit of 590 ps. The skew over the tiles and the
-spine is 82.0 ps at SS and 56.1 ps at FF, against 100 ps (release 1.2: 358.2
-ps at most and 46.9 ps of skew at SS). The earliest sinks are each tile's
-fourth value SRAM (311.7 to 312.5 ps) and the latest are flops of the tiles'
-multipliers, which the tile's own tree reaches 50.8 ps after its mean at SS
-(``g_lane[13].u_multiplier.low5[2]``, 263.1 ps against 212.3 ps in the
-tile's final clock report). The insertion report lists each tile, the spine
-and the 20 SRAM clock pins.
+``clk`` is reached between 315.1 and 360.6 ps at SS and between 216.3 and
+245.1 ps at FF, against the limit of 590 ps. The skew over the tiles and the
+spine is 45.5 ps at SS and 28.8 ps at FF, against 100 ps. Release 2.0 reached
+them between 311.7 and 393.8 ps with 82.0 ps of skew at SS, and 56.1 ps at
+FF (release-2.0 hand-off). The spare registers are among these sinks.
+
+Release 2.0's skew came from the fourth value SRAM of each tile, whose clock
+buffer hung on the top net of the tile's tree. Its long wire out to the
+macros made the router take the two northern branches (multiplier lanes and
+adder tree) the long way round, so they arrived later than the tree builder
+had planned, while that SRAM became the earliest sink. The tile's tree now
+keeps every SRAM clock buffer off a net with more than a quarter of the
+tile's registers behind it (specification, clock tree). The earliest sinks
+are now the tiles' metadata SRAMs (315.1 to 316.0 ps), and the latest are
+flops of the tiles (359.7 to 360.6 ps) and of the spine (359.8 ps). In the
+tile's final clock report the latest register behind the root gate
+(``g_lane[5].u_multiplier.p_mag[4]``, 229.4 ps) comes 35.3 ps after the mean
+of 194.1 ps, where release 2.0 had 263.1 ps against 212.3 ps.
 
 ``ring_clk`` needs no balance against ``clk`` or against other quads. The ring
 ports are timed on ``ring_clk`` alone, and with a 10 ns cycle L costs little.
@@ -233,7 +329,68 @@ outside the quad, with a ``-min`` of 0, a ``BUFx2_ASAP7_75t_L`` driving each
 input and 4 fF on each output. All of them count from the reference pin
 above. ``rst_n`` and ``ring_rst_n`` are asynchronous and take no budget.
 
-Release 2.0's quad signs off with these budgets at 833 ps (release-2.0
+Release 2.1's quad signs off with these budgets at 833 ps (record-2.1
+sign-off, setup +26.6 ps at SS, hold +15.7 ps at FF). The worst setup path is again a load port register, ``load_valid`` into
+``u_load_steer.in_record``, and the worst hold path runs from
+``stream_valid`` into ``u_stream_buffer.wake[1]``. The
+layout flow's repair of the quad now aims 20 ps past zero, which lifted the
+load port paths. The margins that moved since release 2.0 are:
+
+.. list-table:: Port margins at 833 ps that moved in release 2.1 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Release 2.1
+     - Release 2.0
+     - Worst end in release 2.1
+     - Source
+   * - ``stream_*`` in
+     - setup at SS, flat
+     - +133.1
+     - +124.2
+     - ``u_stream_buffer.u_data_gate`` enable, from ``stream_valid``
+     - record-2.1 hand-off, flat SS
+   * - ``load_*`` in
+     - setup at SS, flat
+     - +27.3
+     - +11.0
+     - ``u_load_steer.in_record``, from ``load_valid``
+     - record-2.1 hand-off, flat SS
+   * - ``result_*`` out
+     - setup at SS, sign-off
+     - +108.5
+     - +83.1
+     - ``result_data[63]``
+     - record-2.1 sign-off
+   * - ``result_*`` out
+     - hold at FF, sign-off
+     - +50.9
+     - +48.0
+     - ``result_data[493]``
+     - record-2.1 sign-off
+   * - every input
+     - hold at FF, sign-off
+     - +15.7
+     - +15.5
+     - ``u_stream_buffer.wake[1]``, from ``stream_valid``
+     - record-2.1 sign-off
+   * - ``scan_in`` in
+     - hold at FF, flat
+     - +12.5
+     - +15.0 or more
+     - ``u_ring_node.u_node.u_reset_sync.first``, from ``scan_in[7]``
+     - record-2.1 hand-off, flat FF
+
+The first flop of the spine's ``ring_clk`` chain is now the first stage of
+a synchronizer, which release 2.0 kept out of the chains. Release 2.0's
+flat figure is its worst hold slack over the whole quad, since its reports
+did not break that path out. Record-2.1's reports do not break out the flat
+hold margins of ``stream_*`` and ``load_*`` at FF or the setup margin of
+``stream_ready`` and ``load_ready`` at SS either. Sign-off's worst input
+hold and worst output setup above bound them at sign-off.
+
+Release 2.0's quad signed off with these budgets at 833 ps (release-2.0
 sign-off, setup +7.3 ps at SS, hold +15.5 ps at FF). The worst setup path is
 a load port register, ``load_last`` into ``u_load_steer.in_record``, which
 has the 318 ps that the load budget leaves of the period. No clock gate of
@@ -275,19 +432,32 @@ Sign-off's own extraction reads the input hold margins 3 to 4 ps lower:
 (release-2.0 sign-off). These rest on the budgets' minimum input delay of 0.
 The chip must therefore keep every ``stream_*`` and ``load_*`` input stable
 at the quad's pin until the edge has reached the quad's reference register,
-which at FF is the early latency of the table above (213.1 ps at the plain
-SDC's reference pin, 216.4 ps at sign-off's). Data that the chip's next
-edge launches must not reach the pin sooner than that. ``scan_in`` takes the same minimum, and its
-first flops keep +15.5 ps at FF.
+which at FF is the early latency of the clock table above: 197.9 ps at the
+plain SDC's reference pin in release 2.1, where release 2.0 had 213.1 ps
+(216.4 ps at sign-off's). Data that the chip's next edge launches must not
+reach the pin sooner than that. ``scan_in`` takes the same minimum, and its
+first flops kept +15.5 ps at FF in release 2.0 (+12.5 ps in release 2.1,
+above).
 
-Flat over both levels (release-2.0 hand-off), the worst setup slack is
-+11.0 ps at SS, on the path above, and the worst hold slack +15.0 ps at FF,
-inside the tiles (a multiplier's exponent register). On paths that enter a
-tile or the spine from outside it, the least margins are +111.3 ps of setup
-at SS (into NW) and +38.1 ps of hold at FF (into the spine). The flat timing
-of the same layouts at 938 ps, with the budgets kept in picoseconds, gives
-+116.0 ps of setup at SS and +15.0 ps of hold at FF (release-2.0 hand-off,
-the 938 ps bin), so release 2.0 serves the 1,066 MHz slot as well.
+Flat over both levels (record-2.1 hand-off), the worst setup slack is
++27.3 ps at SS, on the load path above, and the worst hold slack +12.5 ps at
+FF, on the ``scan_in`` path above. Inside the tiles the least margins are
++58.6 ps of setup at SS and +15.0 ps of hold at FF. On paths that enter a
+tile or the spine from outside it, the least margins are +122.3 ps of setup
+at SS (into NW) and +25.3 ps of hold at FF (into the spine). With the
+budgets kept in picoseconds and ``clk`` at 938 ps the flat timing gives
++132.3 ps of setup at SS and +12.5 ps of hold at FF (record-2.1 hand-off,
+the 938 ps bin), so release 2.1 serves the 1,066 MHz slot as well.
+
+In release 2.0, flat over both levels (release-2.0 hand-off), the worst
+setup slack was +11.0 ps at SS, on the path above, and the worst hold slack
++15.0 ps at FF, inside the tiles (a multiplier's exponent register). On
+paths that entered a tile or the spine from outside it, the least margins
+were +111.3 ps of setup at SS (into NW) and +38.1 ps of hold at FF (into the
+spine). The flat timing of the same layouts at 938 ps, with the budgets kept
+in picoseconds, gave +116.0 ps of setup at SS and +15.0 ps of hold at FF
+(release-2.0 hand-off, the 938 ps bin), so release 2.0 serves the 1,066 MHz
+slot as well.
 
 Release 1.2's quad signed off with the same budgets at 938 ps at +13.2 ps of
 setup at SS and +14.5 ps of hold at FF (release-1.2 sign-off). Its worst
@@ -351,6 +521,45 @@ the test enable of every clock gate, and must be low in functional operation.
 Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
 ``scan_en`` high.
 
+The tester changes ``scan_en`` only while both shift clocks are stopped, and
+the chip must keep to the same rule: no edge of ``clk`` or ``ring_clk`` may
+reach the quad while ``scan_en`` is moving or has yet to settle at every
+flop and gate. The quad's constraints check no hold from ``scan_en`` and
+time none of its edges against a running clock, so a chip that switches it
+with a clock running has no figure to go by. The scan shift simulation
+keeps the rule and asserts it (test plan, own checks).
+
+Since release 2.1 the shift mode times ``scan_en`` as the resets are timed:
+an input delay of 0 at the quad pin and one core cycle, 833 ps with the
+clock latency left out, from the pin to every scan enable and clock-gate
+test enable on both clocks. Of the 833 ps, 373 ps are the spine's, from the
+quad pin to the four tile pins, and 460 ps are each tile's (timing budgets,
+scan enable). The bound starts at the quad pin, so the chip's own path from
+the tester to the pin comes on top of it. Release 2.0's ``scan_en`` tree
+was timed in neither mode, and flat at SS it missed this bound by 1,807.7
+ps (run scan-a). In release 2.1:
+
+.. list-table:: ``scan_en`` bound at SS
+   :header-rows: 1
+
+   * - Bound
+     - Slack
+     - Worst end
+     - Source
+   * - Tile pin to the tile's flops and gates, 460 ps
+     - +144.8 ps
+     - ``clockgate$_112`` test enable
+     - record-2.1 sign-off, tile, shift mode
+   * - Quad pin to the tile pins, 373 ps, and to the spine's flops and
+       gates, 833 ps
+     - +136.1 ps
+     - ``u_tile_ne/scan_en``
+     - record-2.1 sign-off, quad, shift mode
+   * - Flat, quad pin to every flop and gate, 833 ps
+     - +158.0 ps (spine), +283.0 ps (worst tile)
+     - ``u_normalize.first_column[58]``, ``u_tile_se/clockgate$_112``
+     - record-2.1 hand-off, flat SS
+
 .. list-table::
    :header-rows: 1
 
@@ -361,27 +570,123 @@ Chains shift at 100 MHz, with ``clk`` and ``ring_clk`` both at 10 ns and
    * - 6:0
      - spine
      - ``clk``
-     - 500 or 501
+     - 500 (bits 0, 1 and 5) or 501
    * - 7
      - spine
      - ``ring_clk``
-     - 55
-   * - 14:8, 22:16, 30:24, 38:32
+     - 59
+   * - 13:8, 21:16, 29:24, 37:32
      - tiles SW, SE, NW, NE
      - ``clk``
      - 771
+   * - 14, 22, 30, 38
+     - tiles SW, SE, NW, NE
+     - ``clk``
+     - 773
    * - 15, 23, 31, 39
      - tiles SW, SE, NW, NE
      - ``ring_clk``
-     - 45
+     - 49
 
-The lengths are those of the flow's scan chain reports in release-2.0, the
-same as in release 1.2, and the project's scan chain check in that run traced
-25,325 flops in the 40 chains, none outside them, and shifted every chain
-through with no mismatch. The reset and crossing synchronizers stay out of the chains.
+Release 2.1 scans the ring and core synchronizers, which release 2.0 kept
+out, and each first stage leads straight to its own second stage in its
+chain, so that no first stage feeds another register through its scan mux.
+Only the two reset synchronizers (``u_reset.u_core_sync`` and
+``u_reset.u_ring_sync``, four flops) and the spare cells stay out. The
+chains grew by 30 flops: two on the ``clk`` chain 6 and four on the
+``ring_clk`` chain of each tile (release 2.0: 771 and 45), and four on the
+spine's ``ring_clk`` chain (release 2.0: 55) and two on its ``clk`` chains.
+The lengths are those of the flow's scan chain reports in the release 2.1
+build. The project's scan chain check in record-2.1 traced 25,355 flops in
+the 40 chains (release 2.0: 25,325), none outside them, and shifted every
+chain through with no mismatch and no change of ``scan_en`` within a shift
+period of a clock edge.
 
-Pins and layers
----------------
+Metal-only fixes
+----------------
+
+Since release 2.1 both levels carry spare cells, so that a fix found after
+the base layers are made changes metal and vias only. The layout flow
+places them at the floorplan in clusters on a grid over each level's
+standard-cell area, each cell fixed and named ``spare_<cluster>_<kind>_<n>``.
+They never pass through synthesis and no RTL holds them. A cluster holds 24
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Cells
+     - Inputs
+   * - ``register``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - D, SI and SE on the tie-low net, CLK on a leaf of the level's clock
+       tree
+   * - ``nand2``, ``aoi22``, ``buffer``
+     - ``NAND2x1``, ``AOI22x1``, ``BUFx4`` (``_ASAP7_75t_R``)
+     - 4, 2, 2
+     - tie-high net
+   * - ``nor2``, ``oai22``, ``xor2``, ``inverter``
+     - ``NOR2x1``, ``OAI22x1``, ``XOR2x1``, ``INVx2`` (``_ASAP7_75t_R``)
+     - 4, 2, 2, 4
+     - tie-low net
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1`` (``_ASAP7_75t_R``)
+     - 1, 1
+     - none
+
+Every output is open and rests at a constant. A spare register is a sink of
+the clock net that serves the logic around it, connected before the tree is
+built: the root gate's gated clock in the tile, so that the spares stop with
+the tile, and ``clk`` in the spine, on the spine's own ungated tree. The
+tree builder then hangs each spare register on a leaf near it, and the map
+names that leaf net (10 leaf nets in the tile, 11 in the spine). Its
+data, scan input and scan enable are tied low, so it stays out of the
+chains. There is no spare clock gate, because a gate clocked at a sink's
+arrival would make whatever it gates one gate delay late.
+
+.. list-table:: Spare cells in release 2.1 (record-2.1 hand-off, spare maps; floorplan check on the placed layouts)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Longest register to spare register
+     - Limit
+   * - ``dpe_tile``
+     - 12
+     - 288 (24 registers)
+     - 21.1 um (``g_lane[12].u_multiplier.p_mag[1]``)
+     - 25 um
+   * - ``dpe_quad`` (spine)
+     - 12
+     - 288 (24 registers)
+     - 37.0 um (``u_result_merge.result_data[610]``)
+     - 40 um
+
+The distance is taken straight from a register's centre to the centre of
+the nearest spare register. A fix is made as follows:
+
+#. Start from the released layout, rebuilt by make from the release commit.
+   Before any change, run ``make check-base-digest``, which compares each
+   rebuilt level with the digest that the release committed. If they
+   differ, stop: the rebuild is not the layout of the masks, and metal
+   drawn on it would miss the cells that were made.
+#. Take the spares from the level's spare map, by kind and by distance to
+   the logic that the fix touches.
+#. A new register uses a spare register, which is already a sink of the
+   clock net that the map names, so the clock tree stays as it is. A new
+   enable goes into the register's data path (an AOI22 and an inverter
+   hold the old value), since there is no spare clock gate.
+#. Connect in M1 and above and the vias between them only, taking each
+   input that the fix uses off its tie net. No cell is added, moved or
+   removed, and nothing below M1 changes.
+#. Sign the fix off with sign-off's frozen check, with the released layout
+   as its start and the base layers kept. Since no cell moves, the digest
+   compare must still pass on the fixed layout.
+
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +753,9 @@ read again.
 Power to expect
 ---------------
 
-From release-2.0's hand-off report, on the routed netlists of both levels at
-TT (0.70 V, 25 C) and 1,200 MHz, with the activity of the testbench's
-workload:
+From record-2.1's hand-off report (``reports/power.rpt``), on the routed
+netlists of both levels at TT (0.70 V, 25 C) and 1,200 MHz, with the activity
+of the testbench's workload:
 
 .. list-table::
    :header-rows: 1
@@ -459,25 +764,30 @@ workload:
      - Standard cells
      - SRAMs
    * - Full load, 539 to 3,037 ns of the workload
-     - 112.8 mW (21.2 to 24.8 mW a tile, 20.7 mW in the spine)
+     - 111.2 mW (20.8 to 24.3 mW a tile, 20.9 mW in the spine)
      - 68.3 mW (17.1 mW a tile)
    * - Idle (stream valid low, weights resident), 3,076 to 3,909 ns
-     - 1.65 mW, 1.5% of full load
+     - 2.03 mW, 1.8% of full load
      - 2.58 mW
 
 The SRAM column is the power of the kit's SRAM view, with the switching power
-of the read data nets (0.30 mW a tile) counted. Release 1.2 gave 97.4 mW of
-standard cells at full load and 1.4% in idle at 1,066 MHz (release-1.2
-hand-off). Since release 2.0 the load capture register is clocked in every
-cycle in which the load port is ready, idle ones included (specification,
-spine gates); the idle share rose by 0.1 point.
+of the read data nets (0.30 mW a tile) counted. Release 2.0 gave 112.8 mW of
+standard cells at full load and 1.65 mW (1.5%) in idle (release-2.0
+hand-off). In release 2.1 idle rose by 0.38 mW, 0.06 mW in each tile and
+0.14 mW in the spine. The spine's rise is mostly in its clock group (0.65
+against 0.54 mW), which now also clocks its 24 spare registers in idle,
+since they hang on its ungated tree. We have not split the rise further.
+Release 1.2 gave 97.4 mW of standard cells at full load and 1.4% in
+idle at 1,066 MHz (release-1.2 hand-off). Since release 2.0 the load capture
+register is clocked in every cycle in which the load port is ready, idle
+ones included (specification, spine gates).
 
 We plan each tile's SRAMs at 26.2 mW at full load. That is the
 specification's estimate at 1,200 MHz of 4.5 mW for each 256x64 and 7.9 mW
 for the 256x128 (25.9 mW), plus the 0.30 mW of the read data nets. In idle
 the SRAM clocks are gated and the SRAMs draw only leakage (0.64 mW a tile by
-the view). A quad then takes about 218 mW at full load (112.8 mW of standard
-cells and 105 mW of SRAMs), or about 13.9 W for the 64 quads of the
+the view). A quad then takes about 216 mW at full load (111.2 mW of standard
+cells and 105 mW of SRAMs), or about 13.8 W for the 64 quads of the
 accelerator.
 
 * The view's 3.4 mW a macro is a placeholder and not a figure of these
@@ -485,10 +795,11 @@ accelerator.
   clock edge) and the same leakage whatever its size, and its 256x128 draws
   no more than a 256x64. The specification's estimate is the larger for
   every macro.
-* Sign-off's figure (67.55 mW a tile, 290.4 mW for the whole quad,
-  release-2.0 sign-off) is the view's power plus the specification's
-  estimate for each macro, because the sign-off command adds the estimate on
-  top of what the view states. It counts each macro twice. The estimate
+* Sign-off's figure (67.12 mW a tile, 288.9 mW for the whole quad,
+  record-2.1 sign-off, against 67.55 and 290.4 mW in release-2.0 sign-off)
+  is the view's power plus the specification's estimate for each macro,
+  because the sign-off command adds the estimate on top of what the view
+  states. It counts each macro twice. The estimate
   stands in the locked limits and the rule is the command's, so the project
   cannot change that figure. The static drop above was signed off at it and
   keeps its margin at the planning figure.

@@ -17,8 +17,8 @@ clock.
 
 The ports and registers of ``dpe_quad`` and ``dpe_tile``, with their cycle
 rules and the outcome wherever two requests meet, are in the interface
-specification (``interface.rst``). This document holds the formats, the design
-and its floorplan and clocking.
+specification. This document holds the formats, the design and its floorplan
+and clocking.
 
 Levels and names
 ----------------
@@ -480,99 +480,158 @@ the clock and ECO stage logs of the quad) it put one buffer in front of the
 spine's root after the tree, where the tiles' latest register came 29.3 ps
 after the spine's, and one more on the extracted wires, where the gap was
 25.7 ps. That left the tiles' latest register 3.7 ps after the spine's at SS,
-within the aim, and 12.3 ps after it at FF. Release 1.2's build ended with
-the spine's latest register 9.9 ps after the tiles' at SS (run release-1.2),
-because a buffer in front of the trunk's root would have left a larger gap.
-In release 1.0's build the step added one buffer in all and left 4.1 ps at SS.
+within the aim, and 12.3 ps after it at FF. In release 2.1's build (run
+record-2.1, the same logs) it added no buffer after the tree, where the
+tiles' latest register came 10.9 ps after the spine's, and two on the
+extracted wires, where the gap was 34.9 ps. That left the spine's latest
+register 9.9 ps after the tiles' at SS and 2.4 ps at FF. Release 1.2's build
+ended with the spine's latest register 9.9 ps after the tiles' at SS (run
+release-1.2), because a buffer in front of the trunk's root would have left a
+larger gap. In release 1.0's build the step added one buffer in all and left
+4.1 ps at SS.
 
 Inside the tile the root gate stands beside the clock pin in the middle of
 the east edge, and the tree builder makes the tree below it on M5 wire
 values with SLVT buffers. The SRAM clock pins are taken off the gated clock
 before the tree is built, and each SRAM then gets a buffer of its own
-(``BUFx12f``) beside its column, fed from the tree net that lands its clock
-pin about 25 ps ahead of the registers' mean arrival. With all five SRAMs
-on one leaf net the pins arrived at 271 to 477 ps against 215 ps for the
-registers, and hold repair added 2,894 buffers (run cts-1 in the run table).
+(``BUFx12f``) beside its column. The buffer taps the tree net whose arrival,
+with about 0.25 ps a micron for the wire out to the buffer, lands the clock
+pin nearest 25 ps ahead of the registers' mean arrival. A net with more than
+a quarter of the tile's registers behind it is never a tap. With all five
+SRAMs on one leaf net the pins arrived at 271 to 477 ps against 215 ps for
+the registers, and hold repair added 2,894 buffers (run cts-1 in the run
+table).
+
+The quarter rule came from release 2.0's skew of 82.0 ps. There the fourth
+value SRAM's buffer hung on the tree's top net, where one ``BUFx16f``
+(``clkbuf_2_0``) drove six branch buffers and a leaf buffer. The wire of
+about 100 um out to the macros was a spur on a tree already balanced, and
+the router then reached the two northern branches, which clock the
+multiplier lanes and the adder tree, over about 104 um instead of 32 um.
+They arrived 23 ps later than the tree builder had planned (134.7 against
+111.9 ps), and the spread of the branch means grew from 13 ps after the tree
+to 46 ps on the routed tile. The same net made SRAM 3 the earliest sink of
+all, 50 ps ahead of the registers' late mean where the plan asks for 25 ps.
+The 82.0 ps are the latest multiplier register less SRAM 3. The multiplier
+registers are also the deepest sinks. 1,056 of them stand behind inserted
+gates (4,873 of the 5,368 registers behind the root gate do), with four or
+five buffer levels and a gate, and the latest of them,
+``g_lane[13].u_multiplier.low5[2]``, stands 96.6 um from the root gate. The
+trunk and the balance step added nothing, since the four tiles agreed within
+1 ps and the spine's sinks lay inside the tiles' window. On release 2.0's
+netlist the rule alone brought the flat skew to 47.6 ps and the latest sink
+from 393.8 to 376.8 ps, and 35.3 ps of skew with the spares in (run
+skew-a). One SRAM to a tap net was tried and not taken, and so was a tree
+with its buffers at most 40 um apart, which cost 9.4 ps of flat hold slack
+at FF and gave the quad 3,202 hold buffers.
+
+The spare registers (spare cells, below) are sinks of the same trees, 24 in
+each tile on the root gate's output net, so that they stop with the tile
+when it is idle, and 24 in the spine on ``clk`` ahead of its tree, which our
+clock script hangs on the spine's own ungated tree. They are connected before
+the tree is built, so the tree builder balances them with the registers, and
+every figure of release 2.1 below holds them. In the tile's final clock
+report the root gate drives 5,392 sinks, its 5,368 registers and the 24
+spares. A metal fix adds its new registers to these nets, so we keep the
+skew well inside the limit.
 
 Arrivals at SS follow, planned and as built in release 2.0's build (run
-release-2.0). The built figures of each level are the flow's clock reports
-on its routed layout (earliest, mean and latest, with the 5% derates). The
-flat figures come from the insertion report of the same run's hand-off,
-which times both routed netlists with each level's parasitics.
+release-2.0) and release 2.1's (run record-2.1). The built figures of each
+level are the flow's clock reports on its routed layout (earliest, mean and
+latest, with the 5% derates). The flat figures come from the insertion
+report of the run's hand-off, which times both routed netlists with each
+level's parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Plan
-     - Built
+     - Release 2.0
+     - Release 2.1
    * - Tile clock pin (the root gate's clock pin), from the quad pin
      - about 150 ps
      - 117.3, 126.2, 135.0 ps
+     - 117.7, 126.6, 135.6 ps
    * - Tile registers behind the root gate, from the tile pin
      - about 200 ps
      - 168.1, 212.3, 263.1 ps
+     - 165.8, 194.1, 229.4 ps
    * - Ungated tile registers, on their own branch, from the tile pin
      - balanced to the registers
      - 177.6, 196.0, 212.3 ps
+     - 179.8, 197.3, 213.3 ps
    * - SRAM clock pins, from the tile pin
      - about 25 ps ahead of the registers
      - 154.7, 189.2, 222.2 ps (23.1 ps ahead at the mean)
+     - 157.9, 174.0, 190.8 ps (20.1 ps ahead at the mean)
    * - Spine registers, from the quad pin
      - balanced to the tile registers, about 350 ps
      - 311.8 to 377.8 ps, means 340.2 to 348.8 ps by clock gate
+     - 289.2 to 359.9 ps, means 317.3 to 326.4 ps by clock gate
    * - Every ``clk`` sink of the quad, flat, early arrivals
      - within 100 ps, each under 590 ps
      - 269.1 to 336.6 ps, skew 67.5 ps
+     - 272.5 to 312.6 ps, skew 40.0 ps
    * - Every ``clk`` sink of the quad, flat, late arrivals
      - within 100 ps, each under 590 ps
      - 311.7 to 393.8 ps, skew 82.0 ps
+     - 315.1 to 360.6 ps, skew 45.5 ps
    * - SRAM clock pins, flat, late arrivals
      - about 25 ps ahead of the registers
      - 311.7 to 352.8 ps
+     - 315.1 to 321.9 ps
 
-The latest sink arrives 196.2 ps inside the 590 ps limit. Only the root
-gate's clock pin sits ahead of the window that holds every sink, because the
-gate must see the edge before it passes it on. The kit gives the SRAMs a
-typical timing view only, so every SRAM figure is an estimate.
+The latest sink arrives 229.4 ps inside the 590 ps limit (196.2 ps in
+release 2.0). Only the root gate's clock pin sits ahead of the window that
+holds every sink, because the gate must see the edge before it passes it on.
+The kit gives the SRAMs a typical timing view only, so every SRAM figure is
+an estimate.
 
 All sinks of the quad, flops and SRAM clock pins of every tile and of the
 spine, must lie within 100 ps of each other. The plan shared that window as
-follows, with the figures of release 2.0's build (run release-2.0):
+follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Plan
-     - Built, SS
+     - Release 2.0, SS
+     - Release 2.1, SS
    * - Registers within one tile's tree
      - 25 ps
      - 95.0 ps, earliest to latest with the derates (59.3 ps in release 1.2)
+     - 63.6 ps, earliest to latest with the derates
    * - Between the four tiles (trunk taps, mirrored copies)
      - 15 ps
      - 17.7 ps between the tiles' clock pins
+     - 17.9 ps between the tiles' clock pins
    * - Spine registers against tile registers
      - 20 ps
      - latest registers 3.7 ps apart after the balance
+     - latest registers 9.9 ps apart after the balance, within 1 ps flat
    * - SRAM clock pins ahead of their tile's registers
      - 25 ps
      - 23.1 ps at the mean
+     - 20.1 ps at the mean
    * - Margin for corners and derates
      - 15 ps
      - taken up by the derates above
+     - taken up by the derates above
 
-The tile's tree takes far more than its share. Its latest registers are
-multiplier flops (``g_lane[13].u_multiplier.low5[2]`` at 263.1 ps in the
-tile's final clock report). The quad's insertion report gives a skew of
-82.0 ps on late arrivals, which the flat timing check holds to the 100 ps
-limit, and 67.5 ps on early ones (46.9 and 41.8 ps in release 1.2, run
-release-1.2). From the earliest early arrival to the latest late one the
-spread is 124.7 ps (89.2 ps in release 1.2), but that figure also holds the
-5% derates between the two bounds, about 35 ps at these latencies, which the
-timing already charges to every path, so we hold skew to the limit at one
-bound at a time. Release 1.0's quad had 46.7, 33.1 and 88.9 ps (run
-release-1).
+The tile's tree still takes more than its share, and its latest register is
+still a multiplier flop (``g_lane[5].u_multiplier.p_mag[4]`` at 229.4 ps in
+the tile's final clock report), but the SRAMs no longer sit far ahead of the
+window. The quad's insertion report gives a skew of 45.5 ps on late
+arrivals, which the flat timing check holds to the 100 ps limit, and
+40.0 ps on early ones (82.0 and 67.5 ps in release 2.0, 46.9 and 41.8 ps in
+release 1.2, run release-1.2). From the earliest early arrival to the latest
+late one the spread is 88.1 ps (124.7 ps in release 2.0, 89.2 ps in release
+1.2), but that figure also holds the 5% derates between the two bounds,
+about 35 ps at these latencies, which the timing already charges to every
+path, so we hold skew to the limit at one bound at a time. Release 1.0's
+quad had 46.7, 33.1 and 88.9 ps (run release-1).
 
 The SRAM offset is set for hold, because each ``fakeram`` input needs 50 ps of
 hold at every corner. Clocking the SRAM 25 ps early gives the T1 registers
@@ -585,16 +644,19 @@ rest.
 The root gate's enable is launched by ``gate_en`` on the ungated branch and
 must reach the gate before its next edge. The path is timed from the early
 clock at the gate, so we keep ``gate_en`` beside the gate (about 5 um away
-in the routed tile). In release 2.0's tile (run release-2.0, the tile's
-final clock report) the gate's clock pin sees the edge 19.7 ps after the
-tile's clock pin and ``gate_en`` is launched up to 201.7 ps after it, which
-leaves the enable's single OR and its wire the rest of the period less 28 ps
-of uncertainty. The path is not among the five worst ``clk`` endpoints of
-that routed tile, the fifth of which has 39.0 ps of slack. In release 1.2
-the gate's test enable, timed from ``scan_en``, was the fourth of them, with
-37.0 ps (run release-1.2). Release 2.0 no longer times that path in the
-functional mode (scan, below). Flat over both levels (release-2.0, the
-hand-off's flat timing report at SS) the root gates' enables keep +452.6 ps.
+in the routed tile). In release 2.1's tile (run record-2.1, the tile's
+final clock report) the gate's clock pin sees the edge 19.8 ps after the
+tile's clock pin and ``gate_en`` is launched up to 204.9 ps after it (19.7
+and 201.7 ps in release 2.0), which leaves the enable's single OR and its
+wire the rest of the period less 28 ps of uncertainty. The path is not among
+the five worst ``clk`` endpoints of that routed tile, the fifth of which has
+47.0 ps of slack (39.0 ps in release 2.0). In release 1.2 the gate's test
+enable, timed from ``scan_en``, was the fourth of them, with 37.0 ps (run
+release-1.2). Since release 2.0 the functional mode no longer times that
+path, and since release 2.1 the shift mode bounds it from the ``scan_en`` pin
+(scan, below). Flat over both levels (the hand-off's flat timing report at
+SS) the root gates' enables keep +442.9 ps in release 2.1 (run record-2.1)
+and kept +452.6 ps in release 2.0 (run release-2.0).
 
 ``ring_clk`` enters at the south edge beside ``clk`` and the tree builder
 gives it a small tree of its own at both levels. Each tile's ``ring_clk`` pin
@@ -604,7 +666,9 @@ nodes (36 um across the spine to about 135 um from SE to NE) hold with few
 buffers. In release 2.0's build (run release-2.0, the flow's clock
 reports) at SS the tile's ``ring_clk`` registers arrive 27.3 to 35.2 ps after
 its pin, the tiles' ``ring_clk`` pins 94.0 to 205.6 ps after the quad's, and
-the spine's ring registers 207.3 to 241.2 ps after it. In release 1.2 (run
+the spine's ring registers 207.3 to 241.2 ps after it. In release 2.1 (run
+record-2.1) they arrive 38.8 to 47.3 ps, 90.5 to 197.1 ps and 208.8 to
+241.5 ps after the same pins. In release 1.2 (run
 release-1.2) the tiles' pins arrived at 123.8 to 146.8 ps and the spine's
 ring registers at 162.1 to 188.1 ps.
 
@@ -652,7 +716,8 @@ The stream buffer's operand gate (``u_stream_buffer.u_data_gate``) is the one
 gate of the spine still opened from a pin. Its enable is ``accept``, which is
 ``stream_valid`` with the registered ``stream_ready``, and the path has the
 period less the stream port's 375 ps budget. Flat over both levels at 833 ps
-it keeps +124.2 ps at SS (run release-2.0, the hand-off's flat timing report).
+it keeps +133.1 ps at SS in release 2.1 (run record-2.1, the hand-off's flat
+timing report) and kept +124.2 ps in release 2.0 (run release-2.0).
 
 Up to release 1.2 the gate opened on ``record_beat``, which is decoded from
 ``load_valid``, ``load_first`` and the framing register with no register
@@ -784,9 +849,10 @@ Scan
 ----
 
 Full scan with ``SDFHx*`` flops, one clock to a chain and at most 1,000 flops
-a chain. Clock gates take ``scan_en`` as their test enable. Reset
-synchronizers and the ring and core synchronizers stay out of the chains.
-In ``shift`` mode both clocks run at 10 ns.
+a chain. Clock gates take ``scan_en`` as their test enable. Only the two
+reset synchronizers stay out of the chains. The ring and core synchronizers
+of every ring node are scanned, and the spare registers (spare cells, below)
+join no chain. In ``shift`` mode both clocks run at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -804,53 +870,333 @@ In ``shift`` mode both clocks run at 10 ns.
 No chain crosses a level. Each quad chain is one spine chain or one tile chain
 wired straight from the south pins to the north pins, so no lockup latch is
 needed. Chains are stitched in placement order after the first global
-placement. In release 2.0's build (run release-2.0) the stitched chains
-hold, by the flow's scan chain and scan swap reports of each level:
+placement, with one exception. Each two-flop synchronizer (``first``, then
+``q``) goes into its chain as a pair, the first stage directly ahead of the
+second, so that in the shift mode the first stage still feeds only the
+second (design review, S1). In each ring node the request synchronizer is on
+``clk`` and the acknowledge and reset synchronizers are on ``ring_clk``.
+
+The stitched chains hold, by the flow's scan chain and scan swap reports of
+each level (release 2.0 from run release-2.0, release 2.1 from run
+record-2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, release
+     - ``clk`` chains
+     - ``ring_clk`` chain
+     - Left out of the chains
+   * - ``dpe_tile``, 2.0
+     - 7 of 771 flops
+     - 45 flops
+     - 6 flops of the ring node's three synchronizers
+   * - ``dpe_tile``, 2.1
+     - 6 of 771 and one of 773 flops, 5,399 in all
+     - 49 flops
+     - none
+   * - ``dpe_quad`` (spine), 2.0
+     - 7 of 500 or 501 flops, 3,502 in all
+     - 55 flops
+     - 10 flops of the two reset synchronizers and the quad node's three
+       synchronizers
+   * - ``dpe_quad`` (spine), 2.1
+     - 3 of 500 and 4 of 501 flops, 3,504 in all
+     - 59 flops
+     - 4 flops of the two reset synchronizers (``u_reset.u_core_sync``,
+       ``u_reset.u_ring_sync``)
+
+That is 5,448 scan flops in a tile and 3,563 in the spine, 25,355 in the
+quad's 40 chains of 49 to 773 flops (25,325 of 45 to 771 in release 2.0),
+and 166 clock gates in a tile and 8 in the spine, each with its test enable
+on ``scan_en``. The 24 spare registers of each level are left out by their
+name prefix. The spine's ``clk`` chains held four flops more in release 1.2
+than in release 1.0 (3,498), the four ``first_truncate[t]`` registers of the
+rounding mode, which are stitched in placement order like every other flop.
+
+The project's scan chain check traces the chains through the routed netlists
+of both levels. It fails on a scan flop outside them other than a spare, on
+a spare inside one, and on a chain that leaves a synchronizer's first stage
+for any register but its second.
+
+``scan_en`` timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is static in operation. The functional mode's constraints hold it
+at 0 by case analysis, and the project's flat timing check fails unless the
+case analysis reaches the scan enables and the gates' test enables of every
+region. The tester changes ``scan_en`` only while the shift clocks are
+stopped. The integration notes state that rule (scan), and the scan shift
+simulation asserts it.
+
+The shift mode times the tree as the quad's resets are timed. The pin has an
+input delay of 0 on ``clk``, and a ``set_max_delay`` with
+``-ignore_clock_latency`` bounds every path from it to a scan enable or a
+clock gate's test enable on either clock. Hold is not checked from it. Each
+level is signed off alone, so the bound of one core cycle is split at the
+tile's ``scan_en`` pin, with one share for all four placements, which the
+timing budgets derive (scan enable):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - ``clk`` chains
-     - ``ring_clk`` chain
-     - Left out of the chains
+     - Bound from the pin
+   * - ``dpe_quad``
+     - 833 ps to the spine's flops and gates, 373 ps to each tile's
+       ``scan_en`` pin
    * - ``dpe_tile``
-     - 7 of 771 flops
-     - 45 flops
-     - 6 flops of the ring node's three synchronizers
+     - 460 ps to the tile's flops and gates
+   * - Both levels flat
+     - 833 ps to every flop and gate, reported by the flat timing script at SS
+
+With the case analysis gone the shift mode also times the functional paths
+at 10 ns, and its scan muxes are live. The crossing check takes ``scan_en``
+as a static input in that mode, with the tester's rule as the reason.
+
+The layout flow's variant of the functional constraints (``FLOW_SCAN_FREE``)
+leaves ``scan_en`` free of the case analysis, so that hold is still repaired
+on the chains' shift paths. In place of release 2.0's setup false path it
+carries the same bounds and drops the same hold check, and the tree is built
+to the bound.
+Synthesis keeps release 2.0's setup false path. Ahead of the scan swap
+``scan_en`` reaches only the gates' test enables, and synthesis then gives
+release 2.0's tile netlist bit for bit. The tile synthesized under the bound
+kept 1 to 3 tracks of overflow at global route on five tries (run scan-b).
+
+Release 2.0's layouts under the new shift constraints fail the bound by far
+(run scan-a), because its tree was built with a setup false path. Repair
+buffered the net for slew and fanout alone, into strings of buffers that
+took 1,314 ps from the tile pin to the latest tile flop and 1,750 ps from the
+quad pin to the latest spine flop. Slack at SS in the shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Release 2.0 layouts (scan-a)
+     - Release 2.1 (record-2.1)
+   * - Tile pin to the tile's flops and gates, 460 ps, tile sign-off
+     - -919.4 ps
+     - +144.8 ps (``clockgate$_112/SE``)
+   * - Quad pin to the spine's flops and gates (833 ps) and to the tile
+       pins (373 ps), quad sign-off, worst
+     - -942.3 ps (spine)
+     - +136.1 ps (``u_tile_ne/scan_en``)
+   * - Quad pin to every flop and gate, 833 ps, flat
+     - -1,807.7 ps (``u_tile_ne``)
+     - +158.0 ps (spine, ``u_normalize.first_column[58]/SE``), +283.0 ps
+       (worst tile, ``u_tile_se``)
+
+Timed as an ordinary input at 833 ps in the functional mode, ``scan_en`` set
+the tile's worst paths. Every failing end of the placed tile was a scan
+enable, the worst at -59.9 ps (run grade-a). With the case analysis the
+placed tile had +33.2 ps (run grade-b). Release 2.0 also tried the shift mode
+with the shift mode's port budget of 4 ns (3 ns at the quad) on
+``scan_en``, which cannot meet a one-core-cycle bound on the paths from
+``clk`` into the ring chain's registers, and neither a false path nor a
+longer bound there passed sign-off (the grade's run record, Closing the
+1,200 MHz grade). Release 2.1 gives the pin an input delay of 0 instead, as
+the resets have.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix found after the
+base layers are made changes metal and vias only. The spares are a layout
+addition. The flow places them at the floorplan, after the scan swap, so
+they never pass through synthesis and no RTL holds them. Every spare is
+FIXED and named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_3_nand2_1``), and the project's checks find them by the ``spare_``
+prefix.
+
+A cluster holds 24 cells of the regular threshold, the kinds that a metal fix
+commonly needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``register``
+     - ``SDFHx1``, the design's own scan flop
+     - 2
+     - D, SI and SE low, clock pin on the clock net
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - none
+   * - ``nand2``
+     - ``NAND2x1``
+     - 4
+     - high
+   * - ``nor2``
+     - ``NOR2x1``
+     - 4
+     - low
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 2
+     - high
+   * - ``oai22``
+     - ``OAI22x1``
+     - 2
+     - low
+   * - ``xor2``
+     - ``XOR2x1``
+     - 2
+     - low
+   * - ``inverter``
+     - ``INVx2``
+     - 4
+     - low
+   * - ``buffer``
+     - ``BUFx4``
+     - 2
+     - high
+
+Every input goes to the cluster's own tie-low or tie-high cell, split so that
+each output rests at a constant and the two tie cells share the loads, and
+every output stays open. The tie nets and all spares but the registers are
+kept from repair, which otherwise gave each tie load a tie cell of its own
+(529 cells added). The registers stay free for the tree builder, which must
+move their clock pins.
+
+There is no spare clock gate. A gate clocked at sink arrival would make any
+clock it gated one gate delay late. A new register with an enable takes the
+enable in its data path instead (an AOI22 and an inverter as the hold mux),
+so no fix changes the clock structure (design review, S2). Each spare
+register is a sink of the clock net that serves the logic around it, and is
+connected before the tree is built. In the tile that is the root gate's
+output, so the spares stop with the tile when it is idle. In the spine it is
+``clk``, which our clock script hangs on the spine's own ungated tree. Their
+arrivals are part of the clock tree's figures above.
+
+Grid
+~~~~
+
+The clusters stand on a grid over each level's standard-cell area, so their
+places follow from a distance and do not depend on where the units land
+(design review, S4 and S5). Each area is cut to the rows inside it and split
+into the fewest equal cells whose half diagonal stays within the reach, with
+a cluster at the middle of each. The reach is 23 um in the tile and 38 um in
+the quad, 2 um inside the floorplan check's limits of 25 and 40 um to leave
+room for the spread of the cluster's own cells. Each cell takes the free
+site nearest its cluster's centre, the registers first and then the tie
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area, cut to its rows
+     - Clusters
+   * - ``dpe_tile``
+     - the core's rows, 85.27 x 126.36 um between the SRAM columns and the
+       pin band
+     - 3 x 4
+   * - ``dpe_quad``
+     - spine column, 36.02 x 260.82 um
+     - 1 x 4
+   * -
+     - south bar between x = 70 and 220 um, where its registers lie between
+       the stream and load pins, 150.0 x 9.99 um
+     - 2 x 1
+   * -
+     - north bar, 290.25 x 14.85 um
+     - 4 x 1
+   * -
+     - channel west of the spine, 127.12 x 4.05 um
+     - 2 x 1
+
+The plan expected about 10 clusters in the spine. It takes 12, because the
+result registers spread along the whole north bar with the result pins and
+the channel west of the spine holds 90 to 140 registers of the normalizer
+and the result merge.
+
+The floorplan check reports the longest straight distance from a register's
+centre to the nearest spare register's on each placed level, and fails above
+the limit. In release 2.1 (run record-2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Area
+     - Longest distance, limit
+     - Farthest register
+   * - ``dpe_tile``
+     - 12
+     - 288 (24 registers)
+     - 34.6 um²
+     - 21.1 um, 25 um
+     - ``g_lane[12].u_multiplier.p_mag[1]``
    * - ``dpe_quad`` (spine)
-     - 7 of 500 or 501 flops, 3,502 in all
-     - 55 flops
-     - 10 flops of the two reset synchronizers and the quad node's three
-       synchronizers
+     - 12
+     - 288 (24 registers)
+     - 34.6 um²
+     - 37.0 um, 40 um
+     - ``u_result_merge.result_data[610]``
 
-That is 5,442 scan flops in a tile and 3,557 in the spine, and 166 clock
-gates in a tile and 8 in the spine, each with its test enable on
-``scan_en``. These counts are the same as in release 1.2. The spine's
-``clk`` chains hold four flops more than in release 1.0 (3,498), the four
-``first_truncate[t]`` registers of the rounding mode, which are stitched in
-placement order like every other flop. The project's scan chain check traced
-the same chains through the routed netlists of release-2.0, 25,325 flops in
-the quad's 40 chains (45 to 771 flops a chain) and none outside them.
+The quad as a whole holds 1,440 spare cells, 120 of them registers. The
+tile's utilization at the floorplan counts the spares (tile outline, below).
 
-``scan_en`` is static in operation. The functional mode's constraints hold it
-at 0 by case analysis and the shift mode's hold it at 1, which also opens
-every clock gate through its test enable. Its edges are therefore timed in
-neither mode, and it must settle, with the clocks at the shift rate, before
-the first shift or capture edge. The layout flow and synthesis leave it free
-in the functional constraints, with no setup check from it, so that hold is
-still repaired on the chains' shift paths. The project's flat timing check
-fails unless the case analysis holds the port at 0 and reaches the scan
-enables and the gates' test enables of every region.
+Sign-off's structure, equivalence, RTL and crossing checks take the spares
+with no entry of their own, and the equivalence check proves the placed
+tile with its spares against the RTL. The scan chain check lists them by
+the prefix as left out of the chains.
 
-Timed as an ordinary input at 833 ps, ``scan_en`` set the tile's worst paths.
-Every failing end of the placed tile was a scan enable, the worst at -59.9 ps
-(run grade-a). With the case analysis the placed tile had +33.2 ps (run
-grade-b). Timing it in the shift mode was tried and dropped. The shift mode's
-port budget of 4 ns (3 ns at the quad) cannot meet the one-core-cycle bound on
-the paths from ``clk`` into the ring chain's registers, and neither a false
-path nor a longer bound there passes sign-off (the grade's run record, Closing
-the 1,200 MHz grade).
+Spare map and base-layer digest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off holds a spare cell map of each level, written from the routed
+layout by our own script (``scripts/spare_map``). The script fails if it
+finds no spare, or a spare register whose clock pin is open or on a net
+that is not a clock. In release 2.1 (run record-2.1) the tree builder
+has hung a tile's 24 spare registers on 10 leaf nets below the root gate and
+the spine's on 11 leaf nets of the spine's own tree.
+
+.. list-table:: Spare map, one line a cell
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``, ``cluster``, ``kind``
+     - the instance name and its two fields
+   * - ``master``
+     - the library cell
+   * - ``lower_left_x_um``, ``lower_left_y_um``, ``orient``
+     - the cell's place in the level's own frame
+   * - ``clock_net``
+     - the net on a spare register's clock pin, ``-`` for the other kinds
+
+A metal-only fix is judged by sign-off's frozen check, which compares the fix
+with its start, and make rebuilds that start from the committed sources. So
+the release also commits a digest of each level's base layers, written by
+``scripts/base_digest`` from the routed DEF and GDS (design review, S3). It
+holds a hash of each placement row (the name, master, place and orientation
+of every cell on it, fill and tap cells included), a line for each cell off
+the rows (the SRAMs in the tile, the tiles in the quad), and a hash of each
+GDS layer below M1 (well, fin, gate, dummy, gate cut, active, n and p select,
+LIG, LISD and V0) and of the threshold and implant layers made with them
+(SDT, SLVT, LVT, SRAMVT, P_SUB), each datatype on a line of its own. In
+release 2.1 (run record-2.1) the tile's digest holds 468 rows, 5 cells off
+the rows and 31 layers, and the quad's 1,058 rows, 4 cells off the rows and
+31 layers.
+
+``make base-digests`` writes the digests into the sign-off configuration,
+and they are committed there with the release. ``make check-base-digest``
+compares a rebuilt layout with them and names every row, cell or layer that
+differs. ``make signoff`` runs it first, before either sign-off run, so a
+fix never starts from a rebuild that differs from the made base layers. A
+level with no digest committed is reported as not compared. The hand-off
+also carries each level's digest beside its spare map. The integration
+notes give the steps of a metal fix with the map and the digest (metal-only
+fixes).
 
 Cell counts
 -----------
@@ -859,31 +1205,56 @@ Synthesis asks for a clock gate outright on every register enable of 32 bits
 or more, which gives the tile 165 gates besides its root gate (run gate32-a
 in the run table). With the enables built as multiplexers the tile had
 32,863 cells (trial-1). The routed counts add repair, clock and hold buffers
-and count neither tap nor fill cells. All figures are those of release 2.0's
-build (run release-2.0): synthesized counts from sign-off's size check,
-routed counts and SLVT shares from ``scripts/check_slvt``. The whole quad's
-synthesized count is sign-off's count over all levels, which leaves buffers
-and tie cells aside.
+and the spare cells, and count neither tap nor fill cells. Synthesized
+counts come from sign-off's size check, routed counts and SLVT shares from
+``scripts/check_slvt``, for release 2.0 from run release-2.0 and for release
+2.1 from run record-2.1. The whole quad's synthesized count is sign-off's
+count over all levels, which leaves buffers and tie cells aside. The spares
+never pass through synthesis and are counted apart.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, release
      - Synthesized
+     - Spare cells
      - Routed
      - SLVT share, routed
-   * - ``dpe_tile``
+   * - ``dpe_tile``, 2.0
      - 26,090 cells, 5,448 registers, 166 clock gates
+     - none
      - 30,152 cells
      - 9.0%
-   * - Spine (``dpe_quad`` without its tiles)
+   * - ``dpe_tile``, 2.1
+     - 26,090 cells, 5,448 registers, 166 clock gates
+     - 288
+     - 29,789 cells
+     - 15.8%
+   * - Spine (``dpe_quad`` without its tiles), 2.0
      - 14,643 cells, 3,567 registers, 8 clock gates
+     - none
      - 23,254 cells
      - 8.1%
-   * - Whole quad, four tiles and the spine
+   * - Spine, 2.1
+     - 15,072 cells, 3,567 registers, 8 clock gates
+     - 288
+     - 23,577 cells
+     - 7.9%
+   * - Whole quad, four tiles and the spine, 2.0
      - 118,953 cells
+     - none
      - 143,862 cells
      - 8.8%, against at most 35%
+   * - Whole quad, 2.1
+     - 119,382 cells
+     - 1,440
+     - 142,733 cells
+     - 14.5%, against at most 35%
+
+Release 2.1's tile netlist is release 2.0's, since synthesis keeps its
+constraint on ``scan_en`` (scan, above). The spine was synthesized again
+in release 2.1's build and has 429 cells more. Repair put more SLVT cells into
+the routed tile than in release 2.0, and fewer cells in all.
 
 Synthesis and repair at 833 ps chose more SLVT cells than at 938 ps, where
 release 1.2 had 7.3% in the tile, 6.4% in the spine and 7.2% in the quad
@@ -948,7 +1319,11 @@ The plan's estimate of 26,000 cells at 0.09 um² gave about 121 um (122 um in
 the plan). In release 2.0's build (run release-2.0) the project's
 utilization check gives 53.0% at the floorplan over the fixed core of
 16,062.4 um² (macros 4,213.4 um², cells, scan growth and taps 4,295.4 um²),
-and repair, clock and hold buffers take the routed tile to 55.7%.
+and repair, clock and hold buffers take the routed tile to 55.7%. Release
+2.1 adds the 288 spare cells (34.6 um²), which the check counts with the
+standard cells. Its tile stands at 53.2% at the floorplan (run record-2.1,
+cells, scan growth, spares and taps 4,330.5 um²), 53.0% without the spares,
+and at 55.5% routed.
 
 Up to release 1.1 the floorplan sized the width again from each synthesized
 netlist. At 127.116 um that leaves about 2 um² of cell area before the width
@@ -958,8 +1333,8 @@ steps up a site. With 3% more cells the tile becomes 129.006 um wide
 quad's slot in the chip does not change between releases, so the outline is
 now an input and utilization a result (design review, G2):
 
-* The tile's floorplan reports cells, scan growth, taps and macros over the
-  fixed core against 53%.
+* The tile's floorplan reports cells, scan growth, spares, taps and macros
+  over the fixed core against 53%.
 * The project's utilization check holds that floorplan figure to 53% within
   one point, and the floorplan check in CI holds the placed tile within
   three.
@@ -1075,9 +1450,12 @@ two tiles' sums (334) crossed one cut, about 1,350 bits. The plan put the
 column and load buses on M3 in the spine and the sums on M7 over the tiles'
 inner edge, which the tiles leave free because they stop at M6. The flow
 assigns no layers to these buses. The router picks them, and the flow only
-keeps back less of M3 to M6 for the detailed router than of the other layers
-(0.15 of each, 0.10 of M4, against 0.25), because the buses run in long
-straight wires.
+keeps back less of M2 to M6 for the detailed router than of the other layers
+(0.15 of M2 and M3 and 0.10 of M4 to M6, against 0.25), because the buses
+run in long straight wires. Release 2.0 kept back 0.20 of M2 and 0.15 of M5
+and M6. With the spares in, the north-east tile's corner at (163, 271) um
+kept 2 tracks of overflow on M5 and M6 at 0.15 (run int-a), and then 1 on M2
+at 0.20 (run int-b).
 
 As built the spine is 36.018 um and routes without overflow. With 0.25 kept
 back on every layer the first global routes overflowed where the north bar
@@ -1171,7 +1549,7 @@ apart. On the pattern above, which keeps the bump rule, it drops 1.55%
 worst points in the north bar, the VDD one at the spine's north end. The
 drop rises with the clock. At 938 ps release 1.2's quad dropped 1.33% and
 1.08% (run release-1.2) and release 1.0's 1.38% and 1.11% on the same grid
-and bumps (``runs/quad_bumps.rst``).
+and bumps (Quad bump pattern).
 
 RTL freeze
 ----------
@@ -1200,4 +1578,26 @@ load capture gate (spine gates, above), and the functional constraints hold
 ``scan_en`` at 0 (scan, above). The flat timing check times the routed
 layouts of both levels at 833 ps and again at 938 ps, with the port budgets
 kept in picoseconds, so that the same layouts can also be stated for the
-1,066 MHz slot.
+1,066 MHz slot. Its figures come from commit 0e3277d (run release-2.0).
+
+Release 2.1 is release 2.0 with spare cells in both levels and ``scan_en``
+timed in the shift mode. The RTL did not change, and function, ports, pins,
+the 14-edge latency, both outlines and the 833 ps clock are release 2.0's.
+The changes are in the layout flow, the constraints and the checks:
+
+* Clusters of 24 spare cells on a grid over both levels, with a spare map
+  in the hand-off and a committed digest of the base layers that
+  ``make signoff`` compares first (spare cells, above).
+* The shift mode bounds ``scan_en`` to one core cycle from the pin, split
+  between the levels, and the flow builds its tree to that bound (scan,
+  above).
+* The chains pass through the ring and core synchronizers, first stage
+  directly ahead of the second. Only the two reset synchronizers stay out.
+* The tile's SRAM clock buffers tap no net with more than a quarter of the
+  tile's registers behind it. The flat skew went from 82.0 to 45.5 ps
+  (clock tree, above).
+* The quad's repair aims 20 ps past zero setup slack, and the quad keeps
+  back less of M2, M5 and M6 for the detailed router (spine width, above).
+
+Release 2.1's figures in this document come from run record-2.1
+(``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit ebc05b3).

@@ -500,8 +500,9 @@ power checks with the hand-off and the others after the sign-off command.
 Each has a planted bad input under ``tests/cases``, and
 ``make checks-fail`` passes only when every check fails on its input for
 the planted reason. The reset and power simulations take ``clk``'s period
-from the design file, 0.833 ns in release 2.0, as sign-off's bench run
-does.
+from the design file, 0.833 ns since release 2.0, as sign-off's bench run
+does. The floorplan check has its bad input too, and CI runs it
+(``scripts/test_check_floorplan``).
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +518,49 @@ does.
        ``result_valid`` is low.
      - A tile whose clear flag loses its reset value, which leaves
        ``stream_ready`` unknown.
+   * - ``check-floorplan``
+     - The placed layout of each level against the floorplan and scan
+       targets, in CI and in ``make signoff``. It counts the spare cells
+       and clusters, fails on a spare that is not fixed, and reports the
+       longest distance from a register's centre to the nearest spare
+       register, which must stay within 25 um in the tile and 40 um in the
+       quad.
+     - A tile whose spare cell is placed but not fixed, with a register
+       43.0 um from the nearest spare register, among the other planted
+       floorplan faults (``scripts/test_check_floorplan``).
+   * - ``check-spare-map``
+     - The spare map of each routed level, written by the same script as
+       the one that ``make handoff`` carries, which fails with it. Every cell named by the spare prefix is listed with its
+       cluster, kind, master, place, orientation and clock net. A level
+       without spares, or a spare register whose clock pin is open or on a
+       net that is not a clock, fails.
+     - ``checks-fail-spare-map``: one spare register clocked from its tie
+       cell's net and one with its clock pin open.
+   * - ``check-base-digest``
+     - Each rebuilt routed level against the base-layer digest that the
+       release committed, row by row (every cell's name, master, place and
+       orientation, fill and taps included), the cells off the rows (SRAMs
+       and tiles), and each GDS layer below M1. ``make signoff`` runs it
+       first. A level without a committed digest is reported as not
+       compared.
+     - ``checks-fail-base-digest``: the routed tile with its first placed
+       logic cell moved one site (54 nm), against a digest of the tile as
+       routed, which must fail on that row alone.
    * - ``check-scan-shift``
      - The chains traced in the routed netlists of both levels, then
-       shifted through in simulation.
+       shifted through in simulation. Only the reset synchronizers and the
+       spare cells stay out of the chains, and each synchronizer's first
+       stage must lead straight to its own second stage. The simulation
+       changes ``scan_en`` only with both shift clocks stopped, and asserts
+       that no clock edge comes within one shift period of a change of
+       ``scan_en``.
      - A chain that mixes the clocks and one of 1,001 flops.
+       ``checks-fail-scan-order``: a chain that leaves a first stage for
+       another register, beside a reset synchronizer and spare cells that
+       must be listed as left out, in chains that still shift cleanly.
+       ``checks-fail-scan-enable``: the same case with ``scan_en`` pulsed
+       inside a clock's high phase, which must fail the assertion with no
+       shift mismatch.
    * - ``check-power``
      - The ``workload`` run on the routed netlists of both levels, then its
        full-load and idle windows again with their nets dumped, and the
@@ -531,9 +571,13 @@ does.
    * - ``check-flat-timing``
      - Both routed netlists with each level's parasitics, timed flat at SS
        and FF with the functional constraints at 833 ps. Insertion and skew
-       are judged at SS.
+       are judged at SS. The shift mode's ``scan_en`` bound is judged at
+       both corners across both levels (``scan_en``, below).
      - A top with a long trunk to one block, a top without a gate inserted
        by synthesis, and the same top with ``scan_en`` left free.
+       ``checks-fail-scan-bound``: the gate case with the setup false path
+       that the layout flow used to put on ``scan_en``, which leaves the
+       bound with no path into the block's gates or the spine's flops.
    * - ``check-flat-timing-938``
      - The same netlists at SS and FF with a generated copy of the
        functional constraints, whose ``clk`` period and one-period bounds
@@ -556,7 +600,12 @@ is the only fault reported.
 
 Both flat runs also check that the case analysis holds ``scan_en`` at 0 and
 reaches the scan enables and the gates' test enables of every region,
-because the functional mode no longer times any path from it.
+because the functional mode times no path from it. They then lift that case
+analysis and time the shift mode's bound: an input delay of 0 at the quad
+pin, 833 ps with the clock latency left out to every scan enable and gate
+test enable of both clocks, and no hold check. Every region must have a
+timed path into its gates and into the flops of each clock, so a false path
+that hides the tree fails as surely as a late one.
 
 Where the specification is silent
 ---------------------------------
@@ -602,9 +651,21 @@ Not covered
   mask survives every run for that reason.
 * Scan in the bench, which holds ``scan_en`` low. The scan shift check
   shifts through every chain of the routed netlists (own checks, above).
-* Timing of ``scan_en``'s edges. The functional mode holds it at 0 by case
-  analysis and the shift mode at 1, so neither mode times a path from it
-  (own checks, above).
+* Part of the timing of ``scan_en``. The shift mode now bounds it, in both
+  levels and flat, at one core cycle from the quad pin to every scan enable
+  and gate test enable (own checks, above). Hold from ``scan_en`` is not
+  checked, and neither are its edges against running clocks, since the
+  tester changes it only while the shift clocks are stopped. The scan shift
+  simulation asserts that rule, but only for its own stimulus. The
+  functional mode still holds it at 0.
+* The chain order through synchronizers in sign-off's crossing check. The
+  inserted-logic entry of each level's sign-off configuration holds
+  ``scan_en`` at 0, and the crossing check takes it and every ``scan_in``
+  as 0, so it searches no path along the scan chains, through a scan mux
+  included (its notes in run record-2.1). The rule that a
+  synchronizer's first stage leads only to its own second stage therefore
+  rests on the scan chain check, which is seen failing on a chain that
+  leaves a first stage for another register (``checks-fail-scan-order``).
 * A CONTROL write whose data beat is taken on a ``ring_clk`` edge that
   meets a ``clk`` edge. The bench widens the window for it, but no run has
   met one, so that branch is unexercised.
