@@ -610,3 +610,83 @@ flow are beside this file.
      - not run
      - not read
      - release.rst
+   * - scan-a
+     - tile and quad
+     - release 2.0's routed layouts under the shift constraints that bound scan_en, sign-off slack only: the shift mode fails on scan_en alone, tile -919.4 ps, quad -942.3 ps, flat -1,807.7 ps
+     - -942.3 (quad, shift)
+     - not read
+     - not read
+     - 0
+     - 0
+     - 4,682 (tile), 2,988 (spine)
+     - release_2_1.rst
+   * - scan-b
+     - tile and quad
+     - the flow built to the scan_en bound, chains through the synchronizers: five tiles synthesized under the bound kept 1 to 3 tracks of overflow at global route; with release 2.0's netlists both routed, bound +105.0 (tile) and +142.1 ps (quad), flat +139.8 ps, crossings pass in the shift mode once the quad's reset entry took it; flat setup -5.5 ps
+     - +28.1 (tile), +2.2 (quad)
+     - not read
+     - not read
+     - 1 to 3 (tile, re-synthesized), then 0
+     - 0
+     - not read
+     - release_2_1.rst
+   * - spares-a
+     - tile and quad
+     - 12 spare clusters in each level on release 2.0's netlists: tile routed clean, 21.0 um; the quad kept one M4 track at a tile corner (also without spares), routed at 0.05; flat setup -4.0 ps on load_data[53], skew 57.3 ps
+     - +45.4 (tile), +0.7 (quad), flow
+     - 0
+     - +15.1 (tile), +17.2 (quad), FF, flow
+     - 1 (quad), then 0
+     - 0
+     - not read
+     - release_2_1.rst
+   * - skew-a
+     - tile and quad
+     - the tile's SRAM buffers kept off nets with over a quarter of its registers, on release 2.0's netlist: flat skew 82.0 -> 47.6 ps, insertion 393.8 -> 376.8 ps, flat +16.1 / +15.1 ps; three other tries not taken
+     - +35.3 (tile), +11.8 (quad), flow
+     - 0
+     - +15.1 (tile), +17.1 (quad), FF, flow
+     - 0
+     - 0
+     - not read
+     - release_2_1.rst
+   * - int-a
+     - tile and quad
+     - every change but the tap rule: quad overflow 2 on M5 and M6 at (163, 271) um; routed at 0.10 on both; quad sign-off +5.4 ps on load_valid -> in_record, flat skew 64.3 ps
+     - +30.2 (tile), +1.5 (quad), flow
+     - 0
+     - +15.1 (tile), +17.0 (quad), FF, flow
+     - 2, then 0
+     - 0
+     - not read
+     - release_2_1.rst
+   * - int-b
+     - quad
+     - int-a with the quad's repair 20 ps past zero: +42.9 ps at global route with one M2 track of overflow at the same corner; routed at 0.15 on M2
+     - +22.2 (quad), flow
+     - 0
+     - +17.1 (quad), FF, flow
+     - 1, then 0
+     - 0
+     - not read
+     - release_2_1.rst
+   * - ci-2.1-a
+     - CI
+     - clean clone of ebc05b3 beside the working tree, empty HOME: .ci/run, 11 checks pass with the lock checks passing, in 13 min 27 s beside the record run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst
+   * - record-2.1
+     - tile and quad
+     - make signoff --record on ebc05b3: SIGNOFF PASS for both levels, figures into signoff.csv, own checks pass; flat +27.3 / +12.5 ps, 938 ps bin +132.3 / +12.5 ps, scan_en bound flat +158.0 ps, insertion 360.6 ps, skew 45.5 ps, 288 spares a level; its layouts gave the committed base-layer digests
+     - +32.9 (tile), +26.6 (quad)
+     - 0
+     - +12.6 (tile), +15.7 (quad), FF
+     - 0
+     - 0
+     - 4,648 (tile), 3,039 (spine)
+     - release_2_1.rst

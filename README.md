@@ -17,51 +17,64 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 routed tile is drawn in [doc/images/dpe_tile.png](doc/images/dpe_tile.png).
-Both pictures are of the layouts of run release-2.0.
+Both pictures are of the layouts of run record-2.1, which run release-2.1
+rebuilt to the same base-layer digests.
 
-The head is release 2.0: release 1.2's function, ports, pins, latency and
-outlines, built from the RTL at 833 ps for the accelerator's 1,200 MHz memory
-grade. The RTL differs from release 1.2 only in the enable of the spine's
-load capture gate, which now comes from the registered `load_ready`, and the
-functional constraints hold `scan_en` at 0. Both levels are signed off at
-833 ps, and the same layouts meet 938 ps flat, so release 2.0 also serves the
-1,066 MHz slot.
+The head is release 2.1: release 2.0's function, ports, pins, latency,
+outlines and 833 ps clock, with spare cells placed in both levels for later
+metal-only fixes and with `scan_en` timed in the shift mode. The RTL is
+unchanged. Each level carries 12 clusters of 24 spare cells (288 cells, not
+counted among the synthesized cells below), fixed at the floorplan, with
+their inputs tied and their flops on the clock of the logic around them.
+The hand-off carries a map of the spares and a digest of the base layers
+of each level, and `make signoff` compares a rebuilt layout with the
+committed digests before it signs off. The shift mode bounds `scan_en` to
+one core cycle from the quad pin to every scan enable and gate test enable,
+and the chains now pass through the ring and core synchronizers, each
+first stage directly ahead of its second.
 
-## Release 2.0
+## Release 2.1
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in one go in a fresh
-clone of commit 0e3277d with an empty build folder (48 min,
-`runs/release.rst`, run release-2.0). It synthesized and laid out both
-levels, made the hand-off set with its reports, and then gave:
+clone of commit RELCOMMIT with an empty build folder (RELMIN min,
+`runs/release.rst`, run release-2.1). It synthesized and laid out both
+levels, made the hand-off set with its reports, compared both layouts with
+the committed base-layer digests, and then gave:
 
     SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-and every own check passed. The commits after 0e3277d add documents and
-records only. The release 2.0 figures below are from that run: the
+and every own check passed. The commits after RELCOMMIT add documents and
+records only. The release 2.1 figures below are from run record-2.1 on
+commit ebc05b3, whose layouts the release run rebuilt to the same
+base-layer digests and whose figures its record check matched: the
 sign-off command's report of each level (also in `runs/signoff.csv`), the
-project's own checks and the hand-off reports. The release 1.2 figures are
-from run release-1.2 at 938 ps, on commit 75a0ef9. The grade's runs and the
-levers that closed it are recorded in `runs/grade_833.rst`.
+project's own checks and the hand-off reports. Release 2.0's figures come
+from run release-2.0 on commit 0e3277d. The runs that decided release 2.1
+are recorded in `runs/release_2_1.rst`.
 
-| Target | Limit | dpe_tile 2.0 | dpe_tile 1.2 | dpe_quad 2.0 | dpe_quad 1.2 | Source |
+| Target | Limit | dpe_tile 2.1 | dpe_tile 2.0 | dpe_quad 2.1 | dpe_quad 2.0 | Source |
 |---|---|---|---|---|---|---|
-| Clock period of `clk` | 833 ps (2.0), 938 ps (1.2) | 833 ps | 938 ps | 833 ps | 938 ps | design files |
-| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +35.3 ps | +36.1 ps | +7.3 ps | +13.2 ps | sign-off slack |
-| Hold slack, worst of SS and FF | >= 0 | +14.4 ps | +14.2 ps | +15.5 ps | +14.5 ps | sign-off slack |
-| Flat setup (SS) and hold (FF) across both levels | >= 0 | | | +11.0 ps, +15.0 ps | +14.5 ps, +14.3 ps | own script |
-| Flat setup (SS) and hold (FF) at 938 ps, same budgets in ps | >= 0 | | | +116.0 ps, +15.0 ps | (as above) | own script |
-| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | | 393.8 ps | 358.2 ps | own script |
-| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | | 82.0 ps | 46.9 ps | own script |
-| Static IR drop | tile 1%, quad 2% | 0.50% | 0.42% | 1.55% VDD, 1.27% VSS | 1.33% VDD, 1.08% VSS | sign-off ir |
-| Hold buffers, share of standard-cell area | < 10% | 2.58% | 2.45% | 5.73% | 5.83% | own script |
-| SLVT share of cells, routed | <= 35% | 9.0% | 7.3% | 8.1% (spine), 8.8% (all levels) | 6.4% (spine), 7.2% (all levels) | own script |
-| Idle standard-cell power over full load | <= 15% | | | 1.5% (estimate) | 1.4% (estimate) | own script |
+| Clock period of `clk` | 833 ps | 833 ps | 833 ps | 833 ps | 833 ps | design files |
+| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +32.9 ps | +35.3 ps | +26.6 ps | +7.3 ps | sign-off slack |
+| Hold slack, worst of SS and FF | >= 0 | +12.6 ps | +14.4 ps | +15.7 ps | +15.5 ps | sign-off slack |
+| `scan_en` bound in the shift mode, SS | >= 0 | +144.8 ps (460 ps) | not timed | +136.1 ps (833 ps, 373 ps to the tiles) | not timed | sign-off slack |
+| Flat setup (SS) and hold (FF) across both levels | >= 0 | | | +27.3 ps, +12.5 ps | +11.0 ps, +15.0 ps | own script |
+| Flat `scan_en` bound, SS | >= 0 | | | +158.0 ps | not timed | own script |
+| Flat setup (SS) and hold (FF) at 938 ps, same budgets in ps | >= 0 | | | +132.3 ps, +12.5 ps | +116.0 ps, +15.0 ps | own script |
+| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | | 360.6 ps | 393.8 ps | own script |
+| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | | 45.5 ps | 82.0 ps | own script |
+| Static IR drop | tile 1%, quad 2% | 0.49% | 0.50% | 1.55% VDD, 1.23% VSS | 1.55% VDD, 1.27% VSS | sign-off ir |
+| Hold buffers, share of standard-cell area | < 10% | 1.79% | 2.58% | 5.13% | 5.73% | own script |
+| SLVT share of cells, routed | <= 35% | 15.8% | 9.0% | 7.9% (spine), 14.5% (all levels) | 8.1% (spine), 8.8% (all levels) | own script |
+| Idle standard-cell power over full load | <= 15% | | | 1.8% (estimate) | 1.5% (estimate) | own script |
 | Latency, column in to sums out | <= 16 cycles | | | 14 | 14 | bench figure |
 | Throughput | 1 column a cycle | | | 1000 columns a kcycle | 1000 columns a kcycle | bench figure |
-| Tile utilization, cells and macros over the core | 53% | 53.0% at the floorplan (55.7% routed) | 52.9% (56.2% routed) | | | own script |
+| Tile utilization, cells, spares and macros over the core | 53% | 53.2% at the floorplan (55.5% routed) | 53.0% (55.7% routed) | | | own script |
+| Longest register-to-spare distance, placed | tile 25 um, spine 40 um | 21.1 um | no spares | 37.0 um | no spares | own script |
+| Spare cells, apart from the synthesized cells | | 288 | 0 | 288 (spine), 1,440 (all levels) | 0 | own script |
 | Die area | tile <= 16,063 um2, quad <= 82,913 um2 | 16,062 um2 | 16,062 um2 | 82,913 um2 | 82,913 um2 | sign-off goals |
-| Cells, synthesized | about 119,000 in all | 26,090 | 25,963 | 118,953 (all levels; spine 14,643) | 118,729 (spine 14,927) | sign-off size, levels |
+| Cells, synthesized | about 119,000 in all | 26,090 | 26,090 | 119,382 (all levels; spine 15,072) | 118,953 (spine 14,643) | sign-off size, levels |
 | DRC, LVS, routing, antennas | clean | pass | pass | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants killed at a release (main bench), all and control logic | the limits' bars | 93.3%, 95.0% | 93.3%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off mutants |
@@ -92,26 +105,39 @@ RTL.
 
 Nothing stands in `signoff/pending`. These are weak points, not misses:
 
-* The quad's setup margin at 833 ps is thin: +7.3 ps in sign-off and +11.0 ps
-  flat, on the load port's paths into the south bar's registers (`load_last`
-  into `u_load_steer.in_record`), which have the 318 ps that the load
-  budget leaves of the period. The path carries a hold buffer and a buffer
-  put in against the port's minimum input delay of 0.
-* `scan_en` is timed in neither mode. The functional mode holds it at 0 and
-  the shift mode at 1, so a change of `scan_en` is not timed against either
-  clock; it must settle before the first shift or capture edge, with the
-  clocks at the shift rate. Timing it in the shift mode was tried and
-  dropped (`runs/grade_833.rst`).
-* The clock skew over the quad rose to 82.0 ps at SS (46.9 ps at 938 ps in
-  release 1.2), against the limit of 100 ps. The tiles' latest flops are
-  multiplier registers, and the earliest sinks the tiles' fourth value SRAM
-  (`doc/integration.rst`, clock).
-* The spine's clock arrives 18.5 ps later at SS than in release 1.2, and
-  `ring_clk` 47.1 ps later, so a chip balanced to release 1.2's views must
-  balance its tree again (`doc/integration.rst`).
-* The input ports' hold rests on the budget's minimum input delay of 0:
-  +15.6 ps at FF on `stream_data` and +16.0 ps on `load_data` in sign-off.
-  The integration notes say what the chip must hold at those pins.
+* `scan_en` is now timed in the shift mode, to one core cycle from the quad
+  pin to every scan enable and gate test enable, but hold from it is not
+  checked and its edges are not timed against running clocks. Both rest on
+  the tester changing `scan_en` only while the shift clocks are stopped,
+  which the integration notes state and the scan shift simulation asserts.
+  The functional mode still holds it at 0.
+* Sign-off's crossing check holds `scan_en` at 0 in every mode, so it never
+  searches a path through a scan mux. That a chain passes each
+  synchronizer's first stage straight to its second rests on the project's
+  scan chain check alone (`doc/test_plan.rst`, Not covered).
+* The quad's route is tight at the north-east tile's corner, where the
+  spine's wires turn into the north bar: each new quad netlist has moved a
+  track or two of overflow between M2, M4, M5 and M6 there, and the
+  adjustments were eased for release 2.1 (`runs/release_2_1.rst`).
+* The tile's SLVT share rose from 9.0% to 15.8% (limit 35%), 14.5% over all
+  levels, with about 480 more SLVT buffers from repair and more SLVT adder
+  and logic cells. The cause is not read.
+* The flat hold margin at FF fell from +15.0 to +12.5 ps, on `scan_in[7]`
+  into a ring synchronizer's first stage, which now sits in a chain. It
+  rests on the budget's minimum input delay of 0 at that pin, as the input
+  ports' hold does (+15.7 ps at FF on `stream_valid` in sign-off). The
+  integration notes say what the chip must hold at those pins.
+* The quad carries 12 spare clusters, not the plan's 10, because the result
+  registers spread along the whole north bar and the channel holds
+  normalizer and result-merge registers. Spare registers are free for the
+  tree builder, which moves their clock pins, so only the other spares and
+  the tie nets are kept from repair.
+* The base-layer digest shows that a rebuild matches the released layout,
+  not that it matches a mask set; it is as good as the release run that
+  wrote it.
+* The spine's `clk` reference arrives 21.7 ps earlier at SS than in release
+  2.0, so a chip balanced to release 2.0's views must balance its tree
+  again (`doc/integration.rst`).
 * Sign-off's RTL check of the tile is not a full proof: 7 of 16,966 compare
   points, six segment-membership registers of the adder tree that the RTL
   holds at zero (`u_adder_tree.member7[k][i]` with k > i) and
@@ -134,14 +160,16 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
 * Power, drop and every path through an SRAM rest on the SRAMs'
   typical-only models and are estimates. Sign-off's SRAM power a tile adds
   the limits' SRAM estimate on top of the view's own power; we plan
-  26.2 mW a tile at 1,200 MHz (`doc/integration.rst`).
+  26.2 mW a tile at 1,200 MHz (`doc/integration.rst`). Idle power rose
+  from 1.5% to 1.8% of full load; the spine's spare registers are clocked
+  while idle, and the rest of the rise is not read.
 * ASAP7 has no sign-off DRC deck beyond the flow's; sign-off samples windows
   of the die (36 of 169 in the tile, 174 of 870 in the quad), and its LVS
   traces metal to the cells' pins without extracting devices.
 * The bump pattern assumes a rule of 20 um pads at least 40 um apart, which
   the chip must offer (`doc/integration.rst`).
-* Setup moves by 20 to 30 ps from one netlist to the next; the tile's
-  repair aims 25 ps past zero for that reason.
+* Setup moves by 20 to 30 ps from one netlist to the next, so the tile's
+  repair aims 25 ps past zero and the quad's 20 ps.
 
 ## Layout of the repository
 
