@@ -86,8 +86,9 @@ CI run is recorded in `runs/release.rst`.
 
 Tags are not carried with the history, so each release is named by its
 commit: release 1.0 is 6cd26af (its layouts come from the design, flow and
-constraints of 0609103), release 1.1 is 20227ac, and release 1.2's figures
-come from 75a0ef9. An earlier release still builds from its commit with
+constraints of 0609103), release 1.1 is 20227ac, release 1.2's figures
+come from 75a0ef9, and release 2.0's from 0e3277d. An earlier release still
+builds from its commit with
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
@@ -181,7 +182,7 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, placement, clock tree, routing, ECO and view scripts, per level in `flow/dpe_tile/` and `flow/dpe_quad/` |
 | `tools/` | the bindings to the synthesis, place-and-route, simulation and equivalence programs (see `tools/README.rst`) |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations, the locked limits, the open items and the released base-layer digests |
 | `scripts/` | the project's own checks and the hand-off scripts |
 | `runs/` | the run table and run records |
 | `doc/` | specification, interface, timing budgets, integration notes, review table, test plan |
@@ -197,12 +198,15 @@ coverage and mutant checks on the quad, the lock, design and bench checks on
 the tile, the tile's flow through placement (which fails on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply) with the
 equivalence proof of its netlist, the early sign-off runs on both levels,
-and the floorplan check.
+and the floorplan check of both placed levels with its register-to-spare
+distance.
 
     make layout      # both levels to GDS, with the tile's abstract and views
     make handoff     # the hand-off set of both levels in build/handoff, with its reports and manifest
     make signoff     # everything from a clean checkout, the sign-off command and the own checks
     make checks      # the own checks alone; make checks-fail shows each failing on a bad input
+    make check-base-digest   # the routed levels against the committed base-layer digests
+    make base-digests        # write those digests from the routed levels (once, at a release)
 
 Builds go to `build/`. The flow stages are synthesis, floorplan, scan
 stitch, global placement, placement, clock trees, global route, detailed
