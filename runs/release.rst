@@ -1,6 +1,39 @@
 Release build
 =============
 
+Release 2.1
+-----------
+
+Run release-2.1 was ``make signoff`` in a fresh clone of commit fa8c54d
+beside the working tree, with an empty build folder, on 8 threads, in one
+go:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+   exit 0 after 3189 s
+
+It synthesized both levels from the RTL, laid them out with the spare
+cells, made the hand-off set of both levels with the spare maps and
+base-layer digests, compared both layouts with the digests committed from
+run record-2.1, ran the sign-off command on each level and then the other
+own checks:
+
+.. code-block:: text
+
+   BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers
+   BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its routed DEFs are the same, byte for byte, as those of run record-2.1,
+and the record check matched 21 of 21 figures on each level. The figures
+of release 2.1 are therefore those of record-2.1 (run record, Release 2.1).
+
+Mutants at the release, by the main bench alone, are release 2.0's: the
+tile 93.3% of all (28 of 30) and 95.0% in control logic (19 of 20), the
+quad 96.7% (29 of 30) and 95.0% (19 of 20), with the same survivors.
+
 Release 2.0
 -----------
 

@@ -690,3 +690,13 @@ flow are beside this file.
      - 0
      - 4,648 (tile), 3,039 (spine)
      - release_2_1.rst
+   * - release-2.1
+     - tile and quad
+     - make signoff --release in a clean clone of fa8c54d beside the working tree (53 min): both layouts equal the committed base-layer digests, SIGNOFF PASS for dpe_tile and dpe_quad at 833 ps with the record check matching 21 of 21 figures a level, own checks pass; DEFs byte for byte those of record-2.1
+     - +32.9 (tile), +26.6 (quad)
+     - 0
+     - +12.6 (tile), +15.7 (quad), FF
+     - 0
+     - 0
+     - 4,648 (tile), 3,039 (spine)
+     - release.rst

@@ -36,7 +36,7 @@ first stage directly ahead of its second.
 ## Release 2.1
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in one go in a fresh
-clone of commit RELCOMMIT with an empty build folder (RELMIN min,
+clone of commit fa8c54d with an empty build folder (53 min,
 `runs/release.rst`, run release-2.1). It synthesized and laid out both
 levels, made the hand-off set with its reports, compared both layouts with
 the committed base-layer digests, and then gave:
@@ -44,7 +44,7 @@ the committed base-layer digests, and then gave:
     SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-and every own check passed. The commits after RELCOMMIT add documents and
+and every own check passed. The commits after fa8c54d add documents and
 records only. The release 2.1 figures below are from run record-2.1 on
 commit ebc05b3, whose layouts the release run rebuilt to the same
 base-layer digests and whose figures its record check matched: the
