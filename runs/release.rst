@@ -34,6 +34,29 @@ Mutants at the release, by the main bench alone, are release 2.0's: the
 tile 93.3% of all (28 of 30) and 95.0% in control logic (19 of 20), the
 quad 96.7% (29 of 30) and 95.0% (19 of 20), with the same survivors.
 
+CI time of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI now also places the quad and checks its floorplan. ``.ci/run`` ran in a
+fresh clone beside the working tree, with an empty ``HOME`` and no other
+variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+   * - ci-2.1-a
+     - ebc05b3
+     - 11 checks pass, beside run record-2.1
+     - 13 min 27 s
+   * - ci-2.1-b
+     - ebdd6cd
+     - 11 checks pass, the machine otherwise idle
+     - 13 min 11 s
+
 Release 2.0
 -----------
 

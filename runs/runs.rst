@@ -700,3 +700,13 @@ flow are beside this file.
      - 0
      - 4,648 (tile), 3,039 (spine)
      - release.rst
+   * - ci-2.1-b
+     - CI
+     - clean clone of ebdd6cd beside the working tree, empty HOME: .ci/run, 11 checks pass with the lock checks passing, in 13 min 11 s on an idle machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst

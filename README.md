@@ -79,8 +79,9 @@ are recorded in `runs/release_2_1.rst`.
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants killed at a release (main bench), all and control logic | the limits' bars | 93.3%, 95.0% | 93.3%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off mutants |
 
-Figures that rest on the SRAMs' typical-only models are estimates. A clean
-CI run is recorded in `runs/release.rst`.
+Figures that rest on the SRAMs' typical-only models are estimates. CI
+passed its 11 checks in 13 min 11 s in a clean clone with an empty HOME on
+an idle machine (run ci-2.1-b, `runs/release.rst`).
 
 ## Earlier releases
 
