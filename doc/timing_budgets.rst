@@ -564,7 +564,7 @@ included.
      - 833 ps
      - flat timing script
 
-A trial build with these bounds on release 2.0's netlists built both trees
+Run scan-b, a build with these bounds on release 2.0's netlists, built both trees
 to them. Slack at SS in the shift mode, and flat across both levels:
 
 .. list-table::

@@ -228,5 +228,8 @@ Against release 2.0 (run release-2.0), setup at SS and hold at FF:
 
 The tile's netlist is release 2.0's, so its cell count is the same; the
 spine's grew by 429 cells, since it is synthesized against each new view of
-the tile. The rise of the tile's SLVT share and of the idle power is not
-explained (README, open items).
+the tile. The tile's SLVT cells rose at global route, whose repair swapped
+3,253 cells to a lower threshold against 2,206 in release 2.0 (from 1,665 to
+4,700 SLVT cells, against 1,294 to 2,711), although its worst setup before
+repair was +13.9 ps against -9.4 ps; why more endpoints sat inside the
+repair's 25 ps aim, and why idle power rose, is not read.

@@ -122,8 +122,10 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
   track or two of overflow between M2, M4, M5 and M6 there, and the
   adjustments were eased for release 2.1 (`runs/release_2_1.rst`).
 * The tile's SLVT share rose from 9.0% to 15.8% (limit 35%), 14.5% over all
-  levels, with about 480 more SLVT buffers from repair and more SLVT adder
-  and logic cells. The cause is not read.
+  levels. The rise comes from the repair at global route, which aims 25 ps
+  past zero and swapped 3,253 cells to a lower threshold against 2,206 in
+  release 2.0 (the stage logs); why more endpoints sat inside that aim is
+  not read.
 * The flat hold margin at FF fell from +15.0 to +12.5 ps, on `scan_in[7]`
   into a ring synchronizer's first stage, which now sits in a chain. It
   rests on the budget's minimum input delay of 0 at that pin, as the input
