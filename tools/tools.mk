@@ -48,6 +48,19 @@ define pnr
 	echo "$(3): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/times.txt
 endef
 
+# $(call pnr_in,block,script,log name,settings,folder): as pnr, with the
+# results in another folder than the block's own (a fix of a routed level)
+define pnr_in
+	@mkdir -p $(5)/logs
+	@echo "$(1) in $(5): $(2)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) RESULTS_DIR=$(5) REPORTS_DIR=$(5)/reports FLOW_DIR=flow \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(4) \
+	  $(PNR) -threads $(THREADS) -no_splash -exit $(2) > $(5)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(5)/logs/$(3).log; exit 1; }; \
+	echo "$(3): $$(( $$(date +%s) - start )) s" | tee -a $(5)/logs/times.txt
+endef
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down. Keys that the
