@@ -199,6 +199,9 @@ QUAD_SDC := constraints/dpe_quad.func.sdc
 QUAD_FLOW := flow/common.tcl flow/checks.tcl flow/dpe_quad/setup.tcl $(PNR_HOOKS) $(QUAD_SDC)
 QUAD_ENV := LEF_FILES="$(CELL_LEFS) $(TILE)/dpe_tile.lef" LIB_FILES="$(CELL_LIBS) $(TILE)/dpe_tile_ss.lib" SDC_FILE=$(QUAD_SDC) FLOW_SCAN_FREE=1
 QUAD_CORNERS := $(QUAD_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TILE)/dpe_tile_ff.lib"
+QUAD_STATUS_ENV := LEF_FILES="$(CELL_LEFS) $(BUILD)/dpe_tile_status/dpe_tile.lef" \
+  LIB_FILES="$(CELL_LIBS) $(BUILD)/dpe_tile_status/dpe_tile_ss.lib" SDC_FILE=$(QUAD_SDC) FLOW_SCAN_FREE=1
+QUAD_STATUS_CORNERS := $(QUAD_STATUS_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BUILD)/dpe_tile_status/dpe_tile_ff.lib"
 
 $(eval $(call stamp,quad-synth,$(QUAD_RTL) $(QUAD_SDC) $(TILE)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
 $(QUAD)/1_synth.v: $(STAMPS)/quad-synth
@@ -379,6 +382,147 @@ handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 	cp $(TILE)/reports/dpe_tile_small.png doc/images/dpe_tile.png
 	$(call picture,$(QUAD)/6_final.def,$(QUAD)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE)/dpe_tile.lef,600)
 	cp $(QUAD)/reports/dpe_quad_small.png doc/images/dpe_quad.png
+
+# RELEASE 2.2 SOURCES
+# STATUS bits 0 and 1 become write-one-to-clear as a metal-only fix. The
+# RTL, model and bench changes are patches in eco/status/, applied to a copy
+# of the sources in build/status/; the fix's synthesis, bench, coverage and
+# mutants read that copy, and rtl/, model/ and tb/ stay as release 2.1 has them.
+STATUS := $(BUILD)/status
+STATUS_PATCHES := $(sort $(wildcard eco/status/*.patch))
+STATUS_SOURCES := $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv)
+
+$(eval $(call stamp,status-sources,$(STATUS_SOURCES) $(STATUS_PATCHES)))
+$(STATUS)/applied.txt: $(STAMPS)/status-sources
+	@echo "status: patched sources"
+	@rm -rf $(STATUS)/rtl $(STATUS)/model $(STATUS)/tb
+	@mkdir -p $(STATUS)
+	@cp -r rtl model tb $(STATUS)/
+	@for patch in $(STATUS_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(STATUS) < $$patch || exit 1; \
+	  echo "$$patch $$(sha256sum < $$patch | cut -d' ' -f1)"; \
+	done > $@.new
+	@mv $@.new $@
+
+.PHONY: status-sources
+status-sources: $(STATUS)/applied.txt
+
+# RELEASE 2.2 FIXES
+# Each level's fix starts from its rebuilt routed layout, which must match
+# release 2.1's committed base-layer digest. A query finds the sticky
+# registers, the nets that the new logic reads and the nearest spare
+# cluster, and checks the level's recipe against the patched next state.
+# The edit reconnects the spares, the scratch route holds every other wire
+# and routes only the nets whose pins changed, and their wiring is joined
+# back into the edited layout, which is then checked, extracted and timed.
+TILE_STATUS := $(BUILD)/dpe_tile_status
+QUAD_STATUS := $(BUILD)/dpe_quad_status
+STATUS_FLOW := flow/common.tcl flow/checks.tcl $(PNR_HOOKS)
+
+# $(call status_stages,name,block,base folder,fix folder,node,settings,corner settings,base inputs)
+define status_stages
+$(eval $(call stamp,$(1)-status-plan,$(3)/6_final.v $(3)/6_final.def $(3)/6_final.gds signoff/$(2).base_layers \
+  flow/status_query.py flow/$(2)_status/recipe.txt scripts/base_digest,$(5)))
+$(4)/status_plan.tcl: $(STAMPS)/$(1)-status-plan
+	@mkdir -p $(4)/reports
+	scripts/base_digest compare $(3)/6_final.def $(3)/6_final.gds signoff/$(2).base_layers
+	python3 flow/status_query.py $(3)/6_final.v $(3)/6_final.def $(5) flow/$(2)_status/recipe.txt $$@ \
+	  $(4)/reports/status_query.txt $(CELL_LIBS)
+
+$(eval $(call stamp,$(1)-status-edit,$(4)/status_plan.tcl $(3)/6_final.odb $(STATUS_FLOW) flow/status_fix.tcl flow/$(2)/setup.tcl))
+$(4)/status_edit.odb: $(STAMPS)/$(1)-status-edit
+	$$(call pnr_in,$(2),flow/status_fix.tcl,status_fix,$(6) STATUS_START=$(3) STATUS_PLAN=$(4)/status_plan.tcl,$(4))
+
+$(eval $(call stamp,$(1)-status-route,$(4)/status_edit.odb $(STATUS_FLOW) flow/status_route.tcl flow/$(2)/setup.tcl))
+$(4)/status_scratch.def: $(STAMPS)/$(1)-status-route
+	$$(call pnr_in,$(2),flow/status_route.tcl,status_route,$(6),$(4))
+
+$(4)/status_joined.def: $(4)/status_scratch.def flow/status_splice.py
+	python3 flow/status_splice.py $(4)/status_edit.def $(4)/status_scratch.def $(4)/status_nets.txt $$@
+
+$(eval $(call stamp,$(1)-status-final,$(4)/status_joined.def $(8) $(STATUS_FLOW) flow/status_finish.tcl flow/$(2)/setup.tcl))
+$(4)/6_final.odb: $(STAMPS)/$(1)-status-final
+	$$(call pnr_in,$(2),flow/status_finish.tcl,6_final,$(7),$(4))
+endef
+
+$(eval $(call status_stages,tile,dpe_tile,$(TILE),$(TILE_STATUS),u_ring_node,$(TILE_ENV),$(TILE_CORNERS),))
+$(eval $(call status_stages,quad,dpe_quad,$(QUAD),$(QUAD_STATUS),u_ring_node.u_node,$(QUAD_STATUS_ENV),$(QUAD_STATUS_CORNERS), \
+  $(TILE_STATUS)/dpe_tile.lef $(TILE_STATUS)/dpe_tile_ss.lib $(TILE_STATUS)/dpe_tile_ff.lib))
+
+$(TILE_STATUS)/6_final.gds: $(TILE_STATUS)/6_final.odb flow/stream.py
+	$(call stream,dpe_tile,$(TILE_STATUS)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),$(CELL_GDS))
+
+$(QUAD_STATUS)/6_final.gds: $(QUAD_STATUS)/6_final.odb $(TILE_STATUS)/6_final.gds flow/stream.py
+	$(call stream,dpe_quad,$(QUAD_STATUS)/6_final.def,$@,$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef,$(CELL_GDS) $(TILE_STATUS)/6_final.gds)
+
+# The fixed tile's abstract and views, made as release 2.1's are; the quad's
+# fix and its sign-off read them.
+$(eval $(call stamp,tile-status-lef,$(TILE_STATUS)/6_final.odb flow/common.tcl flow/abstract.tcl flow/dpe_tile/setup.tcl))
+$(TILE_STATUS)/dpe_tile.lef: $(STAMPS)/tile-status-lef
+	$(call pnr_in,dpe_tile,flow/abstract.tcl,abstract,LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" ABSTRACT_STAGE=6_final,$(TILE_STATUS))
+
+define tile_status_view
+$(eval $(call stamp,tile-status-view-$(1),$(TILE_STATUS)/6_final.odb $(TILE)/views/dpe_tile.view.sdc $(TILE_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
+$(TILE_STATUS)/dpe_tile_$(1).lib: $(STAMPS)/tile-status-view-$(1) $(TILE)/views/dpe_tile.view.sdc
+	$$(call pnr_in,dpe_tile,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
+	  LIB_FILES="$(call corner_libs,$(2)) $(SRAM_LIBS)" SDC_FILE=$(TILE)/views/dpe_tile.view.sdc TILE_VIEWS=1 FLOW_SCAN_FREE=1 \
+	  VIEW_STAGE=6_final VIEW_CORNER=$(1),$(TILE_STATUS))
+endef
+$(eval $(call tile_status_view,ss,SS))
+$(eval $(call tile_status_view,tt,TT))
+$(eval $(call tile_status_view,ff,FF))
+
+$(eval $(call stamp,quad-status-lef,$(QUAD_STATUS)/6_final.odb flow/common.tcl flow/abstract.tcl flow/dpe_quad/setup.tcl))
+$(QUAD_STATUS)/dpe_quad.lef: $(STAMPS)/quad-status-lef
+	$(call pnr_in,dpe_quad,flow/abstract.tcl,abstract,LEF_FILES="$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef" ABSTRACT_STAGE=6_final,$(QUAD_STATUS))
+
+define quad_status_view
+$(eval $(call stamp,quad-status-view-$(1),$(QUAD_STATUS)/6_final.odb $(QUAD)/views/dpe_quad.view.sdc $(TILE_STATUS)/dpe_tile_$(1).lib $(QUAD_FLOW) flow/timing_view.tcl,$(DONT_USE_CELLS)))
+$(QUAD_STATUS)/dpe_quad_$(1).lib: $(STAMPS)/quad-status-view-$(1) $(QUAD)/views/dpe_quad.view.sdc
+	$$(call pnr_in,dpe_quad,flow/timing_view.tcl,view_$(1),LEF_FILES="$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef" \
+	  LIB_FILES="$(call corner_libs,$(2)) $(TILE_STATUS)/dpe_tile_$(1).lib" SDC_FILE=$(QUAD)/views/dpe_quad.view.sdc FLOW_SCAN_FREE=1 \
+	  VIEW_STAGE=6_final VIEW_CORNER=$(1),$(QUAD_STATUS))
+endef
+$(eval $(call quad_status_view,ss,SS))
+$(eval $(call quad_status_view,tt,TT))
+$(eval $(call quad_status_view,ff,FF))
+
+# The patched RTL as synthesized, for sign-off's equivalence check, and the
+# fixed tile's routed netlist proved against the patched RTL.
+STATUS_TILE_RTL := $(patsubst rtl/%,$(STATUS)/rtl/%,$(TILE_RTL))
+STATUS_QUAD_RTL := $(patsubst rtl/%,$(STATUS)/rtl/%,$(QUAD_RTL))
+
+$(eval $(call stamp,tile-status-synth,$(STATUS)/applied.txt $(TILE_SDC) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
+$(TILE_STATUS)/1_synth.v: $(STAMPS)/tile-status-synth
+	$(call synthesize,dpe_tile,$(TILE_STATUS)/synth,$(STATUS_TILE_RTL),,$(TILE_SDC),$(CELL_LIBS) $(SRAM_LIBS))
+	$(call reference,dpe_tile,$(TILE_STATUS)/synth,$(STATUS_TILE_RTL),,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+	@cp $(TILE_STATUS)/synth/dpe_tile.v $@
+
+$(eval $(call stamp,quad-status-synth,$(STATUS)/applied.txt $(QUAD_SDC) $(TILE_STATUS)/dpe_tile_ss.lib tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_DONT_USE)))
+$(QUAD_STATUS)/1_synth.v: $(STAMPS)/quad-status-synth
+	$(call synthesize,dpe_quad,$(QUAD_STATUS)/synth,$(STATUS_QUAD_RTL),,$(QUAD_SDC),$(CELL_LIBS) $(TILE_STATUS)/dpe_tile_ss.lib)
+	@cp $(QUAD_STATUS)/synth/dpe_quad.v $@
+
+$(TILE_STATUS)/1_synth.v $(QUAD_STATUS)/1_synth.v: export FLOW_SCAN_FREE := 1
+$(TILE_STATUS)/1_synth.v $(QUAD_STATUS)/1_synth.v: export FLOW_SYNTHESIS := 1
+
+$(eval $(call stamp,tile-status-equivalence,$(TILE_STATUS)/6_final.odb $(TILE_STATUS)/1_synth.v $(EQUIV_JOB) tools/strip_ports.py))
+$(TILE_STATUS)/equivalence_final/report.json: $(STAMPS)/tile-status-equivalence
+	$(call equivalence,dpe_tile,$(TILE_STATUS)/equivalence_final,$(TILE_STATUS)/synth,$(TILE_STATUS)/6_final.v,$(TILE_STATUS)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
+
+$(TILE_STATUS)/reports/6_final.png: $(TILE_STATUS)/6_final.odb
+	$(call picture,$(TILE_STATUS)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
+
+$(QUAD_STATUS)/reports/6_final.png: $(QUAD_STATUS)/6_final.odb
+	$(call picture,$(QUAD_STATUS)/6_final.def,$@,$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef,2400)
+
+.PHONY: tile-status quad-status status tile-status-equivalence
+tile-status: $(TILE_STATUS)/6_final.gds $(TILE_STATUS)/dpe_tile.lef $(TILE_STATUS)/dpe_tile_ss.lib $(TILE_STATUS)/dpe_tile_tt.lib \
+  $(TILE_STATUS)/dpe_tile_ff.lib $(TILE_STATUS)/1_synth.v $(TILE_STATUS)/reports/6_final.png
+quad-status: $(QUAD_STATUS)/6_final.gds $(QUAD_STATUS)/dpe_quad.lef $(QUAD_STATUS)/dpe_quad_ss.lib $(QUAD_STATUS)/dpe_quad_tt.lib \
+  $(QUAD_STATUS)/dpe_quad_ff.lib $(QUAD_STATUS)/1_synth.v $(QUAD_STATUS)/reports/6_final.png
+tile-status-equivalence: $(TILE_STATUS)/equivalence_final/report.json
+status: status-sources tile-status quad-status
 
 # SIGN-OFF
 # Both levels to GDS with their abstracts and the hand-off set, whose recipe
