@@ -407,6 +407,20 @@ $(STATUS)/applied.txt: $(STAMPS)/status-sources
 .PHONY: status-sources
 status-sources: $(STATUS)/applied.txt
 
+# The patched bench must fail on release 2.1's ring node, which clears the
+# drop bits at a read.
+.PHONY: checks-fail-status-bench
+checks-fail: checks-fail-status-bench
+checks-fail-status-bench:
+	@rm -rf $(BUILD)/checks/status_bench && mkdir -p $(BUILD)/checks/status_bench
+	@cp -r rtl model tb $(BUILD)/checks/status_bench/
+	@patch -p1 -s --no-backup-if-mismatch -d $(BUILD)/checks/status_bench < eco/status/tb.patch
+	@cd $(BUILD)/checks/status_bench && for run in ring ring_reset; do \
+	  $(call checks_sim,tb/bench.f,dpe_quad_tb,+test=$$run +period_ns=0.833) > $$run.log 2>&1; \
+	  grep -q '^BENCH FAIL' $$run.log || { echo "$$run passed on release 2.1's ring node"; exit 1; }; done
+	$(call expect_failure,$(BUILD)/checks/status_bench/ring.log,two reads of STATUS do not both return 01)
+	$(call expect_failure,$(BUILD)/checks/status_bench/ring_reset.log,after a STATUS write at the first ring edge)
+
 # RELEASE 2.2 FIXES
 # Each level's fix starts from its rebuilt routed layout, which must match
 # release 2.1's committed base-layer digest. A query finds the sticky
@@ -487,8 +501,7 @@ $(eval $(call quad_status_view,ss,SS))
 $(eval $(call quad_status_view,tt,TT))
 $(eval $(call quad_status_view,ff,FF))
 
-# The patched RTL as synthesized, for sign-off's equivalence check, and the
-# fixed tile's routed netlist proved against the patched RTL.
+# The patched RTL as synthesized, for sign-off's equivalence check
 STATUS_TILE_RTL := $(patsubst rtl/%,$(STATUS)/rtl/%,$(TILE_RTL))
 STATUS_QUAD_RTL := $(patsubst rtl/%,$(STATUS)/rtl/%,$(QUAD_RTL))
 
@@ -506,31 +519,31 @@ $(QUAD_STATUS)/1_synth.v: $(STAMPS)/quad-status-synth
 $(TILE_STATUS)/1_synth.v $(QUAD_STATUS)/1_synth.v: export FLOW_SCAN_FREE := 1
 $(TILE_STATUS)/1_synth.v $(QUAD_STATUS)/1_synth.v: export FLOW_SYNTHESIS := 1
 
-$(eval $(call stamp,tile-status-equivalence,$(TILE_STATUS)/6_final.odb $(TILE_STATUS)/1_synth.v $(EQUIV_JOB) tools/strip_ports.py))
-$(TILE_STATUS)/equivalence_final/report.json: $(STAMPS)/tile-status-equivalence
-	$(call equivalence,dpe_tile,$(TILE_STATUS)/equivalence_final,$(TILE_STATUS)/synth,$(TILE_STATUS)/6_final.v,$(TILE_STATUS)/synth/hints,$(CELL_LIBS) $(SRAM_LIBS),$(SCAN_OUTPUTS))
-
 $(TILE_STATUS)/reports/6_final.png: $(TILE_STATUS)/6_final.odb
 	$(call picture,$(TILE_STATUS)/6_final.def,$@,$(CELL_LEFS) $(SRAM_LEFS),1000)
 
 $(QUAD_STATUS)/reports/6_final.png: $(QUAD_STATUS)/6_final.odb
 	$(call picture,$(QUAD_STATUS)/6_final.def,$@,$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef,2400)
 
-.PHONY: tile-status quad-status status tile-status-equivalence
+.PHONY: tile-status quad-status status
 tile-status: $(TILE_STATUS)/6_final.gds $(TILE_STATUS)/dpe_tile.lef $(TILE_STATUS)/dpe_tile_ss.lib $(TILE_STATUS)/dpe_tile_tt.lib \
   $(TILE_STATUS)/dpe_tile_ff.lib $(TILE_STATUS)/1_synth.v $(TILE_STATUS)/reports/6_final.png
 quad-status: $(QUAD_STATUS)/6_final.gds $(QUAD_STATUS)/dpe_quad.lef $(QUAD_STATUS)/dpe_quad_ss.lib $(QUAD_STATUS)/dpe_quad_tt.lib \
   $(QUAD_STATUS)/dpe_quad_ff.lib $(QUAD_STATUS)/1_synth.v $(QUAD_STATUS)/reports/6_final.png
-tile-status-equivalence: $(TILE_STATUS)/equivalence_final/report.json
 status: status-sources tile-status quad-status
+
+include scripts/status.mk
 
 # SIGN-OFF
 # Both levels to GDS with their abstracts and the hand-off set, whose recipe
 # runs the flat timing and power checks, then the sign-off command on each
 # level, the tile first, since the quad reads its run, and the other own
-# checks. SIGNOFF_FLAGS passes --record or --release to every run. The
-# command takes one of them a run, since a release compares its figures with
-# the record in runs/signoff.csv.
+# checks. Release 2.2's fixes follow on the same layouts: their comparisons
+# with release 2.1, the sign-off of each fixed level, tile first, and the
+# hand-off set and every own check on the fixed layouts. SIGNOFF_FLAGS
+# passes --record or --release to every run. The command takes one of them
+# a run, since a release compares its figures with the record in
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 layout: tile quad
@@ -539,6 +552,12 @@ signoff: layout handoff
 	signoff run signoff/dpe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/dpe_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(CHECKS_BESIDE_HANDOFF)
+	$(MAKE) status
+	$(MAKE) check-base-digest-status check-layers-status check-nets-status
+	signoff run signoff/dpe_tile_status.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dpe_quad_status.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff-status
+	$(MAKE) checks-status STATUS_CHECK_TARGETS='$(CHECKS_BESIDE_HANDOFF)'
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement of the tile, whose stages fail on an

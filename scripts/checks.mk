@@ -65,16 +65,25 @@ check-slvt:
 check-hold-buffers:
 	scripts/check_hold_buffers $(CHECK_TILE)/6_final.def $(CHECK_QUAD)/6_final.def
 
+# A metal-only fix has no floorplan or placed layout of its own, so its
+# checks point these elsewhere.
+CHECK_TILE_FLOORPLAN ?= $(CHECK_TILE)/2_floorplan.def
+CHECK_TILE_PLACED ?= $(CHECK_TILE)/3_3_place.def
+CHECK_QUAD_PLACED ?= $(CHECK_QUAD)/3_3_place.def
+
 check-utilization:
-	scripts/check_utilization --floorplan $(CHECK_TILE)/2_floorplan.def
+	scripts/check_utilization --floorplan $(CHECK_TILE_FLOORPLAN)
 	scripts/check_utilization $(CHECK_TILE)/6_final.def
 
 # FLOORPLAN
 # The placed layouts against the floorplan and scan targets, as in CI, with
-# the longest distance from a register to a spare register.
+# the longest distance from a register to a spare register. The quad is read
+# with build/dpe_tile's abstract unless CHECK_QUAD_LEFS names the LEFs.
+CHECK_QUAD_LEFS ?=
+
 check-floorplan:
-	scripts/check_floorplan tile $(CHECK_TILE)/3_3_place.def flow/dpe_tile/setup.tcl
-	scripts/check_floorplan quad $(CHECK_QUAD)/3_3_place.def flow/dpe_quad/setup.tcl
+	scripts/check_floorplan tile $(CHECK_TILE_PLACED) flow/dpe_tile/setup.tcl
+	scripts/check_floorplan quad $(CHECK_QUAD_PLACED) flow/dpe_quad/setup.tcl$(foreach lef,$(CHECK_QUAD_LEFS), --lef $(lef))
 
 # FLAT TIMING
 # The routed netlists and parasitics of both levels, linked flat. FLAT_SOURCE
@@ -240,13 +249,14 @@ check-power:
 # wrong case on a line of its own and ends with its verdict, but leaves the
 # simulator's exit status alone.
 MODEL_TEST := $(CHECKS)/model_test
+MODEL_TEST_FILES ?= model/dpe_model_pkg.sv tb/dpe_model_tb.sv
 
 # $(call model_test_passed,log)
 model_test_passed = [ "$$(grep "^BENCH " $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q "^ERROR" $(1)
 
 model-test:
 	@mkdir -p $(MODEL_TEST)
-	@printf '%s\n' model/dpe_model_pkg.sv tb/dpe_model_tb.sv > $(MODEL_TEST)/files.f
+	@printf '%s\n' $(MODEL_TEST_FILES) > $(MODEL_TEST)/files.f
 	@$(call checks_sim,$(MODEL_TEST)/files.f,dpe_model_tb,) > $(MODEL_TEST)/run.log 2>&1; \
 	  status=$$?; grep -E "^(ERROR|model self-test|BENCH)" $(MODEL_TEST)/run.log; \
 	  [ $$status -eq 0 ] && $(call model_test_passed,$(MODEL_TEST)/run.log)
