@@ -8,8 +8,9 @@ signed-off build gave C1 to C8. The round-toward-zero ECO of release 1.1 had
 its plan reviewed the same way, which gave E1 to E7, and the plan for
 release 1.2 and the 1,200 MHz grade gave G1 to G4. The plan for release 2.1
 (spare cells and ``scan_en`` timed in the shift mode) gave its own S1 to S5,
-kept in the last table apart from the second review's rows of the same
-names. Each row gives the fix
+kept in their own table apart from the second review's rows of the same
+names, and the plan for release 2.2 (STATUS drop bits cleared by a write of
+one, as a metal-only fix) gave W1 and W2. Each row gives the fix
 that was taken, or what stays open, and the specification carries the
 fixes.
 
@@ -640,3 +641,56 @@ The runs named in the last column are those of the release's run record
        the check's 40 um: 12 clusters, 288 cells, two more than the plan's
        ten because the result registers spread along the whole north bar.
      - the floorplan check on the placed quad in CI and in the release run
+
+Review of the release 2.2 plan
+------------------------------
+
+The plan for release 2.2, which makes STATUS bits 0 and 1 write-one-to-clear
+in every ring node as a metal-only fix of both levels with the spare cells,
+was reviewed from the requirements, the plan, the released design and the
+sign-off command's documentation. The bench named in the last column is the
+patched bench of ``eco/status/tb.patch``, run on the patched sources in
+``build/status`` (test plan, STATUS drop bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The frozen table's ``layers`` listed the layers that the fix may
+       change (M1 to M4, V1 to V3). The frozen check fails a listed layer on
+       any net with a shape that the start lacks, so every wire of the fix
+       (between the used spares, on the ``ring_in_data`` buffers' outputs,
+       on the tie nets that lose inputs) failed as new on M2 and neither
+       level could pass. V4 and M5 upward were never compared, so a route
+       above M4 would have shown only in the run record.
+     - serious
+     - ``layers`` lists the layers whose masks are reused and must not
+       change: V4, M5, V5, M6 and every layer above in the tile, V4 to M9 in
+       the quad, with that reason. M1 to M4 and their vias stay free, and
+       the goals hold added, removed, moved and resized cells at 0.
+     - sign-off's frozen check on ``dpe_tile_status`` and
+       ``dpe_quad_status``, and the run record's list of the GDS layers that
+       differ from release 2.1's
+   * - W2
+     - A CONTROL write to node 0 is dropped in a core reset and bit 1 sets.
+       Software reads 0x02 and retries, the retry is dropped in a second
+       core reset while bit 1 is still 1, and software then writes 0x02
+       back, which clears bit 1. The next read shows 0x00, and the lost
+       retry leaves no trace. The plan's own case, a drop on a bit that read
+       0, does not reach it.
+     - moderate
+     - The software order is read STATUS, write the value read back at
+       once, then handle. The claim that no drop is lost is narrowed to that
+       order (specification, STATUS drop bits), and the integration notes
+       tell a driver written for release 2.1 to write back before it
+       retries.
+     - the patched bench's ``ring`` run, task ``status_write_back``: a bit
+       set at the read, written back and set again by a second drop of the
+       same kind must read 1, for bit 0 at node 4 (busy crossing) and for
+       bit 1 at node 0 (CONTROL retry dropped in a second core reset)

@@ -27,6 +27,8 @@ commit.
 * Release 2.1 is release 2.0 with spare cells in both levels for metal-only
   fixes, and with ``scan_en`` timed in the shift mode. Its figures come
   from commit ebc05b3.
+* Release 2.2 is release 2.1 with the STATUS drop bits cleared by a write
+  of one, made as a metal-only fix of both levels with the spare cells.
 
 A release is rebuilt with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 from a clean checkout of its commit. Release 1.1's build makes release 1.0's
@@ -34,6 +36,22 @@ quad first and then applies the ECO to it. The sign-off command's lock check
 compares every build with the locked files of the current grade (the 833 ps
 limits, and for releases 1.0 and 1.1 the testbench), so the lock check of an
 earlier release now fails, while its other checks use that commit's limits.
+
+At the boundary release 2.2 is release 2.1. The cells, their places, the
+clock tree, the outlines, the pins and every base layer are release 2.1's,
+and so are M5 upward and V4 upward. Only M1 to M4 and V1 to V3 differ, in
+the wiring of the spares that each ring node's new STATUS logic uses
+(metal-only fixes, below). A chip built on release 2.1's base layers takes
+release 2.2's masks of M1 to M4 and V1 to V3, and replaces the following:
+
+* the views, netlists and SPEF of both levels, taken from the release 2.2
+  hand-off as a set. The abstracts hold the same pins and obstructions as
+  release 2.1's, in another order, and the digests of the base layers are
+  release 2.1's;
+* its driver's handling of the STATUS drop bits (ring, below).
+
+No clock arrival moved by more than 0.1 ps at any corner, and the worst
+port margins moved by less than 1 ps (table in metal-only fixes, below).
 
 At the boundary release 2.0 is release 1.2 on a faster clock. The cell name
 ``dpe_quad``, the outline, the ports and their pin positions, the port
@@ -146,7 +164,9 @@ SHA-256 of every file), written last.
        register, the clock net that its clock pin sits on. Written from the
        routed DEF by ``scripts/spare_map``, which fails on a level without
        spares and on a spare register whose clock pin is open or on a net
-       that is not a clock.
+       that is not a clock. Where a fix uses spares (release 2.2), a last
+       column ``node`` names the ring node that each used spare serves, and
+       the map fails on a used spare whose nets reach no node.
    * - ``LEVEL.base_layers``
      - The digest of the level's base layers, written from the routed DEF
        and GDS by ``scripts/base_digest``: a hash of each row of cells
@@ -435,9 +455,10 @@ at the quad's pin until the edge has reached the quad's reference register,
 which at FF is the early latency of the clock table above: 197.9 ps at the
 plain SDC's reference pin in release 2.1, where release 2.0 had 213.1 ps
 (216.4 ps at sign-off's). Data that the chip's next edge launches must not
-reach the pin sooner than that. ``scan_in`` takes the same minimum, and its
-first flops kept +15.5 ps at FF in release 2.0 (+12.5 ps in release 2.1,
-above).
+reach the pin sooner than that. ``scan_in`` takes the same minimum of 0,
+each bit against the reference of its chain's clock (``scan_in[7]`` against
+``ring_clk``'s, scan below), and its first flops kept +15.5 ps at FF in
+release 2.0 (+12.5 ps in release 2.1, above).
 
 Flat over both levels (record-2.1 hand-off), the worst setup slack is
 +27.3 ps at SS, on the load path above, and the worst hold slack +12.5 ps at
@@ -503,6 +524,18 @@ Ring
   four cycles returns the new value. A write that reaches a node while its
   crossing is still busy, or while the quad is in core reset, is dropped and
   flagged in STATUS.
+* Since release 2.2 the drop bits (STATUS bits 0 and 1) are cleared by
+  writing 1 to them, and a read of STATUS no longer clears them. A driver
+  written for release 2.1 must write back to STATUS, at once, the value of
+  every read whose drop bits it acts on, and only then retry or report the
+  dropped write. Without the write-back the bits stay set and every later
+  read shows the old drop again. With the write-back after the retry, a
+  retry that is dropped in its turn is cleared unseen (interface
+  specification, registers). A poll of bit 2 that ignores bits 0 and 1
+  needs no write-back, since a read changes nothing. A driver that relied
+  on a read to start from clear drop bits writes 0x03 to STATUS instead. A
+  ring reset still clears both bits, and a core reset clears neither, as
+  in release 2.1.
 * A write that a node accepts in the two to three ring cycles before its ring
   side sees a core reset is lost without a flag. This is a known behaviour.
   The register reads zero after the reset either way.
@@ -602,6 +635,28 @@ the 40 chains (release 2.0: 25,325), none outside them, and shifted every
 chain through with no mismatch and no change of ``scan_en`` within a shift
 period of a clock edge.
 
+``scan_in[7]`` now enters the spine's ``ring_clk`` chain at the first stage
+of the quad node's reset synchronizer
+(``u_ring_node.u_node.u_reset_sync.first``), and that path holds the quad's
+least hold margin, +12.5 ps at FF flat over both levels (record-2.1
+hand-off, flat timing at FF). It rests on the minimum input delay of 0 that
+every ``ring_clk`` port takes, counted from the reference register. In the
+flat run at FF that register takes the edge 122.4 ps after the clock source.
+The 0 stands for a source that launches on the same ``ring_clk`` edge no
+sooner than the reference register sees it and adds no delay of its own
+ahead of the ``BUFx2_ASAP7_75t_L`` that the constraints take as the pin's
+driver. The chip need not balance ``ring_clk`` against the quad (clock,
+above), so nothing in the quad covers this hold and the chip must guarantee
+it. Pin to pin at FF, a change at ``scan_in[7]`` must reach the quad no
+sooner than 122.2 ps after the ``ring_clk`` edge that launched it reaches
+the quad's ``ring_clk`` pin. That is the reference's 122.4 ps less the
+margin, plus the driver's 14.2 ps to the data pin, less the 1.9 ps to the
+clock pin. A source whose edge comes at about the time of the quad's pin
+needs that much delay of its own, flop and wire included. The figure comes
+from the functional constraints. The shift constraints give
+``scan_in[7]`` the same clock, reference and minimum, so the shift mode
+should keep the same margin, but no flat run in the shift mode has shown it.
+
 Metal-only fixes
 ----------------
 
@@ -686,6 +741,52 @@ the nearest spare register. A fix is made as follows:
 #. Sign the fix off with sign-off's frozen check, with the released layout
    as its start and the base layers kept. Since no cell moves, the digest
    compare must still pass on the fixed layout.
+
+Release 2.2 is the first such fix. Each level's fix is a scripted stage on
+its rebuilt routed layout (``flow/status_*``, with the level's gates in
+``flow/dpe_tile_status/recipe.txt`` and ``flow/dpe_quad_status/recipe.txt``).
+It finds the two sticky registers, the nets that the new logic reads and
+the nearest cluster by query, and proves the gates equal to the patched
+next state before it edits. The router then sees every other net as fixed
+special wiring, so that only the nets whose pins changed are routed. A net
+that gains a load keeps its wire whole and gets a branch from one of its
+old pins, and the branch wiring is joined back into the layout. The spare
+maps of the release 2.2 hand-off carry a ``node`` column that names the
+node each used spare serves (``nodes 1 to 4`` in the tile, which serves all
+four placements, ``node 0`` in the spine).
+
+.. list-table:: The STATUS fix of release 2.2 (run record-2.2; spare maps, frozen check, layer and net comparisons)
+   :header-rows: 1
+
+   * - Level
+     - Node
+     - Spares used
+     - Nets routed
+     - Layers changed
+   * - ``dpe_tile``
+     - 1 to 4
+     - 12 of cluster 11: 3 NAND2, 4 NOR2, 1 OAI22, 1 AOI22, 3 inverters
+     - 26: 12 new, 10 with a branch, 4 routed again (2 tie nets, 2 old
+       next-state nets)
+     - M1, V1, M2, V2, M3, V3, M4
+   * - ``dpe_quad`` (spine)
+     - 0
+     - 16 of cluster 1 and its tie-high cell: 4 NAND2, 4 NOR2, 2 OAI22
+       (one as a NOR2, one as a NAND2), 2 AOI22, 4 inverters
+     - 33: 16 new, 13 with a branch, 4 routed again
+     - M1, V1, M2, V2, M3, V3, M4
+
+No clock or power net is among the nets routed. The fix uses no spare
+register, so the distance from a register to the nearest unused spare
+register is release 2.1's (21.1 um and 37.0 um). The old next-state gates of
+the sticky registers keep their inputs and drive no load.
+
+Between the release 2.1 and 2.2 hand-offs, no clock arrival at the SRAMs or
+the tiles moved by more than 0.1 ps at SS or FF. The flat setup and hold
+margin of the spine's ``load_valid`` path fell by 0.8 ps, because the
+register that its port delay counts from moved from ``u_tile_sw`` to
+``u_tile_ne``, whose clock arrives 0.75 ps later. The worst slacks of the
+plain constraints moved by 0.06 ps at most.
 
 
 .. list-table::
@@ -776,7 +877,9 @@ standard cells at full load and 1.65 mW (1.5%) in idle (release-2.0
 hand-off). In release 2.1 idle rose by 0.38 mW, 0.06 mW in each tile and
 0.14 mW in the spine. The spine's rise is mostly in its clock group (0.65
 against 0.54 mW), which now also clocks its 24 spare registers in idle,
-since they hang on its ungated tree. We have not split the rise further.
+since they hang on its ungated tree. The specification splits the rise
+(thresholds and idle power of release 2.1). Release 2.2 is metal-only and
+cannot change either figure.
 Release 1.2 gave 97.4 mW of standard cells at full load and 1.4% in
 idle at 1,066 MHz (release-1.2 hand-off). Since release 2.0 the load capture
 register is clocked in every cycle in which the load port is ready, idle

@@ -255,15 +255,40 @@ Every node (0 quad, 1 SW, 2 SE, 3 NW, 4 NE) has these registers.
    * - 0x3
      - STATUS
      - ring
-     - 0x00 by a ring reset (bits 2 and 3 then show the present state)
+     - bits 1:0 are 0 after a ring reset and kept by a core reset (bits 2
+       and 3 show the present state)
      - bit 0 a write was dropped because the crossing was busy, bit 1 a write
-       was dropped because the core was in reset (both sticky, cleared by a
-       read of STATUS), bit 2 crossing busy, bit 3 core in reset (from the
-       reset to the end of the metadata clear, as the ring side sees it)
+       was dropped because the core was in reset (both sticky, cleared by
+       writing 1 to them), bit 2 crossing busy, bit 3 core in reset (from
+       the reset to the end of the metadata clear, as the ring side sees it)
 
-Writes to ID and STATUS are ignored. A read of STATUS returns the sticky bits
-and then clears them. Beats reach a node one a cycle, so a read of STATUS and
-a dropped write never meet at one node in one cycle.
+Writes to ID are ignored. In release 2.2 the drop bits of STATUS became
+write-one-to-clear. Release 2.1 cleared them at every read of STATUS, so a
+poll of bit 2 erased a drop before the handler saw it.
+
+* A read of STATUS returns bits 0 to 3 and changes none of them.
+* A write to STATUS clears bit 0 if its data bit 0 is 1, and bit 1 if its
+  data bit 1 is 1. Data bits 7:2 are ignored, and bits 2 and 3 go on showing
+  the present state.
+* STATUS is a ring-side register, so a write to it is taken at its data
+  beat with no crossing. It is never dropped, sets no drop bit, needs no
+  spacing after a core-side write and is taken while the core is in reset.
+* A drop bit is set only at the data beat of a dropped write to CONTROL or
+  SCRATCH of its node, and cleared only at the data beat of a write to
+  STATUS of that node. Beats reach a node one a cycle, so a set and a clear
+  never meet at one node in one cycle.
+
+Software reads STATUS, writes the value that it read back to STATUS at once,
+and only then handles what it showed (a retry of the dropped write, say).
+In that order no drop is lost:
+
+* A drop after the write-back sets its bit again, which the next read shows,
+  even when the bit was already set at the first read.
+* A drop between the read and the write-back on a bit that read 0 survives
+  the write-back, because that bit's data bit is 0.
+
+Any other order can lose a drop. A write-back that follows the retry clears
+the flag of a retry that was dropped in its turn.
 
 Core-side registers
 ~~~~~~~~~~~~~~~~~~~
@@ -398,8 +423,9 @@ Core reset
   column or a beat is accepted as at any other edge. A column then gives a
   result with a zero mask. A beat then is dropped unless it is a header.
 * The ring goes on through the reset and the clear. ID and STATUS can be
-  read, reads of CONTROL and SCRATCH return zero, STATUS bit 3 reads 1, and
-  core-side writes are dropped with STATUS bit 1.
+  read, STATUS can be written, reads of CONTROL and SCRATCH return zero,
+  STATUS bit 3 reads 1, and core-side writes are dropped with STATUS bit 1.
+  The core reset leaves STATUS bits 0 and 1 as they were.
 * The ring side sees the end of a core reset through a synchronizer. A
   core-side write that reaches its node around that time is either taken, or
   dropped with STATUS bit 1 set. It is never lost without the flag. A write
@@ -417,7 +443,7 @@ Ring reset
 * Frames on the ring are lost. ``ring_out_valid`` is low during the reset and
   until the first beats taken after it reach ``ring_out``.
 * Columns, loads and results go on unchanged. CONTROL and SCRATCH keep their
-  values, and STATUS is cleared.
+  values, and STATUS bits 0 and 1 are cleared.
 * The ring takes its first beat at the edge that the specification states
   (ring reset). A frame whose header is offered at that edge is taken by every
   node. A sender offers nothing before it, because a frame that straddles the

@@ -776,7 +776,7 @@ A core reset alone:
   the ring-side copies of them, so BF16 sums are rounded to nearest even
   again. Ring traffic goes on, and a core-side write that reaches its node
   while the node's ring side sees the core in reset or clearing is dropped
-  and flagged in STATUS.
+  and flagged in STATUS. The STATUS drop bits keep their values.
 
 The ring side sees a core reset through a two-register synchronizer on
 ``ring_clk``. A core-side write that a node accepts in the two to three ring
@@ -798,13 +798,13 @@ capture registers release the reset at edge 3, and the first beat taken at
 lost. ``ring_rst_n`` must be low for at least two ``ring_clk`` cycles with
 the clock running.
 
-A ring reset alone drops the frames on the ring, clears STATUS and leaves the
-core domain, its traffic and its core-side ring registers as they are. The
-ring-side copies of the core-side registers are not cleared by it, so a read
-after a ring reset returns the core side's value. A core-side write whose
-crossing is in progress when the ring reset arrives may or may not take
-effect. The copy follows the core side's acknowledge, so it agrees with the
-register once the crossing is idle again.
+A ring reset alone drops the frames on the ring, clears the STATUS drop bits
+and leaves the core domain, its traffic and its core-side ring registers as
+they are. The ring-side copies of the core-side registers are not cleared by
+it, so a read after a ring reset returns the core side's value. A core-side
+write whose crossing is in progress when the ring reset arrives may or may not
+take effect. The copy follows the core side's acknowledge, so it agrees with
+the register once the crossing is idle again.
 
 Register ring
 -------------
@@ -844,6 +844,47 @@ core side on each acknowledge and cleared while the core is in reset, and a
 read returns that copy. The register map, the frame timing at the ports and
 the rules for writes that meet a busy crossing or a reset are in the interface
 specification.
+
+STATUS drop bits
+~~~~~~~~~~~~~~~~
+
+STATUS bits 0 and 1 record a write to CONTROL or SCRATCH that the node
+dropped, bit 0 because the crossing was busy and bit 1 because the core was
+in reset or clearing. In release 2.2 they are write-one-to-clear. Release
+2.1 cleared them at every read of STATUS, so the poll of bit 2 that software
+makes before each core-side write, or a debugger's read, erased a drop
+before the handler saw it.
+
+Both bits stand in the ring-side part of ``tile_ring_node``, which every
+node uses (node 0 inside ``quad_ring_node``, nodes 1 to 4 in the tiles). At
+a ``ring_clk`` edge outside a ring reset, a bit is cleared when the data
+beat of a write to STATUS of its node is taken at that edge with the bit's
+data bit at 1, and set when the data beat of a dropped write is taken
+there. Otherwise it keeps its value. So:
+
+* a read of STATUS changes neither bit;
+* a write to STATUS clears bit 0 when data bit 0 is 1 and bit 1 when data
+  bit 1 is 1, and data bits 7:2 have no effect;
+* a write to STATUS is taken at its data beat with no crossing, so it is
+  never busy or dropped, sets no drop bit and is taken while the core is in
+  reset;
+* a ring reset clears both bits, and a core reset leaves them.
+
+A bit is set only at the data beat of a dropped write and cleared only at
+the data beat of a write to STATUS of the same node. Beats reach a node one
+a cycle, so a set and a clear never meet at one node in one cycle.
+
+Software reads STATUS, writes the value that it read back at once, and only
+then handles what it showed, for example by retrying the dropped write. In
+that order no drop is lost. A drop after the write-back sets its bit again
+and shows at the next read, also when the bit was already set at the first
+read. A drop between the read and the write-back on a bit that read 0
+survives, because that bit's data bit is 0. The claim holds for that order
+only. Consider a CONTROL write to node 0 that is dropped in a core reset.
+Software reads 0x02 and retries, the retry is dropped in a second core reset
+while bit 1 is still set, and only then does software write 0x02 back. The
+write-back clears the flag of the lost retry, and the next read shows 0x00
+(design review, W2).
 
 Scan
 ----
@@ -1262,6 +1303,149 @@ release 1.2 had 7.3% in the tile, 6.4% in the spine and 7.2% in the quad
 round toward zero to the spine. Release 1.0's spine had 14,555 cells and
 3,563 registers as synthesized, 23,216 cells routed and 5.4% SLVT (run
 release-1).
+
+Thresholds and idle power of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 raised the tile's SLVT share from 9.0% to 15.8% and idle power
+from 1.5% to 1.8% of full load, on release 2.0's tile netlist. Both stay well
+inside their limits of 35% and 15%. Both are set by the cells of the base
+layers, so a metal-only release keeps them as they are.
+
+Two runs traced them. Run slvt-a built the tile to global route at 4 threads
+from release 2.0 (0e3277d), from each later commit that changed the tile's
+flow, and from release 2.1 with one change taken back at a time. Every build
+synthesized the same netlist bit for bit, and the builds of 0e3277d and
+fa8c54d repeated the figures of runs release-2.0 and record-2.1. Run idle-a
+rebuilt release 2.0's quad at 4 threads, ran the power check on it (112.8 mW
+and 1.5%, as in run release-2.0), and split the idle window of both releases
+by instance at TT.
+
+The SLVT rise comes from the setup repair at global route. There the repair
+sizes every cell of the tile together, trading slack against area, even when
+no endpoint lies inside its 25 ps aim, and most cells that it changes sit on
+paths that met. In release 2.1 three endpoints lay inside the aim (worst
++13.9 ps), against 89 in release 2.0 (worst -9.4 ps), yet the repair changed
+the threshold of 3,253 cells, against 2,206. The tile's SLVT cells went from
+1,665 to 4,700 at that step (release 2.0: 1,294 to 2,711). Of the 3,136 cells
+that it moved to SLVT, 2,660 had between 50 and 200 ps of setup slack through
+them before the repair. Restricted to the cells of the failing paths, the same
+repair on the same database changed 25 thresholds and reached +34.8 ps, where
+the flow's reached +39.8 ps. On release 2.0's database it changed 83 and
+reached +33.0 ps.
+
+The number of cells swapped follows no single change of release 2.1:
+
+.. list-table:: Tile at global route, same netlist (run slvt-a)
+   :header-rows: 1
+
+   * - Flow
+     - Endpoints inside the aim
+     - Cells swapped in threshold
+     - SLVT after the repair
+   * - Release 2.0 (0e3277d)
+     - 89
+     - 2,206
+     - 9.0%
+   * - and the ``scan_en`` bound (ee62a2c)
+     - 9
+     - 2,968
+     - 12.6%
+   * - and the chains through the synchronizers (a485ba4)
+     - 0
+     - 1,246
+     - 6.5%
+   * - and the spare cells (5836949)
+     - 3
+     - 3,340
+     - 16.2%
+   * - and the SRAM tap rule (d03297c), which is release 2.1's tile flow
+     - 3
+     - 3,253
+     - 15.8%
+   * - Release 2.1 without the spare cells
+     - 0
+     - 3,475
+     - 16.9%
+   * - Release 2.1 with the synchronizers out of the chains
+     - 10
+     - 3,737
+     - 14.0%
+   * - Release 2.1 with release 2.0's setting of ``scan_en``
+     - 28
+     - 2,233
+     - 8.8%
+
+The count more than doubles between builds one change apart, and with the
+``scan_en`` bound in place the chains alone brought it below release 2.0's.
+We read it as the outcome of the one-pass sizing on each placement, not as a
+need of the design. Only one change adds SLVT cells of its own. The tree that
+the flow builds to the shift mode's ``scan_en`` bound holds 253 SLVT buffers
+in release 2.1's routed tile (0.85% of its cells), where release 2.0's tree,
+padded for hold alone, had none.
+
+Idle power rose by 0.378 mW, in three parts of about the same size. The
+spine's 24 spare registers hang on its ungated ``clk`` tree (spare cells,
+below), so they and the buffers that reach them run in idle. The tile's added
+SLVT cells leak. The tiles' ungated branch grew.
+
+.. list-table:: Standard-cell power in the idle window at TT, mW (run idle-a)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Release 2.1
+     - Change
+   * - Spine's spare registers
+     - none
+     - 0.036
+     - +0.036
+   * - Spine's ungated ``clk`` tree, buffers
+     - 0.452 (43)
+     - 0.556 (48)
+     - +0.104
+   * - Tiles' ungated ``clk`` branches, buffers
+     - 0.341 (4 x 12)
+     - 0.446 (4 x 15)
+     - +0.105
+   * - Tiles' leakage, every cell
+     - 0.288
+     - 0.427
+     - +0.139
+   * - Everything else
+     - 0.573
+     - 0.567
+     - -0.006
+   * - Standard cells in idle
+     - 1.654
+     - 2.032
+     - +0.378
+   * - Standard cells at full load
+     - 112.787
+     - 111.182
+     - -1.605
+   * - Idle over full load
+     - 1.47%
+     - 1.83%
+     - +0.36 points
+
+The buffer rows hold internal and switching power, and their leakage stands
+in the leakage row or under everything else. The spine's ungated tree serves
+the same sinks in both releases apart from the spares, and six of its
+buffers serve spares alone (0.049 mW). In the tiles all of the leakage rise
+is in SLVT cells (0.059 to 0.095 mW a tile). The tile's ungated branch
+clocks 31 registers and the root gate in both releases. It grew from 12 to
+15 buffers in the build that added the spare clusters, although no spare
+hangs on it, and we read it as the tree builder's answer to the new
+placement. The tile's spare registers sit behind the root gate and draw
+nothing in idle. Full load fell by 1.6 mW, mostly in the tiles' clock trees,
+which adds 0.02 points to the share.
+
+A base-layer release can take back most of both. The repair at global route,
+restricted to failing paths, left the tile at 5.7% SLVT in a trial on
+release 2.1's database that was not routed further. A gated clock for the
+spine's spare registers would save up to 0.14 mW in idle, against the reach
+of their clusters (design review, S2).
 
 Floorplan
 ---------

@@ -445,6 +445,181 @@ zero (``formats`` fails on the negative powers of two) and the overflow left
 as an infinity toward zero (``formats`` fails on every overflow). Release
 1.0's RTL fails ``formats`` and ``ring``, as a design without the mode must.
 
+STATUS drop bits
+----------------
+
+Release 2.2 makes STATUS bits 0 and 1 write-one-to-clear in every ring node
+(specification, STATUS drop bits). The bench and the RTL of release 2.1
+stay as they are, and the change is kept as patches: ``eco/status/rtl.patch``
+for ``tile_ring_node`` and ``eco/status/tb.patch`` for ``dpe_quad_tb``.
+``make status-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/status/`` and applies them there. The model has no ring, so it needs
+no patch. Both probe benches take the patched ``dpe_quad_tb``, and the
+design files ``eco/status/design.json`` and ``eco/status/dpe_tile.json``
+name the patched copy for sign-off's ``dpe_quad_status`` and
+``dpe_tile_status`` configurations.
+
+Release 2.1's bench expects a read of STATUS to clear the drop bits in three
+runs, which the patch rewrites: the busy and core reset cases of ``ring``,
+the write spacing of ``ring_reset`` and the late writes of
+``reset_limits``. Each now writes back the value that it read, as software
+must, and then expects zero. The twelve runs stay, and these cases join
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - What must hold
+   * - A drop bit read twice
+     - ``ring``
+     - After a write into a busy crossing every node reads ``0x01`` twice,
+       once with a data beat of ``0xFF``, and still ``0x01`` after writes of
+       ``0x03`` to STATUS of nodes 5 to 7 and to registers 7 and 11 of every
+       node. Frames for nodes 5 to 7 pass unchanged. The write-back of
+       ``0x01`` then reads ``0x00``.
+   * - A STATUS write behind a core-side write
+     - ``ring``
+     - With bit 0 set, a SCRATCH write and right behind it a write of
+       ``0x01`` to STATUS. A read right behind both gives ``0x04`` (crossing
+       busy, bit 0 clear), then ``0x00``, and SCRATCH holds the new value.
+   * - Writes of ``0x0C``, ``0x01`` and ``0x02`` during a core reset
+     - ``ring``
+     - Node 1 enters the reset with bit 0 set and gets bit 1 in it
+       (``0x0B``). ``0x0C`` leaves ``0x0B``, ``0x01`` gives ``0x0A`` and
+       ``0x02`` gives ``0x08``. Node 4 goes from ``0x0B`` to ``0x09`` with
+       ``0x02``. No STATUS write sets a drop bit.
+   * - The end of a core reset keeps the bits
+     - ``ring``
+     - After the clear nodes 0 and 4 read ``0x03`` (bit 0 from before the
+       reset) and nodes 1 to 3 read ``0x02``.
+   * - A drop between the read and the write-back
+     - ``ring``
+     - Node 2 reads ``0x02``, a busy drop follows, and the write-back of
+       ``0x02`` leaves ``0x01``.
+   * - A repeat drop after the write-back (W2)
+     - ``ring``
+     - Node 4 reads ``0x03``, writes it back, and a second busy drop reads
+       ``0x01``. Node 0 reads ``0x03`` and writes it back, a second core
+       reset begins and the CONTROL retry is dropped, and STATUS reads
+       ``0x0A`` during the reset and ``0x02`` after it.
+   * - A ring reset in mid-traffic with both bits set
+     - ``ring``
+     - Every node has bit 0 set and node 2 also bit 1. Columns stream, and
+       STATUS writes that clear nothing are on the ring when the reset
+       falls. Every node reads ``0x00`` after it.
+   * - A STATUS write at the first ring edge taken
+     - ``ring``, ``ring_reset``
+     - After each ring reset a write of ``0x03`` to STATUS is offered at
+       the first edge taken, with frames right behind it. In ``ring`` a read
+       behind it gives ``0x00``. In ``ring_reset``, for every node, a taken
+       SCRATCH write and a dropped one follow, and a read right behind
+       gives ``0x05``, then ``0x01``.
+   * - Bits set before a mid-traffic ring reset
+     - ``ring_reset``
+     - Every node reads ``0x01`` before the run's mid-traffic ring reset and
+       ``0x00`` after it.
+   * - STATUS writes around each core reset
+     - ``reset_limits``
+     - In each of the twelve core resets a write of ``0x03`` goes to every
+       node while columns wait on the pins, so that the bits read after the
+       clear belong to the late writes alone. A late write that was taken
+       must leave bit 1 clear at every node, the crossing's node included.
+
+The patched bench passes on the patched RTL in sign-off's bench check
+(``signoff run signoff/dpe_quad_status.toml --only lock,design,bench -j 4``,
+Verilator at 0.833 ns, 16 of 16 items) and in the four-state simulator at
+0.833 and 0.938 ns, with both probe benches. The late writes of
+``reset_limits`` keep release 2.1's split (46 taken and 14 dropped at 0.833
+ns, 44 and 16 at 0.938 ns).
+
+On release 2.1's RTL, with only ``tb.patch`` applied, sign-off's bench
+check (Verilator) and the four-state simulator both fail ``ring`` (27
+errors) and ``ring_reset`` (5 errors) at 0.833 ns, and the other ten runs
+pass. The first failing lines are::
+
+    ERROR 10410.800 ns: node 0: two reads of STATUS do not both return 01
+    ERROR 11570.800 ns: STATUS after writes to other nodes and registers: node 0 register 3 read 00, expected 01
+    ERROR 20510.800 ns: STATUS of node 0 after a STATUS write at the first ring edge: node 0 register 3 read 00, expected 01
+
+The STATUS write at the first ring edge meets bits that the ring reset has
+just cleared, so it cannot show that it clears anything. It shows that the
+write is parsed as a frame, sets no bit and leaves the frames behind it
+intact.
+
+Coverage and mutants of the patched RTL come from sign-off's runs of both
+patched configurations (``signoff run signoff/dpe_quad_status.toml --only
+coverage,mutants -j 4`` and ``signoff run signoff/dpe_tile_status.toml --only
+lock,design,bench,coverage,mutants -j 4``, default draws):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines, branches
+     - All modules
+     - Control logic
+     - By the main bench alone
+     - Survivors
+   * - quad
+     - 577 of 577, 214 of 214
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 29 of 30, 19 of 20
+     - ``~core_reset_seen`` stuck at 1 in ``accept``
+   * - tile
+     - 412 of 412, 162 of 162
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - 28 of 30, 19 of 20
+     - none
+
+The quad's draw holds one mutant of the new logic, the hold term of bit 0
+stuck at 0, so that the bit never outlasts its drop (``ring_reset`` catches
+it), and
+the tile's draw holds ``dropped_reset`` stuck at 1 (``ring_reset``). The
+quad's survivor is release 1.0's, which no port can show (mutant survivors,
+below), so no test was added for it. The mutants that only the probe
+benches catch are the known ones (``lane_hit[5]`` in the quad, ``p_live``
+and ``offset < taken`` in the tile, and the gate enable).
+
+The draws reach little of the new logic, so we also applied these changes
+by hand to the patched ``tile_ring_node`` and ran ``ring``, ``ring_reset``
+and ``reset_limits`` in the four-state simulator at 0.833 ns. Every one
+fails at least one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing runs
+   * - ``read_hit`` in place of ``write_hit`` in ``status_write``
+     - all three
+   * - a read of STATUS clears both bits as in release 2.1, besides the write
+     - all three
+   * - bit 0 cleared by data bit 1
+     - ``ring``, ``ring_reset``
+   * - bit 0 cleared when its data bit is 0
+     - ``ring``, ``ring_reset``
+   * - bit 0 cleared by any STATUS write, whatever its data
+     - ``ring``
+   * - bit 1 cleared by any STATUS write, whatever its data
+     - ``ring``
+   * - bit 1 never cleared by a write
+     - ``ring``, ``reset_limits``
+   * - the header beat of a STATUS write taken as its data beat
+     - ``ring``
+   * - the register compare left out, or only bits 1:0 of it kept
+     - ``ring``
+   * - bit 0 set by a drop in reset in place of a busy drop
+     - all three
+   * - bit 0 not cleared by a ring reset
+     - ``ring``, ``ring_reset``
+   * - bit 1 not cleared by a ring reset
+     - all three
+
 Reference model
 ---------------
 

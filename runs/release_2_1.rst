@@ -232,4 +232,6 @@ the tile. The tile's SLVT cells rose at global route, whose repair swapped
 3,253 cells to a lower threshold against 2,206 in release 2.0 (from 1,665 to
 4,700 SLVT cells, against 1,294 to 2,711), although its worst setup before
 repair was +13.9 ps against -9.4 ps; why more endpoints sat inside the
-repair's 25 ps aim, and why idle power rose, is not read.
+repair's 25 ps aim, and why idle power rose, was not read in this
+release. Both causes were read for release 2.2 (runs slvt-a and idle-a,
+``runs/release_2_2.rst``).

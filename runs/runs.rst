@@ -710,3 +710,113 @@ flow are beside this file.
      - not run
      - not read
      - release.rst
+   * - fix-a
+     - tile (fix)
+     - scratch route, every changed net routed anew
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - 4,648 (tile)
+     - release_2_2.rst: the data-bit nets lost their M5 wire, rejected
+   * - fix-b
+     - tile (fix)
+     - scratch route with branches from old pins
+     - not run
+     - not run
+     - not run
+     - none
+     - router faults left (end of line, M2)
+     - 4,648 (tile)
+     - release_2_2.rst
+   * - fix-c
+     - tile (fix)
+     - fixed tile: GDS, abstract, views
+     - +32.5 (flow)
+     - 0
+     - +15.1 (flow, FF)
+     - none
+     - 0 markers, 0 antenna faults
+     - 4,648 (tile)
+     - release_2_2.rst
+   * - fix-d
+     - quad (fix)
+     - stopped at the scratch route (ODB-0370, tie cell)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not read
+     - release_2_2.rst
+   * - fix-e
+     - quad (fix)
+     - fixed quad: GDS, abstract, views
+     - +24.7 (flow)
+     - 0
+     - +17.1 (flow, FF)
+     - none
+     - 0 markers, 0 antenna faults
+     - not read
+     - release_2_2.rst
+   * - logic-a, logic-b
+     - tile, quad (fix)
+     - sign-off logic group: size, structure, crossings, equiv, rtl (quad), frozen pass
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not read
+     - release_2_2.rst
+   * - rest-a, rest-b
+     - tile, quad (fix)
+     - sign-off rtl, layout, decks, timing groups pass (goals need frozen)
+     - +32.4 (tile)
+     - 0
+     - +13.2 (tile)
+     - none
+     - pass
+     - not read
+     - release_2_2.rst
+   * - bench-a
+     - function (patched RTL)
+     - patched bench passes (16 of 16), fails on release 2.1's RTL; coverage 100%; mutants 29/30, 20/20 (quad), 30/30, 20/20 (tile)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release_2_2.rst, test_plan.rst
+   * - checks-2.2
+     - both (fix)
+     - hand-off set and own checks on the fixed layouts; flat +26.5 / +12.5, 938 bin +131.5 / +12.5
+     - +26.5 (flat)
+     - not read
+     - +12.5 (flat, FF)
+     - none
+     - not run
+     - not read
+     - release_2_2.rst
+   * - slvt-a, idle-a
+     - tile, quad (2.0, 2.1)
+     - tile to global route at six commits and three one-change variants; quad power of 2.0 rebuilt
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - specification.rst (thresholds and idle power of release 2.1)
+   * - record-2.2
+     - both (fix)
+     - signoff --record on dpe_tile_status and dpe_quad_status: SIGNOFF PASS
+     - +32.4 (tile), +27.7 (quad)
+     - 0
+     - +13.2 (tile), +15.7 (quad)
+     - none
+     - pass
+     - 4,648 (tile)
+     - release_2_2.rst
