@@ -532,6 +532,14 @@ quad-status: $(QUAD_STATUS)/6_final.gds $(QUAD_STATUS)/dpe_quad.lef $(QUAD_STATU
   $(QUAD_STATUS)/dpe_quad_ff.lib $(QUAD_STATUS)/1_synth.v $(QUAD_STATUS)/reports/6_final.png
 status: status-sources tile-status quad-status
 
+# The fixed tile and quad in the documents.
+.PHONY: handoff-picture-status
+handoff-picture-status: $(TILE_STATUS)/6_final.odb $(QUAD_STATUS)/6_final.odb
+	$(call picture,$(TILE_STATUS)/6_final.def,$(TILE_STATUS)/reports/dpe_tile_small.png,$(CELL_LEFS) $(SRAM_LEFS),600)
+	cp $(TILE_STATUS)/reports/dpe_tile_small.png doc/images/dpe_tile.png
+	$(call picture,$(QUAD_STATUS)/6_final.def,$(QUAD_STATUS)/reports/dpe_quad_small.png,$(CELL_LEFS) $(TILE_STATUS)/dpe_tile.lef,600)
+	cp $(QUAD_STATUS)/reports/dpe_quad_small.png doc/images/dpe_quad.png
+
 include scripts/status.mk
 
 # SIGN-OFF
