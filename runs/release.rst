@@ -1,6 +1,64 @@
 Release build
 =============
 
+Release 2.2
+-----------
+
+Run release-2.2 was ``make signoff`` in a fresh clone of commit 0ed309c
+beside the working tree, with an empty build folder, on 8 threads, in one
+go:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+   exit 0 after 5949 s
+
+It built and signed off release 2.1 as before, then built both fixes on the
+rebuilt layouts, compared them with release 2.1, signed them off, made the
+hand-off set from the fixed layouts (39 files in the manifest, spare maps
+marked) and ran every own check on them:
+
+.. code-block:: text
+
+   BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers
+   BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers      (fixed tile)
+   BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers      (fixed quad)
+   LAYERS PASS dpe_tile: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+   LAYERS PASS dpe_quad: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+   NETS PASS (26 nets in the tile, 33 in the quad, no clock or power net)
+   SIGNOFF PASS dpe_tile_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad_status: 31 passed; not applicable: antenna, rebuilt, faults
+   CHECKS PASS on the fixed layouts
+
+The routed DEFs of all four levels are the same, byte for byte, as those
+of the working build that run record-2.2 read, and the record check matched
+21 of 21 figures on every level. Mutants on the patched RTL by the main
+bench alone: tile 93.3% of all (28 of 30) and 95.0% in control logic (19 of
+20), quad 96.7% (29 of 30) and 95.0% (19 of 20), with release 2.1's
+survivors.
+
+CI time of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI adds the patched bench on ``dpe_quad_status``. ``.ci/run`` ran in a
+fresh clone beside the working tree, with an empty ``HOME``, while run
+release-2.2 was going:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+   * - ci-2.2
+     - 0ed309c
+     - 12 checks pass, beside run release-2.2
+     - 12 min 16 s
+
 Release 2.1
 -----------
 

@@ -191,3 +191,13 @@ lost 0.5 ps and the worst hold (``scan_in[4]`` into
 count from the registers' mean clock arrival, and moved by about the same
 amount in opposite senses, as a later reference would move them. That
 reference was not read further.
+
+Release run
+-----------
+
+Run release-2.2 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+fresh clone of 0ed309c, 5,949 s, exit 0) rebuilt release 2.1 and both fixes
+to DEFs that are byte for byte those of record-2.2, gave SIGNOFF PASS on
+``dpe_tile``, ``dpe_quad``, ``dpe_tile_status`` and ``dpe_quad_status``,
+and passed both digest compares of the fixed layouts and every own check
+on the base and the fixed layouts (``runs/release.rst``).

@@ -820,3 +820,23 @@ flow are beside this file.
      - pass
      - 4,648 (tile)
      - release_2_2.rst
+   * - release-2.2
+     - both, base and fixed
+     - clean clone of 0ed309c: make signoff --release, four SIGNOFF PASS, digests, layers, nets and own checks pass, exit 0 after 5949 s
+     - +32.4 (tile), +27.7 (quad)
+     - 0
+     - +13.2 (tile), +15.7 (quad)
+     - none
+     - pass
+     - 4,648 (tile)
+     - release.rst
+   * - ci-2.2
+     - CI
+     - clean clone of 0ed309c beside release-2.2, empty HOME: .ci/run, 12 checks pass in 12 min 16 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst

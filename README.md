@@ -17,71 +17,99 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 routed tile is drawn in [doc/images/dpe_tile.png](doc/images/dpe_tile.png).
-Both pictures are of the layouts of run record-2.1, which run release-2.1
-rebuilt to the same base-layer digests.
+Both pictures are of the fixed layouts of release 2.2 (run record-2.2),
+which look as release 2.1's do, since the fix adds a few microns of wire on
+M1 to M4.
 
-The head is release 2.1: release 2.0's function, ports, pins, latency,
-outlines and 833 ps clock, with spare cells placed in both levels for later
-metal-only fixes and with `scan_en` timed in the shift mode. The RTL is
-unchanged. Each level carries 12 clusters of 24 spare cells (288 cells, not
-counted among the synthesized cells below), fixed at the floorplan, with
-their inputs tied and their flops on the clock of the logic around them.
-The hand-off carries a map of the spares and a digest of the base layers
-of each level, and `make signoff` compares a rebuilt layout with the
-committed digests before it signs off. The shift mode bounds `scan_en` to
-one core cycle from the quad pin to every scan enable and gate test enable,
-and the chains now pass through the ring and core synchronizers, each
-first stage directly ahead of its second.
+The head is release 2.2: release 2.1 with the STATUS drop bits (bits 0 and
+1) cleared by a write of one instead of by any read, in all five ring
+nodes, made as a metal-only fix of both levels. Release 2.1 is commit
+fa8c54d (its figures come from ebc05b3). Release 2.1's RTL, constraints
+and scripts are unchanged, and `make signoff` builds release 2.1 first,
+compares both routed levels with its committed base-layer digests, signs
+them off, and then builds the fixes on them. The RTL, model and bench
+changes of release 2.2 are patches in `eco/status/`, applied to a copy of
+the sources in `build/status/`. Each level's fix is a scripted stage on its
+routed layout (`flow/status_*`, with the level's gates in
+`flow/dpe_tile_status/` and `flow/dpe_quad_status/`): 12 spare gates of one
+cluster in the tile, 16 and a tie cell of one cluster in the spine. Every
+cell, its place, the clock tree, the pins, the outlines and every layer
+below M1 are release 2.1's, and so are V4 and every layer above. The fix
+changes M1, V1, M2, V2, M3, V3 and M4 only, in both levels, and routes 26
+nets in the tile and 33 in the quad, none of them a clock or power net.
 
-## Release 2.1
+## Release 2.2
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in one go in a fresh
-clone of commit fa8c54d with an empty build folder (53 min,
-`runs/release.rst`, run release-2.1). It synthesized and laid out both
-levels, made the hand-off set with its reports, compared both layouts with
-the committed base-layer digests, and then gave:
+clone of commit 0ed309c with an empty build folder (99 min,
+`runs/release.rst`, run release-2.2). It built release 2.1, compared both
+layouts with the committed digests, signed off both levels, built both
+fixes, compared them with release 2.1, signed them off, made the hand-off
+set from the fixed layouts and ran every own check on the base and the
+fixed layouts:
 
+    BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers
+    BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers
     SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers      (fixed tile)
+    BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers      (fixed quad)
+    LAYERS PASS dpe_tile: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+    LAYERS PASS dpe_quad: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+    SIGNOFF PASS dpe_tile_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpe_quad_status: 31 passed; not applicable: antenna, rebuilt, faults
+    CHECKS PASS on the fixed layouts
 
-and every own check passed. The commits after fa8c54d add documents and
-records only. The release 2.1 figures below are from run record-2.1 on
-commit ebc05b3, whose layouts the release run rebuilt to the same
-base-layer digests and whose figures its record check matched: the
-sign-off command's report of each level (also in `runs/signoff.csv`), the
-project's own checks and the hand-off reports. Release 2.0's figures come
-from run release-2.0 on commit 0e3277d. The runs that decided release 2.1
-are recorded in `runs/release_2_1.rst`.
+and every own check passed on the base and on the fixed layouts. Its
+routed DEFs of all four levels are the same, byte for byte, as those of the
+working build that run record-2.2 read, and the record check matched 21 of
+21 figures on every level. The commits after 0ed309c are documents and
+records.
 
-| Target | Limit | dpe_tile 2.1 | dpe_tile 2.0 | dpe_quad 2.1 | dpe_quad 2.0 | Source |
+The release 2.2 figures below are from run record-2.2: sign-off with
+`--record` on `dpe_tile_status` and `dpe_quad_status` (also in
+`runs/signoff.csv`), and the hand-off and own checks on the same fixed
+layouts (run checks-2.2). Release 2.1's come from run record-2.1 on commit
+ebc05b3. The runs that decided release 2.2 are recorded in
+`runs/release_2_2.rst`.
+
+| Target | Limit | dpe_tile 2.2 | dpe_tile 2.1 | dpe_quad 2.2 | dpe_quad 2.1 | Source |
 |---|---|---|---|---|---|---|
 | Clock period of `clk` | 833 ps | 833 ps | 833 ps | 833 ps | 833 ps | design files |
-| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +32.9 ps | +35.3 ps | +26.6 ps | +7.3 ps | sign-off slack |
-| Hold slack, worst of SS and FF | >= 0 | +12.6 ps | +14.4 ps | +15.7 ps | +15.5 ps | sign-off slack |
-| `scan_en` bound in the shift mode, SS | >= 0 | +144.8 ps (460 ps) | not timed | +136.1 ps (833 ps, 373 ps to the tiles) | not timed | sign-off slack |
-| Flat setup (SS) and hold (FF) across both levels | >= 0 | | | +27.3 ps, +12.5 ps | +11.0 ps, +15.0 ps | own script |
-| Flat `scan_en` bound, SS | >= 0 | | | +158.0 ps | not timed | own script |
-| Flat setup (SS) and hold (FF) at 938 ps, same budgets in ps | >= 0 | | | +132.3 ps, +12.5 ps | +116.0 ps, +15.0 ps | own script |
-| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | | 360.6 ps | 393.8 ps | own script |
-| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | | 45.5 ps | 82.0 ps | own script |
-| Static IR drop | tile 1%, quad 2% | 0.49% | 0.50% | 1.55% VDD, 1.23% VSS | 1.55% VDD, 1.27% VSS | sign-off ir |
-| Hold buffers, share of standard-cell area | < 10% | 1.79% | 2.58% | 5.13% | 5.73% | own script |
-| SLVT share of cells, routed | <= 35% | 15.8% | 9.0% | 7.9% (spine), 14.5% (all levels) | 8.1% (spine), 8.8% (all levels) | own script |
-| Idle standard-cell power over full load | <= 15% | | | 1.8% (estimate) | 1.5% (estimate) | own script |
+| Setup slack at SS (0.63 V, 100 C), 5% OCV | >= 0 | +32.4 ps | +32.9 ps | +27.7 ps | +26.6 ps | sign-off slack |
+| Hold slack, worst of SS and FF | >= 0 | +13.2 ps | +12.6 ps | +15.7 ps | +15.7 ps | sign-off slack |
+| `scan_en` bound in the shift mode, SS | >= 0 | +144.8 ps (460 ps) | +144.8 ps | +136.1 ps (833 ps, 373 ps to the tiles) | +136.1 ps | sign-off slack |
+| Flat setup (SS) and hold (FF) across both levels | >= 0 | | | +26.5 ps, +12.5 ps | +27.3 ps, +12.5 ps | own script |
+| Flat `scan_en` bound, SS | >= 0 | | | +158.0 ps | +158.0 ps | own script |
+| Flat setup (SS) and hold (FF) at 938 ps, same budgets in ps | >= 0 | | | +131.5 ps, +12.5 ps | +132.3 ps, +12.5 ps | own script |
+| Insertion, quad clock pin to any flop or SRAM clock pin | <= 590 ps | | | 360.6 ps | 360.6 ps | own script |
+| Skew across tiles and spine (late arrivals, SS) | <= 100 ps | | | 45.5 ps | 45.5 ps | own script |
+| Static IR drop | tile 1%, quad 2% | 0.49% | 0.49% | 1.55% VDD, 1.23% VSS | 1.55% VDD, 1.23% VSS | sign-off ir |
+| Hold buffers, share of standard-cell area | < 10% | 1.79% | 1.79% | 5.13% | 5.13% | own script |
+| SLVT share of cells, routed | <= 35% | 15.8% | 15.8% | 14.5% (all levels) | 14.5% (all levels) | own script |
+| Idle standard-cell power over full load | <= 15% | | | 1.8% (estimate) | 1.8% (estimate) | own script |
 | Latency, column in to sums out | <= 16 cycles | | | 14 | 14 | bench figure |
 | Throughput | 1 column a cycle | | | 1000 columns a kcycle | 1000 columns a kcycle | bench figure |
-| Tile utilization, cells, spares and macros over the core | 53% | 53.2% at the floorplan (55.5% routed) | 53.0% (55.7% routed) | | | own script |
-| Longest register-to-spare distance, placed | tile 25 um, spine 40 um | 21.1 um | no spares | 37.0 um | no spares | own script |
-| Spare cells, apart from the synthesized cells | | 288 | 0 | 288 (spine), 1,440 (all levels) | 0 | own script |
+| Tile utilization, cells, spares and macros over the core | 53% | 53.2% at the floorplan (55.5% routed) | same | | | own script |
+| Longest register to an unused spare register | tile 25 um, spine 40 um | 21.1 um | 21.1 um | 37.0 um | 37.0 um | own script |
+| Spare cells used by the fix | | 12 of 288 (cluster 11) | none | 16 and a tie cell of 288 (cluster 1) | none | spare maps |
+| Cells added, removed, moved, resized against release 2.1 | 0 | 0 | | 0 | | sign-off frozen |
+| Nets rerouted against release 2.1 | | 26 | | 33 | | sign-off frozen |
+| GDS layers changed against release 2.1 | M1 to M4, V1 to V3 | M1, V1, M2, V2, M3, V3, M4 | | the same | | own script |
+| Base layers against release 2.1's digest | the same | the same | | the same | | own script |
 | Die area | tile <= 16,063 um2, quad <= 82,913 um2 | 16,062 um2 | 16,062 um2 | 82,913 um2 | 82,913 um2 | sign-off goals |
-| Cells, synthesized | about 119,000 in all | 26,090 | 26,090 | 119,382 (all levels; spine 15,072) | 118,953 (spine 14,643) | sign-off size, levels |
+| Cells in the layout | about 119,000 in all | release 2.1's: 26,090 synthesized | 26,090 | release 2.1's: 119,382 (all levels) | 119,382 | sign-off size, levels |
 | DRC, LVS, routing, antennas | clean | pass | pass | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants killed at a release (main bench), all and control logic | the limits' bars | 93.3%, 95.0% | 93.3%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off mutants |
 
-Figures that rest on the SRAMs' typical-only models are estimates. CI
-passed its 11 checks in 13 min 11 s in a clean clone with an empty HOME on
-an idle machine (run ci-2.1-b, `runs/release.rst`).
+The 2.2 columns of mutants and coverage are on the patched RTL. Sign-off's
+size check of the fixed levels counts the patched RTL as synthesized for
+the equivalence check (26,147 cells in the tile, 14,628 in the spine),
+which no layout holds. Figures that rest on the SRAMs' typical-only models
+are estimates. CI now also runs the patched bench on `dpe_quad_status`; it
+passed its 12 checks in 12 min 16 s in a clean clone of 0ed309c with an
+empty HOME, beside the release run (run ci-2.2, `runs/release.rst`).
 
 ## Earlier releases
 
@@ -97,11 +125,18 @@ but its sign-off's lock check now compares with the grade's locked files
 (the 833 ps limits, and for releases 1.0 and 1.1 the testbench) and fails
 there, while every other check uses the limits of that commit.
 
+Release 2.1 (commit fa8c54d) added the spare cells and timed `scan_en` in
+the shift mode. Its release run gave SIGNOFF PASS on both levels in a fresh
+clone (run release-2.1, 53 min), and its figures, from run record-2.1 on
+ebc05b3, stand in the 2.1 columns above and in `runs/release_2_1.rst`
+beside release 2.0's. Its layouts are release 2.2's base layers.
+
 Release 1.1 added round toward zero as an ECO on release 1.0's routed quad,
 with its RTL, model and testbench changes as patches applied to a copy, so
 its build makes release 1.0's quad first and then the ECO on it
 (`runs/eco_rounding.rst`). Release 1.2 has the same function built from the
-RTL.
+RTL. A later release that changes base layers anyway folds release 2.2's
+STATUS change into the RTL in the same way.
 
 ## Open items
 
@@ -121,16 +156,25 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
   spine's wires turn into the north bar: each new quad netlist has moved a
   track or two of overflow between M2, M4, M5 and M6 there, and the
   adjustments were eased for release 2.1 (`runs/release_2_1.rst`).
-* The tile's SLVT share rose from 9.0% to 15.8% (limit 35%), 14.5% over all
-  levels. The rise comes from the repair at global route, which aims 25 ps
-  past zero and swapped 3,253 cells to a lower threshold against 2,206 in
-  release 2.0 (the stage logs); why more endpoints sat inside that aim is
-  not read.
-* The flat hold margin at FF fell from +15.0 to +12.5 ps, on `scan_in[7]`
-  into a ring synchronizer's first stage, which now sits in a chain. It
-  rests on the budget's minimum input delay of 0 at that pin, as the input
-  ports' hold does (+15.7 ps at FF on `stream_valid` in sign-off). The
-  integration notes say what the chip must hold at those pins.
+* For the next base-layer release: the tile's SLVT share (15.8%, 9.0% in
+  release 2.0, limit 35%) comes from the repair at global route, which
+  resizes the whole tile in one pass and swapped 3,253 cells, mostly on
+  paths with 50 to 200 ps of slack. Limited to failing paths on release
+  2.1's database it swapped 25. Idle power (1.8%, 1.5% in release 2.0) rose
+  by 0.38 mW in three parts: the spine's 24 spare registers on its ungated
+  `clk` tree and the buffers that reach them (0.14 mW), leakage of the
+  tile's added SLVT cells (0.14 mW) and a larger ungated tile branch
+  (0.10 mW) (specification, thresholds and idle power of release 2.1; runs
+  slvt-a and idle-a). Release 2.2 is metal-only and cannot change either.
+  The next base-layer release should limit that repair to failing paths
+  and weigh a gated clock for the spine's spare registers.
+* The flat hold margin at FF is +12.5 ps (+15.0 ps in release 2.0), on
+  `scan_in[7]` into a ring synchronizer's first stage, which sits in a
+  chain since release 2.1. It rests on the budget's minimum input delay of
+  0 at that pin. The integration notes (scan) give what the chip must
+  guarantee: a change at `scan_in[7]` reaches the quad no sooner than
+  122.2 ps at FF after the launching `ring_clk` edge reaches the quad's
+  `ring_clk` pin.
 * The quad carries 12 spare clusters, not the plan's 10, because the result
   registers spread along the whole north bar and the channel holds
   normalizer and result-merge registers. Spare registers are free for the
@@ -164,9 +208,7 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
 * Power, drop and every path through an SRAM rest on the SRAMs'
   typical-only models and are estimates. Sign-off's SRAM power a tile adds
   the limits' SRAM estimate on top of the view's own power; we plan
-  26.2 mW a tile at 1,200 MHz (`doc/integration.rst`). Idle power rose
-  from 1.5% to 1.8% of full load; the spine's spare registers are clocked
-  while idle, and the rest of the rise is not read.
+  26.2 mW a tile at 1,200 MHz (`doc/integration.rst`).
 * ASAP7 has no sign-off DRC deck beyond the flow's; sign-off samples windows
   of the die (36 of 169 in the tile, 174 of 870 in the quad), and its LVS
   traces metal to the cells' pins without extracting devices.
@@ -174,6 +216,32 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
   the chip must offer (`doc/integration.rst`).
 * Setup moves by 20 to 30 ps from one netlist to the next, so the tile's
   repair aims 25 ps past zero and the quad's 20 ps.
+
+* Release 2.2's software order (read STATUS, write the value back at once,
+  then handle) loses no drop, but a driver that writes back after its
+  retry clears the flag of a retry that was dropped in turn (design review,
+  W2). The bench covers both bits of that case.
+* The fix's scratch route has faults of its own where a held wire touches
+  an old pin that the scratch leaves off its net (65 in the tile, 79 in the
+  quad, all short or minimum-area markers on M1). They are read before the
+  route and set aside, and faults on M1 of that kind that appear when a
+  branch moves are set aside by rule. The full router check and sign-off's
+  routing and DRC checks on the joined layout are what judge it.
+* Only one mutant of the STATUS logic was drawn at each level, and both
+  were killed. Twelve changes of that logic made by hand each fail the
+  patched bench (`doc/test_plan.rst`, STATUS drop bits).
+* The fixed tile's abstract holds release 2.1's pins and obstructions in
+  another order of its pin statements, since the fix's layout is read from
+  DEF; its content is the same.
+* `make tile-equivalence-final` stops in `tools/strip_ports.py` on the
+  routed tile of release 2.1 and 2.2, where an output buffer drives each
+  `scan_out` bit by name, so the routed netlists rest on sign-off's
+  equivalence and RTL checks (`tools/README.rst`). The placed tile's proof
+  in CI is unaffected.
+* The quad's worst flat setup fell 0.8 ps and the tile's worst setup in
+  sign-off 0.5 ps, on port paths whose delays count from the registers'
+  mean clock arrival, not on wires that the fix touched
+  (`runs/release_2_2.rst`).
 
 ## Layout of the repository
 
@@ -183,7 +251,8 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
 | `model/` | reference model and the SRAM simulation models |
 | `tb/`, `tests/` | the quad testbench, the probe bench, the project's own check benches and their test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, placement, clock tree, routing, ECO and view scripts, per level in `flow/dpe_tile/` and `flow/dpe_quad/` |
+| `flow/` | floorplan, scan, placement, clock tree, routing, ECO and view scripts, per level in `flow/dpe_tile/` and `flow/dpe_quad/`, and release 2.2's fix (`flow/status_*`, with each level's gates in `flow/dpe_tile_status/` and `flow/dpe_quad_status/`) |
+| `eco/` | release 2.2's RTL and bench patches and the design files of the patched copy |
 | `tools/` | the bindings to the synthesis, place-and-route, simulation and equivalence programs (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits, the open items and the released base-layer digests |
 | `scripts/` | the project's own checks and the hand-off scripts |
@@ -198,7 +267,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's own test, the sign-off command's lock, design, bench,
 coverage and mutant checks on the quad, the lock, design and bench checks on
-the tile, the tile's flow through placement (which fails on an unconstrained endpoint, an
+the tile, the same three on the patched copy of release 2.2
+(`dpe_quad_status`), the tile's flow through placement (which fails on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply) with the
 equivalence proof of its netlist, the early sign-off runs on both levels,
 and the floorplan check of both placed levels with its register-to-spare
@@ -210,6 +280,10 @@ distance.
     make checks      # the own checks alone; make checks-fail shows each failing on a bad input
     make check-base-digest   # the routed levels against the committed base-layer digests
     make base-digests        # write those digests from the routed levels (once, at a release)
+    make status              # release 2.2: the patched sources and both fixed levels in build/dpe_*_status
+    make handoff-status      # the hand-off set of the fixed levels in build/handoff_status
+    make checks-status       # the own checks on the fixed levels; with check-base-digest-status,
+                             # check-layers-status and check-nets-status, their comparison with release 2.1
 
 Builds go to `build/`. The flow stages are synthesis, floorplan, scan
 stitch, global placement, placement, clock trees, global route, detailed
