@@ -389,7 +389,7 @@ handoff-picture: $(TILE)/6_final.odb $(QUAD)/6_final.odb
 # of the sources in build/status/; the fix's synthesis, bench, coverage and
 # mutants read that copy, and rtl/, model/ and tb/ stay as release 2.1 has them.
 STATUS := $(BUILD)/status
-STATUS_PATCHES := $(sort $(wildcard eco/status/*.patch))
+STATUS_PATCHES := $(sort $(wildcard eco/status/*.patch)) $(sort $(wildcard eco/copy/*.patch))
 STATUS_SOURCES := $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv)
 
 $(eval $(call stamp,status-sources,$(STATUS_SOURCES) $(STATUS_PATCHES)))
@@ -436,23 +436,31 @@ STATUS_FLOW := flow/common.tcl flow/checks.tcl $(PNR_HOOKS)
 # $(call status_stages,name,block,base folder,fix folder,node,settings,corner settings,base inputs)
 define status_stages
 $(eval $(call stamp,$(1)-status-plan,$(3)/6_final.v $(3)/6_final.def $(3)/6_final.gds signoff/$(2).base_layers \
-  flow/status_query.py flow/$(2)_status/recipe.txt scripts/base_digest,$(5)))
+  flow/status_query.py flow/copy_query.py flow/$(2)_status/recipe.txt flow/$(2)_status/copy_recipe.txt \
+  scripts/base_digest,$(5)))
 $(4)/status_plan.tcl: $(STAMPS)/$(1)-status-plan
 	@mkdir -p $(4)/reports
 	scripts/base_digest compare $(3)/6_final.def $(3)/6_final.gds signoff/$(2).base_layers
-	python3 flow/status_query.py $(3)/6_final.v $(3)/6_final.def $(5) flow/$(2)_status/recipe.txt $$@ \
+	python3 flow/status_query.py $(3)/6_final.v $(3)/6_final.def $(5) flow/$(2)_status/recipe.txt $(4)/status_plan.new \
 	  $(4)/reports/status_query.txt $(CELL_LIBS)
+	python3 flow/copy_query.py $(3)/6_final.v $(3)/6_final.def $(5) flow/$(2)_status/copy_recipe.txt \
+	  $(4)/status_plan.new $(4)/copy_plan.tcl $(4)/reports/copy_query.txt $(CELL_LIBS)
+	@mv $(4)/status_plan.new $$@
 
 $(eval $(call stamp,$(1)-status-edit,$(4)/status_plan.tcl $(3)/6_final.odb $(STATUS_FLOW) flow/status_fix.tcl flow/$(2)/setup.tcl))
 $(4)/status_edit.odb: $(STAMPS)/$(1)-status-edit
-	$$(call pnr_in,$(2),flow/status_fix.tcl,status_fix,$(6) STATUS_START=$(3) STATUS_PLAN=$(4)/status_plan.tcl,$(4))
+	$$(call pnr_in,$(2),flow/status_fix.tcl,status_fix,$(6) STATUS_START=$(3) STATUS_PLAN=$(4)/status_plan.tcl \
+	  COPY_PLAN=$(4)/copy_plan.tcl,$(4))
 
-$(eval $(call stamp,$(1)-status-route,$(4)/status_edit.odb $(STATUS_FLOW) flow/status_route.tcl flow/$(2)/setup.tcl))
+$(4)/status_trimmed.def: $(4)/status_edit.odb flow/status_trim.py
+	python3 flow/status_trim.py $(4)/status_edit.def $(4)/status_trims.txt $$@
+
+$(eval $(call stamp,$(1)-status-route,$(4)/status_trimmed.def $(STATUS_FLOW) flow/status_route.tcl flow/$(2)/setup.tcl))
 $(4)/status_scratch.def: $(STAMPS)/$(1)-status-route
 	$$(call pnr_in,$(2),flow/status_route.tcl,status_route,$(6),$(4))
 
 $(4)/status_joined.def: $(4)/status_scratch.def flow/status_splice.py
-	python3 flow/status_splice.py $(4)/status_edit.def $(4)/status_scratch.def $(4)/status_nets.txt $$@
+	python3 flow/status_splice.py $(4)/status_trimmed.def $(4)/status_scratch.def $(4)/status_nets.txt $$@
 
 $(eval $(call stamp,$(1)-status-final,$(4)/status_joined.def $(8) $(STATUS_FLOW) flow/status_finish.tcl flow/$(2)/setup.tcl))
 $(4)/6_final.odb: $(STAMPS)/$(1)-status-final

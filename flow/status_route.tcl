@@ -7,10 +7,15 @@ source [file join $block_dir setup.tcl]
 # change, clock and power included, therefore becomes a special net here,
 # its wires drawn again as special shapes, so that the router sees them only
 # as obstructions. Only the changed nets are routed, and their wiring is
-# joined back into the edited layout afterwards.
+# joined back into the edited layout afterwards. The edited layout comes
+# from its DEF, with the stubs that the trim cut, and a DEF carries no core
+# area.
 read_physical
-read_db [file join $results_dir status_edit.odb]
+read_def [file join $results_dir status_trimmed.def]
 set top [ord::get_db_block]
+set core [open [file join $results_dir status_core.txt]]
+$top setCoreArea [odb::Rect {*}[read $core]]
+close $core
 
 set changed [dict create]
 set listing [open [file join $results_dir status_nets.txt]]
