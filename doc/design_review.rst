@@ -686,10 +686,11 @@ patched bench of ``eco/status/tb.patch``, run on the patched sources in
        0, does not reach it.
      - moderate
      - The software order is read STATUS, write the value read back at
-       once, then handle. The claim that no drop is lost is narrowed to that
-       order (specification, STATUS drop bits), and the integration notes
-       tell a driver written for release 2.1 to write back before it
-       retries.
+       once, then handle, and a bit that reads 1 stands for every drop of
+       its kind up to the write-back, so the handler reads back every
+       core-side write to that node sent before it (specification, STATUS
+       drop bits). The integration notes tell a driver written for release
+       2.1 to write back before it retries.
      - the patched bench's ``ring`` run, task ``status_write_back``: a bit
        set at the read, written back and set again by a second drop of the
        same kind must read 1, for bit 0 at node 4 (busy crossing) and for

@@ -521,14 +521,17 @@ Ring
   enters ``ring_in`` (the quad node, four tiles and the exit register).
 * Writes to the core-side registers of one node need six ``ring_clk`` cycles
   between them, and a read whose data beat follows the write's by at least
-  four cycles returns the new value. A write that reaches a node while its
+  four cycles returns the new value. These counts hold for ``clk`` periods
+  from 833 to 938 ps with ``ring_clk`` at 10 ns. A write that reaches a node while its
   crossing is still busy, or while the quad is in core reset, is dropped and
   flagged in STATUS.
 * Since release 2.2 the drop bits (STATUS bits 0 and 1) are cleared by
   writing 1 to them, and a read of STATUS no longer clears them. A driver
   written for release 2.1 must write back to STATUS, at once, the value of
   every read whose drop bits it acts on, and only then retry or report the
-  dropped write. Without the write-back the bits stay set and every later
+  dropped write. A bit that reads 1 stands for every drop of its kind up to
+  the write-back, so the driver reads back every core-side write to that
+  node sent before the write-back, not only one. Without the write-back the bits stay set and every later
   read shows the old drop again. With the write-back after the retry, a
   retry that is dropped in its turn is cleared unseen (interface
   specification, registers). A poll of bit 2 that ignores bits 0 and 1

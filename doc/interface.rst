@@ -177,6 +177,10 @@ Load port
   falls within 64 cycles of the edge that accepted the last beat of the last
   record, at any stream rate. The figure is about twice what the loader's
   queue and staging register can hold back.
+* Outside a core reset and its clear, ``load_ready`` is never low for more
+  than 64 cycles in a row. Each tile drains its queue behind at most one
+  staged fold at a time, and the stream cannot hold off the bubbles that
+  write the folds.
 
 Column read against fold write
 ------------------------------
@@ -212,7 +216,9 @@ Load against stream
 Register ring
 -------------
 
-Frames follow the specification (register ring). At the ports:
+Frames follow the specification (register ring). The cycle rules of this
+section (the write spacing, the read distance and the mode window) hold for
+``clk`` periods from 833 to 938 ps with ``ring_clk`` at 10 ns. At the ports:
 
 * ``ring_in_*`` is sampled at the rising edges of ``ring_clk``. A beat taken
   at edge e is driven on ``ring_out_*`` at edge e + 5, after six register
@@ -260,13 +266,15 @@ Every node (0 quad, 1 SW, 2 SE, 3 NW, 4 NE) has these registers.
      - bit 0 a write was dropped because the crossing was busy, bit 1 a write
        was dropped because the core was in reset (both sticky, cleared by
        writing 1 to them), bit 2 crossing busy, bit 3 core in reset (from
-       the reset to the end of the metadata clear, as the ring side sees it)
+       the reset to the end of the metadata clear, as the ring side sees it,
+       core reset below), bits 7:4 read 0
 
 Writes to ID are ignored. In release 2.2 the drop bits of STATUS became
 write-one-to-clear. Release 2.1 cleared them at every read of STATUS, so a
 poll of bit 2 erased a drop before the handler saw it.
 
-* A read of STATUS returns bits 0 to 3 and changes none of them.
+* A read of STATUS returns bits 0 to 3, with bits 7:4 at 0, and changes none
+  of them.
 * A write to STATUS clears bit 0 if its data bit 0 is 1, and bit 1 if its
   data bit 1 is 1. Data bits 7:2 are ignored, and bits 2 and 3 go on showing
   the present state.
@@ -279,16 +287,19 @@ poll of bit 2 erased a drop before the handler saw it.
   never meet at one node in one cycle.
 
 Software reads STATUS, writes the value that it read back to STATUS at once,
-and only then handles what it showed (a retry of the dropped write, say).
-In that order no drop is lost:
+and only then handles what it showed (a retry of the dropped write, say). A
+bit that reads 1 stands for every drop of its kind up to the write-back, so
+the handler checks every core-side write to that node sent before the
+write-back (by reading it back), not only one. A set bit cannot tell a
+second drop from the first.
 
 * A drop after the write-back sets its bit again, which the next read shows,
   even when the bit was already set at the first read.
 * A drop between the read and the write-back on a bit that read 0 survives
   the write-back, because that bit's data bit is 0.
 
-Any other order can lose a drop. A write-back that follows the retry clears
-the flag of a retry that was dropped in its turn.
+A write-back that follows the retry also clears the flag of a retry that was
+dropped in its turn, so the write-back comes first.
 
 Core-side registers
 ~~~~~~~~~~~~~~~~~~~
@@ -388,10 +399,10 @@ Writes that are dropped or meet a reset:
   before it sends columns that need round toward zero. The read-back returns
   the ring side's copy, which the core reset and the metadata clear also
   clear. Node 0's ring side counts the core as in reset until the clear is
-  over, at least 262 ``clk`` edges (about 246 ns), far longer than its
-  two-flop synchronizer on ``ring_clk`` needs to see it. A read-back made
-  once STATUS bit 3 of node 0 reads 0 therefore never shows a value that
-  the core has lost.
+  over, at least 262 ``clk`` edges (about 218 ns at 833 ps), far longer
+  than its two-flop synchronizer on ``ring_clk`` needs to see it. A
+  read-back made once STATUS bit 3 of node 0 reads 0 therefore never shows
+  a value that the core has lost.
 * A ring reset leaves CONTROL and the mode as they are. A write that meets
   a ring reset may or may not take effect, as for any core-side register.
   Once STATUS bit 2 of node 0 reads 0, the read-back tells which.
@@ -426,6 +437,13 @@ Core reset
   read, STATUS can be written, reads of CONTROL and SCRATCH return zero,
   STATUS bit 3 reads 1, and core-side writes are dropped with STATUS bit 1.
   The core reset leaves STATUS bits 0 and 1 as they were.
+* STATUS bit 3 of a node is its core's reset-and-clear level passed through
+  a two-flop synchronizer on ``ring_clk``. It is set at the second or third
+  ``ring_clk`` edge after the fourth ``clk`` edge after ``rst_n`` falls (one
+  ``clk`` edge later when the fall meets the synchronizer's setup window).
+  It is cleared at the second or third ``ring_clk`` edge after ``clk`` edge
+  259 of the release in a tile (nodes 1 to 4) and after edge 262 in node 0,
+  counting edges as above.
 * The ring side sees the end of a core reset through a synchronizer. A
   core-side write that reaches its node around that time is either taken, or
   dropped with STATUS bit 1 set. It is never lost without the flag. A write
@@ -440,8 +458,11 @@ Core reset
 Ring reset
 ~~~~~~~~~~
 
-* Frames on the ring are lost. ``ring_out_valid`` is low during the reset and
-  until the first beats taken after it reach ``ring_out``.
+* Frames on the ring are lost. ``ring_out_valid`` is driven low from the
+  fourth ``ring_clk`` edge after ``ring_rst_n`` falls, one edge later when the
+  fall meets the synchronizer's setup window, and beats already on the ring
+  can leave before that edge. It stays low during the reset and until the
+  first beats taken after it reach ``ring_out``.
 * Columns, loads and results go on unchanged. CONTROL and SCRATCH keep their
   values, and STATUS bits 0 and 1 are cleared.
 * The ring takes its first beat at the edge that the specification states

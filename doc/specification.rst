@@ -269,7 +269,12 @@ A record may end before the value beats of its last column are all sent
 beat that starts a fifth segment or meets a full fold still closes that fold
 first. The nonzeros that did arrive fill their lanes but end no segment, so
 they give no sum, and the rules above for the record's end apply to the open
-fold as it stands.
+fold as it stands. Rule 2 counts the nonzeros of the column's bitmap, so it
+also applies to a cut column: when the record ends on the value beat that
+fills lane 15 while the bitmap holds more nonzeros, lane 15 ends a segment
+with the column's index, which gives a sum of the lanes that arrived, and the
+fold is closed. Nonzeros of that beat beyond lane 15 fill the next fold with
+no segment, and that fold is written at the record's end.
 
 SRAM layout
 ~~~~~~~~~~~
@@ -875,12 +880,16 @@ the data beat of a write to STATUS of the same node. Beats reach a node one
 a cycle, so a set and a clear never meet at one node in one cycle.
 
 Software reads STATUS, writes the value that it read back at once, and only
-then handles what it showed, for example by retrying the dropped write. In
-that order no drop is lost. A drop after the write-back sets its bit again
-and shows at the next read, also when the bit was already set at the first
-read. A drop between the read and the write-back on a bit that read 0
-survives, because that bit's data bit is 0. The claim holds for that order
-only. Consider a CONTROL write to node 0 that is dropped in a core reset.
+then handles what it showed, for example by retrying the dropped write. A
+bit that reads 1 stands for every drop of its kind up to the write-back, so
+the handler checks every core-side write to that node sent before the
+write-back, by reading it back, and not only one. A write-one-to-clear bit
+cannot tell a drop that repeats before the write-back from the first one. A
+drop after the write-back sets its bit again and shows at the next read,
+also when the bit was already set at the first read. A drop between the
+read and the write-back on a bit that read 0 survives, because that bit's
+data bit is 0. A write-back after the retry can also clear the flag of the
+retry. Consider a CONTROL write to node 0 that is dropped in a core reset.
 Software reads 0x02 and retries, the retry is dropped in a second core reset
 while bit 1 is still set, and only then does software write 0x02 back. The
 write-back clears the flag of the lost retry, and the next read shows 0x00

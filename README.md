@@ -217,10 +217,13 @@ Nothing stands in `signoff/pending`. These are weak points, not misses:
 * Setup moves by 20 to 30 ps from one netlist to the next, so the tile's
   repair aims 25 ps past zero and the quad's 20 ps.
 
-* Release 2.2's software order (read STATUS, write the value back at once,
-  then handle) loses no drop, but a driver that writes back after its
-  retry clears the flag of a retry that was dropped in turn (design review,
-  W2). The bench covers both bits of that case.
+* A STATUS drop bit that reads 1 stands for every drop of its kind up to
+  the write-back, since a write-one-to-clear bit cannot tell a repeated
+  drop from the first. Software reads STATUS, writes the value back at
+  once, then reads back every core-side write to that node sent before the
+  write-back. A driver that writes back after its retry clears the flag of
+  a retry that was dropped in turn (design review, W2). The bench covers
+  both bits of that case.
 * The fix's scratch route has faults of its own where a held wire touches
   an old pin that the scratch leaves off its net (65 in the tile, 79 in the
   quad, all short or minimum-area markers on M1). They are read before the
