@@ -463,3 +463,47 @@ checks-fail-model-test:
 	@grep -E "^(ERROR|model self-test|BENCH)" $(CHECKS)/fail/model/run.log > $(CHECKS)/fail/model.log
 	$(call expect_failure,$(CHECKS)/fail/model.log,ERROR tie stays even: got 413e80c1$(comma) want 413e80c0)
 	$(call expect_failure,$(CHECKS)/fail/model.log,BENCH FAIL)
+
+# RING-SIDE COPIES AGAINST A CORE RESET
+# A write to CONTROL of node 0 and one to SCRATCH of node 2, each overtaken by
+# a core reset at a sweep of clk offsets, with a checker bound into every ring
+# node. Releases 2.1 and 2.2 renew the copies from the core-side registers
+# and fail it, so it stays out of make checks and is run on the fixed sources
+# (CHECK_SOURCES=build/status with the fix's design file).
+RING_COPY := $(CHECKS)/ring_copy
+RING_COPY_FAIL := $(CHECKS)/fail/ring_copy
+
+# $(call ring_copy_files,source folder,file list): the design file's RTL and
+# SRAM models, taken from the source folder by name
+define ring_copy_files
+	@mkdir -p $(dir $(2))
+	@python3 -c 'import json, os; d = json.load(open("$(CHECK_DESIGN)")); \
+	  print("\n".join(["$(1)/model/" + os.path.basename(m["model"]) for m in d["macros"] if m.get("model")] \
+	  + ["$(CELL_SEQ_MODEL)"] + ["$(1)/rtl/" + os.path.basename(f) for f in d["files"]] + ["tests/ring_copy_tb.sv"]))' > $(2)
+endef
+
+.PHONY: check-ring-copy checks-fail-ring-copy
+check-ring-copy:
+	$(check_period)
+	$(call ring_copy_files,$(CHECK_SOURCES),$(RING_COPY)/files.f)
+	@$(call checks_sim,$(RING_COPY)/files.f,ring_copy_tb,+period_ns=$(CHECK_PERIOD_NS)) > $(RING_COPY)/run.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|FAULT|RING COPY|ERROR)" $(RING_COPY)/run.log; \
+	  [ $$status -eq 0 ] && grep -qx "RING COPY PASS" $(RING_COPY)/run.log
+
+# Release 2.2 without the copy fix: the sources with eco/status/*.patch alone.
+# The log keeps the first fault of each node and register.
+checks-fail: checks-fail-ring-copy
+checks-fail-ring-copy:
+	@rm -rf $(RING_COPY_FAIL) && mkdir -p $(RING_COPY_FAIL)
+	@cp -r rtl model tb $(RING_COPY_FAIL)/
+	@for patch in $(sort $(wildcard eco/status/*.patch)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(RING_COPY_FAIL) < $$patch || exit 1; done
+	$(call ring_copy_files,$(RING_COPY_FAIL),$(RING_COPY_FAIL)/files.f)
+	$(check_period)
+	@! $(call checks_sim,$(RING_COPY_FAIL)/files.f,ring_copy_tb,+period_ns=$(CHECK_PERIOD_NS)) > $(RING_COPY_FAIL)/run.log 2>&1
+	@awk '/^FAULT / { if (seen[$$2 " " $$3 " " $$4]++) next } /^(FIGURE|FAULT|RING COPY|ERROR)/' \
+	  $(RING_COPY_FAIL)/run.log > $(CHECKS)/fail/ring_copy.log
+	$(call expect_failure,$(CHECKS)/fail/ring_copy.log,FAULT node 0 CONTROL copy took 0x00)
+	$(call expect_failure,$(CHECKS)/fail/ring_copy.log,FAULT node 2 SCRATCH copy took 0x00)
+	$(call expect_failure,$(CHECKS)/fail/ring_copy.log,RING COPY FAIL)
+	@! grep "^ERROR" $(CHECKS)/fail/ring_copy.log || { echo "CHECKS-FAIL: errors beside the copy faults"; exit 1; }

@@ -47,8 +47,10 @@ CHECK_STATUS_SETTINGS = CHECKS=$(CHECKS_STATUS) CHECK_TILE=$(FIXED_TILE) CHECK_Q
 # checks, sets STATUS_CHECK_TARGETS to the others.
 STATUS_CHECK_TARGETS ?= checks
 
+# The copy test runs on the fixed sources only (scripts/checks.mk).
 checks-status: status-sources spare-map-status
-	@$(MAKE) --no-print-directory --keep-going -j $(STATUS_CHECK_JOBS) $(CHECK_STATUS_SETTINGS) $(STATUS_CHECK_TARGETS); status=$$?; \
+	@$(MAKE) --no-print-directory --keep-going -j $(STATUS_CHECK_JOBS) $(CHECK_STATUS_SETTINGS) $(STATUS_CHECK_TARGETS) \
+	  check-ring-copy; status=$$?; \
 	  if [ -e $(CHECKS_STATUS)/reset_x/files.f ] && grep -q "^rtl/" $(CHECKS_STATUS)/reset_x/files.f; then \
 	    echo "FAIL the four-state run read rtl/, not the patched copy"; status=1; fi; \
 	  [ $$status -eq 0 ] && echo "CHECKS PASS on the fixed layouts" || { echo "CHECKS FAIL on the fixed layouts"; exit 1; }
