@@ -117,7 +117,7 @@ reason = "write data held on the ring side while the request is up, taken on the
 scheme = "qualified"
 from = ["u_ring_node.u_node.control", "u_ring_node.u_node.scratch"]
 to = ["u_ring_node.u_node.control_copy", "u_ring_node.u_node.scratch_copy"]
-reason = "core registers that change only with the acknowledge, copied on the ring side while the synchronized acknowledge is seen"
+reason = "release 2.1 as built: core registers that change with the acknowledge and with a core reset, copied on the ring side while the synchronized acknowledge is seen, which outlasts the handshake by two ring edges, so a core reset in that time can be sampled as it changes; the fix of release 2.3 takes the copy from the held write value, and its configuration has no such crossing"
 
 [[crossing]]
 scheme = "static"

@@ -95,12 +95,6 @@ to = ["u_ring_node.control", "u_ring_node.scratch"]
 reason = "write data held on the ring side while the request is up, taken on the core side only after the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.control", "u_ring_node.scratch"]
-to = ["u_ring_node.control_copy", "u_ring_node.scratch_copy"]
-reason = "core registers that change only with the acknowledge, copied on the ring side while the synchronized acknowledge is seen"
-
-[[crossing]]
 scheme = "static"
 from = ["tile_id"]
 reason = "the node address is tied in the spine and never changes"
