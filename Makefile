@@ -447,7 +447,9 @@ $(4)/status_plan.tcl: $(STAMPS)/$(1)-status-plan
 	  $(4)/status_plan.new $(4)/copy_plan.tcl $(4)/reports/copy_query.txt $(CELL_LIBS)
 	@mv $(4)/status_plan.new $$@
 
-$(eval $(call stamp,$(1)-status-edit,$(4)/status_plan.tcl $(3)/6_final.odb $(STATUS_FLOW) flow/status_fix.tcl flow/$(2)/setup.tcl))
+$(4)/copy_plan.tcl: $(4)/status_plan.tcl
+
+$(eval $(call stamp,$(1)-status-edit,$(4)/status_plan.tcl $(4)/copy_plan.tcl $(3)/6_final.odb $(STATUS_FLOW) flow/status_fix.tcl flow/$(2)/setup.tcl))
 $(4)/status_edit.odb: $(STAMPS)/$(1)-status-edit
 	$$(call pnr_in,$(2),flow/status_fix.tcl,status_fix,$(6) STATUS_START=$(3) STATUS_PLAN=$(4)/status_plan.tcl \
 	  COPY_PLAN=$(4)/copy_plan.tcl,$(4))

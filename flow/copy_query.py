@@ -213,8 +213,11 @@ def main(argv):
                 new_tables[pin] = new
                 if old == new:
                     continue
-                # A recipe output first, then a net that carries the write value bit
-                target = next((f"copy_{out}" for out, table in outputs.items() if table == new), None)
+                # A recipe output first, one that no other recipe gate reads before one that drives a
+                # buffer, then a net that carries the write value bit
+                read = {signal for gate in recipe for signal in gate["inputs"].values()}
+                matches = sorted((out in read, out) for out, table in outputs.items() if table == new)
+                target = f"copy_{matches[0][1]}" if matches else None
                 if target is None:
                     candidates = [candidate for candidate in chain(nets["write"][0])
                                   if universe.table(candidate) == new]
