@@ -27,16 +27,16 @@ dpe_quad_status,bench_latency_cycles,14
 dpe_quad_status,cell_area_um2,3038.71
 dpe_quad_status,core_area_um2,82912.8
 dpe_quad_status,die_area_um2,82912.8
-dpe_quad_status,excepted_endpoints,7420
+dpe_quad_status,excepted_endpoints,7356
 dpe_quad_status,exceptions,16
 dpe_quad_status,hold_slack_ns,0.015704
 dpe_quad_status,max_delays_ns,1.206
 dpe_quad_status,period_ns,0.833
-dpe_quad_status,power_mw,288.893
-dpe_quad_status,setup_slack_ns,0.027701
-dpe_quad_status,synth_cells,14628
+dpe_quad_status,power_mw,288.9
+dpe_quad_status,setup_slack_ns,0.026556
+dpe_quad_status,synth_cells,14558
 dpe_quad_status,timed_endpoints,22093
-dpe_quad_status,wire_length_um,291926
+dpe_quad_status,wire_length_um,292464
 dpe_tile,bench_columns_per_kcycle,1000
 dpe_tile,bench_full_end_ns,3037
 dpe_tile,bench_full_start_ns,539
@@ -65,13 +65,13 @@ dpe_tile_status,bench_latency_cycles,14
 dpe_tile_status,cell_area_um2,4647.87
 dpe_tile_status,core_area_um2,10774.2
 dpe_tile_status,die_area_um2,16062.4
-dpe_tile_status,excepted_endpoints,11498
+dpe_tile_status,excepted_endpoints,11434
 dpe_tile_status,exceptions,15
-dpe_tile_status,hold_slack_ns,0.013187
+dpe_tile_status,hold_slack_ns,0.013185
 dpe_tile_status,max_delays_ns,1.293
 dpe_tile_status,period_ns,0.833
-dpe_tile_status,power_mw,67.1208
-dpe_tile_status,setup_slack_ns,0.032411
-dpe_tile_status,synth_cells,26147
+dpe_tile_status,power_mw,67.1219
+dpe_tile_status,setup_slack_ns,0.032447
+dpe_tile_status,synth_cells,26028
 dpe_tile_status,timed_endpoints,28930
-dpe_tile_status,wire_length_um,209800
+dpe_tile_status,wire_length_um,210067
