@@ -28,7 +28,12 @@ commit.
   fixes, and with ``scan_en`` timed in the shift mode. Its figures come
   from commit ebc05b3.
 * Release 2.2 is release 2.1 with the STATUS drop bits cleared by a write
-  of one, made as a metal-only fix of both levels with the spare cells.
+  of one, made as a metal-only fix of both levels with the spare cells. It
+  is commit f22d105, and its figures come from commit 292e135.
+* Release 2.3 is release 2.2 with the ring-side copies of CONTROL and
+  SCRATCH renewed from the write value that the ring side holds, so that no
+  ring-side register samples a core-side one. Both changes are made as one
+  metal-only fix of release 2.1's layouts with the spare cells.
 
 A release is rebuilt with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 from a clean checkout of its commit. Release 1.1's build makes release 1.0's
@@ -37,18 +42,23 @@ compares every build with the locked files of the current grade (the 833 ps
 limits, and for releases 1.0 and 1.1 the testbench), so the lock check of an
 earlier release now fails, while its other checks use that commit's limits.
 
-At the boundary release 2.2 is release 2.1. The cells, their places, the
-clock tree, the outlines, the pins and every base layer are release 2.1's,
-and so are M5 upward and V4 upward. Only M1 to M4 and V1 to V3 differ, in
-the wiring of the spares that each ring node's new STATUS logic uses
-(metal-only fixes, below). A chip built on release 2.1's base layers takes
-release 2.2's masks of M1 to M4 and V1 to V3, and replaces the following:
+At the boundary release 2.3 is release 2.1, as release 2.2 is. The cells,
+their places, the clock tree, the outlines, the pins and every base layer
+are release 2.1's, and so are M5 upward and V4 upward. Only M1 to M4 and V1
+to V3 differ, in the wiring of the spares that each ring node's new STATUS
+logic and copy enables use, and of the copies' next-state gates, whose pins
+move (metal-only fixes, below). A chip built on release 2.1's base layers
+takes release 2.3's masks of M1 to M4 and V1 to V3, whether it took release
+2.2's or not, and replaces the following:
 
-* the views, netlists and SPEF of both levels, taken from the release 2.2
+* the views, netlists and SPEF of both levels, taken from the release 2.3
   hand-off as a set. The abstracts hold the same pins and obstructions as
   release 2.1's, in another order, and the digests of the base layers are
   release 2.1's;
-* its driver's handling of the STATUS drop bits (ring, below).
+* its driver's handling of the STATUS drop bits (ring, below), if it was
+  written for release 2.1. Release 2.3 changes nothing that a driver sees,
+  other than a read of CONTROL or SCRATCH around a core reset, which now
+  returns the written value or zero.
 
 No clock arrival moved by more than 0.1 ps at any corner, and the worst
 port margins moved by less than 1 ps (table in metal-only fixes, below).
@@ -745,44 +755,63 @@ the nearest spare register. A fix is made as follows:
    as its start and the base layers kept. Since no cell moves, the digest
    compare must still pass on the fixed layout.
 
-Release 2.2 is the first such fix. Each level's fix is a scripted stage on
-its rebuilt routed layout (``flow/status_*``, with the level's gates in
-``flow/dpe_tile_status/recipe.txt`` and ``flow/dpe_quad_status/recipe.txt``).
-It finds the two sticky registers, the nets that the new logic reads and
-the nearest cluster by query, and proves the gates equal to the patched
-next state before it edits. The router then sees every other net as fixed
-special wiring, so that only the nets whose pins changed are routed. A net
-that gains a load keeps its wire whole and gets a branch from one of its
-old pins, and the branch wiring is joined back into the layout. The spare
-maps of the release 2.2 hand-off carry a ``node`` column that names the
-node each used spare serves (``nodes 1 to 4`` in the tile, which serves all
-four placements, ``node 0`` in the spine).
+Release 2.2 was the first such fix, and release 2.3's fix replaces it: one
+fix of release 2.1's layouts with both changes. Each level's fix is a
+scripted stage on its rebuilt routed layout (``flow/status_*`` and
+``flow/copy_query.py``, with the level's gates in ``recipe.txt`` and
+``copy_recipe.txt`` of ``flow/dpe_tile_status/`` and
+``flow/dpe_quad_status/``). The STATUS query finds the two sticky
+registers, the nets that the new logic reads and the nearest cluster, and
+proves the gates equal to the patched next state before the edit. The copy
+query finds each copy register's next-state gate (an AO32 in both levels)
+and works out by logic function which of its pins must move: the
+core-side value to the write value, and the two enable pins to the new
+enables of that register, which two OAI22 and two inverters make. It
+proves every edited gate equal to the patched next state over its six
+registers. The router then sees every other net as fixed special wiring,
+so that only the nets whose pins changed are routed. A net that gains a
+load keeps its wire whole and gets a branch from one of its old pins, and
+the branch wiring is joined back into the layout. A net that loses a load
+is routed again, unless it is wired above M4, whose masks are reused; such
+a net keeps its wire and loses only the stub to the pin, cut back to the
+first junction (``flow/status_trim.py``). The spare maps of the hand-off
+carry a ``node`` column that names the node each used spare serves
+(``nodes 1 to 4`` in the tile, which serves all four placements, ``node
+0`` in the spine).
 
-.. list-table:: The STATUS fix of release 2.2 (run record-2.2; spare maps, frozen check, layer and net comparisons)
+.. list-table:: The fix of release 2.3 (run record-2.3; spare maps, frozen check, layer and net comparisons)
    :header-rows: 1
 
    * - Level
      - Node
      - Spares used
+     - Pins moved
      - Nets routed
      - Layers changed
    * - ``dpe_tile``
      - 1 to 4
-     - 12 of cluster 11: 3 NAND2, 4 NOR2, 1 OAI22, 1 AOI22, 3 inverters
-     - 26: 12 new, 10 with a branch, 4 routed again (2 tie nets, 2 old
-       next-state nets)
+     - 16: 14 of cluster 11 (3 NAND2, 4 NOR2, 2 OAI22, 1 AOI22, 4
+       inverters) and 2 of cluster 10 (1 OAI22, 1 inverter)
+     - 48 on the 16 copy gates
+     - 61: 16 new, 22 with a branch, 23 routed again
      - M1, V1, M2, V2, M3, V3, M4
    * - ``dpe_quad`` (spine)
      - 0
-     - 16 of cluster 1 and its tie-high cell: 4 NAND2, 4 NOR2, 2 OAI22
-       (one as a NOR2, one as a NAND2), 2 AOI22, 4 inverters
-     - 33: 16 new, 13 with a branch, 4 routed again
+     - 23: 20 of cluster 1 and its tie-high cell (4 NAND2, 4 NOR2, 2 OAI22,
+       one as a NOR2 and one as a NAND2, 2 AOI22, 4 inverters, 2 buffers, 2
+       XOR2 as inverters), and 2 OAI22 of cluster 11, whose outputs the
+       buffers repeat
+     - 48 on the 16 copy gates
+     - 69: 22 new, 25 with a branch, 22 routed again, and one stub cut
+       (``toward_zero``'s buffered copy, wired on M5)
      - M1, V1, M2, V2, M3, V3, M4
 
 No clock or power net is among the nets routed. The fix uses no spare
 register, so the distance from a register to the nearest unused spare
 register is release 2.1's (21.1 um and 37.0 um). The old next-state gates of
-the sticky registers keep their inputs and drive no load.
+the sticky registers, the inverters that fed the copies' core-side values
+and the gates of the old copy enables keep their inputs, and none of them
+drives a register any more.
 
 Between the release 2.1 and 2.2 hand-offs, no clock arrival at the SRAMs or
 the tiles moved by more than 0.1 ps at SS or FF. The flat setup and hold

@@ -317,6 +317,9 @@ Core-side registers
   ``ring_in`` at least four ``ring_clk`` cycles after the data beat of a write
   that was taken returns the written value. A read closer to the write
   returns the old or the new value.
+* A read of CONTROL or SCRATCH returns a value that was written, or zero,
+  never a mix of the two. Around a core reset it returns the written value
+  or zero, and zero once STATUS bit 3 of its node has read 1.
 
 Ring against core traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~

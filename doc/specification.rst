@@ -844,11 +844,14 @@ quad node (node 0) CONTROL bit 1 selects round toward zero for BF16 sums (FP32
 normalization), and bits 7:2 are stored with no function. In the tiles bits
 7:1 are stored with no function. A write to a core-side register crosses to
 ``clk`` through a handshake with the data held stable, and is acknowledged
-back. The ring side keeps a copy of each core-side register, renewed from the
-core side on each acknowledge and cleared while the core is in reset, and a
-read returns that copy. The register map, the frame timing at the ports and
-the rules for writes that meet a busy crossing or a reset are in the interface
-specification.
+back. The ring side keeps a copy of each core-side register, and a read
+returns that copy. While the synchronized acknowledge is seen, the copy of the
+register written is renewed from the write value that the ring side holds,
+and it is cleared while the synchronized core reset is seen. No ring-side
+register samples a core-side one, since a core reset can change those at any
+``clk`` edge, also while the acknowledge is still seen. The register map,
+the frame timing at the ports and the rules for writes that meet a busy
+crossing or a reset are in the interface specification.
 
 STATUS drop bits
 ~~~~~~~~~~~~~~~~

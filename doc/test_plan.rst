@@ -620,6 +620,59 @@ fails at least one run:
    * - bit 1 not cleared by a ring reset
      - all three
 
+Ring-side copies against a core reset
+-------------------------------------
+
+Release 2.3 renews the ring-side copies of CONTROL and SCRATCH from the
+write value that the ring side holds, in place of the core-side registers
+(specification, register ring), as ``eco/copy/rtl.patch``, applied after the
+STATUS patches. A simulation without delays cannot show a copy flop that
+samples a changing bus, so ``tests/ring_copy_tb.sv`` checks the sampling
+window instead. A checker bound into every ``tile_ring_node`` judges each
+change of a copy at a ``ring_clk`` edge, other than the clear:
+
+* a copy that takes the value that its core-side register holds must find
+  that register unchanged for the whole ``ring_clk`` period before the edge;
+* a copy that takes another value must take the write that a core reset
+  cleared from the register before the ring side saw the reset, and only
+  until ``core_reset_seen`` rises. Such a copy reads the written value for
+  one or two ring cycles and is then cleared, which the interface allows.
+
+The stimulus runs the whole quad. It writes CONTROL of node 0 with ``0x03``
+and SCRATCH of node 2 with ``0x5A``, and pulls ``rst_n`` low for two cycles
+at each of 61 offsets, 0 to 60 ``clk`` cycles after the node takes the data
+beat. After each reset it polls STATUS until bit 3 has set and cleared, and
+expects no drop bit and a read of zero from the register. ``make
+check-ring-copy`` runs it in the four-state simulator at 0.833 ns on the
+fixed sources, in ``checks-status`` and in CI::
+
+    FIGURE ring copy: 122 writes, 61 offsets, 0 faults
+    FIGURE ring copy: 104 copy renewals, 48 of them with a write that a core reset had cleared
+    RING COPY PASS
+
+``make checks-fail-ring-copy`` runs it on release 2.2's sources (the STATUS
+patches alone), which fail at 24 offsets (33 to 56), 48 faults, both
+registers::
+
+    FAULT node 0 CONTROL copy took 0x00 at 32523.300 ns, source stable for 9.227 ns of the 10.000 ns period, offset 33.00 clk cycles
+    RING COPY FAIL
+
+Release 2.1's RTL fails it the same way, so it stays out of ``make
+checks``. Three hand-made changes to the fixed node also fail it: the clear
+left out (caught by the read of zero after the reset), ``select`` swapped
+and the copy renewed while the request is still pending.
+
+The test has these limits:
+
+* ``clk`` at 0.833 ns and ``ring_clk`` at 10 ns are close to 12 to 1, so
+  the phase between them drifts by 4 ps a ring cycle, and the sweep moves
+  the reset across ``clk`` edges at one phase only.
+* Only CONTROL of node 0 and SCRATCH of node 2 are written. Nodes 1, 3 and
+  4 carry the checker, but their copies are never renewed, and there is no
+  column or load traffic.
+* A copy that starts unknown is not judged, so a missing clear shows only
+  in the read after the reset.
+
 Reference model
 ---------------
 

@@ -17,26 +17,36 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 routed tile is drawn in [doc/images/dpe_tile.png](doc/images/dpe_tile.png).
-Both pictures are of the fixed layouts of release 2.2 (run record-2.2),
+Both pictures are of the fixed layouts of release 2.3 (run record-2.3),
 which look as release 2.1's do, since the fix adds a few microns of wire on
 M1 to M4.
 
-The head is release 2.2: release 2.1 with the STATUS drop bits (bits 0 and
-1) cleared by a write of one instead of by any read, in all five ring
-nodes, made as a metal-only fix of both levels. Release 2.1 is commit
-fa8c54d (its figures come from ebc05b3). Release 2.1's RTL, constraints
-and scripts are unchanged, and `make signoff` builds release 2.1 first,
-compares both routed levels with its committed base-layer digests, signs
-them off, and then builds the fixes on them. The RTL, model and bench
-changes of release 2.2 are patches in `eco/status/`, applied to a copy of
-the sources in `build/status/`. Each level's fix is a scripted stage on its
-routed layout (`flow/status_*`, with the level's gates in
-`flow/dpe_tile_status/` and `flow/dpe_quad_status/`): 12 spare gates of one
-cluster in the tile, 16 and a tie cell of one cluster in the spine. Every
-cell, its place, the clock tree, the pins, the outlines and every layer
-below M1 are release 2.1's, and so are V4 and every layer above. The fix
-changes M1, V1, M2, V2, M3, V3 and M4 only, in both levels, and routes 26
-nets in the tile and 33 in the quad, none of them a clock or power net.
+The head is release 2.3: release 2.1 with two changes in all five ring
+nodes, made as one metal-only fix of both levels. The STATUS drop bits
+(bits 0 and 1) are cleared by a write of one instead of by any read, as in
+release 2.2, and the ring-side copies of CONTROL and SCRATCH are renewed
+from the write value that the ring side holds instead of from the
+core-side registers, so that no `ring_clk` register samples a `clk`
+register that a core reset can change, and a read around a core reset
+returns the written value or zero. Release 2.2 is commit f22d105 (its
+figures come from 292e135), and release 2.1 is commit fa8c54d (its figures
+come from ebc05b3). Release 2.1's RTL, constraints and scripts are
+unchanged, and `make signoff` builds release 2.1 first, compares both
+routed levels with its committed base-layer digests, signs them off, and
+then builds the fix on them. The RTL, model and bench changes are patches,
+release 2.2's in `eco/status/` and release 2.3's in `eco/copy/`, applied
+in that order to a copy of the sources in `build/status/`. Each level's
+fix is a scripted stage on its routed layout (`flow/status_*` and
+`flow/copy_query.py`, with the level's gates in `flow/dpe_tile_status/` and
+`flow/dpe_quad_status/`): 16 spare gates of two clusters in the tile, 22
+and a tie cell of two clusters in the spine, and 48 moved pins on the
+copies' gates in each. Every cell, its place, the clock tree, the pins, the
+outlines and every layer below M1 are release 2.1's, and so are V4 and
+every layer above. The fix changes M1, V1, M2, V2, M3, V3 and M4 only, in
+both levels, and routes 61 nets in the tile and 69 in the quad, none of
+them a clock or power net. Release 2.2's fix is no longer built; its
+scripts ran at commit f22d105, and every script of it is part of release
+2.3's fix.
 
 ## Release 2.2
 
