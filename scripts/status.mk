@@ -17,7 +17,7 @@ each_status_level = @for entry in $(STATUS_LEVELS); do level=$${entry%%:*}; fixe
   base=$${entry\#*:}; base=$${base%:*}; $(1) || status=1; done; exit $${status:-0}
 
 .PHONY: checks-status check-base-digest-status check-layers-status check-nets-status spare-map-status handoff-status \
-  checks-fail-layers checks-fail-nets checks-fail-spare-use
+  checks-fail-layers checks-fail-nets checks-fail-spare-use checks-fail-status-trim checks-fail-copy-query
 
 # SPARE MAP
 # A spare that the fix connects is no longer spare. The map names the node
@@ -124,7 +124,7 @@ handoff-status: status-sources $(FIXED_VIEWS) $(PLAIN_STATUS_SDCS) $(PLAIN_STATU
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
 
 # EACH CHECK ON ITS BAD INPUT
-checks-fail: checks-fail-layers checks-fail-nets checks-fail-spare-use
+checks-fail: checks-fail-layers checks-fail-nets checks-fail-spare-use checks-fail-status-trim checks-fail-copy-query
 
 # The routed tile with one box added on M2, which a fix may draw, and one on
 # M5, which it may not. Only M5 may fail.
@@ -166,3 +166,21 @@ checks-fail-spare-use:
 	$(call expect_failure,$(CHECKS)/fail/spare_use.log,used spare_0_tielo_0 (TIELOx1_ASAP7_75t_R) by nodes 1 to 4)
 	@! grep "^FAIL" $(CHECKS)/fail/spare_use.log | grep -v "^FAIL spare_0_nor2_0 " \
 	  || { echo "CHECKS-FAIL: faults beside the planted one"; exit 1; }
+
+# A stub that climbs to M5 on its way to the lost pin may not be cut; one
+# that stays on M2 is cut back to its junction.
+checks-fail-status-trim:
+	@mkdir -p $(CHECKS)/fail
+	python3 flow/status_trim.py $(CASES)/status_trim/case.def $(CASES)/status_trim/low.txt $(CHECKS)/fail/trim_low.def
+	@! python3 flow/status_trim.py $(CASES)/status_trim/case.def $(CASES)/status_trim/high.txt \
+	  $(CHECKS)/fail/trim_high.def > $(CHECKS)/fail/status_trim.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/status_trim.log,status trim: FAIL high_stub: the stub reaches M5)
+
+# The copy enables without the core reset term, on release 2.1's routed tile:
+# no copy gate can take them.
+checks-fail-copy-query: $(CHECK_TILE)/6_final.v $(CHECK_TILE)/6_final.def
+	@mkdir -p $(CHECKS)/fail
+	@! python3 flow/copy_query.py $(CHECK_TILE)/6_final.v $(CHECK_TILE)/6_final.def u_ring_node \
+	  $(CASES)/copy_query/no_reset_term.txt /dev/null $(CHECKS)/fail/copy_plan.tcl $(CHECKS)/fail/copy_query.txt \
+	  $(CELL_LIBS) > $(CHECKS)/fail/copy_query.log 2>&1
+	$(call expect_failure,$(CHECKS)/fail/copy_query.log,pin A2 needs a net of a function that neither the recipe nor the write value gives)
