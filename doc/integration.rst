@@ -61,7 +61,8 @@ takes release 2.3's masks of M1 to M4 and V1 to V3, whether it took release
   returns the written value or zero.
 
 No clock arrival moved by more than 0.1 ps at any corner, and the worst
-port margins moved by less than 1 ps (table in metal-only fixes, below).
+port margins moved by less than 1 ps against release 2.1 (metal-only fixes,
+below).
 
 At the boundary release 2.0 is release 1.2 on a faster clock. The cell name
 ``dpe_quad``, the outline, the ports and their pin positions, the port
@@ -174,7 +175,7 @@ SHA-256 of every file), written last.
        register, the clock net that its clock pin sits on. Written from the
        routed DEF by ``scripts/spare_map``, which fails on a level without
        spares and on a spare register whose clock pin is open or on a net
-       that is not a clock. Where a fix uses spares (release 2.2), a last
+       that is not a clock. Where a fix uses spares (since release 2.2), a last
        column ``node`` names the ring node that each used spare serves, and
        the map fails on a used spare whose nets reach no node.
    * - ``LEVEL.base_layers``
@@ -813,12 +814,10 @@ the sticky registers, the inverters that fed the copies' core-side values
 and the gates of the old copy enables keep their inputs, and none of them
 drives a register any more.
 
-Between the release 2.1 and 2.2 hand-offs, no clock arrival at the SRAMs or
-the tiles moved by more than 0.1 ps at SS or FF. The flat setup and hold
-margin of the spine's ``load_valid`` path fell by 0.8 ps, because the
-register that its port delay counts from moved from ``u_tile_sw`` to
-``u_tile_ne``, whose clock arrives 0.75 ps later. The worst slacks of the
-plain constraints moved by 0.06 ps at most.
+Between the release 2.1 and 2.3 hand-offs (release-2.3's hand-off of
+release 2.1 against checks-2.3), no clock arrival at the SRAMs or the tiles
+moved by more than 0.1 ps at SS or FF, and the worst flat setup at SS
+(+27.3 ps) and hold at FF (+12.5 ps) are the same.
 
 
 .. list-table::
@@ -910,8 +909,8 @@ hand-off). In release 2.1 idle rose by 0.38 mW, 0.06 mW in each tile and
 0.14 mW in the spine. The spine's rise is mostly in its clock group (0.65
 against 0.54 mW), which now also clocks its 24 spare registers in idle,
 since they hang on its ungated tree. The specification splits the rise
-(thresholds and idle power of release 2.1). Release 2.2 is metal-only and
-cannot change either figure.
+(thresholds and idle power of release 2.1). Releases 2.2 and 2.3 are
+metal-only and cannot change either figure.
 Release 1.2 gave 97.4 mW of standard cells at full load and 1.4% in
 idle at 1,066 MHz (release-1.2 hand-off). Since release 2.0 the load capture
 register is clocked in every cycle in which the load port is ready, idle

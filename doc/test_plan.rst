@@ -817,6 +817,18 @@ does. The floorplan check has its bad input too, and CI runs it
    * - ``model-test``
      - The model's own bench (reference model, above).
      - A model that rounds a tie away from zero.
+   * - ``check-ring-copy``
+     - The copy test on the fixed sources (ring-side copies against a core
+       reset, above), in ``checks-status`` and CI.
+     - ``checks-fail-ring-copy``: release 2.2's sources.
+   * - The fix's copy query and stub cut
+     - ``flow/copy_query.py`` proves each edited copy gate equal to the
+       patched next state, and ``flow/status_trim.py`` refuses a stub that
+       reaches V4 or a wire end left on no pin. Both run in the fix's
+       stages.
+     - ``checks-fail-copy-query``: copy enables without the core reset
+       term, on release 2.1's routed tile. ``checks-fail-status-trim``: a
+       stub that climbs to M5 (``tests/cases/status_trim``).
 
 The power check's counter case used to fail for a second reason. The timer
 applies the activity files only where its search from the inputs reaches,

@@ -1,6 +1,62 @@
 Release build
 =============
 
+Release 2.3
+-----------
+
+Run release-2.3 was ``make signoff`` in a fresh clone of commit efbd770
+beside the working tree, with an empty build folder, on 8 threads:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built and signed off release 2.1 as before, built the fix of both levels
+on the rebuilt layouts, compared them with release 2.1 and signed them off:
+
+.. code-block:: text
+
+   BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers
+   BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers
+   SIGNOFF PASS dpe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   BASE DIGEST PASS dpe_tile: same as signoff/dpe_tile.base_layers
+   BASE DIGEST PASS dpe_quad: same as signoff/dpe_quad.base_layers
+   LAYERS PASS dpe_tile: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+   LAYERS PASS dpe_quad: 7 layers changed, all of them among M1, V1, M2, V2, M3, V3, M4
+   61 of 32724 nets changed between build/dpe_tile/6_final.def and build/dpe_tile_status/6_final.def
+   70 of 24534 nets changed between build/dpe_quad/6_final.def and build/dpe_quad_status/6_final.def
+   NETS PASS
+   SIGNOFF PASS dpe_tile_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe_quad_status: 31 passed; not applicable: antenna, rebuilt, faults
+
+The run was then stopped, in the hand-off set of the fixed levels, so that
+the release could land within the session; the own checks on the fixed
+layouts did not run in it. They ran on the working build (run checks-2.3,
+``CHECKS PASS on the fixed layouts``), whose routed DEFs of both fixed
+levels are the same, byte for byte, as the release run's (their GDS files
+differ only in the date of their header). Every own check of release
+2.1's layouts passed in it, in the hand-off set and after the sign-off. The release run took over an hour to
+reach release 2.1's sign-off, beside two CI runs and the working build's
+own checks.
+
+Mutants against the main bench alone: tile 93.3% of all (28 of 30) and
+95.0% in control logic (19 of 20), quad 96.7% (29 of 30) and 95.0% (19 of 20), release 2.1's
+survivors. Coverage is 100% of lines and branches at both fixed levels.
+
+CI time of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI adds the copy test on the patched sources, so it runs 13 checks.
+``.ci/run`` ran twice in fresh clones beside the working tree, with an
+empty ``HOME``: on efbd770 beside the release run and the working build's
+own checks (13 passed, 1562 s), and on bb7f517 beside the release run
+(13 passed, 1678 s, run ci-2.3). Both are over the 20 minutes that CI aims
+at. The quad's function check (bench, coverage and mutants, four threads)
+took all of the second run's time, its bench 741 s against 246 s for the
+tile's, on a machine that also ran the release's sign-off on 8 threads. CI
+was not timed on an idle machine for release 2.3.
+
 Release 2.2
 -----------
 

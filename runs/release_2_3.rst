@@ -112,4 +112,64 @@ input high makes the inverted enable. The electrical check then passed.
 Figures
 -------
 
-FIGURES
+The fixed levels against release 2.2's, at sign-off (record-2.3 against
+record-2.2) and in the own checks (checks-2.3 against checks-2.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - Tile setup at SS, hold (sign-off)
+     - +32.4 ps, +13.2 ps
+     - +32.4 ps, +13.2 ps
+   * - Quad setup at SS, hold (sign-off)
+     - +27.7 ps, +15.7 ps
+     - +26.6 ps, +15.7 ps
+   * - Flat setup at SS, hold at FF
+     - +26.5 ps, +12.5 ps
+     - +27.3 ps, +12.5 ps
+   * - Flat at 938 ps
+     - +131.5 ps, +12.5 ps
+     - +132.3 ps, +12.5 ps
+   * - Insertion, skew
+     - 360.6 ps, 45.5 ps
+     - 360.6 ps, 45.5 ps
+   * - Spares used, tile and spine
+     - 12, 16 and a tie cell
+     - 16, 22 and a tie cell
+   * - Nets rerouted against release 2.1, tile and quad
+     - 26, 33
+     - 61, 70 (one of them a stub cut)
+   * - Patched RTL as synthesized, tile and spine
+     - 26,147 and 14,628 cells
+     - 26,028 and 14,558 cells
+
+The quad's worst setup path is the same in both, from ``load_valid`` to
+``u_load_steer.in_record``, whose input delay counts from the registers'
+mean clock arrival; its +26.6 ps is release 2.1's figure. The flat setup is
+back at release 2.1's +27.3 ps. Hold buffers (1.79%, 5.13%), SLVT (15.8%,
+7.9%, 14.5%), idle power (1.8%), IR drop (0.49%, 1.55%), utilization and
+the spare distances are release 2.2's.
+
+In checks-2.3 every own check passed on the fixed layouts
+(``CHECKS PASS on the fixed layouts``), among them the copy test (copy-a)::
+
+   FIGURE ring copy: 122 writes, 61 offsets, 0 faults
+   RING COPY PASS
+
+Not run: ``make tile-equivalence-final`` on the fixed tile, which stopped
+on release 2.1's and 2.2's routed tiles for a reason that the fix does not
+touch. The scratch route's own faults (157 in the tile, 175 in the quad)
+were set aside by rule, as in release 2.2.
+
+Release run
+-----------
+
+Release-2.3 (``runs/release.rst``) rebuilt release 2.1 and the fix from a
+fresh clone of efbd770, passed the digest, layer and net comparisons and
+signed off all four levels with ``--release``. Its fixed DEFs are the same,
+byte for byte, as those that record-2.3 and checks-2.3 read. It was stopped
+in the hand-off set of the fixed levels to land within the session, so the
+fixed levels' own checks rest on checks-2.3.

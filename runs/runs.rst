@@ -840,3 +840,103 @@ flow are beside this file.
      - not run
      - not read
      - release.rst
+   * - fix23-a
+     - tile, quad (fix)
+     - tile fixed with the copy query; quad stopped in the copy query (a net wired above M4 would lose a load)
+     - +32.5 (tile, flow)
+     - 0
+     - +15.1 (tile, flow, FF)
+     - none
+     - 0 markers, 0 antenna faults (tile)
+     - 4,648 (tile)
+     - release_2_3.rst
+   * - fix23-b
+     - quad (fix)
+     - fixed quad with the stub of ``net7348`` cut: GDS, abstract, views
+     - +24.7 (flow)
+     - 0
+     - +17.1 (flow, FF)
+     - none
+     - 0 markers, 0 antenna faults
+     - not read
+     - release_2_3.rst
+   * - record-tile-a
+     - tile (fix)
+     - signoff --record on dpe_tile_status: every check passes but crossings (unmatched waiver)
+     - +32.4
+     - 0
+     - +13.2
+     - none
+     - pass
+     - 4,648
+     - release_2_3.rst
+   * - record-quad-a
+     - quad (fix)
+     - signoff --record on dpe_quad_status, stopped after electrical failed (slew 0.328 ns on 18 pins)
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - not read
+     - release_2_3.rst
+   * - fix23-c
+     - quad (fix)
+     - fixed quad with the copy enables buffered in the near cluster; electrical and frozen pass
+     - +24.7 (flow)
+     - 0
+     - +17.1 (flow, FF)
+     - none
+     - 0 markers, 0 antenna faults
+     - not read
+     - release_2_3.rst
+   * - record-2.3
+     - both (fix)
+     - tile's crossings again without the waiver (pass); signoff --record on dpe_quad_status: all pass but levels, which read record-tile-a's verdict
+     - +32.4 (tile), +26.6 (quad)
+     - 0
+     - +13.2 (tile), +15.7 (quad)
+     - none
+     - pass
+     - 4,648 (tile)
+     - release_2_3.rst
+   * - copy-a
+     - function (patched RTL)
+     - copy test: 0 faults on the fixed sources, 48 faults at 24 offsets on release 2.2's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release_2_3.rst, test_plan.rst
+   * - checks-2.3
+     - both (fix)
+     - hand-off set and own checks on the fixed layouts; flat +27.3 / +12.5, 938 bin +132.3 / +12.5
+     - +27.3 (flat)
+     - not read
+     - +12.5 (flat, FF)
+     - none
+     - not run
+     - not read
+     - release_2_3.rst
+   * - release-2.3
+     - both, base and fixed
+     - clean clone of efbd770: make signoff --release, four SIGNOFF PASS, digests, layers and nets pass; stopped in the fixed levels' hand-off set
+     - +32.4 (tile), +26.6 (quad)
+     - 0
+     - +13.2 (tile), +15.7 (quad)
+     - none
+     - pass
+     - 4,648 (tile)
+     - release.rst
+   * - ci-2.3
+     - CI
+     - clean clone of bb7f517 beside release-2.3, empty HOME: .ci/run, 13 checks pass in 27 min 58 s (an earlier run on efbd770: 26 min 2 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - release.rst
